@@ -1,0 +1,44 @@
+# Lane-quad partition sign-off
+
+include = "signoff/lmu_quad.limits.toml"
+design = "designs/lmu_quad.json"
+patience = 3
+
+[files]
+synth = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/1_2_yosys.v"
+odb = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.odb"
+gds = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lmu_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lmu_quad.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# partition budgets: the top keeps 70% of the period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
