@@ -1,0 +1,147 @@
+desman-lmu design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it: ordinary traffic, limits,
+errors and mode changes, and the budgets. Every fault that could be shown with a failing case was fixed in
+the plan, and each one is covered by a test or a run. The last four rows come from a second reading of the
+plan after the fixes.
+
+Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A core reset alone breaks the register handshake. A read of A is acknowledged, ``rst_n`` pulses while
+       ``reg_ack`` is high and clears the core's acknowledge level, the core leaves reset, still sees the
+       request and performs A again, and the register side takes the second acknowledge for the next request
+       B. From then on every access completes on the previous one's acknowledge with its data.
+     - serious
+     - All handshake state, the core-side request synchronizer and acknowledge level included, is in the
+       register port's reset domain. ``rst_n`` only stops the engine from starting. The holding registers
+       have no reset.
+     - ``test=reset_core`` at each handshake phase with a request in the first cycle after. Murphi model
+       ``lmu_regport`` (clearing the acknowledge on ``rst_n`` fails it).
+   * - 2
+     - A hold leaves a standing backlog. With one private load a cycle and ``rd_ready`` low for 6 cycles at
+       ``REQ_DEPTH`` 4, the request queues fill to 4. Afterwards one pass enters and one leaves each cycle,
+       the queues stay at 3 and are never bypassed again, so private loads return in 9 cycles and four-pass
+       loads in 12 for as long as traffic lasts.
+     - serious
+     - After a hold falls the scheduler issues only into empty request queues. The latency figures are
+       stated for commands accepted with no hold up and empty queues, which at the ports means
+       ``REQ_DEPTH`` + 1 cycles after the last stall.
+     - ``test=backpressure``: latency of commands accepted after the drain. Murphi model ``lmu_pipeline``
+       (exact latency at ``REQ_DEPTH`` 2, 3 and 4, and a miss one cycle earlier).
+   * - 3
+     - A 600 um spine cannot carry the top's buses and flops. Just above mid-height about 1,970 wires
+       cross, 79% of the Metal2 and Metal4 tracks before the grid's via stacks, and about 6,200 top scan
+       flops with their logic need about 0.55 mm², half the spine.
+     - serious
+     - The top's command, pattern, scheduler, forward, butterfly and return logic form one cluster in the
+       north half of the spine, with a point-to-point bus to each quad (about 1,400 wires at the worst cut).
+       The spine is about 850 um and the die about 2,750 x 1,845 um.
+     - Top global route at the first full placement: congestion map and overflow in the run record.
+   * - 4
+     - ``cmd_*`` to H cannot hold the pattern read and the conflict matrix. 7.142 - 2.9 - 0.21 = 4.03 ns,
+       less setup (0.32 ns) and 5% OCV leaves 3.53 ns, against 0.91 ns of fan-out of ``cmd_pattern``,
+       1.18 ns of 32:1 read, 0.94 ns of prefix compares and merge gating and 0.34 ns of load mux, about
+       3.75 ns with wire.
+     - serious
+     - Only the pattern's 64 bank bits and the 120 address-equality bits are formed ahead of H. The
+       conflict terms are formed from H in its own cycle, which brings H to ``cmd_ready`` to about 4.05 ns
+       of its 4.43 ns.
+     - Placed timing of the top at the slow corner, both paths in the run record.
+   * - 5
+     - A context access is not one cycle. A read of register 0x2B goes top register, quad input register,
+       quad output register, top register, so its data is ready four edges later and a one-cycle engine
+       acknowledges stale data. A combinational path through the quad would need 5.0 + 5.0 ns of port
+       delay in a 7.142 ns period.
+     - moderate
+     - The engine keeps the quad's clock enabled and acknowledges when the quad's registered answer has
+       come back (about five cycles). No path goes through a partition from pin to pin.
+     - ``test=regport``: context reads back to back with traffic, each against the last write.
+   * - 6
+     - Reset synchronizers shift with the chains. With every flop a scan flop, the first 0 shifted through
+       the core reset synchronizer's last stage clears all sixteen core chains. The same holds for
+       ``reg_rst_n`` and chain 16.
+     - moderate
+     - Every synchronized reset is forced inactive while ``scan_en`` is high. Reset synchronizer flops and
+       the first stages of crossing synchronizers stay out of the chains.
+     - Scan shift simulation through every chain on the final netlists. ``signoff`` crossings in ``shift``.
+   * - 7
+     - The handshake budgets were stated as 4.0 and 4.4 ns, the whole windows, although H's setup and the 5%
+       derate take about 0.5 and 0.2 ns from them.
+     - moderate
+     - Budgets restated as windows with their logic share (3.5 and 4.2 ns).
+     - Placed timing of the top, as in 4.
+   * - 8
+     - The throughput bar is the theoretical peak. 71.68 Gb/s is exactly 512 bits at 140 MHz, so a figure
+       counted from first acceptance to last return (1,006 cycles for 1,000 reads) reads 71.25 Gb/s.
+     - moderate
+     - The figure is the commands accepted per cycle over a steady window after the first return, times
+       512 bits, over the clock period.
+     - ``test=workload`` prints ``FIGURE throughput_gbps``, checked by ``signoff`` against 71.68.
+   * - 9
+     - Circular addresses outside twice the length. Base 250, length 10 and offset 25 give address 9,
+       outside the window.
+     - minor
+     - The interface description states the one-wrap rule and what larger offsets give.
+     - ``test=private`` with offsets up to 255.
+   * - 10
+     - West-edge pins are tight. About 80 register-port and status pins fit the 25 um channel mouth only at
+       one pin per track on Metal3 and Metal5.
+     - minor
+     - Pins on both layers at the channel mouth, wires in the channel. The pin script reports the tracks it
+       used.
+     - Top placement and global route of the channel, in the run record.
+   * - 11
+     - The return skid has no margin. With the hold registered once in the top and once in the quad, two
+       returns arrive after the hold is set, and a third is already on its way while the read return
+       register stalls.
+     - minor
+     - The skid is derived from the hold loop: three entries behind the read return register, and two in
+       each quad return queue.
+     - ``test=backpressure`` with ``rd_ready`` toggling every cycle and low for long spells. Murphi model
+       ``lmu_pipeline`` (a skid of two and a return queue of one both overflow).
+   * - 12
+     - The ``cmd_ready`` budget and the clock insertion delay. H launches ``cmd_ready`` when the clock
+       reaches it, about one insertion delay after the clock pin. If the 2.5 ns output delay counted from the
+       clock pin, the 4.43 ns window would lose that delay and the conflict logic would no longer fit.
+     - moderate
+     - The port budgets count from the mean clock arrival at the registers, so the constraints remove the
+       insertion delay from every port window and only the skew from the mean remains. The design also
+       registers ahead of H what it can (bank bits, address equality, the issue decision).
+     - Placed and routed timing of the top with propagated clocks. ``signoff`` port budgets and skew at
+       port registers.
+   * - 13
+     - A core reset during a context access in progress. The access is on the quad's ``cfg_`` bus, the core
+       reset clears the quad and the top's capture register, and the engine waits for an answer that never
+       comes, so the register port hangs.
+     - serious
+     - The engine's progress returns to idle with the core reset while the request and acknowledge levels
+       stay. The access starts again after the reset and is performed once, after it.
+     - ``test=reset_core`` with a context access in progress. Murphi model ``lmu_regport``.
+   * - 14
+     - An asynchronous ``reg_rst_n`` cuts off core-side writes. If the register reset cleared the core-side
+       handshake flops asynchronously, a context write on a quad's bus would be cut half-way, and a short
+       pulse could clear the core side without the register side noticing.
+     - serious
+     - The assertion is caught by a reset synchronizer in ``clk`` and delivered synchronously. A started
+       access finishes, with the address and data it captured at its start, without an acknowledge, and
+       the core side clears before the register side leaves reset.
+     - ``test=reset_reg`` during a context access and a pattern write, with a request in the first cycle
+       after. Murphi model ``lmu_regport``.
+   * - 15
+     - A core reset in mid-traffic can disturb SRAM words. An asynchronous reset can cut an SRAM cycle, so
+       the word being written, and possibly others, may change.
+     - moderate
+     - None in hardware. The interface description states that bank contents are undefined after a core
+       reset, and the reference model does the same.
+     - ``test=reset_core``: only words written since the last core reset are checked.

@@ -1,0 +1,327 @@
+desman-lmu plan
+===============
+
+desman-lmu is the local memory and shuffle unit of the sonar beamformer. Sixteen lanes share sixteen
+256 x 32 single-port banks, one bank per lane, and the unit takes one 16-word access a cycle at 140 MHz
+(71.68 Gb/s). Private accesses go from each lane to its own bank through a circular address unit. Vector
+accesses cross a four-stage butterfly, so that lane i reaches the bank that a stored pattern names. A
+register port on its own 25 MHz clock loads the pattern table and the contexts of the address units.
+
+The unit is built hierarchically on IHP SG13G2. The lane quad ``lmu_quad`` is hardened once and placed four
+times (``u_quad0`` to ``u_quad3``). The top ``desman_lmu`` holds the spine logic between the four copies.
+What you see at the ports and registers is specified in the interface description. This plan gives the
+structure, the pipeline, the floorplan, the clocking and the budgets that the implementation follows.
+
+Levels and units
+----------------
+
+Quad q holds lanes 4q to 4q + 3 and banks 4q to 4q + 3.
+
+=====================  ===============  ===========================================================
+unit                   level            holds
+=====================  ===============  ===========================================================
+``lmu_cmd_port``       top              command register H, pattern read, address compares
+``lmu_scheduler``      top              pass choice, pending mask, queue count, hold, partition
+                                        clock enables, status
+``lmu_pattern_table``  top              32 x 64-bit pattern table
+``lmu_xbar_stage``     top and quad     one butterfly stage, forward or return, by stride
+``lmu_return_port``    top              pass-settings queue, assembly register, read return register,
+                                        skid
+``lmu_reg_port``       top              ``reg_clk`` front end, crossings, core-side access engine
+``lmu_addr_unit``      quad, per lane   eight contexts and the circular address
+``lmu_req_queue``      quad, per lane   request queue with bypass, ``REQ_DEPTH`` entries
+``lmu_ret_queue``      quad, per lane   return queue with bypass, two entries
+``lmu_bank``           quad, per lane   bank port arbitration, SRAM enables, read capture register
+``lmu_sram_256x32``    quad, per lane   wrapper of ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+``lmu_clock_gate``     both             wrapper of ``sg13g2_slgcp_1``
+``lmu_sync``           both             two-stage synchronizer
+``lmu_reset_sync``     both             reset synchronizer, inactive while ``scan_en`` is high
+=====================  ===============  ===========================================================
+
+The quad was planned at about 14,000 cells and the top at about 16,000, 72,000 cells in all with the
+16 SRAMs. ``REQ_DEPTH`` was planned at 4, to be set from 2 to 6 after trial synthesis so that the quad comes
+nearest 14,000 cells. Every depth gave fewer cells (about 5,100 at 2, 5,200 at 4 and 6,400 at 6 in the
+first generic synthesis), and the count rises with depth, so ``REQ_DEPTH`` is 6. The depth does not change
+the peak rate, because the queues are bypassed while the pipeline flows. The first mapped quad at depth 4
+had 7,990 cells (2,019 flops) after synthesis and 11,137 after placement, and the top about 22,200 cells.
+
+Pipeline
+--------
+
+Acceptance is edge e0. The command register H is the port register. Ahead of H only the pattern's 64 bank
+bits are read and the 120 pairwise address-equality bits are formed. The conflict terms and the pass choice
+are formed from H in its own cycle.
+
+=====  ======  =================================================================================
+edge   level   what is captured, and what happens in the following cycle
+=====  ======  =================================================================================
+e0     top     H takes the command. The scheduler chooses the pass and drives ``cmd_ready``
+e1     top     forward register. Top butterfly stages (strides 8 and 4) and wires to the quads
+e2     quad    quad input register. Quad stages (strides 2 and 1), address unit, request queue
+               bypass or write
+e3     quad    the bank SRAM captures address, data and enables
+e4     quad    read capture register at the SRAM output pins
+e5     quad    quad output register, loaded from the return queue or the capture register. Wires
+               to the top return stages
+e6     top     assembly register or read return register. ``rd_valid`` rises
+=====  ======  =================================================================================
+
+A private load returns 6 cycles after acceptance, a vector load of P passes 6 + P - 1 cycles after. Every
+forward switch records its setting, which follows the pass and sets the mirrored switch of the return
+butterfly. The quad's settings travel with the pass through the request queue and the bank pipeline. The
+top's go into the pass-settings queue with the lane mask, the last-pass flag and the tag.
+
+Every pass takes one slot in every lane's request queue and, for reads, in every lane's return queue. One
+hold stops all sixteen banks and all return queues together, so the queues stay in step and the scheduler
+keeps one exact count. The hold is registered from ``rd_valid & !rd_ready`` in the top at edge c + 1 for a
+stall in cycle c and captured by the quads at edge c + 2.
+
+The scheduler counts the passes in the quad input registers and request queues. From that count, the
+forward register and both hold registers it forms the number of passes still queued after the next two
+edges.
+It issues while the hold is up and that number is below ``REQ_DEPTH``, and while the hold is down only when
+that number is zero. The queues therefore fill under a hold, and after it the next pass issues only into
+empty queues, so the bypass and the 6-cycle latency come back. The decision is held in a register, so
+``cmd_ready`` depends on registers only.
+
+Sizes derived from the hold loop:
+
+* Request queue, ``REQ_DEPTH`` entries, at least 2: two passes are in flight (forward register and quad
+  input register) when the registered hold reaches the quads.
+* Return queue, 2 entries: a bank access reaches the capture register two edges later, so the two passes
+  that the banks took in the two cycles before the hold arrived are still coming. The two cycles after the
+  hold falls, in which no new pass reaches the capture register, empty it again.
+* Skid behind the read return register, 3 entries: the quad output register delivers data loaded at edges
+  c, c + 1 and c + 2 to the top at edges c + 1, c + 2 and c + 3, while the read return register is still
+  full at c + 1. Let O be the returns held in the top and F those committed to arrive at the next three
+  edges. While the read return register is full, every cycle either delivers a return or raises the hold,
+  which removes one arrival four edges later, so O + F never exceeds four.
+* Pass-settings queue, ``REQ_DEPTH`` + 4 entries (10 at depth 6): at most ``REQ_DEPTH`` + 1 passes are
+  between the forward register and the banks, and at most three between a bank and the quad output
+  register.
+
+The pipeline model confirms the return queue and skid counts: with a return queue of one or a skid of two
+it finds an overflow. It also shows that the exact latency is back for a read accepted
+``REQ_DEPTH`` + 1 cycles after the last stall and not one cycle earlier, at ``REQ_DEPTH`` 2, 3, 4 and 6.
+The interface description states that bound.
+
+Register port and reset domains
+-------------------------------
+
+The register port runs a four-phase handshake in the ``reg_clk`` domain. The request level crosses into
+``clk`` through a two-stage synchronizer, the core-side engine performs the access, and an acknowledge level
+crosses back. Address, write data and read data stay in holding registers without reset while their level is
+up, so they cross as qualified data. The engine copies the request into ``clk`` registers when it starts, and
+a pattern access is done in the following cycle. A context access goes over the registered ``cfg_`` bus of the
+addressed quad. The top loads ``cfg_valid`` at edge a, the quad captures it at a + 1 and answers at a + 2, and
+the top captures the answer at a + 3. The engine keeps that quad's clock enabled from a until the answer is
+back. A context write first waits until H is free once, so that a command accepted before the request uses the
+old context.
+
+All handshake state, the core-side request synchronizer and acknowledge level included, belongs to the
+register port's reset domain. ``rst_n`` only stops the engine from starting and returns an access in
+progress to idle, so a request pending across a core reset is performed once, after it. ``reg_rst_n``
+resets the register side asynchronously. It reaches the core side through a reset synchronizer in ``clk``,
+which catches any pulse, and a second synchronizer that delivers it to the engine synchronously, so an
+access already on a quad's bus is finished and never cut. That access is not acknowledged, and the core
+side clears its acknowledge level within four ``clk`` edges, before the register side leaves reset two
+``reg_clk`` edges after the release. This ordering requires ``clk`` at four times the frequency of
+``reg_clk`` or more (5.6 times in operation).
+
+The engine captures the request's address and data in ``clk`` registers when it starts. The register port
+model was run with each reset pulsed at any point. It confirms that a core reset must not clear the
+acknowledge level and that an abandoned access must not be acknowledged. It also shows why the capture is
+needed: a context write abandoned while it waits for H, if it read the holding registers only when sent,
+would take its address and data from the next request, which the front end loads into the same holding
+registers after the reset.
+
+Floorplan
+---------
+
+The die holds two partition pairs on either side of a central spine that runs north to south:
+``u_quad0`` north-west, ``u_quad1`` south-west, ``u_quad2`` north-east and ``u_quad3`` south-east. The west
+pair is placed MY, so the pins of every copy face the spine. The gap between the north and south partitions
+is 25 um and the gap to the die edge about 10 um (10.08 um east and west, 11.34 um north and south, on the
+site and row grid).
+
+The spine is about 850 um wide. Three things set it:
+
+* the north-south buses, about 1,400 wires at the worst cut on Metal2 and Metal4, which use about 40% of
+  the 3,540 tracks of the two layers (0.48 um pitch) before the grid's via stacks,
+* the north-edge pin field of about 1,200 pins in lane order (lane 0 west), one pin in about three tracks
+  on Metal2 and Metal4,
+* about 6,000 top flops with their logic.
+
+The command register, pattern table, scheduler, forward register, top butterfly stages and read return
+register form one cluster in the north half of the spine, so each quad is reached by its own
+point-to-point bus of about 350 wires. The register port, status and reset logic sit at the west side of
+the spine near mid-height. Their pins, about 80, are on the west edge where the channel between ``u_quad0``
+and ``u_quad1`` meets it, on Metal3 and Metal5, and their wires run in that 25 um channel (118 tracks on
+the two layers). ``clk`` enters at the north edge of the spine, ``rst_n`` and the scan ports at its south
+edge, and ``reg_clk`` and ``reg_rst_n`` on the west edge with the register port.
+
+The partition is a rectangle at 52% utilization, counting standard cells and SRAMs over the core, with every
+pin on the spine edge (west in the master). The four SRAMs lie in two rows of two along the north edge (R0)
+and the south edge (MX), so their pins on the long edge face the centre band, where the lanes' logic runs
+east from the pins. The clock pin is at the middle of the spine edge, so the top's four clock branches are
+equal.
+
+Partition signals use Metal1 to Metal5, with the grid on Metal5 and TopMetal1. Metal5 straps cross the
+SRAMs' Metal4 supply pins, and the supply pins of the partition are on TopMetal1. Top signals use Metal2 to
+Metal5, with the grid on TopMetal1 and TopMetal2. The top joins each partition's TopMetal1 from TopMetal2.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The partition is sized at floorplan time from its synthesized netlist: cells and the cost of their scan
+flops, with 12% for what buffering, tie cells and repair add up to placement, plus the SRAMs, over 52%.
+Its height is held at 900 um by the spine, and its width follows from the area, but never falls below two
+SRAMs with their 20 um gap and 10 um halo. The table gives the plan's estimate, the first placed partition
+at ``REQ_DEPTH`` 4 and a placement trial at 6, the depth of the design.
+
+=====================  ==========================================  ==============  ==============  ==============
+item                   derivation                                  plan            placed at 4     trial at 6
+                                                                   (estimate)
+=====================  ==========================================  ==============  ==============  ==============
+SRAM area per quad     4 x 49,488.5 um² (416.64 x 118.78 um each)  197,954 um²     197,954 um²     197,954 um²
+cells per quad         after scan and repair                       14,000          11,137          12,711
+cell area per quad     from the core at 52%                        240,000 um²     207,000 um²     238,000 um²
+partition core         (cells + SRAMs) / 0.52, 892.08 um high      0.84 mm²        869.28 um wide  939.84 um wide
+partition outline      core and margins                            940 x 900 um    878.88 x        949.44 x
+                                                                                   899.64 um       899.64 um
+SRAM row, width floor  2 x 416.64 + 20 + 10 um                     863.28 um       863.28 um       863.28 um
+logic band             900 - 2 x 118.78 um                         662 um          662 um          662 um
+die width              2 x partition + 850 + 2 x 10.08 um          2,750 um        2,628 um        2,769 um
+die height             2 x partition + 25 + 2 x 11.34 um           1,848 um        1,848 um        1,848 um
+partition signal pins  on the 900 um spine edge                    about 375       363
+=====================  ==========================================  ==============  ==============  ==============
+
+The SRAM row sets a floor of 863.28 um on the core width, so a smaller netlist shrinks the partition's
+height rather than its width.
+
+=======================  ============================================================  ==============
+margin                   derivation                                                    result
+=======================  ============================================================  ==============
+IR drop                  3% of 1.2 V per rail, 1.5% in the partition, 1.5% at the top  18 mV each
+return skid              see Pipeline                                                  3 entries
+return queue             see Pipeline                                                  2 entries
+=======================  ============================================================  ==============
+
+The static IR drop of the two levels adds, so the limit of 3% is shared out as 1.5% at each level, and each
+level is signed off against its own share.
+
+Clocking
+--------
+
+``clk`` enters at the north edge of the spine. Each partition's clock is gated at its root by
+``lmu_clock_gate`` beside the partition's clock pin, with ``scan_en`` as the gate's test enable. The
+scheduler drives the enable ``ctl_clk_en`` from a top register, high one cycle before a pass reaches the
+quad and while anything of it is in flight, and the register port holds it high while a context access is
+pending. The enable path runs from the top register to the gate, which sees the clock at the partition's
+clock pin, ahead of the partition's registers by the partition's insertion delay. Its window is shorter than
+the other partition inputs by that delay, so the gate must stay beside the clock pin. The enable timing was
+worked for an insertion delay up to about 1.7 ns, and the partition's tree is expected near 1.0 ns (first
+estimate). Top registers are gated by their own enables.
+
+The top's tree starts the four partition clock pins earlier by the partitions' own insertion delay, so that
+partition and top registers are balanced. All four branches are equal, because the clock pin is at the same
+place on every copy and the copies are placed symmetrically about the spine.
+
+The core reset is synchronized once in the top (``lmu_reset_sync`` on ``clk``) and distributed from one
+register per quad, so all four quads leave reset in the same cycle as the top's command port. It is a timed
+reset, checked for recovery and removal at every flop. ``reg_rst_n`` is synchronized into ``reg_clk`` for
+the register side and into ``clk`` for the core side of the register port.
+
+Scan
+----
+
+Scan uses ``sg13g2_sdfrbpq`` flops, with ``scan_en`` as the test enable of every clock gate. Every
+synchronized reset is forced inactive while ``scan_en`` is high, inside ``lmu_reset_sync``, and the reset
+synchronizers' own flops and the first stages of crossing synchronizers stay out of the chains. Each quad
+has four chains (``scan_in[3:0]``). The top joins chain k of quad q with a top segment into port chain
+4q + k, and chain 16 holds the ``reg_clk`` domain. The ``shift`` mode runs both clocks at 40 ns.
+
+The first mapped quad has 2,019 flops at ``REQ_DEPTH`` 4, about 500 for each of its chains. With a top
+segment of about 375 flops (6,000 top flops, a first estimate) the core chains are about 900 flops long, and
+a full shift at 40 ns takes about 36 us.
+
+Timing budgets
+--------------
+
+The windows are the period less the port delay and 0.21 ns of uncertainty, at the slow corner (1.08 V,
+125 C). Setup and 5% OCV come out of them. The port budgets count from the mean clock arrival at the port
+registers, so the clock tree's insertion delay is not taken from the windows, and only the skew of each
+register from the mean remains.
+
+==========================================  ===========  =====================================================
+path                                        window       note
+==========================================  ===========  =====================================================
+``cmd_*`` pins to H, through the pattern    4.03 ns      about 3.5 ns of logic and wire after setup and OCV
+read and address compares
+``rd_ready`` to the hold and return         4.03 ns      hold register, read return register and skid
+registers                                                control, the scheduler's issue register
+H to ``cmd_ready``, through the conflict    4.43 ns      about 4.2 ns after OCV, a 4-bit compare, an AND-OR
+terms and pass choice                                    over 120 pairs and the queue state
+read return register to ``rd_*``            3.73 ns      register to pin
+status registers to ``status_*``            3.03 ns      through the west channel
+SRAM ``A_CLK`` to ``A_DOUT`` (5.1 to 5.3    6.93 ns      about 1.2 ns left, no logic in between
+ns) into the capture register
+SRAM address and data hold (0.85 ns)        hold         one delay cell at each bank input
+top register to partition input register,   5.0 ns top,  registered on both sides, the top has 70% of the
+and back                                    1.93 ns      period and no path crosses a partition pin to pin
+                                            quad
+register port inputs and outputs            19.79 ns     20 ns, half the 40 ns period, as port delay
+==========================================  ===========  =====================================================
+
+Partition ports
+---------------
+
+Every quad input except ``ctl_clk_en`` and ``rst_n`` is captured in a quad input register, and every output
+comes from a quad output register.
+
+==================  ======  =====  ==============================================================
+group               dir     bits   content
+==================  ======  =====  ==============================================================
+``req_``            in      178    pass, write, vector, microthread, access mask, bank bits 1:0,
+                                   addresses and write data of four positions
+``ret_``            out     132    read data and valid of four positions
+``cfg_``            in      23     context access: valid, write, lane, microthread, data
+``cfg_``            out     17     access done and read data
+``ctl_``            in      2      hold and clock enable
+``scan_``           in/out  5/4    enable, four chain inputs and outputs
+``clk``, ``rst_n``  in      2      clock, timed core reset
+==================  ======  =====  ==============================================================
+
+In all the quad has 209 inputs besides the clock and 153 outputs. The four quads are in lockstep, so the
+top takes the ``ret_valid`` bit of quad 0's first position as the arrival of a pass.
+
+Verification plan
+-----------------
+
+The specification and the reference model come before the RTL, and the self-checking top-level testbench
+is written from the interface description by someone other than the RTL's author. The quad is tested where
+it stands, inside the top.
+
+=======================  ===================================================================================
+run or check             covers
+=======================  ===================================================================================
+bench ``workload``       one command a cycle, exact latency, throughput figure, activity for power
+bench ``private``        contexts and the circular address, offsets up to 255
+bench ``patterns``       named patterns, pass counts through latency and ``cmd_ready``
+bench ``conflicts``      merges, conflicts, highest lane wins, pass count against the conflict rule
+bench ``backpressure``   hold, drain, skid, latency after the drain
+bench ``regport``        register port with traffic, context and pattern order against commands
+bench ``reset_core``     ``rst_n`` alone in traffic and at each register handshake phase
+bench ``reset_reg``      ``reg_rst_n`` alone in traffic and during register accesses
+bench ``idle``           no traffic, quiet outputs, idle power
+bench ``mixed``          random mix, coverage and mutants
+``make model``           Murphi models of the access pipeline and the register port handshake
+``signoff``              bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing,
+                         power grid, IR drop, DRC and LVS at every level
+own scripts              scan shift through every chain, four-state reset simulation, flat timing across
+                         both levels, idle power against the workload, placement against extracted delay,
+                         partition utilization, channel widths, clock skew and insertion delay
+=======================  ===================================================================================
+
+The Murphi models run outside CI. Their counterexamples are written up as directed bench cases, and the
+runs are recorded with the other runs.
