@@ -1,0 +1,70 @@
+{
+  "top": "lmu_quad",
+  "files": [
+    "rtl/lmu_pkg.sv",
+    "rtl/lmu_clock_gate.sv",
+    "rtl/lmu_sram_256x32.sv",
+    "rtl/lmu_xbar_stage.sv",
+    "rtl/lmu_addr_unit.sv",
+    "rtl/lmu_req_queue.sv",
+    "rtl/lmu_ret_queue.sv",
+    "rtl/lmu_bank.sv",
+    "rtl/lmu_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "desman_lmu_tb",
+    "files": [
+      "rtl/lmu_sync.sv",
+      "rtl/lmu_reset_sync.sv",
+      "rtl/lmu_pattern_table.sv",
+      "rtl/lmu_cmd_port.sv",
+      "rtl/lmu_scheduler.sv",
+      "rtl/lmu_return_port.sv",
+      "rtl/lmu_reg_port.sv",
+      "rtl/desman_lmu.sv",
+      "model/lmu_model.sv",
+      "tb/desman_lmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lmu_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lmu_quad/config.mk",
+    "sdc": [
+      "flow/constraints/lmu_quad.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,49 @@
+// Pattern table
+
+module lmu_pattern_table (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // register port
+  input  logic             write,
+  input  logic [5:0]       word_index,
+  input  logic [31:0]      write_data,
+  output logic [31:0]      read_data,
+
+  // command lookup
+  input  logic [4:0]       pattern,
+  output logic [15:0][3:0] pattern_bank
+);
+
+  logic [63:0][31:0] word;
+
+  // Each word has its own gate, so the table takes no clock between writes.
+  for (genvar w = 0; w < 64; w++) begin : g_word
+    localparam bit HIGH_HALF = (w % 2) == 1;
+    localparam logic [31:0] IDENTITY = HIGH_HALF ? 32'hFEDC_BA98 : 32'h7654_3210;
+    logic        word_clk;
+    logic [31:0] value;
+
+    lmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && word_index == 6'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= IDENTITY;
+      end else begin
+        value <= write_data;
+      end
+    end
+
+    assign word[w] = value;
+  end
+
+  assign pattern_bank = {word[{pattern, 1'b1}], word[{pattern, 1'b0}]};
+  assign read_data = word[word_index];
+
+endmodule
