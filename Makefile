@@ -1,18 +1,24 @@
 # desman-lmu build
 
 BUILD ?= build
-NUM_CORES ?= 6
-export NUM_CORES
+SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all ci bench signoff-function clean
+.PHONY: all ci function signoff clean
 
 all: ci
 
--include $(wildcard mk/*.mk)
+include mk/tech.mk
+include mk/lmu_quad.mk
+include mk/desman_lmu.mk
+include mk/model.mk
 
-# Run the bench through the sign-off command
-bench:
-	signoff run signoff/desman_lmu.toml --only design,bench --out $(BUILD)/signoff/bench
+# RTL, bench and mutants through the sign-off command
+function:
+	signoff run signoff/desman_lmu.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/lmu_quad.toml --only lock,design --out $(SIGNOFF_OUT)/ci-quad-design
+
+# checks of every landing
+ci: function lmu_quad-gate lmu_quad-targets lmu_quad-early desman_lmu-early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,109 @@
+# desman_lmu flow settings
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD ?= $(TOP_ROOT)/build
+TOP_TECH := $(TOP_BUILD)/tech
+TOP_HOOKS := $(TOP_ROOT)/flow/desman_lmu
+export TOP_ROOT TOP_TECH TOP_HOOKS
+
+export DESIGN_NAME = desman_lmu
+export DESIGN_NICKNAME = desman_lmu
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(TOP_TECH)/platform/ihp-sg13g2
+
+# kit and partition views
+# QUAD_VIEWS holds lmu_quad.lef and lmu_quad_slow, _fast and _typ.lib, each written in a session of its own.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+QUAD_VIEWS ?= $(TOP_BUILD)/desman_lmu/quad_views
+QUAD_LIBS := $(wildcard $(QUAD_VIEWS)/lmu_quad_slow.lib)
+export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(QUAD_VIEWS)/lmu_quad.lef
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(if $(QUAD_LIBS),$(QUAD_VIEWS)/lmu_quad_slow.lib)
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(if $(QUAD_LIBS),$(QUAD_VIEWS)/lmu_quad_fast.lib)
+export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(if $(QUAD_LIBS),$(QUAD_VIEWS)/lmu_quad_typ.lib)
+
+# Synthesis maps at the slow corner, since that is where setup is signed off.
+# It reads the partition's RTL for its ports alone, and that RTL names the
+# bank SRAM, so the SRAM's cell is read as well.
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+export LIB_FILES = $(SLOW_LIB_FILES) $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# technology set-up
+export DONT_USE_CELLS := $(shell grep -v '^\#' $(TOP_TECH)/dont_use.txt)
+export LAYER_PARASITICS_FILE = $(TOP_TECH)/setRC.tcl
+TOP_CLOCK_CELLS := $(shell grep -v '^\#' $(TOP_TECH)/clock_cells.txt)
+TOP_SYNTH_MARGIN_NS := $(shell awk '$$1 == "synthesis" { print $$2 }' $(TOP_TECH)/margins.tsv)
+
+# synthesis
+# The partition is a black box here. The units keep their hierarchy, so that
+# the floorplan finds the north cluster by instance name.
+export VERILOG_FILES := $(TOP_ROOT)/rtl/lmu_pkg.sv $(filter-out %/lmu_pkg.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = lmu_quad
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(TOP_HOOKS)/synth_partitions.tcl
+export SDC_FILE = $(TOP_ROOT)/flow/constraints/desman_lmu.func.sdc
+TOP_PERIOD_NS := 7.142
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", ($(TOP_PERIOD_NS) - $(TOP_SYNTH_MARGIN_NS)) * 1000 }')
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+# The west pair mirrored, every gap to a neighbour or the die edge within 25 um:
+# 10.08 um is 21 sites and 11.34 um three rows.
+export SPINE_WIDTH = 850
+export PARTITION_CHANNEL = 25
+export PARTITION_EDGE_GAP_X = 10.08
+export PARTITION_EDGE_GAP_Y = 11.34
+export PARTITION_KEEPOUT = 5
+export PRE_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
+export MAKE_TRACKS = $(TOP_HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_HOOKS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/scan.tcl
+export IO_CONSTRAINTS = $(TOP_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/partitions.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(TOP_HOOKS)/rows.tcl
+export PDN_TCL = $(TOP_HOOKS)/power.tcl
+export POST_PDN_TCL = $(TOP_HOOKS)/regions.tcl
+
+# regions
+# The north cluster and the west region are exclusive fences, each sized
+# from its cells at the utilization given here.
+export TOP_CLUSTER_UNITS = u_cmd_port u_scheduler u_pattern_table u_forward_high u_forward_low u_return_port
+export TOP_WEST_UNITS = u_reg_port u_core_reset
+export TOP_CLUSTER_UTILIZATION = 60
+export TOP_WEST_UTILIZATION = 45
+export TOP_WEST_WIDTH = 150
+
+# scan
+export TOP_SCAN_EXCLUDE = /(stage[12]|sync_out)\$$
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/regroup.tcl
+# Repair buffers on the buses to the partitions can start out over a
+# partition, half its width from the nearest row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
+
+# clock tree
+# The kit's Liberty limits every net to a fanout of 8, the clock included.
+export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(TOP_CLOCK_CELLS))
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,93 @@
+# lmu_quad flow settings
+
+LMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LMU_BUILD ?= $(LMU_ROOT)/build
+LMU_TECH := $(LMU_BUILD)/tech
+LMU_HOOKS := $(LMU_ROOT)/flow/lmu_quad
+export LMU_ROOT LMU_TECH LMU_HOOKS
+
+export DESIGN_NAME = lmu_quad
+export DESIGN_NICKNAME = lmu_quad
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(LMU_TECH)/platform/ihp-sg13g2
+
+# kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Synthesis maps at the slow corner, since that is where setup is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# technology set-up
+export DONT_USE_CELLS := $(shell grep -v '^\#' $(LMU_TECH)/dont_use.txt)
+export LAYER_PARASITICS_FILE = $(LMU_TECH)/setRC.tcl
+LMU_CLOCK_CELLS := $(shell grep -v '^\#' $(LMU_TECH)/clock_cells.txt)
+
+# synthesis
+export VERILOG_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(LMU_ROOT)/" + f for f in json.load(open("$(LMU_ROOT)/designs/lmu_quad.json"))["files"]))')
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(LMU_ROOT)/flow/constraints/lmu_quad.func.sdc
+LMU_PERIOD_NS := 7.142
+LMU_SYNTH_MARGIN_NS := $(shell awk '$$1 == "synthesis" { print $$2 }' $(LMU_TECH)/margins.tsv)
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", ($(LMU_PERIOD_NS) - $(LMU_SYNTH_MARGIN_NS)) * 1000 }')
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export LMU_UTILIZATION = 52
+export LMU_UTILIZATION_TOLERANCE = 2
+export LMU_CLOCK_PIN_TOLERANCE = 5
+export LMU_DIE_HEIGHT = 900
+export PRE_FLOORPLAN_TCL = $(LMU_HOOKS)/floorplan.tcl
+export MAKE_TRACKS = $(LMU_HOOKS)/tracks.tcl
+export FASTROUTE_TCL = $(LMU_HOOKS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(LMU_HOOKS)/scan.tcl
+export IO_CONSTRAINTS = $(LMU_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LMU_HOOKS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LMU_HOOKS)/keepouts.tcl
+# The SRAMs are placed by script and keep their own halo, so the stock macro placer gets none.
+export MACRO_PLACE_HALO = 0 0
+export LMU_MACRO_HALO = 10
+export PDN_TCL = $(LMU_HOOKS)/pdn.tcl
+
+# scan
+# Synchronizer flops stay plain flops, matched by instance name.
+export LMU_SCAN_EXCLUDE = \.stage[12]\y
+export LMU_SCAN_CHAINS = 4
+export LMU_SCAN_STITCHED = 0
+
+# placement
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LMU_HOOKS)/connect.tcl
+export POST_RESIZE_TCL = $(LMU_HOOKS)/place_repair.tcl
+
+# clock tree
+# The kit's Liberty limits every net to a fanout of 8, the clock included.
+export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(LMU_CLOCK_CELLS))
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# finishing
+# Decap cells next to some cells break M1.b in the kit's deck, so fill uses plain fillers.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+

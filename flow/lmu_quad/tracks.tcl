@@ -1,0 +1,10 @@
+# Routing tracks
+
+# Put the lower layers on the cells' grid (0.48 um sites, 3.78 um rows of nine 0.42 um steps), since the
+# platform's tracks miss the cell pins and slow the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# keep the kit's pitch on the grid layer
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28

@@ -1,0 +1,39 @@
+# desman_lmu top-level flow
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+TOP_WORK := $(BUILD)/desman_lmu
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/desman_lmu/base
+TOP_CONFIG ?= $(CURDIR)/flow/desman_lmu/config.mk
+
+# Every run of the top's flow keeps to four threads.
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(abspath $(TOP_WORK)) TOP_BUILD=$(abspath $(BUILD)) NUM_CORES=4 OMP_NUM_THREADS=4
+
+# flow stages
+.PHONY: desman_lmu-synth desman_lmu-floorplan desman_lmu-place
+desman_lmu-synth: tech
+	$(TOP_FLOW) synth
+
+desman_lmu-floorplan: tech
+	$(TOP_FLOW) floorplan
+
+desman_lmu-place: tech
+	$(TOP_FLOW) place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
+
+# early sign-off on the synthesized netlist
+.PHONY: desman_lmu-early
+desman_lmu-early: desman_lmu-synth
+	signoff run signoff/desman_lmu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/early
+
+# layout pictures of a stage, for example make desman_lmu-picture TOP_STAGE=2_floorplan
+TOP_STAGE ?= 3_place
+.PHONY: desman_lmu-picture
+desman_lmu-picture:
+	mkdir -p $(TOP_WORK)/pictures
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/picture.tcl RUN_LOG_NAME_STEM=picture_$(TOP_STAGE) \
+		TOP_PICTURE_ODB=$(abspath $(TOP_RESULTS)/$(TOP_STAGE).odb) \
+		TOP_PICTURE=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE).png) \
+		TOP_PICTURE_DENSITY=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE)_density.png)

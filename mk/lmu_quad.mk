@@ -1,0 +1,109 @@
+# lmu_quad partition flow
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+QUAD_WORK := $(BUILD)/lmu_quad
+QUAD_RESULTS := $(QUAD_WORK)/results/ihp-sg13g2/lmu_quad/base
+QUAD_CONFIG ?= $(CURDIR)/flow/lmu_quad/config.mk
+
+# Every run of the flow keeps to six threads.
+QUAD_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(QUAD_CONFIG) \
+	WORK_HOME=$(abspath $(QUAD_WORK)) LMU_BUILD=$(abspath $(BUILD)) NUM_CORES=6 OMP_NUM_THREADS=6
+
+# flow stages
+.PHONY: lmu_quad-synth lmu_quad-floorplan lmu_quad-global-place lmu_quad-place
+lmu_quad-synth: tech
+	$(QUAD_FLOW) synth
+
+lmu_quad-floorplan: tech
+	$(QUAD_FLOW) floorplan
+
+lmu_quad-global-place: tech
+	$(QUAD_FLOW) 3_3_place_gp
+
+lmu_quad-place: tech
+	$(QUAD_FLOW) place
+	cp $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/placed.odb
+	cp $(QUAD_RESULTS)/3_place.sdc $(QUAD_WORK)/placed.sdc
+
+# restart from a stage whose hooks or settings changed
+.PHONY: lmu_quad-redo-floorplan lmu_quad-redo-place
+lmu_quad-redo-floorplan: tech
+	$(QUAD_FLOW) clean_floorplan clean_place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-place
+
+lmu_quad-redo-place: tech
+	$(QUAD_FLOW) clean_place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-place
+
+# own checks on the placed design
+.PHONY: lmu_quad-gate lmu_quad-targets
+lmu_quad-gate: lmu_quad-global-place
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/gate.tcl RUN_LOG_NAME_STEM=gate
+
+lmu_quad-targets: lmu_quad-place
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/targets.tcl RUN_LOG_NAME_STEM=targets
+
+# abstract for the top, one corner a session; from the placed design until the block is routed
+QUAD_ABSTRACT_SOURCE ?= 3_place
+.PHONY: lmu_quad-abstract
+lmu_quad-abstract: lmu_quad-place
+	$(foreach corner,fast typ slow,$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lmu_quad/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) LMU_ABSTRACT_SOURCE=$(QUAD_ABSTRACT_SOURCE) &&) true
+
+# placed timing, layout picture and early sign-off
+.PHONY: lmu_quad-timing lmu_quad-picture lmu_quad-early
+lmu_quad-timing: lmu_quad-place
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
+
+lmu_quad-picture: lmu_quad-place
+	mkdir -p $(QUAD_WORK)/pictures
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/picture.tcl RUN_LOG_NAME_STEM=picture \
+		LMU_PICTURE=$(abspath $(QUAD_WORK)/pictures/lmu_quad_placed.png)
+
+lmu_quad-early: lmu_quad-place
+	signoff run signoff/lmu_quad.toml --early $(QUAD_WORK)/placed.odb --out $(QUAD_WORK)/early
+
+# Each own check must fail on its bad input in tests/cases, with the finding that the case is about.
+QUAD_LOGS := $(QUAD_WORK)/logs/ihp-sg13g2/lmu_quad/base
+case_gate_unmatched := LMU_CHECK_SDC=$(CURDIR)/tests/cases/gate_unmatched.sdc
+case_gate_unconstrained := LMU_CHECK_SDC=$(CURDIR)/tests/cases/gate_unconstrained.sdc
+case_gate_macro_overlap := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/gate_macro_overlap.tcl
+case_gate_open_supply := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/gate_open_supply.tcl
+case_gate_sram_shifted := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/gate_sram_shifted.tcl
+finding_gate_unmatched := gate: FAIL sdc
+finding_gate_unconstrained := gate: FAIL constraints
+finding_gate_macro_overlap := gate: FAIL macros
+finding_gate_open_supply := gate: FAIL supply
+finding_gate_sram_shifted := gate: FAIL supply
+GATE_CASES := gate_unmatched gate_unconstrained gate_macro_overlap gate_open_supply gate_sram_shifted
+case_targets_wrong_layers := DESIGN_CONFIG=$(CURDIR)/tests/cases/targets_wrong_layers.mk
+case_targets_stitched := DESIGN_CONFIG=$(CURDIR)/tests/cases/targets_stitched.mk
+case_targets_utilization := DESIGN_CONFIG=$(CURDIR)/tests/cases/targets_utilization.mk
+case_targets_clock_pin := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_clock_pin.tcl
+case_targets_macro_flip := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_macro_flip.tcl
+case_targets_halo := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_halo.tcl
+finding_targets_wrong_layers := targets: FAIL layers
+finding_targets_stitched := targets: FAIL chains
+finding_targets_utilization := targets: FAIL utilization
+finding_targets_clock_pin := targets: FAIL pins
+finding_targets_macro_flip := targets: FAIL orientation
+finding_targets_halo := targets: FAIL keep-out
+TARGET_CASES := targets_wrong_layers targets_stitched targets_utilization targets_clock_pin targets_macro_flip targets_halo
+
+.PHONY: lmu_quad-check-cases $(addprefix lmu_quad-case-,$(GATE_CASES) $(TARGET_CASES))
+lmu_quad-check-cases: $(addprefix lmu_quad-case-,$(GATE_CASES) $(TARGET_CASES))
+
+$(addprefix lmu_quad-case-,$(GATE_CASES)): lmu_quad-case-%: lmu_quad-global-place
+	@echo "case $*: the gate must report '$(finding_$*)'"
+	-$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/gate.tcl RUN_LOG_NAME_STEM=case_$* $(case_$*)
+	@grep -q "^gate: FAILED" $(QUAD_LOGS)/case_$*.log || { echo "case $*: the gate did not fail"; exit 1; }
+	@grep -q "^$(finding_$*)" $(QUAD_LOGS)/case_$*.log || { echo "case $*: the gate failed without '$(finding_$*)'"; exit 1; }
+	@echo "case $*: failed as it must"
+
+$(addprefix lmu_quad-case-,$(TARGET_CASES)): lmu_quad-case-%: lmu_quad-place
+	@echo "case $*: the target check must report '$(finding_$*)'"
+	-$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/targets.tcl RUN_LOG_NAME_STEM=case_$* $(case_$*)
+	@grep -q "^targets: FAILED" $(QUAD_LOGS)/case_$*.log || { echo "case $*: the target check did not fail"; exit 1; }
+	@grep -q "^$(finding_$*)" $(QUAD_LOGS)/case_$*.log || { echo "case $*: the target check failed without '$(finding_$*)'"; exit 1; }
+	@echo "case $*: failed as it must"
