@@ -14,7 +14,7 @@ include mk/model.mk
 
 # RTL, bench and mutants through the sign-off command
 function:
-	signoff run signoff/desman_lmu.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/desman_lmu.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 	signoff run signoff/lmu_quad.toml --only lock,design --out $(SIGNOFF_OUT)/ci-quad-design
 
 # checks of every landing

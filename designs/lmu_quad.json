@@ -44,7 +44,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=private +seed=2",
+      "+test=patterns +seed=3",
+      "+test=conflicts +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=regport +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_reg +seed=8",
+      "+test=idle +seed=9",
+      "+test=mixed +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -168,16 +168,6 @@ package lmu_model_pkg;
       return result;
     endfunction
 
-    // forget words that a command may or may not have written
-    function void forget(command_t command);
-      logic [3:0] bank [LANES];
-      logic [7:0] word [LANES];
-      route(command, bank, word);
-      for (int lane = 0; lane < LANES; lane++)
-        if (command.mask[lane] && command.write)
-          defined[bank[lane]][word[lane]] = 1'b0;
-    endfunction
-
     // register write
     function void reg_write(logic [7:0] address, logic [31:0] data);
       if (address < 8'h80) begin

@@ -81,8 +81,9 @@ module desman_lmu (
   // command register, scheduler and forward register
   logic                      load;
   logic                      h_write;
+  logic                      h_vector;
   logic [15:0][3:0]          h_bank;
-  logic [119:0] h_addr_equal;
+  logic [119:0]              h_addr_equal;
   logic                      h_free;
   logic                      issue;
   logic [15:0]               issue_lanes;
@@ -115,6 +116,7 @@ module desman_lmu (
     .pattern_bank (pattern_bank),
     .load         (load),
     .h_write      (h_write),
+    .h_vector     (h_vector),
     .h_bank       (h_bank),
     .h_addr_equal (h_addr_equal),
     .issue        (issue),
@@ -140,6 +142,7 @@ module desman_lmu (
     .cmd_ready            (cmd_ready),
     .load                 (load),
     .h_write              (h_write),
+    .h_vector             (h_vector),
     .h_bank               (h_bank),
     .h_addr_equal         (h_addr_equal),
     .h_free               (h_free),

@@ -49,16 +49,23 @@ module lmu_addr_unit (
   logic [15:0] selected;
   logic [7:0]  base;
   logic [7:0]  length;
-  logic [8:0]  difference;
   logic        wrap;
-  logic [7:0]  window_offset;
+  logic [7:0]  plain_sum;
+  logic [7:0]  save_sum;
+  logic [6:0]  save_carry;
+  logic [7:0]  wrapped_sum;
 
   assign selected = context_word[thread];
   assign base = selected[7:0];
   assign length = selected[15:8];
-  assign difference = {1'b0, offset} - {1'b0, length};
-  assign wrap = !difference[8] & (length != 8'd0);
-  assign window_offset = wrap ? difference[7:0] : offset;
-  assign address = vector ? offset : base + window_offset;
+  assign wrap = (offset >= length) & (length != 8'd0);
+
+  // Form both sums side by side, the wrapped one through a carry-save level, so that only one
+  // adder lies between the context and the bank in the e2 cycle.
+  assign plain_sum = base + offset;
+  assign save_sum = base ^ offset ^ ~length;
+  assign save_carry = (base[6:0] & offset[6:0]) | (base[6:0] & ~length[6:0]) | (offset[6:0] & ~length[6:0]);
+  assign wrapped_sum = save_sum + {save_carry, 1'b1};
+  assign address = vector ? offset : (wrap ? wrapped_sum : plain_sum);
 
 endmodule

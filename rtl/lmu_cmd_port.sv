@@ -15,9 +15,10 @@ module lmu_cmd_port (
   input  logic                      load,
 
   // held command
+  output logic                      h_vector,
   output logic                      h_write,
   output logic [15:0][3:0]          h_bank,
-  output logic [119:0] h_addr_equal,
+  output logic [119:0]              h_addr_equal,
 
   // pass
   input  logic                      issue,
@@ -44,19 +45,11 @@ module lmu_cmd_port (
     end
   end
 
-  // route private commands straight to their own banks
-  logic [15:0][3:0] bank_in;
-
-  for (genvar i = 0; i < 16; i++) begin : g_bank
-    assign bank_in[i] = cmd_op[1] ? pattern_bank[i] : 4'(i);
-  end
-
   // command register H
-  logic             command_clk;
-  logic             h_vector;
-  logic [2:0]       h_thread;
-  logic [5:0]       h_tag;
-  logic [15:0][7:0] h_addr;
+  logic              command_clk;
+  logic [2:0]        h_thread;
+  logic [5:0]        h_tag;
+  logic [15:0][7:0]  h_addr;
   logic [15:0][31:0] h_wdata;
 
   lmu_clock_gate u_command_gate (
@@ -71,10 +64,17 @@ module lmu_cmd_port (
     h_write <= cmd_op[0];
     h_thread <= cmd_thread;
     h_tag <= cmd_tag;
-    h_bank <= bank_in;
+    h_bank <= pattern_bank;
     h_addr_equal <= addr_equal;
     h_addr <= cmd_addr;
     h_wdata <= cmd_wdata;
+  end
+
+  // route private commands straight to their own banks
+  logic [15:0][3:0] route_bank;
+
+  for (genvar i = 0; i < 16; i++) begin : g_bank
+    assign route_bank[i] = h_vector ? h_bank[i] : 4'(i);
   end
 
   // forward register
@@ -102,7 +102,7 @@ module lmu_cmd_port (
     fwd_thread <= h_thread;
     fwd_tag <= h_tag;
     fwd_lanes <= issue_lanes;
-    fwd_bank <= h_bank;
+    fwd_bank <= route_bank;
     fwd_addr <= h_addr;
     fwd_wdata <= h_wdata;
   end

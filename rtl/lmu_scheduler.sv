@@ -13,9 +13,10 @@ module lmu_scheduler #(
   output logic                         load,
 
   // held command
+  input  logic                         h_vector,
   input  logic                         h_write,
   input  logic [15:0][3:0]             h_bank,
-  input  logic [119:0]    h_addr_equal,
+  input  logic [119:0]                 h_addr_equal,
   output logic                         h_free,
 
   // pass to the forward register
@@ -57,10 +58,11 @@ module lmu_scheduler #(
         logic link_equal;
         logic merge;
 
-        // paths meet after the stage that sets bank bit SPLIT
+        // Paths meet after the stage that sets bank bit SPLIT. Private commands hold raw pattern
+        // bits in H but route straight, so they never conflict.
         assign link_equal = h_bank[i][3:SPLIT] == h_bank[j][3:SPLIT];
         assign merge = (h_bank[i] == h_bank[j]) & h_addr_equal[PAIR] & !h_write;
-        assign conflict_below[j][i] = link_equal & !merge;
+        assign conflict_below[j][i] = h_vector & link_equal & !merge;
       end else begin : g_none
         assign conflict_below[j][i] = 1'b0;
       end

@@ -31,3 +31,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+# resets: asserted at once, released through a synchronizer in each clock
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "outside pins, asynchronous by the specification"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "every synchronized reset is forced inactive while scan_en is high"
+
+# register-port handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_port.ack_level"]
+reason = "four-phase handshake: request and acknowledge levels cross through two flops"
+
+# data held stable while its level is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.read_hold"]
+reason = "address, write data and read data are held while the request or acknowledge level is up"

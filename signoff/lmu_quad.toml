@@ -20,14 +20,23 @@ sdc = ["flow/constraints/lmu_quad.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# partition budgets: the top keeps 70% of the period on every port
+# partition budgets
+# The root clock gate's enable is launched near the partition's clock pin, so its path is short by
+# the partition's insertion delay. It keeps the half-period budget of every other port.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 70.0]
-output_pct = [0.0, 70.0]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# registered on both sides: the top keeps 70% of the period
+[[timing.port]]
+name = ["req_*", "ret_*", "cfg_*", "ctl_hold", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 
 [[timing.port]]
 name = ["*"]

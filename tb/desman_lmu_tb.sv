@@ -709,6 +709,9 @@ module desman_lmu_tb;
     reg_resets++;
 
   function automatic void monitor_reg();
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace reg %0d (cycle %0d): reg_rst_n %0d req %0d write %0d addr %02h wdata %08h | ack %0d rdata %08h",
+               reg_cycle, cycle, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata);
     if (!armed)
       return;
     if (!rst_n)
@@ -1282,10 +1285,8 @@ module desman_lmu_tb;
     reg_write_checked(8'hC0, 32'h1234_5678);
     reg_write_checked(8'hC1, 32'hFFFF_FFFF);
     reg_write_checked(8'hE7, 32'hFFFF_FFFF);
-    reg_read_checked(8'hC0);
-    reg_read_checked(8'hC1);
-    for (int k = 0; k < 6; k++)
-      reg_read_checked(8'(8'hC2 + $urandom_range(8'h3D)));
+    for (int address = 8'hC0; address <= 8'hFF; address++)
+      reg_read_checked(8'(address));
 
     // contexts of microthreads 4 to 7 and patterns 16 to 31 while traffic uses the others
     traffic_contexts = 8'h0F;
@@ -1336,8 +1337,10 @@ module desman_lmu_tb;
   endtask
 
   // one register access with rst_n falling in a chosen phase
-  // Delays after the request rise stay below four and a half clk periods, before a context access can
-  // be done in the core, so the access is performed after the reset.
+  // The request reaches the core side at the reg_clk edge after it rises, E. A context access then
+  // takes two synchronizer edges and about five cycles, so it cannot be done before E + 6 clk periods,
+  // and a reset up to E + 4.5 periods finds it waiting or in progress. A pattern access can be done at
+  // E + 2 periods, so its reset comes at E + 1.
   task automatic register_phase_case(int phase, bit write, bit pattern_access);
     logic [7:0]  address;
     logic [31:0] value;
@@ -1370,16 +1373,17 @@ module desman_lmu_tb;
           end
         join
       end
-      // reset a fixed time after the request rises
+      // reset a fixed time after the core side sees the request
       1, 2, 3, 4: begin
         case (phase)
-          1: delay = 0.0;
+          1: delay = 0.3 * period_ns;
           2: delay = 1.5 * period_ns;
-          3: delay = 3.5 * period_ns;
+          3: delay = 3.0 * period_ns;
           default: delay = 4.5 * period_ns;
         endcase
         if (pattern_access && phase > 2)
-          delay = 0.8 * period_ns;
+          delay = 1.0 * period_ns;
+        delay = delay + 0.8 * reg_period_ns;
         fork
           reg_request(write, address, value, result);
           begin
@@ -1619,6 +1623,7 @@ module desman_lmu_tb;
     if (cmd_ready)
       fail("command register empty after 40 stalled cycles with commands offered");
     old_value = model.reg_read(8'h1A);
+    $display("reset_reg: context write 0x1a waits behind a hold from cycle %0d", cycle);
     fork
       reg_request(1'b1, 8'h1A, 32'h0000_0A5A, result);
       begin
