@@ -10,6 +10,15 @@ TOP_CONFIG ?= $(CURDIR)/flow/desman_lmu/config.mk
 TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(TOP_WORK)) TOP_BUILD=$(abspath $(BUILD)) NUM_CORES=4 OMP_NUM_THREADS=4
 
+# Copy the partition's latest abstract, so that every stage of a run of the
+# top reads the same views while the partition is rebuilt.
+TOP_QUAD_SOURCE ?= $(BUILD)/lmu_quad/results/ihp-sg13g2/lmu_quad/base
+TOP_QUAD_VIEWS := lmu_quad.lef lmu_quad_slow.lib lmu_quad_fast.lib lmu_quad_typ.lib
+.PHONY: desman_lmu-quad-views
+desman_lmu-quad-views:
+	mkdir -p $(TOP_WORK)/quad_views
+	cp $(addprefix $(TOP_QUAD_SOURCE)/,$(TOP_QUAD_VIEWS)) $(TOP_WORK)/quad_views/
+
 # flow stages
 .PHONY: desman_lmu-synth desman_lmu-floorplan desman_lmu-place
 desman_lmu-synth: tech
@@ -37,3 +46,12 @@ desman_lmu-picture:
 		TOP_PICTURE_ODB=$(abspath $(TOP_RESULTS)/$(TOP_STAGE).odb) \
 		TOP_PICTURE=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE).png) \
 		TOP_PICTURE_DENSITY=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE)_density.png)
+
+# placed review: slow-corner timing of the review paths, global-route congestion and pictures
+.PHONY: desman_lmu-review
+desman_lmu-review:
+	mkdir -p $(TOP_WORK)/pictures
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/review.tcl RUN_LOG_NAME_STEM=review \
+		TOP_REVIEW_ODB=$(abspath $(TOP_RESULTS)/3_place.odb) \
+		TOP_REVIEW_REPORT=$(abspath $(TOP_WORK)/reports/desman_lmu_placed_review.rpt) \
+		TOP_REVIEW_PICTURES=$(abspath $(TOP_WORK)/pictures/desman_lmu_placed)

@@ -16,11 +16,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Hold scan_en low at sign-off. The flow leaves it free, so that the shift
-    # paths through the scan inputs get hold repair with the functional ones.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Hold scan_en low, as it stays in this mode. Left free, it would time the
+# clock gates' test enables against the core clock. The shift paths get their
+# hold repair with the shift constraints loaded.
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads at the boundary
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -58,8 +57,9 @@ set_output_delay {*}$register_edge -min 0.0 $register_outputs
 
 # scan ports, idle in this mode
 # Chains 0 to 15 shift on clk and chain 16 on reg_clk.
-set core_scan_inputs [get_ports -regexp {scan_in\[([0-9]|1[0-5])\]}]
-set core_scan_outputs [get_ports -regexp {scan_out\[([0-9]|1[0-5])\]}]
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_scan_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core_edge -max 2.9 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 2.5 $core_scan_outputs

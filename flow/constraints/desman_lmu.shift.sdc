@@ -29,8 +29,9 @@ set core_edge [at_mean_arrival clk]
 set register_edge [at_mean_arrival reg_clk]
 
 # scan chains, half the shift period
-set core_scan_inputs [get_ports -regexp {scan_in\[([0-9]|1[0-5])\]}]
-set core_scan_outputs [get_ports -regexp {scan_out\[([0-9]|1[0-5])\]}]
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_scan_inputs [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core_edge -max 20.0 $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_edge -max 20.0 $core_scan_outputs

@@ -23,8 +23,8 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the quad's registers. Every port is registered on
-# both sides, and the top takes 70% of the period on each side.
+# Port budgets count from the mean clock arrival at the quad's registers. Every port but ctl_clk_en is
+# registered on both sides, and the top takes 70% of the period on each side.
 set outside [at_mean_arrival clk]
 set top_share [expr {0.70 * $period}]
 
@@ -50,10 +50,12 @@ set_output_delay {*}$outside -min 0.0 $context_out
 set_input_delay {*}$outside -max $top_share [get_ports ctl_hold]
 set_input_delay {*}$outside -min 0.0 [get_ports ctl_hold]
 
-# ctl_clk_en drives the enable of the root clock gate directly. The gate is clocked at the clock pin,
-# ahead of the registers whose mean arrival the budget counts from, so this path has the quad's insertion
-# delay less than the others, and the gate must stay beside the clock pin.
-set_input_delay {*}$outside -max $top_share [get_ports ctl_clk_en]
+# Give ctl_clk_en the top half of the period, not 70%. It drives the enable of the root clock gate,
+# which is clocked beside the clock pin, ahead of the registers whose mean arrival the budget counts
+# from, so this path is short by the quad's insertion delay. The top launches it near the partition's
+# clock pin to match.
+set gate_share [expr {0.50 * $period}]
+set_input_delay {*}$outside -max $gate_share [get_ports ctl_clk_en]
 set_input_delay {*}$outside -min 0.0 [get_ports ctl_clk_en]
 
 # rst_n is a timed reset: the top releases it from a register in the same cycle at all four quads, so it

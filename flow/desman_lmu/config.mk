@@ -15,24 +15,21 @@ export PLATFORM_DIR = $(TOP_TECH)/platform/ihp-sg13g2
 # QUAD_VIEWS holds lmu_quad.lef and lmu_quad_slow, _fast and _typ.lib, each written in a session of its own.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 QUAD_VIEWS ?= $(TOP_BUILD)/desman_lmu/quad_views
-QUAD_LIBS := $(wildcard $(QUAD_VIEWS)/lmu_quad_slow.lib)
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(QUAD_VIEWS)/lmu_quad.lef
 export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(if $(QUAD_LIBS),$(QUAD_VIEWS)/lmu_quad_slow.lib)
+                        $(QUAD_VIEWS)/lmu_quad_slow.lib
 export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(if $(QUAD_LIBS),$(QUAD_VIEWS)/lmu_quad_fast.lib)
+                        $(QUAD_VIEWS)/lmu_quad_fast.lib
 export TYP_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(if $(QUAD_LIBS),$(QUAD_VIEWS)/lmu_quad_typ.lib)
+                       $(QUAD_VIEWS)/lmu_quad_typ.lib
+export ADDITIONAL_LIBS = $(QUAD_VIEWS)/lmu_quad_slow.lib
 
 # Synthesis maps at the slow corner, since that is where setup is signed off.
-# It reads the partition's RTL for its ports alone, and that RTL names the
-# bank SRAM, so the SRAM's cell is read as well.
-SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
-export LIB_FILES = $(SLOW_LIB_FILES) $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
 
 # technology set-up
 export DONT_USE_CELLS := $(shell grep -v '^\#' $(TOP_TECH)/dont_use.txt)
@@ -41,13 +38,14 @@ TOP_CLOCK_CELLS := $(shell grep -v '^\#' $(TOP_TECH)/clock_cells.txt)
 TOP_SYNTH_MARGIN_NS := $(shell awk '$$1 == "synthesis" { print $$2 }' $(TOP_TECH)/margins.tsv)
 
 # synthesis
-# The partition is a black box here. The units keep their hierarchy, so that
-# the floorplan finds the north cluster by instance name.
-export VERILOG_FILES := $(TOP_ROOT)/rtl/lmu_pkg.sv $(filter-out %/lmu_pkg.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
+# The top's own RTL alone: lmu_quad comes from its Liberty view as a macro.
+# The units keep their hierarchy, so that the floorplan finds the north
+# cluster by instance name.
+TOP_MODULES := lmu_pkg desman_lmu lmu_cmd_port lmu_scheduler lmu_pattern_table lmu_xbar_stage \
+               lmu_return_port lmu_reg_port lmu_reset_sync lmu_sync lmu_clock_gate
+export VERILOG_FILES := $(foreach module,$(TOP_MODULES),$(TOP_ROOT)/rtl/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = lmu_quad
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_CANONICALIZE_TCL = $(TOP_HOOKS)/synth_partitions.tcl
 export SDC_FILE = $(TOP_ROOT)/flow/constraints/desman_lmu.func.sdc
 TOP_PERIOD_NS := 7.142
 export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", ($(TOP_PERIOD_NS) - $(TOP_SYNTH_MARGIN_NS)) * 1000 }')
@@ -83,7 +81,8 @@ export TOP_WEST_UTILIZATION = 45
 export TOP_WEST_WIDTH = 150
 
 # scan
-export TOP_SCAN_EXCLUDE = /(stage[12]|sync_out)\$$
+# Synchronizer flops and the reset distribution register stay plain.
+export TOP_SCAN_EXCLUDE = /(stage[12]|sync_out)\$$|^quad_rst_n
 
 # placement
 export PLACE_DENSITY = 0.65

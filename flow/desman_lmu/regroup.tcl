@@ -2,22 +2,42 @@
 
 source $::env(DESIGN_DIR)/spine.tcl
 
-# Port, repair and clock buffers join no group, and the detailed placer
-# would push every such cell out of the exclusive fences, far from its
-# driver. Give each ungrouped cell to the fence that faces it.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [dict get [spine_geometry] spine] spine_llx - spine_urx -
+set low [expr {round(($spine_llx + $::env(PARTITION_KEEPOUT)) * $dbu)}]
+set high [expr {round(($spine_urx - $::env(PARTITION_KEEPOUT)) * $dbu)}]
+
+# Repair buffers on the buses to the partitions can start out over a
+# partition or in a channel, with no row near them: move each such cell
+# sideways onto the spine edge first. Port, repair and clock buffers join
+# no group, and the detailed placer would push every such cell out of the
+# exclusive fences, far from its driver: give each one to the fence that
+# faces it.
+set moved 0
 set joined [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
     continue
   }
   set box [$inst getBBox]
-  set group [fence_group_at [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $low || $x > $high} {
+    set x [expr {min(max($x, $low), $high)}]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [$box yMin]
+    incr moved
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set group [fence_group_at $x $y]
   if {$group ne "NULL"} {
     $group addInst $inst
     dict incr joined [$group getName]
   }
 }
+puts "regroup: $moved cells moved onto the spine"
 dict for {name count} $joined {
   puts "regroup: $count cells joined $name"
 }

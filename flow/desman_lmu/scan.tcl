@@ -2,25 +2,23 @@
 
 set block [ord::get_db_block]
 
-# Keep synchronizer flops out of the chains. A 0 shifted through a reset
-# synchronizer would clear the chains, and a crossing's first stage must not
-# shift or end a chain.
+# Keep synchronizer flops and the reset distribution out of the chains. A 0
+# shifted through them would clear the chains, here or in the partitions, and
+# a crossing's first stage must not shift or end a chain.
 set kept {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && [regexp $::env(TOP_SCAN_EXCLUDE) [$inst getName]]} {
-    lappend kept [$inst getName]
+    $inst setDoNotTouch 1
+    lappend kept $inst
   }
 }
-if {[llength $kept]} {
-  set_dont_touch [get_cells $kept]
-}
-puts "scan: [llength $kept] synchronizer flops stay plain"
+puts "scan: [llength $kept] synchronizer and reset flops stay plain"
 
 # Swap every other flop for its scan twin before the grid, since
 # scan_replace crashes on this kit once the grid exists.
 scan_replace
-if {[llength $kept]} {
-  unset_dont_touch [get_cells $kept]
+foreach inst $kept {
+  $inst setDoNotTouch 0
 }
 
 # tie every scan enable to scan_en

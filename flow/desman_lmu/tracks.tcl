@@ -8,5 +8,5 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # keep the kit's pitches on the grid layers
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -58,6 +58,7 @@ export POST_FLOORPLAN_TCL = $(LMU_HOOKS)/scan.tcl
 export IO_CONSTRAINTS = $(LMU_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LMU_HOOKS)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LMU_HOOKS)/keepouts.tcl
+export TAPCELL_TCL = $(LMU_HOOKS)/rows.tcl
 # The SRAMs are placed by script and keep their own halo, so the stock macro placer gets none.
 export MACRO_PLACE_HALO = 0 0
 export LMU_MACRO_HALO = 10

@@ -18,12 +18,13 @@ foreach inst [$block getInsts] {
     set height [$box getDY]
 }
 
-# Keep cells out of a halo on the pin and west sides, and out of the gap between the SRAMs of a row.
-# These blockages are made after the stock macro placer, which stops on placement blockages.
+# Keep cells out of a halo on the pin side, out of the gap between the SRAMs of a row and out of the
+# pocket west of them. These blockages are made after the stock macro placer, which stops on placement
+# blockages.
 set halo [expr {round($::env(LMU_MACRO_HALO) * $dbu)}]
 foreach row_y [list $north_y $south_y] {
     set low [expr {$row_y == $north_y ? $row_y - $halo : $row_y}]
     set high [expr {$row_y == $north_y ? $row_y + $height : $row_y + $height + $halo}]
-    odb::dbBlockage_create $block [expr {$west_x - $halo}] $low [$core xMax] $high
+    odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high
 }
 puts "keep-outs: 2 placement blockages cover the SRAM rows and their halos"

@@ -1,0 +1,168 @@
+# Placed design review
+
+source $::env(DESIGN_DIR)/spine.tcl
+
+set odb $::env(TOP_REVIEW_ODB)
+set report $::env(TOP_REVIEW_REPORT)
+set pictures $::env(TOP_REVIEW_PICTURES)
+puts "review: $odb at the slow corner"
+
+# load the placed design with the committed functional constraints
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $odb
+read_sdc $::env(SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel [open $report w]
+
+# Write a line to the report and the log.
+proc note {channel text} {
+  puts $channel $text
+  puts "review: $text"
+}
+
+# timing summary
+set wns [sta::worst_slack_scene slow max]
+set tns [sta::total_negative_slack_scene_cmd slow max]
+set hold [sta::worst_slack_scene fast min]
+set failing 0
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_max]
+  if {[string is double -strict $slack] && $slack < 0.0} {
+    incr failing
+  }
+}
+note $channel [format "setup WNS %.3f ns, TNS %.1f ns, %d failing endpoints (slow); hold WNS %.3f ns (fast, ideal clocks)" \
+  [expr {$wns * 1e9}] [expr {$tns * 1e9}] $failing [expr {$hold * 1e9}]]
+
+# cells, area and the fill of the spine and each fence
+set geometry [spine_geometry]
+lassign [dict get $geometry spine] spine_llx spine_lly spine_urx spine_ury
+lassign [dict get $geometry core] - core_lly - core_ury
+set spine_area [expr {($spine_urx - $spine_llx - 2 * $::env(PARTITION_KEEPOUT)) * ($core_ury - $core_lly)}]
+set cells 0
+set cell_area 0.0
+set group_area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  incr cells
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    dict incr group_area [$group getName] 0
+    dict set group_area [$group getName] [expr {[dict get $group_area [$group getName]] + $area}]
+  }
+}
+note $channel [format "%d cells, %.0f um2, spine %.1f%% of %.0f um2" $cells $cell_area \
+  [expr {100.0 * $cell_area / $spine_area}] $spine_area]
+foreach region [$block getRegions] {
+  set area 0.0
+  foreach box [$region getBoundaries] {
+    set area [expr {$area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+  }
+  set used [expr {[dict exists $group_area [$region getName]] ? [dict get $group_area [$region getName]] : 0.0}]
+  note $channel [format "fence %s: %.0f of %.0f um2, %.1f%%" [$region getName] $used $area [expr {100.0 * $used / $area}]]
+}
+close $channel
+
+# Report the worst paths of a review group.
+proc report_group {report title args} {
+  set channel [open $report a]
+  puts $channel "\n== $title"
+  close $channel
+  puts "review: reporting $title"
+  report_checks -scenes slow -path_delay max -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 {*}$args >> $report
+}
+
+report_group $report "worst paths" -group_path_count 5
+report_group $report "command pins to H, through the pattern read and the address compares" \
+  -from [get_ports {cmd_valid cmd_op* cmd_addr* cmd_mask* cmd_pattern* cmd_tag* cmd_wdata*}] -to [get_cells u_cmd_port/h_*]
+report_group $report "H to cmd_ready, through the conflict terms and the pass choice" -to [get_ports cmd_ready]
+report_group $report "status to the sequencer" -to [get_ports {status_busy status_stall}]
+report_group $report "read return" -to [get_ports {rd_valid rd_tag* rd_data*}]
+report_group $report "into the partitions" -to [get_cells u_quad*]
+report_group $report "out of the partitions" -from [get_cells u_quad*]
+
+# endpoint slack histogram
+set channel [open $report a]
+puts $channel "\n== endpoints by setup slack (slow)"
+set bins {-1.0 -0.5 -0.36 -0.2 0.0 0.3}
+foreach bin $bins {
+  set count($bin) 0
+}
+set above 0
+foreach pin [sta::endpoints] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e29} {
+    continue
+  }
+  set placed 0
+  foreach bin $bins {
+    if {$slack < $bin} {
+      incr count($bin)
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    incr above
+  }
+}
+foreach bin $bins {
+  puts $channel [format "  below %6.2f ns: %d" $bin $count($bin)]
+}
+puts $channel [format "  at or above %.2f ns: %d" [lindex $bins end] $above]
+close $channel
+
+# Route globally with the flow's layer settings and map the overflow.
+source $::env(FASTROUTE_TCL)
+set congestion [file rootname $report]_congestion.rpt
+global_route -allow_congestion -congestion_report_file $congestion
+
+# Count the congested global cells in the spine and in the west channel.
+lassign [dict get $geometry west_channel] channel_llx channel_lly channel_urx channel_ury
+set in_spine 0
+set in_channel 0
+set elsewhere 0
+set source [open $congestion]
+foreach line [split [read $source] \n] {
+  if {![regexp {\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+    continue
+  }
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  if {$x >= $spine_llx && $x <= $spine_urx} {
+    incr in_spine
+  } elseif {$x >= $channel_llx && $x <= $channel_urx && $y >= $channel_lly && $y <= $channel_ury} {
+    incr in_channel
+  } else {
+    incr elsewhere
+  }
+}
+close $source
+set channel [open $report a]
+note $channel "congested global cells: $in_spine in the spine, $in_channel in the west channel, $elsewhere elsewhere"
+close $channel
+
+# pictures of the placement and the routing congestion
+proc save_review_pictures {pictures} {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -width 1600 ${pictures}_congestion.png
+  puts "review: wrote ${pictures}_congestion.png"
+}
+gui::show "save_review_pictures $pictures" false
+puts "review: wrote $report"

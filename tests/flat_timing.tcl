@@ -1,0 +1,124 @@
+# Flat timing across the hierarchy
+
+set corner $::env(FLAT_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set quads {u_quad0 u_quad1 u_quad2 u_quad3}
+set failures {}
+
+proc verdict {failures} {
+    if {[llength $failures]} {
+        puts "CHECK flat-timing-$::corner: FAIL [join $failures {; }]"
+        exit 1
+    }
+    puts "CHECK flat-timing-$::corner: PASS"
+    exit 0
+}
+
+# Load one corner's cells
+puts "flat: corner $corner"
+set libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+if {![dict exists $libs $corner]} {
+    verdict [list "unknown corner $corner"]
+}
+foreach lib [dict get $libs $corner] {
+    read_liberty $lib
+}
+
+# Link the top with the four quads as the partition's netlist
+puts "flat: partition netlist $::env(FLAT_QUAD_NETLIST)"
+puts "flat: top netlist $::env(FLAT_TOP_NETLIST)"
+read_verilog $::env(FLAT_QUAD_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design desman_lmu]} {
+    verdict [list "the netlists do not link"]
+}
+foreach quad $quads {
+    set cell [get_cells -quiet $quad]
+    if {$cell eq "" || [get_property $cell ref_name] ne "lmu_quad"} {
+        verdict [list "$quad is not an lmu_quad instance"]
+    }
+}
+set instances [llength [get_cells -hierarchical *]]
+puts "flat: $instances instances after linking"
+
+# Annotate the top's and each quad's parasitics
+puts "flat: top parasitics $::env(FLAT_TOP_SPEF)"
+read_spef $::env(FLAT_TOP_SPEF)
+foreach quad $quads {
+    puts "flat: $quad parasitics $::env(FLAT_QUAD_SPEF)"
+    read_spef -path $quad $::env(FLAT_QUAD_SPEF)
+}
+
+# Read the functional constraints with the clock tree as built
+# A placed database has no tree, so its dry run keeps ideal clocks.
+set ::clock_tree_built $::env(FLAT_TREE_BUILT)
+puts "flat: constraints $::env(FLAT_SDC), clock tree built: $::clock_tree_built"
+read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Report unannotated nets
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    verdict [list "no parasitic annotation report"]
+}
+if {$unannotated > $::env(FLAT_UNANNOTATED_LIMIT)} {
+    lappend failures "$unannotated drivers without parasitics"
+}
+
+# Report the whole design
+puts "flat: worst setup path"
+report_checks -path_delay max -fields {slew cap input_pins} -digits 3
+puts "flat: worst hold path"
+report_checks -path_delay min -fields {slew cap input_pins} -digits 3
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+set hold_tns [sta::total_negative_slack_cmd min]
+set ns [expr {1e9}]
+puts [format "flat: %s setup WNS %.3f ns, TNS %.3f ns" $corner [expr {$setup_wns * $ns}] \
+    [expr {$setup_tns * $ns}]]
+puts [format "flat: %s hold WNS %.3f ns, TNS %.3f ns" $corner [expr {$hold_wns * $ns}] [expr {$hold_tns * $ns}]]
+
+# Report the worst paths across each partition boundary
+puts "flat: worst paths across the partition boundary"
+puts [format "flat: %-8s %-8s %12s %12s" quad crossing "setup (ns)" "hold (ns)"]
+foreach quad $quads {
+    foreach direction {input output} crossing {into "out of"} {
+        set pins [get_pins -quiet -filter "direction == $direction" $quad/*]
+        set slacks {}
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay -through $pins -sort_by_slack]
+            if {[llength $paths]} {
+                lappend slacks [format %.3f [get_property [lindex $paths 0] slack]]
+            } else {
+                lappend slacks none
+            }
+        }
+        puts [format "flat: %-8s %-8s %12s %12s" $quad $crossing {*}$slacks]
+    }
+}
+foreach delay {max min} {
+    puts "flat: worst $delay paths across a partition boundary"
+    report_checks -path_delay $delay -through [get_pins u_quad*/*] -fields {slew cap input_pins} -digits 3
+}
+
+# Judge setup and hold
+if {$setup_wns < 0.0} {
+    lappend failures [format "setup WNS %.3f ns, TNS %.3f ns" [expr {$setup_wns * $ns}] [expr {$setup_tns * $ns}]]
+}
+if {$hold_wns < 0.0} {
+    lappend failures [format "hold WNS %.3f ns, TNS %.3f ns" [expr {$hold_wns * $ns}] [expr {$hold_tns * $ns}]]
+}
+if {$::env(FLAT_NOTE) ne ""} {
+    puts "flat: note: $::env(FLAT_NOTE)"
+}
+verdict $failures
