@@ -6,7 +6,7 @@ package lmu_pkg;
 
   // Request queue entries per lane. The top reads the depth from here, so a trial at another
   // depth changes this value and not an instance parameter.
-  localparam int REQ_DEPTH = 4;
+  localparam int REQ_DEPTH = 6;
 
   // index of lane pair (i, j), i < j, in the pairwise compare vectors
   function automatic int pair_index(input int i, input int j);
