@@ -86,8 +86,9 @@ module lmu_return_port #(
       end
       settings_count <= settings_count_next;
 
-      // the queue holds every read pass in flight
-      assert (settings_count_next <= SETTINGS_COUNT'(SETTINGS_DEPTH));
+      // The queue holds every read pass in flight. The check starts from a legal count, so that
+      // the power-up contents before the first reset do not trip it.
+      assert (settings_count > SETTINGS_COUNT'(SETTINGS_DEPTH) || settings_count_next <= SETTINGS_COUNT'(SETTINGS_DEPTH));
       assert (!arrival || settings_count != '0);
     end
   end

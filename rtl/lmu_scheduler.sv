@@ -141,8 +141,9 @@ module lmu_scheduler #(
       status_busy <= h_valid | fwd_pass | (queued != '0) | returns_pending;
       status_stall <= h_valid & !h_done;
 
-      // the queues never hold more than REQ_DEPTH passes
-      assert (queued <= DEPTH);
+      // The queues never hold more than REQ_DEPTH passes. The check starts from a legal count, so
+      // that the power-up contents before the first reset do not trip it.
+      assert (queued > DEPTH || queued_next <= DEPTH);
     end
   end
 
