@@ -6,9 +6,11 @@ QUAD_WORK := $(BUILD)/lmu_quad
 QUAD_RESULTS := $(QUAD_WORK)/results/ihp-sg13g2/lmu_quad/base
 QUAD_CONFIG ?= $(CURDIR)/flow/lmu_quad/config.mk
 
-# Every run of the flow keeps to six threads.
+# Every run of the flow keeps to eight threads.
+QUAD_THREADS := 8
 QUAD_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(QUAD_CONFIG) \
-	WORK_HOME=$(abspath $(QUAD_WORK)) LMU_BUILD=$(abspath $(BUILD)) NUM_CORES=6 OMP_NUM_THREADS=6
+	WORK_HOME=$(abspath $(QUAD_WORK)) LMU_BUILD=$(abspath $(BUILD)) \
+	NUM_CORES=$(QUAD_THREADS) OMP_NUM_THREADS=$(QUAD_THREADS)
 
 # flow stages
 .PHONY: lmu_quad-synth lmu_quad-floorplan lmu_quad-global-place lmu_quad-place
@@ -26,15 +28,33 @@ lmu_quad-place: tech
 	cp $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/placed.odb
 	cp $(QUAD_RESULTS)/3_place.sdc $(QUAD_WORK)/placed.sdc
 
+.PHONY: lmu_quad-cts lmu_quad-route lmu_quad-final
+lmu_quad-cts: lmu_quad-place
+	$(QUAD_FLOW) cts
+
+lmu_quad-route: lmu_quad-cts
+	$(QUAD_FLOW) route
+
+lmu_quad-final: lmu_quad-route
+	$(QUAD_FLOW) finish
+
 # restart from a stage whose hooks or settings changed
-.PHONY: lmu_quad-redo-floorplan lmu_quad-redo-place
+.PHONY: lmu_quad-redo-floorplan lmu_quad-redo-place lmu_quad-redo-cts lmu_quad-redo-route
 lmu_quad-redo-floorplan: tech
-	$(QUAD_FLOW) clean_floorplan clean_place
+	$(QUAD_FLOW) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-place
 
 lmu_quad-redo-place: tech
-	$(QUAD_FLOW) clean_place
+	$(QUAD_FLOW) clean_place clean_cts clean_route clean_finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-place
+
+lmu_quad-redo-cts: tech
+	$(QUAD_FLOW) clean_cts clean_route clean_finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-cts
+
+lmu_quad-redo-route: tech
+	$(QUAD_FLOW) clean_route clean_finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-route
 
 # own checks on the placed design
 .PHONY: lmu_quad-gate lmu_quad-targets
@@ -44,15 +64,26 @@ lmu_quad-gate: lmu_quad-global-place
 lmu_quad-targets: lmu_quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/targets.tcl RUN_LOG_NAME_STEM=targets
 
-# abstract for the top, one corner a session; from the placed design until the block is routed
-QUAD_ABSTRACT_SOURCE ?= 3_place
-.PHONY: lmu_quad-abstract
-lmu_quad-abstract: lmu_quad-place
+# hand-off views for the top from the routed design, one corner a session
+QUAD_VIEWS := $(QUAD_WORK)/views
+.PHONY: lmu_quad-views lmu_quad-abstract
+lmu_quad-views: lmu_quad-final
+	mkdir -p $(QUAD_VIEWS)
 	$(foreach corner,fast typ slow,$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lmu_quad/abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) LMU_ABSTRACT_SOURCE=$(QUAD_ABSTRACT_SOURCE) &&) true
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) LMU_ABSTRACT_SOURCE=6_final \
+		LMU_VIEWS=$(abspath $(QUAD_VIEWS)) &&) true
+	cp $(QUAD_RESULTS)/6_final.gds $(QUAD_RESULTS)/6_final.v $(QUAD_RESULTS)/6_final.sdc $(QUAD_VIEWS)/
+	cp $(QUAD_RESULTS)/6_final.spef $(QUAD_VIEWS)/ 2>/dev/null || true
+
+# early views from the placed design, for the top's floorplan before the quad is routed
+lmu_quad-abstract: lmu_quad-place
+	mkdir -p $(QUAD_VIEWS)
+	$(foreach corner,fast typ slow,$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lmu_quad/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) LMU_ABSTRACT_SOURCE=3_place \
+		LMU_VIEWS=$(abspath $(QUAD_VIEWS)) &&) true
 
 # placed timing, layout picture and early sign-off
-.PHONY: lmu_quad-timing lmu_quad-picture lmu_quad-early
+.PHONY: lmu_quad-timing lmu_quad-timing-routed lmu_quad-picture lmu_quad-picture-routed lmu_quad-early
 lmu_quad-timing: lmu_quad-place
 	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 
@@ -60,6 +91,21 @@ lmu_quad-picture: lmu_quad-place
 	mkdir -p $(QUAD_WORK)/pictures
 	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/picture.tcl RUN_LOG_NAME_STEM=picture \
 		LMU_PICTURE=$(abspath $(QUAD_WORK)/pictures/lmu_quad_placed.png)
+
+lmu_quad-picture-routed: lmu_quad-final
+	mkdir -p $(QUAD_WORK)/pictures
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+		LMU_CHECK_ODB=$(abspath $(QUAD_RESULTS)/6_final.odb) \
+		LMU_PICTURE=$(abspath $(QUAD_WORK)/pictures/lmu_quad_routed.png)
+
+lmu_quad-timing-routed: lmu_quad-final
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/routed_timing.tcl RUN_LOG_NAME_STEM=routed_timing
+
+# floorplan and scan targets again on the routed design
+.PHONY: lmu_quad-targets-final
+lmu_quad-targets-final: lmu_quad-final
+	$(QUAD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/check/targets.tcl RUN_LOG_NAME_STEM=targets_final \
+		LMU_CHECK_ODB=$(abspath $(QUAD_RESULTS)/6_final.odb) LMU_CHECK_ROUTED=1
 
 lmu_quad-early: lmu_quad-place
 	signoff run signoff/lmu_quad.toml --early $(QUAD_WORK)/placed.odb --out $(QUAD_WORK)/early
@@ -83,13 +129,16 @@ case_targets_utilization := DESIGN_CONFIG=$(CURDIR)/tests/cases/targets_utilizat
 case_targets_clock_pin := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_clock_pin.tcl
 case_targets_macro_flip := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_macro_flip.tcl
 case_targets_halo := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_halo.tcl
+case_targets_broken_chain := LMU_CHECK_EDIT=$(CURDIR)/tests/cases/targets_broken_chain.tcl
 finding_targets_wrong_layers := targets: FAIL layers
 finding_targets_stitched := targets: FAIL chains
 finding_targets_utilization := targets: FAIL utilization
 finding_targets_clock_pin := targets: FAIL pins
 finding_targets_macro_flip := targets: FAIL orientation
 finding_targets_halo := targets: FAIL keep-out
-TARGET_CASES := targets_wrong_layers targets_stitched targets_utilization targets_clock_pin targets_macro_flip targets_halo
+finding_targets_broken_chain := targets: FAIL chains
+TARGET_CASES := targets_wrong_layers targets_stitched targets_utilization targets_clock_pin targets_macro_flip targets_halo \
+	targets_broken_chain
 
 .PHONY: lmu_quad-check-cases $(addprefix lmu_quad-case-,$(GATE_CASES) $(TARGET_CASES))
 lmu_quad-check-cases: $(addprefix lmu_quad-case-,$(GATE_CASES) $(TARGET_CASES))

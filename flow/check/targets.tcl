@@ -42,9 +42,15 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
 set target $::env(LMU_UTILIZATION)
 set tolerance $::env(LMU_UTILIZATION_TOLERANCE)
-puts [format "targets: utilization %.1f%% against %s%% +- %s" $utilization $target $tolerance]
-if {abs($utilization - $target) > $tolerance} {
-    fail utilization [format "%.1f%% is outside %s%% +- %s" $utilization $target $tolerance]
+# The floorplan sets the utilization for the placed design. The clock tree and the hold delay cells
+# add about three points after that, so a routed design is only reported.
+if {[info exists ::env(LMU_CHECK_ROUTED)]} {
+    puts [format "targets: utilization %.1f%% after routing, judged on the placed design only" $utilization]
+} else {
+    puts [format "targets: utilization %.1f%% against %s%% +- %s" $utilization $target $tolerance]
+    if {abs($utilization - $target) > $tolerance} {
+        fail utilization [format "%.1f%% is outside %s%% +- %s" $utilization $target $tolerance]
+    }
 }
 
 # Check SRAM orientation and keep-outs
@@ -197,6 +203,8 @@ proc chain_step {net} {
 }
 set stitched 0
 set chained 0
+set lengths {}
+set traced {}
 for {set chain 0} {$chain < $::env(LMU_SCAN_CHAINS)} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -208,15 +216,32 @@ for {set chain 0} {$chain < $::env(LMU_SCAN_CHAINS)} {incr chain} {
         }
         set before $net
         set net [chain_step $net]
-        if {$net ne "NULL" && [lsearch -exact [lmap iterm [$before getITerms] {[$iterm getMTerm] getName}] SCD] >= 0} { incr length }
+        foreach iterm [$before getITerms] {
+            if {$net ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+                incr length
+                lappend traced "$chain\t[expr {$length - 1}]\t[[$iterm getInst] getName]"
+            }
+        }
     }
     if {$length && $ends} { incr stitched }
     incr chained $length
+    lappend lengths $length
     puts "targets: chain $chain holds $length flops[expr {$ends ? " and ends at scan_out\[$chain\]" : ""}]"
 }
 if {$::env(LMU_SCAN_STITCHED)} {
     if {$stitched != $::env(LMU_SCAN_CHAINS)} { fail chains "$stitched of $::env(LMU_SCAN_CHAINS) chains run from scan_in to scan_out" }
     if {$chained != [llength $scan_flops]} { fail chains "the chains hold $chained of [llength $scan_flops] scan flops" }
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        fail chains "chain lengths $lengths are not balanced"
+    }
+
+    # compare the traced order with the one written for the scan shift simulation
+    set channel [open $::env(LMU_SCAN_ORDER)]
+    set written [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^#}]
+    close $channel
+    if {$written ne $traced} {
+        fail chains "the chains differ from the order in $::env(LMU_SCAN_ORDER)"
+    }
 } elseif {$chained} {
     fail chains "$chained flops are on chains, but the flow's settings say the chains are not stitched yet"
 }
@@ -226,19 +251,21 @@ puts "targets: [llength $scan_flops] scan flops, [llength $plain] plain flops, $
 puts "targets: checking routing layers"
 if {$::env(MIN_ROUTING_LAYER) ni {Metal1 Metal2}} { fail layers "MIN_ROUTING_LAYER is $::env(MIN_ROUTING_LAYER)" }
 if {$::env(MAX_ROUTING_LAYER) ne "Metal5"} { fail layers "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not Metal5" }
+# look for signal wires above Metal5 in the routed nets, read from DEF since odb keeps wires encoded
 set top [[ord::get_db_tech] findLayer Metal5]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > [$top getRoutingLevel]} {
-            fail layers "[$net getName] is routed on [[$shape getTechLayer] getName]"
-            break
-        }
-    }
+set def $::env(OBJECTS_DIR)/targets_wires.def
+write_def $def
+set channel [open $def]
+set text [read $channel]
+close $channel
+set first [string first "\nNETS " $text]
+set last [string first "\nEND NETS" $text]
+set nets [expr {$first < 0 ? "" : [string range $text $first $last]}]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] <= [$top getRoutingLevel]} continue
+    if {[regexp "\\s[$layer getName]\\s" $nets]} { fail layers "signal nets are routed on [$layer getName]" }
 }
+file delete $def
 puts "targets: signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 
 # Report the verdict

@@ -1,5 +1,8 @@
 # Scan chain stitching
 
+# Place the read capture registers first, since the chains follow the flops' places
+source $::env(LMU_HOOKS)/capture.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(LMU_SCAN_CHAINS)
@@ -47,7 +50,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Connect scan_in, each flop's Q to the next flop's scan data, and the last Q to scan_out
-# scan_out is tied low in the RTL, so its tie cell is removed first.
+# scan_out is tied low in the RTL, so its tie cell is removed first and its net kept for the port.
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "chains: no port $name" }
@@ -69,6 +72,7 @@ proc output_net {block inst} {
     return $net
 }
 
+set port_master [[ord::get_db] findMaster $::env(LMU_SCAN_PORT_BUFFER)]
 set wire_length 0.0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set out_net [port_net $block "scan_out\[$chain\]"]
@@ -93,12 +97,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $inst
     }
 
-    # Move scan_out onto the last flop's Q
-    set last_net [output_net $block $previous]
+    # Drive scan_out from the last flop's Q through a port buffer beside the pin
     set bterm [$block findBTerm "scan_out\[$chain\]"]
-    $bterm disconnect
-    odb::dbNet_destroy $out_net
-    $bterm connect $last_net
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
+    $buffer setLocation [$pin xMax] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [output_net $block $previous]
+    [$buffer findITerm X] connect $out_net
     puts "chains: chain $chain holds [llength [dict get $order $chain]] flops"
 }
 puts [format "chains: %.0f um of flop-to-flop distance in all" $wire_length]
@@ -115,5 +121,24 @@ dict for {chain walk} $order {
 }
 close $channel
 puts "chains: wrote the order to $::env(LMU_SCAN_ORDER)"
+
+# Buffer scan_en in a tree of the fanout limit
+# The resizer leaves it alone, since both modes hold it constant, but it switches between them. The
+# last buffer sits at the port.
+source $::env(LMU_HOOKS)/fanout.tcl
+set master [[ord::get_db] findMaster $::env(LMU_SCAN_ENABLE_BUFFER)]
+set sinks {}
+foreach iterm [$scan_en getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [sink $iterm] }
+}
+set loads [llength $sinks]
+while {[llength $sinks] > 1} {
+    set sinks [buffer_level $sinks $master scan_enable SIGNAL]
+}
+set port [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+set root [[lindex $sinks 0 0] getInst]
+$root setLocation [$port xMax] [$port yMin]
+[lindex $sinks 0 0] connect $scan_en
+puts "chains: scan_en drives $loads pins through $::fanout_buffer_count buffers"
 
 source $::env(LMU_HOOKS)/connect.tcl

@@ -68,25 +68,56 @@ export PDN_TCL = $(LMU_HOOKS)/pdn.tcl
 # Synchronizer flops stay plain flops, matched by instance name.
 export LMU_SCAN_EXCLUDE = \.stage[12]\y
 export LMU_SCAN_CHAINS = 4
-export LMU_SCAN_STITCHED = 0
+export LMU_SCAN_STITCHED = 1
+export LMU_SCAN_ORDER = $(LMU_BUILD)/lmu_quad/scan_chains.tsv
+export LMU_SCAN_ENABLE_BUFFER = sg13g2_buf_4
+export LMU_SCAN_PORT_BUFFER = sg13g2_buf_4
+export LMU_FANOUT_LIMIT = $(CTS_CLUSTER_SIZE)
 
 # placement
 export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(LMU_HOOKS)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(LMU_HOOKS)/chains.tcl
 export POST_RESIZE_TCL = $(LMU_HOOKS)/place_repair.tcl
+
+# Keep a fifth of the slew and capacitance limits in hand at placement and global route, since routed
+# wires come out longer than estimated.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # clock tree
 # The kit's Liberty limits every net to a fanout of 8, the clock included.
 export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(LMU_CLOCK_CELLS))
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export LMU_CLOCK_LEAF_BUFFER = $(filter sg13g2_buf_8,$(CTS_BUF_LIST))
+export LMU_CLOCK_TREE_BUFFER = $(filter sg13g2_buf_16,$(CTS_BUF_LIST))
+export LMU_CLOCK_DIRECT_LEVELS = 3
+export PRE_CTS_TCL = $(LMU_HOOKS)/clock.tcl
+
+# clock.tcl builds the whole tree below clk, so the tree builder gets only the root net, which drives
+# the root gate alone and is left as it is. Its settings still bound any clock net that is added later.
+export CTS_ARGS = -clk_nets clk -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_BUF_LIST)}
+
+# SDC_FILE is no longer set when the repair after the tree reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LMU_HOOKS)/cts_repair.tcl
+export LMU_FUNC_SDC = $(LMU_ROOT)/flow/constraints/lmu_quad.func.sdc
+export LMU_SHIFT_SDC = $(LMU_ROOT)/flow/constraints/lmu_quad.shift.sdc
 export HOLD_SLACK_MARGIN = 0.05
+export LMU_SRAM_INPUT_BUFFER = sg13g2_buf_2
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(LMU_HOOKS)/route_margin.tcl
+
+# Antennas are repaired after global routing by antennas.tcl with a ratio margin, in place of the
+# stock repair without one.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LMU_HOOKS)/antennas.tcl
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses plain fillers.

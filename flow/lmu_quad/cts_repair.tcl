@@ -31,6 +31,39 @@ estimate_parasitics -placement
 report_clock_latency -clock clk -scenes slow
 report_stage "functional mode with the built tree"
 
+# Buffer each SRAM input that a logic gate drives
+# Some of these gates exist in one weak drive only, and the resizer neither sizes nor buffers them, so
+# their slew at the SRAM pin came out over its 0.595 ns limit once routed (0.63 ns at maximum RC). A
+# buffer beside the gate drives the wire instead, at the cost of a delay that the paths into the
+# SRAM can spare.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster $::env(LMU_SRAM_INPUT_BUFFER)]
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set drivers [lsearch -all -inline -not [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : ""}}] {}]
+        if {[llength $drivers] != 1} continue
+        set driver [[lindex $drivers 0] getInst]
+        if {[regexp {tie|buf|dlygate} [[$driver getMaster] getName]]} continue
+        set name "sram_input_buffer_$buffered"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        $iterm connect $output
+        [$buffer findITerm X] connect $output
+        [$buffer findITerm A] connect $net
+        incr buffered
+    }
+}
+global_connect
+puts "cts: $buffered SRAM inputs buffered beside their drivers"
+estimate_parasitics -placement
+
 # Repair setup to the clock tree stage's margin
 set ::env(SETUP_SLACK_MARGIN) [stage_margin clock_tree]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose

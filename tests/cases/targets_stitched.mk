@@ -1,4 +1,4 @@
-# Targets case: settings that claim stitched chains before the stitch pass
+# Targets case: settings that say the chains are not stitched yet
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/lmu_quad/config.mk
-export LMU_SCAN_STITCHED = 1
+export LMU_SCAN_STITCHED = 0

@@ -1,0 +1,6 @@
+# Global route repair margin
+
+source $::env(LMU_HOOKS)/margins.tcl
+set ::env(SETUP_SLACK_MARGIN) [stage_margin route]
+puts "route: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
+
