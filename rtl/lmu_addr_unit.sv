@@ -18,7 +18,8 @@ module lmu_addr_unit (
   output logic [7:0]  address
 );
 
-  // hold eight contexts, length in bits 15:8 and base in bits 7:0
+  // Hold eight contexts, length in bits 15:8 and base in bits 7:0. The gates stay open during
+  // reset, as in the pattern table.
   logic [7:0][15:0] context_word;
 
   for (genvar t = 0; t < 8; t++) begin : g_context
@@ -27,7 +28,7 @@ module lmu_addr_unit (
 
     lmu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (config_write && config_thread == 3'(t)),
+      .enable      (!rst_n || (config_write && config_thread == 3'(t))),
       .test_enable (scan_en),
       .gated_clk   (context_clk)
     );

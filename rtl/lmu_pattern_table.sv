@@ -18,7 +18,9 @@ module lmu_pattern_table (
 
   logic [63:0][31:0] word;
 
-  // Each word has its own gate, so the table takes no clock between writes.
+  // Each word has its own gate, so the table takes no clock between writes. The gates stay open
+  // during reset, so that a reset asserted before the synchronizer has ever released (power-up)
+  // still loads the identity in simulation, where the reset then has no falling edge.
   for (genvar w = 0; w < 64; w++) begin : g_word
     localparam bit HIGH_HALF = (w % 2) == 1;
     localparam logic [31:0] IDENTITY = HIGH_HALF ? 32'hFEDC_BA98 : 32'h7654_3210;
@@ -27,7 +29,7 @@ module lmu_pattern_table (
 
     lmu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && word_index == 6'(w)),
+      .enable      (!rst_n || (write && word_index == 6'(w))),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );

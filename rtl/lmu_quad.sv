@@ -200,7 +200,7 @@ module lmu_quad #(
   // mirror the two stages on the way back
   logic [3:0]       narrow_back_valid;
   logic [3:0][31:0] narrow_back_data;
-  logic [3:0]       lane_back_valid;
+  logic [3:0]       unused_valid_wide;
   logic [3:0][31:0] lane_back_data;
   logic [3:0]       unused_select_narrow;
   logic [3:0]       unused_select_wide;
@@ -228,7 +228,7 @@ module lmu_quad #(
     .in_valid   (narrow_back_valid),
     .in_select  ({read_route[3][1], read_route[2][1], read_route[1][1], read_route[0][1]}),
     .in_data    (narrow_back_data),
-    .out_valid  (lane_back_valid),
+    .out_valid  (unused_valid_wide),
     .out_select (unused_select_wide),
     .out_data   (lane_back_data)
   );
@@ -237,6 +237,9 @@ module lmu_quad #(
   logic [3:0]       return_valid;
   logic [3:0][31:0] return_data;
 
+  // Every pass takes all four banks together, so the four read_valid bits are always equal and
+  // each queue takes its own lane's bit. Through the return stages the bit would follow the route
+  // bits, which have no reset, and a four-state netlist simulation then makes it unknown.
   for (genvar k = 0; k < 4; k++) begin : g_return
     lmu_ret_queue #(
       .DEPTH (2),
@@ -245,7 +248,7 @@ module lmu_quad #(
       .clk       (quad_clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .in_valid  (lane_back_valid[k]),
+      .in_valid  (read_valid[k]),
       .in_data   (lane_back_data[k]),
       .out_ready (!hold),
       .out_valid (return_valid[k]),

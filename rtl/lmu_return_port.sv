@@ -141,9 +141,10 @@ module lmu_return_port #(
 
   assign complete = arrival & head.last;
 
+  // Keep the gate open during reset, as in the pattern table.
   lmu_clock_gate u_assembly_gate (
     .clk         (clk),
-    .enable      (arrival),
+    .enable      (arrival || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (assembly_clk)
   );
@@ -174,6 +175,7 @@ module lmu_return_port #(
   logic                     skid_pop;
   logic                     rd_valid_next;
   return_t                  incoming;
+  return_t                  outgoing;
   logic                     output_clk;
 
   assign incoming = {head.tag, merged};
@@ -202,15 +204,26 @@ module lmu_return_port #(
     assign skid[e] = value;
   end
 
+  assign outgoing = skid_empty ? incoming : skid[skid_read];
+
   lmu_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    {rd_tag, rd_data} <= skid_empty ? incoming : skid[skid_read];
+    rd_data <= outgoing.data;
+  end
+
+  // Reset the tag, so that rd_tag is known from reset on in a four-state simulation.
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_tag <= '0;
+    end else begin
+      rd_tag <= outgoing.tag;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -122,7 +122,11 @@ module lmu_scheduler #(
       hold_quad <= 1'b0;
       queued <= '0;
       can_issue <= 1'b1;
-      ctl_clk_en <= '0;
+
+      // Run the partition clocks during reset, so that every quad register also takes its reset
+      // at a clock edge. A reset asserted before the synchronizer has ever released has no
+      // falling edge in simulation.
+      ctl_clk_en <= '1;
       status_busy <= 1'b0;
       status_stall <= 1'b0;
     end else begin

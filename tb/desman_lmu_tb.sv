@@ -1041,6 +1041,16 @@ module desman_lmu_tb;
       send(make_command(1'b0, $urandom_range(2) == 0, 5'($urandom_range(31)), offsets, random_mask()));
     end
     wait_quiet();
+
+    // set microthread 0 last, since the bank fill uses it
+    for (int lane = 0; lane < LANES; lane++)
+      program_context(lane, 0, random_context());
+    for (int lane = 0; lane < LANES; lane++)
+      reg_read_checked(8'(8 * lane));
+    for (int n = 0; n < 100; n++)
+      send(make_command(1'b0, $urandom_range(2) == 0, 5'd0, random_offsets(), random_mask()));
+    wait_quiet();
+    $display("private: microthread 0 set in every lane, %0d returns checked", returns_checked);
   endtask
 
   task automatic test_patterns();
