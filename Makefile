@@ -11,6 +11,7 @@ include mk/tech.mk
 include mk/lmu_quad.mk
 include mk/desman_lmu.mk
 include mk/model.mk
+include mk/checks.mk
 
 # RTL, bench and mutants through the sign-off command
 function:

@@ -8,8 +8,9 @@ TOP_BASE := $(BUILD)/desman_lmu/results/ihp-sg13g2/desman_lmu/base
 
 .PHONY: checks check-cases
 
-# four-state reset simulation: rtl, quad, top or gates (netlists of the levels named)
-RESET_SOURCES ?= rtl
+# four-state reset simulation of the RTL and of the synthesized netlists (quad, top or both as gates);
+# TOP_NETLIST and QUAD_NETLIST name other netlists
+RESET_SOURCES ?= rtl top quad gates
 .PHONY: check-reset check-reset-case
 check-reset:
 	@status=0; for sources in $(RESET_SOURCES); do \
@@ -48,3 +49,113 @@ check-flat-timing-case:
 	TOP_OUT=$(FLAT_CASE)/top QUAD_OUT=$(FLAT_CASE)/quad THREADS=$(CHECK_THREADS) \
 	  tests/expect_failure.sh flat-timing-case "drivers without parasitics" $(FLAT_CASE)/check.log \
 	  tests/flat_timing.sh final $(FLAT_CASE)/work
+
+# partition utilization and top channels; the partition's target and tolerance are the flow's
+SIZES_UTILIZATION := $(shell sed -n 's/^export LMU_UTILIZATION *= *//p' flow/lmu_quad/config.mk)
+SIZES_TOLERANCE := $(shell sed -n 's/^export LMU_UTILIZATION_TOLERANCE *= *//p' flow/lmu_quad/config.mk)
+CHANNEL_LIMIT_UM := 25
+SIZES = env SIZES_UTILIZATION=$(SIZES_UTILIZATION) SIZES_TOLERANCE=$(SIZES_TOLERANCE) SIZES_CHANNEL=$(CHANNEL_LIMIT_UM) \
+	openroad -no_init -exit -threads 1
+.PHONY: check-floorplan-sizes check-floorplan-sizes-dry check-floorplan-sizes-case
+check-floorplan-sizes:
+	SIZES_QUAD_ODB=$(QUAD_BASE)/6_final.odb SIZES_TOP_ODB=$(TOP_BASE)/6_final.odb SIZES_NOTE= \
+	  $(SIZES) tests/floorplan_sizes.tcl
+
+check-floorplan-sizes-dry:
+	SIZES_QUAD_ODB=$(BUILD)/lmu_quad/placed.odb SIZES_TOP_ODB=$(BUILD)/desman_lmu/placed.odb \
+	  SIZES_NOTE="dry run on the placed databases, not the final ones" $(SIZES) tests/floorplan_sizes.tcl
+
+check-floorplan-sizes-case:
+	SIZES_QUAD_ODB=$(BUILD)/lmu_quad/placed.odb SIZES_TOP_ODB=$(BUILD)/desman_lmu/placed.odb SIZES_NOTE= \
+	  SIZES_TOP_EDIT=tests/cases/sizes_channel.tcl tests/expect_failure.sh floorplan-sizes-case \
+	  "u_quad3 north gap to the u_quad2" $(CHECKS)/cases/floorplan_sizes.log $(SIZES) tests/floorplan_sizes.tcl
+
+# placement-estimated against extracted delay of the 500 worst setup paths of each level
+CORRELATION_LEVELS ?= lmu_quad desman_lmu
+CORRELATION_CASE := $(CHECKS)/cases/correlation
+.PHONY: check-correlation check-correlation-dry check-correlation-case
+check-correlation:
+	@status=0; for level in $(CORRELATION_LEVELS); do \
+	  THREADS=$(CHECK_THREADS) tests/correlation.sh $$level final $(CHECKS)/correlation/$$level || status=1; \
+	done; exit $$status
+
+check-correlation-dry:
+	THREADS=$(CHECK_THREADS) tests/correlation.sh lmu_quad dry $(CHECKS)/correlation/lmu_quad-dry
+
+# The placed partition is timed against its own placement estimate written as SPEF, which must pass, and
+# then against a copy with every wire's resistance and capacitance tripled, which must fail.
+check-correlation-case:
+	rm -rf $(CORRELATION_CASE) && mkdir -p $(CORRELATION_CASE)/same/parasitics $(CORRELATION_CASE)/heavy/parasitics
+	cp $(BUILD)/lmu_quad/placed.odb $(CORRELATION_CASE)/placed.odb
+	VIEW_ODB=$(CORRELATION_CASE)/placed.odb VIEW_RC=$(BUILD)/tech/setRC.tcl VIEW_LIBS= \
+	  VIEW_SPEF=$(CORRELATION_CASE)/same/$(SLOW_SPEF) VIEW_NETLIST=$(CORRELATION_CASE)/placed.v \
+	  openroad -no_init -exit -threads 1 tests/estimated_views.tcl > $(CORRELATION_CASE)/views.log 2>&1
+	awk -f tests/cases/correlation_heavy_wires.awk $(CORRELATION_CASE)/same/$(SLOW_SPEF) \
+	  > $(CORRELATION_CASE)/heavy/$(SLOW_SPEF)
+	TREE_BUILT=0 ODB=$(CORRELATION_CASE)/placed.odb OUT=$(CORRELATION_CASE)/same THREADS=$(CHECK_THREADS) \
+	  tests/correlation.sh lmu_quad final $(CORRELATION_CASE)/same/work
+	TREE_BUILT=0 ODB=$(CORRELATION_CASE)/placed.odb OUT=$(CORRELATION_CASE)/heavy THREADS=$(CHECK_THREADS) \
+	  tests/expect_failure.sh correlation-case "paths outside 5%" $(CORRELATION_CASE)/heavy/check.log \
+	  tests/correlation.sh lmu_quad final $(CORRELATION_CASE)/heavy/work
+
+# endpoints that met the placement margin but fail routed setup before repair
+MARGIN_LEVELS ?= lmu_quad desman_lmu
+MARGIN_CASE := $(CHECKS)/cases/margin
+.PHONY: check-margin-endpoints check-margin-endpoints-dry check-margin-endpoints-case
+check-margin-endpoints:
+	@status=0; for level in $(MARGIN_LEVELS); do \
+	  THREADS=$(CHECK_THREADS) tests/margin_endpoints.sh $$level final $(CHECKS)/margin/$$level || status=1; \
+	done; exit $$status
+
+check-margin-endpoints-dry:
+	THREADS=$(CHECK_THREADS) tests/margin_endpoints.sh lmu_quad dry $(CHECKS)/margin/lmu_quad-dry
+
+# The placed partition stands for both stages: alone it must pass, and with its cells slowed after
+# placement it must fail.
+check-margin-endpoints-case:
+	rm -rf $(MARGIN_CASE) && mkdir -p $(MARGIN_CASE)
+	cp $(BUILD)/lmu_quad/placed.odb $(MARGIN_CASE)/placed.odb
+	PLACED_ODB=$(MARGIN_CASE)/placed.odb ROUTED_ODB=$(MARGIN_CASE)/placed.odb ROUTED_PARASITICS=placement \
+	  ROUTED_TREE_BUILT=0 THREADS=$(CHECK_THREADS) tests/margin_endpoints.sh lmu_quad final $(MARGIN_CASE)/same
+	PLACED_ODB=$(MARGIN_CASE)/placed.odb ROUTED_ODB=$(MARGIN_CASE)/placed.odb ROUTED_PARASITICS=placement \
+	  ROUTED_TREE_BUILT=0 MARGIN_ROUTED_EDIT=tests/cases/margin_slow_route.tcl THREADS=$(CHECK_THREADS) \
+	  tests/expect_failure.sh margin-endpoints-case "met the placement margin" $(MARGIN_CASE)/slow/check.log \
+	  tests/margin_endpoints.sh lmu_quad final $(MARGIN_CASE)/slow
+
+# scan shift through every chain: four in the partition, seventeen at the top
+SCAN_LEVELS ?= quad top
+.PHONY: check-scan check-scan-dry check-scan-case
+check-scan:
+	@status=0; for level in $(SCAN_LEVELS); do \
+	  tests/scan_shift.sh $$level final $(CHECKS)/scan/$$level || status=1; \
+	done; exit $$status
+
+check-scan-dry:
+	@status=0; for level in $(SCAN_LEVELS); do \
+	  tests/scan_shift.sh $$level dry $(CHECKS)/scan/$$level-dry || status=1; \
+	done; exit $$status
+
+check-scan-case:
+	SCAN_QUAD_EDIT=tests/cases/scan_enable_miswired.tcl tests/expect_failure.sh scan-case \
+	  "chains do not shift: 2" $(CHECKS)/cases/scan.log tests/scan_shift.sh quad dry $(CHECKS)/cases/scan
+
+# idle power against the workload on the netlists of both levels
+.PHONY: check-idle-power check-idle-power-dry check-idle-power-case
+check-idle-power:
+	THREADS=$(CHECK_THREADS) tests/idle_power.sh final $(CHECKS)/power/final
+
+check-idle-power-dry:
+	THREADS=$(CHECK_THREADS) tests/idle_power.sh dry $(CHECKS)/power/dry
+
+# A case: the partition's root and queue-entry clock gates held open in a copy of its netlist must fail
+# the idle limit. The workload keeps its queues bypassed, so it still passes.
+check-idle-power-case:
+	QUAD_EDIT=tests/cases/power_queue_gates_open.awk THREADS=$(CHECK_THREADS) tests/expect_failure.sh \
+	  idle-power-case "of full load, above" $(CHECKS)/cases/power.log tests/idle_power.sh dry $(CHECKS)/cases/power
+
+# every check on the final layouts, and every check's failure on its bad input
+checks: check-reset check-flat-timing check-idle-power check-correlation check-margin-endpoints \
+	check-floorplan-sizes check-scan
+
+check-cases: check-reset-case check-flat-timing-case check-idle-power-case check-correlation-case \
+	check-margin-endpoints-case check-floorplan-sizes-case check-scan-case

@@ -1,8 +1,6 @@
 #!/bin/bash
 # Run a check on a bad input and demand its failure
-#
 # usage: tests/expect_failure.sh CASE REASON LOG COMMAND...
-# Passes only when COMMAND exits non-zero and its last CHECK line is a FAIL that contains REASON.
 
 set -u
 case_name=$1
@@ -17,6 +15,7 @@ status=$?
 tail -5 "$log"
 verdict=$(grep '^CHECK [^ ]*: ' "$log" | tail -1)
 
+# Demand a non-zero exit and a FAIL verdict that names the reason
 if [ $status -eq 0 ]; then
   echo "CHECK $case_name: FAIL the check passed on the bad input"
   exit 1

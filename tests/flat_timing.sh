@@ -1,10 +1,6 @@
 #!/bin/bash
 # Flat timing of the top with four partition netlists
-#
 # usage: tests/flat_timing.sh final|dry WORK
-#   final  each level's final netlist and extracted SPEF from its sign-off folder (TOP_OUT, QUAD_OUT),
-#          else the flow's 6_final.v and 6_final.spef
-#   dry    netlists and placement-estimated parasitics written from the placed databases (TOP_ODB, QUAD_ODB)
 
 set -u
 sources=${1:?sources: final or dry}

@@ -31,8 +31,9 @@ foreach lib [dict get $libs $corner] {
 # Link the top with the four quads as the partition's netlist
 puts "flat: partition netlist $::env(FLAT_QUAD_NETLIST)"
 puts "flat: top netlist $::env(FLAT_TOP_NETLIST)"
-read_verilog $::env(FLAT_QUAD_NETLIST)
+# Read the partition last, so that its netlist replaces any empty module of its name in the top's.
 read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_QUAD_NETLIST)
 if {![link_design desman_lmu]} {
     verdict [list "the netlists do not link"]
 }
@@ -40,6 +41,9 @@ foreach quad $quads {
     set cell [get_cells -quiet $quad]
     if {$cell eq "" || [get_property $cell ref_name] ne "lmu_quad"} {
         verdict [list "$quad is not an lmu_quad instance"]
+    }
+    if {[llength [get_cells -quiet $quad/*]] == 0} {
+        verdict [list "$quad holds no cells"]
     }
 }
 set instances [llength [get_cells -hierarchical *]]

@@ -1,12 +1,6 @@
 #!/bin/bash
 # Four-state reset simulation in Icarus Verilog
-#
-# usage: tests/reset_sim.sh SOURCES WORK
-#   SOURCES  rtl    top and quad from RTL
-#            quad   top RTL, quad netlist (QUAD_NETLIST)
-#            top    top netlist (TOP_NETLIST), quad RTL
-#            gates  top and quad netlists
-# RTL_DIR replaces rtl/ (a patched copy), TIMEOUT is in seconds.
+# usage: tests/reset_sim.sh rtl|quad|top|gates WORK   (netlists: TOP_NETLIST, QUAD_NETLIST; RTL copy: RTL_DIR)
 
 set -u
 sources=${1:?sources: rtl, quad, top or gates}
@@ -51,19 +45,22 @@ for file in $rtl_files; do
   files="$files $rtl_dir/${file#rtl/}"
   [ -f "$rtl_dir/${file#rtl/}" ] || fail "missing $rtl_dir/${file#rtl/}"
 done
-files="$files $netlists"
+
+# Rename cells that share a net's name in copies of the netlists, as the simulators refuse them
+count=0
+for netlist in $netlists; do
+  count=$((count + 1))
+  copy=$work/netlist_$count.v
+  awk -f tests/rename_clashes.awk "$netlist" "$netlist" >"$copy" 2>/dev/null || fail "cannot copy $netlist"
+  echo "reset: $copy is $netlist"
+  files="$files $copy"
+done
 echo "reset: sources $sources"
 for file in $files; do echo "reset:   $file"; done
 
-# Delay every flop and latch output by 100 ps in a copy of the kit's cell models. With zero delay, a
-# flop behind one more clock gate than its driver takes the new value, because Icarus updates UDP outputs
-# at once.
-sed -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
-    -e 's/^\(\s*\)not (int_fwire_IQN, int_fwire_IQ);/\1not #0.1 (int_fwire_IQN, int_fwire_IQ);/' \
-    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" >"$work/sg13g2_stdcell_delayed.v" ||
-  fail "cannot copy the kit's cell models"
-delayed=$(grep -c '#0.1 (' "$work/sg13g2_stdcell_delayed.v")
-echo "reset: $delayed flop and latch outputs delayed by 100 ps"
+# Delay flop outputs in a copy of the kit's cell models
+delayed=$(tests/delayed_cells.sh "$work/sg13g2_stdcell_delayed.v") || fail "cannot copy the kit's cell models"
+echo "reset: $delayed"
 
 # Compile with the kit's SRAM and cell models
 models="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v

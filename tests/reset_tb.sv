@@ -149,7 +149,19 @@ module reset_tb;
       finish_fail($sformatf("rd_tag %b, expected %b", rd_tag, tag));
   endtask
 
+  function automatic string unknown_summary();
+    string summary;
+    summary = "unknown after reset:";
+    foreach (unknown[i])
+      if (unknown[i] != 0)
+        summary = {summary, $sformatf(" %0s in %0d of %0d samples from %0s,", names[i], unknown[i], samples,
+                                      first[i])};
+    return summary.substr(0, summary.len() - 2);
+  endfunction
+
   task automatic finish_fail(string reason);
+    if (unknown_total() != 0)
+      reason = {reason, "; ", unknown_summary()};
     $display("CHECK reset: FAIL %0s", reason);
     $finish;
   endtask
@@ -185,17 +197,10 @@ module reset_tb;
     phase = "after";
     cycles(AFTER_CYCLES);
     $display("reset: %0d samples in all, %0d unknown values", samples, unknown_total());
-    if (unknown_total() == 0) begin
+    if (unknown_total() == 0)
       $display("CHECK reset: PASS");
-    end else begin
-      string reason;
-      reason = "unknown after reset:";
-      foreach (unknown[i])
-        if (unknown[i] != 0)
-          reason = {reason, $sformatf(" %0s in %0d of %0d samples from %0s,", names[i], unknown[i], samples,
-                                      first[i])};
-      $display("CHECK reset: FAIL %0s", reason.substr(0, reason.len() - 2));
-    end
+    else
+      $display("CHECK reset: FAIL %0s", unknown_summary());
     $finish;
   end
 

@@ -1,0 +1,49 @@
+# Database, constraints and parasitics for one timing session
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+proc stop {check message} {
+    puts "CHECK $check: FAIL $message"
+    exit 1
+}
+
+# Load the slow corner's cells and the database
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach lib [split $::env(TIMING_LIBS)] {
+    if {$lib ne ""} { read_liberty $lib }
+}
+puts "timing: reading $::env(TIMING_ODB)"
+read_db $::env(TIMING_ODB)
+
+# Read the constraints, with propagated clocks once the tree is built
+set ::clock_tree_built $::env(TIMING_TREE_BUILT)
+puts "timing: constraints $::env(TIMING_SDC), clock tree built: $::clock_tree_built"
+read_sdc $::env(TIMING_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Annotate parasitics
+set parasitics $::env(TIMING_PARASITICS)
+puts "timing: parasitics from $parasitics"
+source $::env(TIMING_RC)
+switch $parasitics {
+    placement {
+        estimate_parasitics -placement
+    }
+    global_route {
+        set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+        global_route -allow_congestion
+        estimate_parasitics -global_routing
+    }
+    extract {
+        extract_parasitics -ext_model_file $::env(TIMING_RCX_RULES)
+    }
+    spef {
+        read_spef $::env(TIMING_SPEF)
+    }
+    default {
+        stop $::env(TIMING_CHECK) "unknown parasitics '$parasitics'"
+    }
+}
