@@ -12,18 +12,30 @@ QUAD_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(QUAD_CO
 	WORK_HOME=$(abspath $(QUAD_WORK)) LMU_BUILD=$(abspath $(BUILD)) \
 	NUM_CORES=$(QUAD_THREADS) OMP_NUM_THREADS=$(QUAD_THREADS)
 
+# Mirror the RTL, constraints and hooks into the build folder, copying only a file whose content
+# differs. ORFS decides by date whether a stage is out of date, and a checkout or touch that leaves a
+# file as it was must not redo synthesis or the floorplan.
+QUAD_SOURCE := $(QUAD_WORK)/src
+QUAD_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/lmu_quad.json"))["files"]))')
+QUAD_MIRRORED = $(QUAD_RTL) $(wildcard flow/constraints/lmu_quad.*.sdc) $(wildcard flow/lmu_quad/*.tcl)
+
+.PHONY: lmu_quad-source
+lmu_quad-source:
+	@mkdir -p $(QUAD_SOURCE)
+	@rsync --recursive --relative --checksum --out-format='mirror: updated %n' $(QUAD_MIRRORED) $(QUAD_SOURCE)/
+
 # flow stages
 .PHONY: lmu_quad-synth lmu_quad-floorplan lmu_quad-global-place lmu_quad-place
-lmu_quad-synth: tech
+lmu_quad-synth: tech lmu_quad-source
 	$(QUAD_FLOW) synth
 
-lmu_quad-floorplan: tech
+lmu_quad-floorplan: tech lmu_quad-source
 	$(QUAD_FLOW) floorplan
 
-lmu_quad-global-place: tech
+lmu_quad-global-place: tech lmu_quad-source
 	$(QUAD_FLOW) 3_3_place_gp
 
-lmu_quad-place: tech
+lmu_quad-place: tech lmu_quad-source
 	$(QUAD_FLOW) place
 	cp $(QUAD_RESULTS)/3_place.odb $(QUAD_WORK)/placed.odb
 	cp $(QUAD_RESULTS)/3_place.sdc $(QUAD_WORK)/placed.sdc
@@ -35,24 +47,27 @@ lmu_quad-cts: lmu_quad-place
 lmu_quad-route: lmu_quad-cts
 	$(QUAD_FLOW) route
 
+# ORFS makes the merged GDS depend on its phony KLayout check, so every call would stream the GDS
+# again with new timestamps, and its hash would no longer be the one that sign-off read. Treat the
+# check as done; the merge still follows the routed DEF.
 lmu_quad-final: lmu_quad-route
-	$(QUAD_FLOW) finish
+	$(QUAD_FLOW) finish -o check-klayout
 
 # restart from a stage whose hooks or settings changed
 .PHONY: lmu_quad-redo-floorplan lmu_quad-redo-place lmu_quad-redo-cts lmu_quad-redo-route
-lmu_quad-redo-floorplan: tech
+lmu_quad-redo-floorplan: tech lmu_quad-source
 	$(QUAD_FLOW) clean_floorplan clean_place clean_cts clean_route clean_finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-place
 
-lmu_quad-redo-place: tech
+lmu_quad-redo-place: tech lmu_quad-source
 	$(QUAD_FLOW) clean_place clean_cts clean_route clean_finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-place
 
-lmu_quad-redo-cts: tech
+lmu_quad-redo-cts: tech lmu_quad-source
 	$(QUAD_FLOW) clean_cts clean_route clean_finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-cts
 
-lmu_quad-redo-route: tech
+lmu_quad-redo-route: tech lmu_quad-source
 	$(QUAD_FLOW) clean_route clean_finish
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) lmu_quad-route
 

@@ -63,10 +63,28 @@ set line [format "%d cells (%d delay cells, %d clock buffers), utilization %.1f%
 puts "timing: $line"
 puts $channel $line
 
+# Report the reset into the clock gates' enables
+# The gated registers take their reset through open gates, so rst_n reaches the gate enables as an
+# ordinary path, clocked at the gates and not at the registers that the budget counts from.
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -from [get_ports rst_n] -to $gate_enables -scenes $corner -path_delay $delay \
+            -group_path_count 1000 -endpoint_path_count 1]
+        set slacks [lsort -real [lmap end $ends {$end slack}]]
+        set line [format "%s: rst_n to %d clock gate enables, %s slack %.3f to %.3f ns" $corner [llength $ends] $check \
+            [expr {[lindex $slacks 0] * 1e9}] [expr {[lindex $slacks end] * 1e9}]]
+        puts "timing: $line"
+        puts $channel $line
+    }
+}
+
 # Report the worst paths at each corner
 close $channel
 foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay max -format full_clock_expanded -digits 3 >> $report
     report_checks -scenes $corner -path_delay min -format full_clock_expanded -digits 3 >> $report
+    report_checks -scenes $corner -path_delay min_max -from [get_ports rst_n] -to $gate_enables \
+        -format full_clock_expanded -digits 3 >> $report
 }
 puts "timing: wrote $report"

@@ -189,15 +189,37 @@ foreach inst $scan_flops {
 if {$stray} { fail scan "$stray scan flops have an enable that does not come from scan_en" }
 
 # trace each chain from scan_in[k] through scan data and Q to scan_out[k], across buffers
+# A flop output can also feed hold delay cells on functional paths, so a buffer is only followed when
+# buffers alone lead from it to a scan data pin or a scan_out port.
+proc chain_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} $cell]} {
+            lappend buffers [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    return $buffers
+}
+
+proc reaches_chain {net depth} {
+    if {[lsearch -glob [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out*"] >= 0} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    }
+    if {$depth == 0} { return 0 }
+    foreach output [chain_buffers $net] {
+        if {$output ne "NULL" && [reaches_chain $output [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
+}
+
 proc chain_step {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} { return [[[$iterm getInst] findITerm Q] getNet] }
     }
-    foreach iterm [$net getITerms] {
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} $cell]} {
-            return [[[$iterm getInst] findITerm X] getNet]
-        }
+    foreach output [chain_buffers $net] {
+        if {$output ne "NULL" && [reaches_chain $output 8]} { return $output }
     }
     return "NULL"
 }

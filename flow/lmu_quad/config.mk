@@ -3,8 +3,12 @@
 LMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LMU_BUILD ?= $(LMU_ROOT)/build
 LMU_TECH := $(LMU_BUILD)/tech
-LMU_HOOKS := $(LMU_ROOT)/flow/lmu_quad
-export LMU_ROOT LMU_TECH LMU_HOOKS
+
+# The flow reads the RTL, constraints and hooks from the mirror that mk/lmu_quad.mk keeps by content,
+# since ORFS takes several of them as make prerequisites and judges those by date.
+LMU_SOURCE := $(LMU_BUILD)/lmu_quad/src
+LMU_HOOKS := $(LMU_SOURCE)/flow/lmu_quad
+export LMU_ROOT LMU_TECH LMU_SOURCE LMU_HOOKS
 
 export DESIGN_NAME = lmu_quad
 export DESIGN_NICKNAME = lmu_quad
@@ -37,9 +41,9 @@ export LAYER_PARASITICS_FILE = $(LMU_TECH)/setRC.tcl
 LMU_CLOCK_CELLS := $(shell grep -v '^\#' $(LMU_TECH)/clock_cells.txt)
 
 # synthesis
-export VERILOG_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(LMU_ROOT)/" + f for f in json.load(open("$(LMU_ROOT)/designs/lmu_quad.json"))["files"]))')
+export VERILOG_FILES := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join("$(LMU_SOURCE)/" + f for f in json.load(open("$(LMU_ROOT)/designs/lmu_quad.json"))["files"]))')
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(LMU_ROOT)/flow/constraints/lmu_quad.func.sdc
+export SDC_FILE = $(LMU_SOURCE)/flow/constraints/lmu_quad.func.sdc
 LMU_PERIOD_NS := 7.142
 LMU_SYNTH_MARGIN_NS := $(shell awk '$$1 == "synthesis" { print $$2 }' $(LMU_TECH)/margins.tsv)
 export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", ($(LMU_PERIOD_NS) - $(LMU_SYNTH_MARGIN_NS)) * 1000 }')
@@ -104,8 +108,13 @@ export CTS_ARGS = -clk_nets clk -sink_clustering_enable -sink_clustering_size $(
 # SDC_FILE is no longer set when the repair after the tree reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LMU_HOOKS)/cts_repair.tcl
-export LMU_FUNC_SDC = $(LMU_ROOT)/flow/constraints/lmu_quad.func.sdc
-export LMU_SHIFT_SDC = $(LMU_ROOT)/flow/constraints/lmu_quad.shift.sdc
+export LMU_FUNC_SDC = $(SDC_FILE)
+export LMU_SHIFT_SDC = $(LMU_SOURCE)/flow/constraints/lmu_quad.shift.sdc
+
+# Hold is repaired after the tree with delay cells to 0.12 ns, because routing takes 0.03 to 0.05 ns
+# back on the SRAM inputs and flat timing with the top a few ps more. Global route keeps 0.05 ns, so
+# that its repair, which can only buffer, seldom acts on hold.
+export LMU_HOLD_MARGIN = 0.12
 export HOLD_SLACK_MARGIN = 0.05
 export LMU_SRAM_INPUT_BUFFER = sg13g2_buf_2
 

@@ -8,7 +8,7 @@ proc repair_hold_with_delay_cells {} {
     set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
     set_dont_use $buffers
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(LMU_HOLD_MARGIN) -verbose
     unset_dont_use $buffers
     set_dont_use $delay_cells
 }
