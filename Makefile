@@ -19,7 +19,9 @@ function:
 	signoff run signoff/lmu_quad.toml --only lock,design --out $(SIGNOFF_OUT)/ci-quad-design
 
 # checks of every landing
-ci: function lmu_quad-gate lmu_quad-targets lmu_quad-early desman_lmu-early
+# The top's synthesis reads the partition's Liberty, so CI writes early views
+# from the placed partition first.
+ci: function lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract desman_lmu-quad-views desman_lmu-early
 
 clean:
 	rm -rf $(BUILD)/*
