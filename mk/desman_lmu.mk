@@ -12,7 +12,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 
 # Copy the partition's latest abstract, so that every stage of a run of the
 # top reads the same views while the partition is rebuilt.
-TOP_QUAD_SOURCE ?= $(BUILD)/lmu_quad/results/ihp-sg13g2/lmu_quad/base
+TOP_QUAD_SOURCE ?= $(BUILD)/lmu_quad/views
 TOP_QUAD_VIEWS := lmu_quad.lef lmu_quad_slow.lib lmu_quad_fast.lib lmu_quad_typ.lib
 .PHONY: desman_lmu-quad-views
 desman_lmu-quad-views:

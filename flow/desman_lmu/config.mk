@@ -76,9 +76,9 @@ export POST_PDN_TCL = $(TOP_HOOKS)/regions.tcl
 # from its cells at the utilization given here.
 export TOP_CLUSTER_UNITS = u_cmd_port u_scheduler u_pattern_table u_forward_high u_forward_low u_return_port
 export TOP_WEST_UNITS = u_reg_port u_core_reset
-export TOP_CLUSTER_UTILIZATION = 60
+export TOP_CLUSTER_UTILIZATION = 55
 export TOP_WEST_UTILIZATION = 45
-export TOP_WEST_WIDTH = 150
+export TOP_WEST_WIDTH = 100
 
 # scan
 # Synchronizer flops and the reset distribution register stay plain.
@@ -86,15 +86,19 @@ export TOP_SCAN_EXCLUDE = /(stage[12]|sync_out)\$$|^quad_rst_n
 
 # placement
 export PLACE_DENSITY = 0.65
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement stops in its trial buffering (RSZ-2008 on a net of
+# the register port), and the buffers that it keeps would join no fence.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/chains.tcl
+export PRE_RESIZE_TCL = $(TOP_HOOKS)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/regroup.tcl
-# Repair buffers on the buses to the partitions can start out over a
-# partition, half its width from the nearest row.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 1000}
+# Repair timing on the legal placement and legalize again: repaired ahead of
+# the first legalization, the sized-up cells left it unable to place some
+# cells in the dense parts of the cluster fence (DPL-0017).
+export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_repair.tcl
 
 # clock tree
 # The kit's Liberty limits every net to a fanout of 8, the clock included.

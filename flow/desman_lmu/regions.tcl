@@ -82,31 +82,18 @@ set west_ury [expr {$core_lly + [snap_up [expr {$channel_middle + $west_height /
 set west_urx [expr {$core_llx + [snap_up [expr {$left + $west_width - $core_llx}] 0.48]}]
 set west_box [list $left $west_lly $west_urx $west_ury]
 
-# Grow the cluster fence down from the north edge, one row at a time, until
-# it holds the cluster at its utilization beside the west region.
-set cluster_target [expr {$cluster_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0)}]
-set bottom $top
-set fence_area 0.0
-while {$fence_area < $cluster_target} {
-  set bottom [expr {$bottom - 3.78}]
-  if {$bottom < $core_lly} {
-    error "regions: the spine cannot hold the cluster at $::env(TOP_CLUSTER_UTILIZATION)%"
-  }
-  set overlap [expr {max(0.0, min($top, $west_ury) - max($bottom, $west_lly))}]
-  set fence_area [expr {($right - $left) * ($top - $bottom) - ($west_urx - $left) * $overlap}]
+# Give the cluster one rectangle east of the west region, from the north
+# edge down as far as its utilization needs: the global placer confines a
+# group to the bounding box of its region, so a fence that wrapped around
+# the west region would let cluster cells into it.
+set cluster_width [expr {$right - $west_urx}]
+set cluster_height [snap_up [expr {$cluster_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0) / $cluster_width}] 3.78]
+set bottom [expr {$top - $cluster_height}]
+if {$bottom < $core_lly} {
+  error "regions: the spine cannot hold the cluster at $::env(TOP_CLUSTER_UTILIZATION)%"
 }
-
-# Cut the fence around the west region where the two meet.
-set cluster_boxes {}
-if {$bottom >= $west_ury} {
-  lappend cluster_boxes [list $left $bottom $right $top]
-} else {
-  lappend cluster_boxes [list $left $west_ury $right $top]
-  lappend cluster_boxes [list $west_urx [expr {max($bottom, $west_lly)}] $right $west_ury]
-  if {$bottom < $west_lly} {
-    lappend cluster_boxes [list $left $bottom $right $west_lly]
-  }
-}
+set cluster_boxes [list [list $west_urx $bottom $right $top]]
+set fence_area [expr {$cluster_width * $cluster_height}]
 
 # Create one exclusive region and group for each set of cells.
 proc make_fence {name boxes insts} {
@@ -129,6 +116,35 @@ proc make_fence {name boxes insts} {
 
 make_fence north_cluster $cluster_boxes $cluster
 make_fence register_port [list $west_box] $west
+
+# Give every other cell whose neighbours all lie in one fence to that fence:
+# the tie cells on the reset pins of flops without a reset, above all. Left
+# out, the placer would gather them outside the fences.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && ![[$neighbour getMaster] isBlock]} {
+        lappend groups [$neighbour getGroup]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && $groups ne "NULL"} {
+    $groups addInst $inst
+    incr joined
+  }
+}
+puts "regions: $joined cells joined the fence of their neighbours"
 puts [format "regions: cluster fence %.0f um2 at %.0f%%, down to y %.2f of %.2f" \
   $fence_area [expr {100.0 * $cluster_area / $fence_area}] $bottom $top]
 puts [format "regions: west region %.2f x %.2f um at %.0f%%" [expr {$west_urx - $left}] \

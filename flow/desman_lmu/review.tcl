@@ -8,6 +8,7 @@ set pictures $::env(TOP_REVIEW_PICTURES)
 puts "review: $odb at the slow corner"
 
 # load the placed design with the committed functional constraints
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb
 read_sdc $::env(SDC_FILE)
@@ -56,8 +57,9 @@ foreach inst [$block getInsts] {
   incr cells
   set group [$inst getGroup]
   if {$group ne "NULL"} {
-    dict incr group_area [$group getName] 0
-    dict set group_area [$group getName] [expr {[dict get $group_area [$group getName]] + $area}]
+    set name [$group getName]
+    set sum [expr {[dict exists $group_area $name] ? [dict get $group_area $name] : 0.0}]
+    dict set group_area $name [expr {$sum + $area}]
   }
 }
 note $channel [format "%d cells, %.0f um2, spine %.1f%% of %.0f um2" $cells $cell_area \

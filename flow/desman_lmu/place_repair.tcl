@@ -1,0 +1,28 @@
+# Placement timing repair
+
+# Repair setup to the technology set-up's placement margin, so that an
+# endpoint that meets it here still meets zero after the clock tree and routing.
+set margins [open $::env(TOP_TECH)/margins.tsv]
+foreach line [split [read $margins] \n] {
+  lassign [split $line \t] stage margin
+  if {$stage eq "placement"} {
+    set ::env(SETUP_SLACK_MARGIN) $margin
+  }
+}
+close $margins
+puts "place: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
+
+estimate_parasitics -placement
+repair_timing_helper -setup
+report_worst_slack -max
+report_tns
+
+# legalize the repaired cells inside their fences
+source $::env(TOP_HOOKS)/regroup.tcl
+detailed_placement
+puts "place: placement violations after repair: [check_placement -verbose]"
+estimate_parasitics -placement
+report_worst_slack -max
+
+# join the new buffers' supplies
+global_connect
