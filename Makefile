@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: all ci function signoff clean
 
-all: ci
+all: signoff
 
 include mk/tech.mk
 include mk/lmu_quad.mk
@@ -22,6 +22,14 @@ function:
 # The top's synthesis reads the partition's Liberty, so CI writes early views
 # from the placed partition first.
 ci: function lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract desman_lmu-quad-views desman_lmu-early
+
+# Every level as far as its flow goes, the sign-off command at each level and the
+# own checks. The top's flow ends at placement, so its sign-off fails on the
+# missing layout until its back end exists.
+signoff: lmu_quad-final lmu_quad-views desman_lmu-quad-views desman_lmu-place
+	signoff run signoff/lmu_quad.toml --out $(SIGNOFF_OUT)/lmu_quad
+	-signoff run signoff/desman_lmu.toml --out $(SIGNOFF_OUT)/desman_lmu
+	$(MAKE) -k checks
 
 clean:
 	rm -rf $(BUILD)/*

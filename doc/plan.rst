@@ -199,6 +199,26 @@ partition signal pins  on the 900 um spine edge                    about 375    
 The SRAM row sets a floor of 863.28 um on the core width, so a smaller netlist shrinks the partition's
 height rather than its width.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of both levels is frozen at the commit that gates registers with a reset during reset (the last
+change, made for gate-level simulation from any start state). The partition rectangle is fixed from the
+partition built on that RTL (run q11): 9,374 cells after synthesis, 14,433 after routing, and a core of
+947.04 x 892.08 um at 52% utilization at placement, which gives an outline of 956.64 x 899.64 um. The top
+outline follows from it, the 850 um spine and the gaps:
+
+=======================  ================================================  ===============
+item                     derivation                                        result
+=======================  ================================================  ===============
+die width                2 x 956.64 + 850.08 + 2 x 10.08 um                2,783.52 um
+die height               2 x 899.64 + 25 + 2 x 11.34 um, up to whole rows  1,848.42 um
+die area                 2,783.52 x 1,848.42 um                            5,145,114 um²
+=======================  ================================================  ===============
+
+A later change of the RTL that moves the partition's area by more than the 2% tolerance of its utilization
+check changes this outline, and the outline is then derived again here.
+
 =======================  ============================================================  ==============
 margin                   derivation                                                    result
 =======================  ============================================================  ==============

@@ -24,14 +24,42 @@ q7    detailed route          +0.10 (c)   0             met (c)      0          
 q8    GDS, sign-off           +0.232      0             +0.034       0           0         14,022  54.7%  73d0b24
 q9    GDS, partial sign-off   +0.197      0             +0.033       0           0         14,114  54.8%  73d0b24
 q10   GDS, sign-off           +0.192      0             +0.023       0           0         14,143  54.9%  73d0b24
+q11   GDS, SIGNOFF PASS       +0.164      0             +0.102       0           0         14,433  55.6%  4c6a952
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (a) ideal clocks, before hold repair. (b) after the tree, placement parasitics. (c) the flow's own final
-report. q1 to q5 ran at ``REQ_DEPTH`` 4 and q3 and q6 onwards at 6.
+report. q1 to q5 ran at ``REQ_DEPTH`` 4 and q3 and q6 onwards at 6. q11 is the partition built from the
+frozen RTL, with hold repaired to 0.12 ns after the tree.
+
+Top ``desman_lmu``
+------------------
+
+Placement figures with ideal clocks and placement parasitics, from the placed review; hold before any hold
+repair. Utilization is cell area over the spine's rows.
+
+====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
+run   stage reached           WNS (ns)    TNS (ns)      hold (ns)    overflow    DRC       cells   util.  commit
+====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
+t1    floorplan               not timed                                                                   0055b80
+t2    global placement        legalizer stalled                                                           0055b80
+t3    global placement        DPL-0017                                                                    0055b80
+t4    global placement        DPL-0017                                                                    0055b80
+t5    global placement        RSZ-2008 in timing-driven placement                                         0055b80
+t6    detailed placement      -9.19 (d)   -16,195       -6.74        not read    not run   43,555  49.9%  0055b80
+t7    global placement        DPL-0017 after placement repair                                             0055b80
+t8    global placement        DPL-0017                                                                    0055b80
+t9    detailed placement      -0.109      -1.6          -0.300       not read    not run   44,411  51.4%  6bf0ae2
+t10   detailed placement      -0.131      -3.2          -0.300       not read    not run   45,673  52.0%  6bf0ae2
+====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
+
+(d) against a partition view whose clock insertion read 7.3 ns. t1 to t8 used flow settings between the
+commits named; the scripts of each run are described in its record.
 
 Records:
 
 - `lmu_quad, first placements <lmu_quad_placement.rst>`_ (q1 to q5)
 - `lmu_quad, clock tree and hold <lmu_quad_clock_tree.rst>`_ (trial tree, q6 to q8)
 - `lmu_quad, routing and sign-off <lmu_quad_signoff.rst>`_ (q8 to q10)
+- `lmu_quad, rebuild from the frozen RTL <lmu_quad_q11.rst>`_ (q11)
+- `desman_lmu, placement <desman_lmu_placement.rst>`_ (t1 to t10)
 - `Murphi models <model.rst>`_
