@@ -16,6 +16,8 @@ stages, return port and register port.
 The top as placed in run t10 (2,783.52 x 1,848.42 um): the four partitions with the west pair mirrored, the
 spine's fenced cluster, the register-port strip at mid-height west, command and read pins on the north edge.
 
+The RTL of both levels is frozen at commit 003b8f2.
+
 **Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS. The top `desman_lmu` is placed but
 has no clock tree, routing or GDS yet, so its sign-off and the targets measured on the final layout are open
 (see Open items).
