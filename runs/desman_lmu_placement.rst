@@ -81,4 +81,20 @@ all endpoints: 126 below 0, 1,473 below the 0.30 ns margin      TNS -3.2 ns
 
 Hold at the fast corner reads -0.30 ns with ideal clocks, before any hold repair.
 
-Not run on the top: clock tree, hold repair, routing, GDS and the full sign-off run. The top is the next work.
+Clock tree trial (t11)
+----------------------
+
+A trial of the flow's stock clock tree on t10 (``CTS_CLUSTER_SIZE`` 8, ``CTS_BUF_DISTANCE`` 100, no repair
+after the tree) built the tree but stopped in its own legalization:
+
+::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1497 instances:
+    [INFO DPL-0035]  clkbuf_leaf_114_u_cmd_port\/forward_clk
+    [ERROR DPL-0036] Detailed placement failed.
+
+The new clock buffers belong to no fence, so the exclusive fences that cover most of the spine's rows leave
+them too little room. The top's clock step needs the same treatment as its placement repair: give each
+clock buffer to the fence that holds its sinks before the tree's legalization, and build the partition
+branches early by the partitions' insertion delay (1.25 ns at slow), as the plan asks. That step, hold
+repair, routing, GDS and the full sign-off run of the top are the next work.

@@ -50,6 +50,7 @@ t7    global placement        DPL-0017 after placement repair                   
 t8    global placement        DPL-0017                                                                    0055b80
 t9    detailed placement      -0.109      -1.6          -0.300       not read    not run   44,411  51.4%  6bf0ae2
 t10   detailed placement      -0.131      -3.2          -0.300       not read    not run   45,673  52.0%  6bf0ae2
+t11   clock tree (trial)      DPL-0036: 1,497 clock buffers not legalized inside the fences               6bf0ae2
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (d) against a partition view whose clock insertion read 7.3 ns. t1 to t8 used flow settings between the
