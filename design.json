@@ -62,6 +62,7 @@
       "+test=backpressure +seed=5",
       "+test=regport +seed=6",
       "+test=reset_core +seed=7",
+      "+test=reset_core +seed=11 +reset_at_start",
       "+test=reset_reg +seed=8",
       "+test=idle +seed=9",
       "+test=mixed +seed=10"

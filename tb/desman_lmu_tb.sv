@@ -196,6 +196,16 @@ module desman_lmu_tb;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = trace_from < 0 ? -2 : trace_from + 40;
     void'($urandom(seed));
+
+    // Optionally assert both resets before the first clock edge, a legal power-up order in which
+    // the reset synchronizers have never released.
+    if ($test$plusargs("reset_at_start")) begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      #(0.1 * period_ns);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+    end
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
