@@ -240,8 +240,14 @@ quad and while anything of it is in flight, and the register port holds it high 
 pending. The enable path runs from the top register to the gate, which sees the clock at the partition's
 clock pin, ahead of the partition's registers by the partition's insertion delay. Its window is shorter than
 the other partition inputs by that delay, so the gate must stay beside the clock pin. The enable timing was
-worked for an insertion delay up to about 1.7 ns, and the partition's tree is expected near 1.0 ns (first
-estimate). Top registers are gated by their own enables.
+worked for an insertion delay up to about 1.7 ns, and the routed partition measures 1.25 ns at the slow
+corner (run q11). Top registers are gated by their own enables.
+
+Every clock gate in front of registers with a reset is open while the core reset is asserted, and
+``ctl_clk_en`` resets high, so the partitions' clocks run during reset. A reset that is asserted before the
+reset synchronizer has ever released gives the synchronized reset no falling edge, and a register behind a
+closed gate would then keep its power-up value in simulation. Clocking those registers during reset makes
+them take their reset values in every legal power-up order.
 
 The top's tree starts the four partition clock pins earlier by the partitions' own insertion delay, so that
 partition and top registers are balanced. All four branches are equal, because the clock pin is at the same
