@@ -37,8 +37,9 @@ Targets are the specification's. Each figure names the run and the commit behind
 | port budgets (input 2.9 ns, outputs 2.5, 3.2, 3.9 ns, register port 50%) | as listed | top constraints pass the sign-off's early run (sdc, constrained, exceptions) | CI, 6bf0ae2 |
 | static IR drop | 1.5% per level | `lmu_quad` 0.11% | q11 sign-off, 4c6a952 |
 | idle cell power | at most 15% of full load | 10.8% (estimate: placed databases, no clock tree) | check-idle-power-dry, c5171ff |
-| placement against extracted delay, 500 worst paths | within 5% | not measured on a final layout (dry run on the placed partition against a global-route estimate: 294 of 500 outside) | check-correlation-dry, c5171ff |
-| routed setup failures on endpoints that met the placement margin | none | not measured on a final layout | |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad` final: 115 of 500 outside, worst ratio 1.090 (the estimate is pessimistic on the reset tree); top not routed | check-correlation on q11, 4c6a952 |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; top not routed | check-margin-endpoints on q11, 4c6a952 |
+| scan shift through every chain | every chain | `lmu_quad` final netlist: four chains of 594-595 flops pass; top: seventeen chains pass on its placed database only | check-scan on q11, check-scan-dry, c5171ff |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
 | DRC, LVS | clean | `lmu_quad` clean | q11 sign-off, 4c6a952 |
 | partition utilization | 52% | 52.0% at placement, 55.6% routed | q11, 4c6a952 |
@@ -57,9 +58,13 @@ therefore misses the planned split of 16,000 and 4 x 14,000 and is larger than 7
 - `desman_lmu`: clock tree, hold repair, routing, GDS, hand-off views and the full `signoff run` are not done.
   The placed top misses setup by up to 0.131 ns on H to `cmd_ready`, the command pins to H and the pass
   settings to the read return register, all within 5% of the period.
-- Own checks on final layouts (flat timing across both levels, idle power with extracted parasitics,
-  placement-to-extraction correlation, margin endpoints, scan shift on the final netlists) need the routed
-  top; they have run only on placed databases (`-dry` targets), which say so in their output.
+- Correlation of placement-estimated and extracted delay fails at the partition (115 of 500 paths beyond 5%).
+  The RC table is still the platform's values; it is to be fitted to the extraction, and the stage margins set
+  from the same measurements.
+- Own checks that need the routed top (flat timing across both levels, idle power with extracted parasitics,
+  correlation and margin endpoints at the top, scan shift on the top's final netlist) have run only on placed
+  databases (`-dry` targets), which say so in their output.
+- Every open item has a row in `signoff/pending`, the own checks under keys without a colon.
 - `make signoff` rebuilds the partition to GDS and stops at the top's missing back end.
 
 ## Documents
