@@ -44,8 +44,7 @@ desman_lmu-picture:
 	mkdir -p $(TOP_WORK)/pictures
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/picture.tcl RUN_LOG_NAME_STEM=picture_$(TOP_STAGE) \
 		TOP_PICTURE_ODB=$(abspath $(TOP_RESULTS)/$(TOP_STAGE).odb) \
-		TOP_PICTURE=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE).png) \
-		TOP_PICTURE_DENSITY=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE)_density.png)
+		TOP_PICTURE=$(abspath $(TOP_WORK)/pictures/desman_lmu_$(TOP_STAGE).png)
 
 # placed review: slow-corner timing of the review paths, global-route congestion and pictures
 .PHONY: desman_lmu-review

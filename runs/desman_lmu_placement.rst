@@ -81,6 +81,22 @@ all endpoints: 126 below 0, 1,473 below the 0.30 ns margin      TNS -3.2 ns
 
 Hold at the fast corner reads -0.30 ns with ideal clocks, before any hold repair.
 
+Size and congestion
+-------------------
+
+The top is about twice its planned size, so the fenced cluster reaches from the north edge to about 98 um
+above the south edge rather than filling the north half of the spine. A cluster in the north half would need
+a spine of about 1,250 um, which changes the architecture and would need its own review.
+
+The global route of the placed top ran 20 minutes without finishing and was stopped, so no overflow figure
+exists yet. The routing-demand estimate (RUDY) is over 100% in 14% of the spine's 7.2 um tiles and peaks at
+209% in the middle third, where the top's stages meet all four partitions. The west channel peaks at 62%. The
+estimate counts the 84 clock nets unbuffered, so it reads high. Synthesis also merges the four
+``quad_rst_n`` registers into one flop that drives all four partitions, where the plan has one register per
+partition.
+
+.. image:: pictures/desman_lmu_demand_t10.png
+
 Clock tree trial (t11)
 ----------------------
 

@@ -89,6 +89,9 @@ export PLACE_DENSITY = 0.65
 # Timing-driven placement stops in its trial buffering (RSZ-2008 on a net of
 # the register port), and the buffers that it keeps would join no fence.
 export GPL_TIMING_DRIVEN = 0
+# Routability-driven placement inflated the cluster's cells by half, beyond
+# what the fence holds. The review judges congestion from the demand map and
+# a global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/port_buffers.tcl

@@ -5,8 +5,8 @@ set out $::env(TOP_PICTURE)
 puts "picture: reading $odb"
 read_db $odb
 
-# Draw the whole die with cells, pins, regions and blockages, and with the
-# supply nets hidden, so that the placement reads.
+# Draw the whole die with cells, pins and regions, and with the supply nets
+# hidden, so that the placement reads.
 proc save_pictures {out} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -22,14 +22,6 @@ proc save_pictures {out} {
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width 1600 $out
   puts "picture: wrote $out"
-
-  # Show the placement density on its own.
-  if {[info exists ::env(TOP_PICTURE_DENSITY)]} {
-    gui::set_display_controls "Shape Types/Routing/*" visible false
-    gui::set_display_controls "Heat Maps/Placement Density" visible true
-    save_image -width 1600 $::env(TOP_PICTURE_DENSITY)
-    puts "picture: wrote $::env(TOP_PICTURE_DENSITY)"
-  }
 }
 
 gui::show "save_pictures $out" false

@@ -124,7 +124,74 @@ foreach bin $bins {
 puts $channel [format "  at or above %.2f ns: %d" [lindex $bins end] $above]
 close $channel
 
-# Route globally with the flow's layer settings and map the overflow.
+# Estimate the routing demand (RUDY) tile by tile, and draw it. This needs
+# no routing, so it reads even where the global route below takes long.
+proc save_demand {pictures} {
+  gui::dump_heatmap RUDY ${pictures}_demand.csv
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  save_image -width 1600 ${pictures}_demand.png
+  puts "review: wrote ${pictures}_demand.png"
+}
+gui::show "save_demand $pictures" false
+
+# Summarize the demand in the spine, by third of its height, and in the west channel.
+set geometry [spine_geometry]
+lassign [dict get $geometry spine] spine_llx - spine_urx -
+lassign [dict get $geometry west_channel] channel_llx channel_lly channel_urx channel_ury
+set third [expr {($core_ury - $core_lly) / 3.0}]
+foreach area {north middle south channel} {
+  set tiles($area) 0
+  set sum($area) 0.0
+  set over($area) 0
+  set peak($area) 0.0
+}
+set source [open ${pictures}_demand.csv]
+gets $source
+while {[gets $source line] >= 0} {
+  lassign [split $line ,] x0 y0 x1 y1 value
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  if {$x > $spine_llx && $x < $spine_urx && $y > $core_lly && $y < $core_ury} {
+    set area [expr {$y > $core_ury - $third ? "north" : ($y > $core_lly + $third ? "middle" : "south")}]
+  } elseif {$x < $channel_urx && $y > $channel_lly && $y < $channel_ury} {
+    set area channel
+  } else {
+    continue
+  }
+  incr tiles($area)
+  set sum($area) [expr {$sum($area) + $value}]
+  set peak($area) [expr {max($peak($area), $value)}]
+  if {$value > 100.0} {
+    incr over($area)
+  }
+}
+close $source
+set channel [open $report a]
+puts $channel "\n== routing demand (RUDY), percent of capacity"
+foreach area {north middle south channel} {
+  note $channel [format "demand %-7s %5d tiles, mean %5.1f%%, peak %5.1f%%, %d tiles over 100%%" $area \
+    $tiles($area) [expr {$sum($area) / max(1, $tiles($area))}] $peak($area) $over($area)]
+}
+close $channel
+
+# Route globally with the flow's layer settings and map the overflow. The
+# clock nets are not buffered before the tree: mark them special for this
+# session, so that the router leaves them out as the tree will replace them.
+set clock_nets 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in {CLK GCLK} && ![$net isSpecial]} {
+      $net setSpecial
+      incr clock_nets
+    }
+  }
+}
+puts "review: $clock_nets clock nets left out of the global route"
 source $::env(FASTROUTE_TCL)
 set congestion [file rootname $report]_congestion.rpt
 global_route -allow_congestion -congestion_report_file $congestion
@@ -154,17 +221,15 @@ set channel [open $report a]
 note $channel "congested global cells: $in_spine in the spine, $in_channel in the west channel, $elsewhere elsewhere"
 close $channel
 
-# pictures of the placement and the routing congestion
-proc save_review_pictures {pictures} {
+# picture of the global route's congestion
+proc save_congestion {pictures} {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Regions" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -width 1600 ${pictures}_congestion.png
   puts "review: wrote ${pictures}_congestion.png"
 }
-gui::show "save_review_pictures $pictures" false
+gui::show "save_congestion $pictures" false
 puts "review: wrote $report"
