@@ -3,7 +3,7 @@
 BUILD ?= build
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all ci function signoff clean
+.PHONY: all ci function signoff handoff clean
 
 all: signoff
 
@@ -30,6 +30,15 @@ signoff: lmu_quad-final lmu_quad-views desman_lmu-quad-views desman_lmu-place
 	signoff run signoff/lmu_quad.toml --out $(SIGNOFF_OUT)/lmu_quad
 	-signoff run signoff/desman_lmu.toml --out $(SIGNOFF_OUT)/desman_lmu
 	$(MAKE) -k checks
+
+# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode.
+# Only the partition has a routed layout so far.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: lmu_quad-views
+	mkdir -p $(HANDOFF)/lmu_quad
+	cp $(BUILD)/lmu_quad/views/* $(HANDOFF)/lmu_quad/
+	cp flow/constraints/lmu_quad.func.sdc flow/constraints/lmu_quad.shift.sdc $(HANDOFF)/lmu_quad/
 
 clean:
 	rm -rf $(BUILD)/*
