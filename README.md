@@ -90,7 +90,8 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout. `build/` may be a link t
 | `make lmu_quad-final lmu_quad-views` | the partition to GDS, and its LEF and Liberty views |
 | `make desman_lmu-place` | the top through placement |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | every level to GDS, `signoff run` at each level and the own checks |
+| `make signoff` | every level as far as its flow goes, `signoff run` at each level and the own checks |
+| `make handoff` | the partition's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench; the partition's
