@@ -6,9 +6,13 @@ TOP_WORK := $(BUILD)/desman_lmu
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/desman_lmu/base
 TOP_CONFIG ?= $(CURDIR)/flow/desman_lmu/config.mk
 
-# Every run of the top's flow keeps to four threads.
-TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
-	WORK_HOME=$(abspath $(TOP_WORK)) TOP_BUILD=$(abspath $(BUILD)) NUM_CORES=4 OMP_NUM_THREADS=4
+# The top's flow keeps to four threads up to placement and to eight from
+# the clock tree on, where routing gains from them. Each stage repeats at
+# its own count.
+TOP_FLOW_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+	WORK_HOME=$(abspath $(TOP_WORK)) TOP_BUILD=$(abspath $(BUILD)) NUM_CORES=$(1) OMP_NUM_THREADS=$(1)
+TOP_FLOW = $(call TOP_FLOW_AT,4)
+TOP_FLOW_BACK = $(call TOP_FLOW_AT,8)
 
 # Copy the partition's latest abstract, so that every stage of a run of the
 # top reads the same views while the partition is rebuilt.
@@ -31,6 +35,29 @@ desman_lmu-place: tech
 	$(TOP_FLOW) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_WORK)/placed.sdc
+
+# clock tree, routing and finishing, from the placed database
+.PHONY: desman_lmu-cts desman_lmu-route desman_lmu-final
+desman_lmu-cts: desman_lmu-place
+	$(TOP_FLOW_BACK) cts
+
+desman_lmu-route: desman_lmu-cts
+	$(TOP_FLOW_BACK) route
+
+# As in the partition, the merged GDS is made without the flow's phony
+# KLayout check, which would stream it again on every call.
+desman_lmu-final: desman_lmu-route
+	$(TOP_FLOW_BACK) finish -o check-klayout
+
+# restart from a stage whose hooks or settings changed
+.PHONY: desman_lmu-redo-cts desman_lmu-redo-route
+desman_lmu-redo-cts: tech
+	$(TOP_FLOW_BACK) clean_cts clean_route clean_finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) desman_lmu-cts
+
+desman_lmu-redo-route: tech
+	$(TOP_FLOW_BACK) clean_route clean_finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) desman_lmu-route
 
 # early sign-off on the synthesized netlist
 .PHONY: desman_lmu-early

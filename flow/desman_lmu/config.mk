@@ -109,7 +109,44 @@ export CTS_BUF_LIST = $(filter sg13g2_buf_%,$(TOP_CLOCK_CELLS))
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+# The fences are released ahead of the tree (cts_prepare.tcl), and the
+# repair after the tree reads the constraints again with the tree built
+# (cts_repair.tcl): SDC_FILE is no longer set by then.
+export PRE_CTS_TCL = $(TOP_HOOKS)/cts_prepare.tcl
+# registers a clock gate clone drives at most, about
+export TOP_GATE_CLUSTER = 48
+# setup repair iterations after the tree, at most
+export TOP_REPAIR_ITERATIONS = 3000
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_HOOKS)/cts_repair.tcl
+export TOP_FUNC_SDC = $(SDC_FILE)
+export TOP_SHIFT_SDC = $(TOP_ROOT)/flow/constraints/desman_lmu.shift.sdc
+export TOP_QUAD_VIEWS = $(QUAD_VIEWS)
+# Hold is repaired after the tree with delay cells to 0.08 ns: routing took
+# 0.02 ns back in the partition. At 0.12 ns the top took 2,076 delay cells
+# (t13), in a spine whose routing is short already.
+export TOP_HOLD_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# route_prepare.tcl sets the repair margin of global routing and puts a
+# diode at each net across a partition edge, whose abstract has no antenna
+# values.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_prepare.tcl
+# The stock arguments, with the overflow left for the report rather than
+# stopping the stage, so that the congestion can be read and pictured.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export TOP_ANTENNA_DIODE = sg13g2_antennanp
+# Antennas are repaired after global routing by antennas.tcl with a ratio
+# margin, in place of the stock repair without one.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antennas.tcl
+
+# finishing
+# Decap cells next to some cells break M1.b in the kit's deck, so fill uses
+# plain fillers, as in the partition.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The stock metrics reports take minutes a stage at this size; sign-off and
+# the own checks report what is judged.
+export SKIP_REPORT_METRICS = 1
