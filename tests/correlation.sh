@@ -30,9 +30,9 @@ done
 case $sources in
   final)
     export TIMING_ODB=${ODB:-$base/6_final.odb} TIMING_TREE_BUILT=${TREE_BUILT:-1}
+    # Only the sign-off extraction at slow serves: the flow's own SPEF is at the typical corner.
     spef=$out/parasitics/slow_1p08V_125C.spef
-    [ -f "$spef" ] || spef=$base/6_final.spef
-    [ -f "$spef" ] || fail "no extracted parasitics of $level"
+    [ -f "$spef" ] || fail "no sign-off extraction at $spef"
     reference=spef
     export CORRELATION_NOTE=""
     ;;
