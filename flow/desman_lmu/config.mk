@@ -143,6 +143,12 @@ export TOP_ANTENNA_DIODE = sg13g2_antennanp
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antennas.tcl
 
+# routed ECO, ahead of the filler cells
+export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
+export TOP_CLOCK_FANOUT = 8
+export TOP_ECO_HOLD_MARGIN = 0.03
+export TOP_ECO_ROUTE_ITERATIONS = 20
+
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses
 # plain fillers, as in the partition.

@@ -2,9 +2,12 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The spine is short of routing: a global route of t13's tree with 30% of
-# every layer reserved had not settled its overflow after 27 rounds. Keep
-# 30% of Metal2, where the pins are reached and crowding slows detailed
-# routing most, and 15% of the layers above.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3-$::env(MAX_ROUTING_LAYER) 0.15
+# The spine is short of vertical tracks where the buses cross the middle
+# of the die: with 30% of Metal2 and 15% of Metal4 reserved, t14 still
+# overflowed by about 95 tracks a cut between y 1,000 and 1,200 um after
+# 20 rounds. Keep 20% of Metal2, where the pins are reached, 10% of Metal4
+# and 15% of the horizontal layers.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,6 +1,10 @@
 # Ahead of global routing: repair margin and diodes at the partition edges
 
 source $::env(TOP_HOOKS)/margins.tcl
+
+# Set the layer reserves again: the flow reads FASTROUTE_TCL only at the
+# floorplan, and the database keeps what was set there.
+source $::env(FASTROUTE_TCL)
 set ::env(SETUP_SLACK_MARGIN) [stage_margin route]
 puts "route: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
 

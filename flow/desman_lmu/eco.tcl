@@ -1,0 +1,146 @@
+# Routed ECO
+
+# Runs ahead of the filler cells on the routed database: the last setup,
+# hold and clock fanout misses are repaired with the extracted parasitics,
+# the new and resized cells are legalized with every other cell locked, and
+# only the nets that they touch are routed again.
+source $::env(TOP_HOOKS)/latency.tcl
+set block [ord::get_db_block]
+
+proc eco_report {title} {
+  puts "eco: $title"
+  foreach corner {slow fast} {
+    puts [format "eco:   %s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+  }
+}
+
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# Time the routed design with the tree built and extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+define_process_corner -ext_model_index 0 X
+extract
+eco_report "routed"
+
+# Note every cell as it is, to find what the ECO adds, resizes or moves
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Split clock nets over the fanout limit
+# The tree builder left a few subtree roots driving 16 sinks: give each
+# group of up to eight sinks a buffer of the driver's master beside it.
+set limit $::env(TOP_CLOCK_FANOUT)
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] <= $limit} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set sinks [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $sinks]
+  set groups [expr {int(ceil(double([llength $sinks]) / $limit))}]
+  for {set index 0} {$index < $groups} {incr index} {
+    set group [lrange $sinks [expr {$index * $limit}] [expr {($index + 1) * $limit - 1}]]
+    set name "[$net getName]_split_$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[[[lindex $group 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    foreach mterm [$master getMTerms] {
+      set iterm [$buffer findITerm [$mterm getName]]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect $output
+      } elseif {[$mterm getSigType] eq "SIGNAL"} {
+        $iterm connect $net
+      }
+    }
+  }
+  incr split
+}
+global_connect
+puts "eco: $split clock nets split to at most $limit sinks"
+extract
+
+# Repair design rules, setup and hold
+repair_design
+repair_timing -setup -setup_margin 0 -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+set buffers [get_lib_cells -quiet */sg13g2_buf_*]
+set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
+set_dont_use $buffers
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+read_sdc $::env(TOP_SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+read_sdc $::env(TOP_FUNC_SDC)
+unset_dont_use $buffers
+set_dont_use $delay_cells
+eco_report "repaired, before legalization"
+
+# Legalize the new and changed cells alone
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] cells added or resized, [check_placement -verbose] placement violations"
+
+# Route the touched nets again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+puts "eco: [dict size $nets] nets routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
+extract
+eco_report "after the ECO"
+report_partition_balance "after the ECO"
