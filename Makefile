@@ -23,22 +23,26 @@ function:
 # from the placed partition first.
 ci: function lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract desman_lmu-quad-views desman_lmu-early
 
-# Every level as far as its flow goes, the sign-off command at each level and the
-# own checks. The top's flow ends at placement, so its sign-off fails on the
-# missing layout until its back end exists.
-signoff: lmu_quad-final lmu_quad-views desman_lmu-quad-views desman_lmu-place
-	signoff run signoff/lmu_quad.toml --out $(SIGNOFF_OUT)/lmu_quad
-	-signoff run signoff/desman_lmu.toml --out $(SIGNOFF_OUT)/desman_lmu
-	$(MAKE) -k checks
+# Every level to GDS, the sign-off command at each level and the own checks.
+# The partition's sign-off comes first, since the top's levels check reads it.
+signoff: lmu_quad-final lmu_quad-views desman_lmu-quad-views desman_lmu-final
+	@status=0; \
+	signoff run signoff/lmu_quad.toml --out $(SIGNOFF_OUT)/lmu_quad || status=1; \
+	signoff run signoff/desman_lmu.toml --out $(SIGNOFF_OUT)/desman_lmu || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
-# Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC by mode.
-# Only the partition has a routed layout so far.
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF
+# of the sign-off extraction per corner, and SDC by mode.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: lmu_quad-views
-	mkdir -p $(HANDOFF)/lmu_quad
+handoff: lmu_quad-views desman_lmu-views
+	mkdir -p $(HANDOFF)/lmu_quad $(HANDOFF)/desman_lmu
 	cp $(BUILD)/lmu_quad/views/* $(HANDOFF)/lmu_quad/
 	cp flow/constraints/lmu_quad.func.sdc flow/constraints/lmu_quad.shift.sdc $(HANDOFF)/lmu_quad/
+	cp $(BUILD)/desman_lmu/views/* $(HANDOFF)/desman_lmu/
+	cp flow/constraints/desman_lmu.func.sdc flow/constraints/desman_lmu.shift.sdc $(HANDOFF)/desman_lmu/
+	cp $(SIGNOFF_OUT)/desman_lmu/parasitics/*.spef $(HANDOFF)/desman_lmu/
 
 clean:
 	rm -rf $(BUILD)/*

@@ -251,7 +251,15 @@ them take their reset values in every legal power-up order.
 
 The top's tree starts the four partition clock pins earlier by the partitions' own insertion delay, so that
 partition and top registers are balanced. All four branches are equal, because the clock pin is at the same
-place on every copy and the copies are placed symmetrically about the spine.
+place on every copy and the copies are placed symmetrically about the spine. The tree builder reads the
+insertion delay from the partition's Liberty view. After the tree (run t14, placement parasitics) the
+partitions' registers are between 0.102 ns early and 0.008 ns late against the mean of the top's registers
+(2.809 ns) at the slow corner, and within 0.042 ns of it at the fast corner.
+
+A clock gate's enable is checked at the gate, which sees the clock earlier than the registers that launch
+the enable by the latency of the gate's own subtree. In the top, every gate of more than 48 registers is
+therefore split into clones, each beside its own cluster of registers, which keeps each subtree short. The
+return port's skid, output and assembly gates and the command port's gates are split this way.
 
 The core reset is synchronized once in the top (``lmu_reset_sync`` on ``clk``) and distributed from one
 register per quad, so all four quads leave reset in the same cycle as the top's command port. It is a timed

@@ -49,6 +49,15 @@ desman_lmu-route: desman_lmu-cts
 desman_lmu-final: desman_lmu-route
 	$(TOP_FLOW_BACK) finish -o check-klayout
 
+# hand-off views from the final layout, one corner a session
+TOP_VIEWS := $(TOP_WORK)/views
+.PHONY: desman_lmu-views
+desman_lmu-views: desman_lmu-final
+	mkdir -p $(TOP_VIEWS)
+	$(foreach corner,fast typ slow,$(TOP_FLOW_BACK) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/abstract.tcl \
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) TOP_VIEWS=$(abspath $(TOP_VIEWS)) &&) true
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS)/
+
 # restart from a stage whose hooks or settings changed
 .PHONY: desman_lmu-redo-cts desman_lmu-redo-route
 desman_lmu-redo-cts: tech

@@ -51,9 +51,17 @@ t8    global placement        DPL-0017                                          
 t9    detailed placement      -0.109      -1.6          -0.300       not read    not run   44,411  51.4%  6bf0ae2
 t10   detailed placement      -0.131      -3.2          -0.300       not read    not run   45,673  52.0%  6bf0ae2
 t11   clock tree (trial)      DPL-0036: 1,497 clock buffers not legalized inside the fences               6bf0ae2
+t12   clock tree              -2.864 (e)  -303.3 (e)    -0.322 (e)  --          --        --      --     f269d89
+t13   clock tree, repair      -0.749 (b)  -18.1 (b)     +0.116 (b)  --          --        --      --     f269d89
+t14   clock tree, repair      -0.335 (b)  -3.21 (b)     +0.023 (b)  3,757 (f)   --        --      --     f269d89
+t15   global route            see record                            0           --        --      --     f4e7a86
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(d) against a partition view whose clock insertion read 7.3 ns. t1 to t8 used flow settings between the
+(d) against a partition view whose clock insertion read 7.3 ns. (e) the tree as built, before any repair;
+stopped. (f) total overflow after 20 rounds, stopped: the layer reserves of the floorplan (30%) were in
+force. t12 and t13 ran on earlier states of the hooks committed in f269d89: t12 without the gate clones,
+the design repair and the second setup repair, t13 with a hold margin of 0.12 ns, ``scan_en`` held constant
+in the design repair and no second setup repair. t1 to t8 used flow settings between the
 commits named; the scripts of each run are described in its record.
 
 Records:
@@ -63,4 +71,6 @@ Records:
 - `lmu_quad, routing and sign-off <lmu_quad_signoff.rst>`_ (q8 to q10)
 - `lmu_quad, rebuild from the frozen RTL <lmu_quad_q11.rst>`_ (q11)
 - `desman_lmu, placement <desman_lmu_placement.rst>`_ (t1 to t10)
+- `desman_lmu, clock tree and repair <desman_lmu_clock_tree.rst>`_ (t11 to t15)
+- `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `Murphi models <model.rst>`_
