@@ -153,9 +153,25 @@ check-idle-power-case:
 	QUAD_EDIT=tests/cases/power_queue_gates_open.awk THREADS=$(CHECK_THREADS) tests/expect_failure.sh \
 	  idle-power-case "of full load, above" $(CHECKS)/cases/power.log tests/idle_power.sh dry $(CHECKS)/cases/power
 
+# clock skew and insertion delay at both levels and across the four partitions; check-clock-tree-dry times the
+# top's clock tree database with placement parasitics
+CLOCK_CASE := $(CHECKS)/cases/clock_tree
+.PHONY: check-clock-tree check-clock-tree-dry check-clock-tree-case
+check-clock-tree:
+	THREADS=$(CHECK_THREADS) tests/clock_tree.sh final $(CHECKS)/clock/final
+
+check-clock-tree-dry:
+	THREADS=$(CHECK_THREADS) tests/clock_tree.sh dry $(CHECKS)/clock/dry
+
+# Four delay cells ahead of the clock pin of u_quad2 in a copy of the top's clock tree database must fail.
+check-clock-tree-case:
+	LEVELS=desman_lmu TOP_EDIT=tests/cases/clock_tree_late_quad.tcl THREADS=$(CHECK_THREADS) \
+	  tests/expect_failure.sh clock-tree-case "u_quad2 registers at" $(CLOCK_CASE)/check.log \
+	  tests/clock_tree.sh dry $(CLOCK_CASE)/work
+
 # every check on the final layouts, and every check's failure on its bad input
 checks: check-reset check-flat-timing check-idle-power check-correlation check-margin-endpoints \
-	check-floorplan-sizes check-scan
+	check-floorplan-sizes check-scan check-clock-tree
 
 check-cases: check-reset-case check-flat-timing-case check-idle-power-case check-correlation-case \
-	check-margin-endpoints-case check-floorplan-sizes-case check-scan-case
+	check-margin-endpoints-case check-floorplan-sizes-case check-scan-case check-clock-tree-case

@@ -6,13 +6,14 @@ TOP_WORK := $(BUILD)/desman_lmu
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/desman_lmu/base
 TOP_CONFIG ?= $(CURDIR)/flow/desman_lmu/config.mk
 
-# The top's flow keeps to four threads up to placement and to eight from
-# the clock tree on, where routing gains from them. Each stage repeats at
-# its own count.
+# The top's flow keeps to four threads up to placement, eight for the
+# clock tree and global routing, and twelve from detailed routing on. Each
+# stage repeats at its own count.
 TOP_FLOW_AT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(abspath $(TOP_WORK)) TOP_BUILD=$(abspath $(BUILD)) NUM_CORES=$(1) OMP_NUM_THREADS=$(1)
 TOP_FLOW = $(call TOP_FLOW_AT,4)
 TOP_FLOW_BACK = $(call TOP_FLOW_AT,8)
+TOP_FLOW_ROUTE = $(call TOP_FLOW_AT,12)
 
 # Copy the partition's latest abstract, so that every stage of a run of the
 # top reads the same views while the partition is rebuilt.
@@ -42,12 +43,13 @@ desman_lmu-cts: desman_lmu-place
 	$(TOP_FLOW_BACK) cts
 
 desman_lmu-route: desman_lmu-cts
-	$(TOP_FLOW_BACK) route
+	$(TOP_FLOW_BACK) grt
+	$(TOP_FLOW_ROUTE) route
 
 # As in the partition, the merged GDS is made without the flow's phony
 # KLayout check, which would stream it again on every call.
 desman_lmu-final: desman_lmu-route
-	$(TOP_FLOW_BACK) finish -o check-klayout
+	$(TOP_FLOW_ROUTE) finish -o check-klayout
 
 # hand-off views from the final layout, one corner a session
 TOP_VIEWS := $(TOP_WORK)/views

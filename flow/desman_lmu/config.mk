@@ -18,7 +18,10 @@ QUAD_VIEWS ?= $(TOP_BUILD)/desman_lmu/quad_views
 export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(QUAD_VIEWS)/lmu_quad.lef
-export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+# The partition's merged GDS, its SRAMs included, is streamed with the
+# cells: the GDS merge reads GDS_FILES alone.
+export GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(TOP_BUILD)/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(QUAD_VIEWS)/lmu_quad_slow.lib
@@ -143,11 +146,21 @@ export TOP_ANTENNA_DIODE = sg13g2_antennanp
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antennas.tcl
 
+# Detailed routing does not converge in the spine: Metal2 shorts and
+# spacing made 80,110 violations after the first pass, 54,386 after the
+# second and 52,060 after the third (t15). Two passes are run, so that the
+# layout reaches GDS and sign-off, and the violations are listed.
+export DETAILED_ROUTE_END_ITERATION = 2
+
 # routed ECO, ahead of the filler cells
-export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
+# eco.tcl is left out while detailed routing leaves violations across the
+# spine (t16), since its own routing pass would work on all of them.
+# export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
 export TOP_CLOCK_FANOUT = 8
 export TOP_ECO_HOLD_MARGIN = 0.03
-export TOP_ECO_ROUTE_ITERATIONS = 20
+# one pass of detailed routing for the touched nets: more passes would
+# work on every violation left by the route
+export TOP_ECO_ROUTE_ITERATIONS = 1
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses

@@ -18,9 +18,13 @@ spine's fenced cluster, the register-port strip at mid-height west, command and 
 
 The RTL of both levels is frozen at commit 003b8f2.
 
-**Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS. The top `desman_lmu` is placed but
-has no clock tree, routing or GDS yet, so its sign-off and the targets measured on the final layout are open
-(see Open items).
+**Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS. The top `desman_lmu` has a clock
+tree, a global route without overflow and a GDS (run t16, commit after f4e7a86), but its detailed route
+does not converge: sign-off reads 2,541 shorts and setup -1.667 ns, so DRC, LVS, slack and the electrical
+checks fail (see Open items and `signoff/pending`). The top's sign-off run of t16 had not finished when
+this was written.
+
+![desman_lmu routed, run t16](runs/pictures/desman_lmu_routed_t16.png)
 
 ## Results
 
@@ -55,9 +59,11 @@ therefore misses the planned split of 16,000 and 4 x 14,000 and is larger than 7
 
 ## Open items
 
-- `desman_lmu`: clock tree, hold repair, routing, GDS, hand-off views and the full `signoff run` are not done.
-  The placed top misses setup by up to 0.131 ns on H to `cmd_ready`, the command pins to H and the pass
-  settings to the read return register, all within 5% of the period.
+- `desman_lmu`: detailed routing of the spine does not converge. Metal2 shorts and spacing dominate
+  (52,060 violations after three passes; the post-route antenna repair took it to 156,268, and it must be
+  switched off with `SKIP_ANTENNA_REPAIR_POST_DRT`). The spine holds about three times its planned logic;
+  a wider spine or the RTL changes in the record are the remedies. Clock tree (t14): partitions within
+  0.102 ns of the top registers' mean, setup -0.335 ns and hold +0.023 ns with placement parasitics.
 - Correlation of placement-estimated and extracted delay fails at the partition (115 of 500 paths beyond 5%).
   The RC table is still the platform's values; it is to be fitted to the extraction, and the stage margins set
   from the same measurements.
