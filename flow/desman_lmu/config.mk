@@ -58,7 +58,11 @@ export REMOVE_ABC_BUFFERS = 1
 # floorplan
 # The west pair mirrored, every gap to a neighbour or the die edge within 25 um:
 # 10.08 um is 21 sites and 11.34 um three rows.
-export SPINE_WIDTH = 850
+# The spine is 1,150 um wide, not the planned 850: at 850 um the routed
+# spine (t16) kept 52,060 Metal2 shorts and spacing faults across its
+# middle, where the buses to the south partitions cross about three times
+# the planned logic. The plan derives the width.
+export SPINE_WIDTH = 1150
 export PARTITION_CHANNEL = 25
 export PARTITION_EDGE_GAP_X = 10.08
 export PARTITION_EDGE_GAP_Y = 11.34
@@ -79,7 +83,7 @@ export POST_PDN_TCL = $(TOP_HOOKS)/regions.tcl
 # from its cells at the utilization given here.
 export TOP_CLUSTER_UNITS = u_cmd_port u_scheduler u_pattern_table u_forward_high u_forward_low u_return_port
 export TOP_WEST_UNITS = u_reg_port u_core_reset
-export TOP_CLUSTER_UTILIZATION = 55
+export TOP_CLUSTER_UTILIZATION = 45
 export TOP_WEST_UTILIZATION = 45
 export TOP_WEST_WIDTH = 100
 
@@ -88,7 +92,9 @@ export TOP_WEST_WIDTH = 100
 export TOP_SCAN_EXCLUDE = /(stage[12]|sync_out)\$$|^quad_rst_n
 
 # placement
-export PLACE_DENSITY = 0.65
+# Spread the spine's cells for pin access on Metal2, which the dense cluster
+# of t16 had used up.
+export PLACE_DENSITY = 0.55
 # Timing-driven placement stops in its trial buffering (RSZ-2008 on a net of
 # the register port), and the buffers that it keeps would join no fence.
 export GPL_TIMING_DRIVEN = 0
@@ -146,11 +152,13 @@ export TOP_ANTENNA_DIODE = sg13g2_antennanp
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/antennas.tcl
 
-# Detailed routing does not converge in the spine: Metal2 shorts and
-# spacing made 80,110 violations after the first pass, 54,386 after the
-# second and 52,060 after the third (t15). Two passes are run, so that the
-# layout reaches GDS and sign-off, and the violations are listed.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Bound detailed routing, so that a route that does not converge still
+# reaches GDS and sign-off with its violations listed.
+export DETAILED_ROUTE_END_ITERATION = 30
+# The repair of antennas after detailed routing took the violations of
+# t16 from 52,060 to 156,268: antennas are repaired after global routing
+# alone.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # routed ECO, ahead of the filler cells
 # eco.tcl is left out while detailed routing leaves violations across the

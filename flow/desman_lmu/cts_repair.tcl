@@ -2,6 +2,7 @@
 
 source $::env(TOP_HOOKS)/margins.tcl
 source $::env(TOP_HOOKS)/latency.tcl
+source $::env(TOP_HOOKS)/clock_fanout.tcl
 
 # Hold repair may use the delay cells and nothing else, in both modes.
 proc repair_hold_with_delay_cells {} {
@@ -37,6 +38,13 @@ if {[info exists ::env(TOP_TREE_ONLY)] && $::env(TOP_TREE_ONLY)} {
   puts "cts: stopping after the tree (TOP_TREE_ONLY)"
   exit 0
 }
+
+# Split the clock nets over the fanout limit before any repair: t16 was
+# routed with 10 tree buffers driving 16 sinks.
+puts "cts: [split_clock_fanout $::env(TOP_CLOCK_FANOUT)] clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
+global_connect
+estimate_parasitics -placement
+report_partition_balance "after the fanout split"
 
 # Fanout and slew of the nets that the clock gate clones added to, the
 # scan enable above all: free scan_en for the design repair, since the

@@ -5,6 +5,7 @@
 # the new and resized cells are legalized with every other cell locked, and
 # only the nets that they touch are routed again.
 source $::env(TOP_HOOKS)/latency.tcl
+source $::env(TOP_HOOKS)/clock_fanout.tcl
 set block [ord::get_db_block]
 
 proc eco_report {title} {
@@ -37,56 +38,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Split clock nets over the fanout limit
-# The tree builder left a few subtree roots driving 16 sinks: give each
-# group of up to eight sinks a buffer of the driver's master beside it.
-set limit $::env(TOP_CLOCK_FANOUT)
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || [llength $sinks] <= $limit} {
-    continue
-  }
-  set master [[$driver getInst] getMaster]
-  set sinks [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} $sinks]
-  set groups [expr {int(ceil(double([llength $sinks]) / $limit))}]
-  for {set index 0} {$index < $groups} {incr index} {
-    set group [lrange $sinks [expr {$index * $limit}] [expr {($index + 1) * $limit - 1}]]
-    set name "[$net getName]_split_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}[[[lindex $group 0] getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    foreach mterm [$master getMTerms] {
-      set iterm [$buffer findITerm [$mterm getName]]
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        $iterm connect $output
-      } elseif {[$mterm getSigType] eq "SIGNAL"} {
-        $iterm connect $net
-      }
-    }
-  }
-  incr split
-}
+set split [split_clock_fanout $::env(TOP_CLOCK_FANOUT)]
 global_connect
-puts "eco: $split clock nets split to at most $limit sinks"
+puts "eco: $split clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
 extract
 
 # Repair design rules, setup and hold

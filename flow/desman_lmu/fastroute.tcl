@@ -2,12 +2,11 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The spine is short of vertical tracks where the buses cross the middle
-# of the die: with 30% of Metal2 and 15% of Metal4 reserved, t14 still
-# overflowed by about 95 tracks a cut between y 1,000 and 1,200 um after
-# 20 rounds. Keep 20% of Metal2, where the pins are reached, 10% of Metal4
-# and 15% of the horizontal layers.
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.15
+# Keep Metal2 for pin access: the detailed route of t16 failed on Metal2
+# shorts and spacing where global routing had used 64% of it, with Metal4
+# at 45% and Metal5 at 15%. Reserve 30% of Metal2 and 25% of Metal3, so
+# that long wires go to Metal4 and Metal5, and 10% and 15% of those.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
