@@ -105,7 +105,7 @@ west         register port, ``reg_clk``, ``reg_rst_n``, ``status_busy``,        
 south        ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                        Metal2, Metal4
 ===========  ======================================================================  ==================
 
-The north edge pins lie over the spine, about 850 um wide in the middle of the die, so place the lane
+The north edge pins lie over the spine, 1,150 um wide in the middle of the die, so place the lane
 array north of it. The sequencer that reads the status outputs can be distant, which the 3.9 ns output
 delay allows for.
 

@@ -144,13 +144,20 @@ pair is placed MY, so the pins of every copy face the spine. The gap between the
 is 25 um and the gap to the die edge about 10 um (10.08 um east and west, 11.34 um north and south, on the
 site and row grid).
 
-The spine is about 850 um wide. Three things set it:
+The spine was first planned at about 850 um from three things:
 
 * the north-south buses, about 1,400 wires at the worst cut on Metal2 and Metal4, which use about 40% of
   the 3,540 tracks of the two layers (0.48 um pitch) before the grid's via stacks,
 * the north-edge pin field of about 1,200 pins in lane order (lane 0 west), one pin in about three tracks
   on Metal2 and Metal4,
 * about 6,000 top flops with their logic.
+
+The top came out at about three times its planned logic: the north cluster alone holds 36,795 cells and
+0.71 mm² before the clock tree and repair, against 16,000 cells planned for the whole top. At 850 um its
+cells filled 52% of the spine's rows, and the detailed route did not converge (run t16). Metal2 shorts and
+spacing faults covered the middle of the spine, where the buses to the south partitions cross the cluster.
+The spine is therefore 1,150.08 um wide. This gives Metal2 and Metal4 35% more tracks at every cut (4,790
+in all) and takes the cluster's fence down to 45% utilization.
 
 The command register, pattern table, scheduler, forward register, top butterfly stages and read return
 register form one cluster in the north half of the spine, so each quad is reached by its own
@@ -206,15 +213,18 @@ The RTL of both levels is frozen at the commit that gates registers with a reset
 change, made for gate-level simulation from any start state). The partition rectangle is fixed from the
 partition built on that RTL (run q11): 9,374 cells after synthesis, 14,433 after routing, and a core of
 947.04 x 892.08 um at 52% utilization at placement, which gives an outline of 956.64 x 899.64 um. The top
-outline follows from it, the 850 um spine and the gaps:
+outline follows from it, the spine and the gaps:
 
 =======================  ================================================  ===============
 item                     derivation                                        result
 =======================  ================================================  ===============
-die width                2 x 956.64 + 850.08 + 2 x 10.08 um                2,783.52 um
+die width                2 x 956.64 + 1,150.08 + 2 x 10.08 um              3,083.52 um
 die height               2 x 899.64 + 25 + 2 x 11.34 um, up to whole rows  1,848.42 um
-die area                 2,783.52 x 1,848.42 um                            5,145,114 um²
+die area                 3,083.52 x 1,848.42 um                            5,699,640 um²
 =======================  ================================================  ===============
+
+The outline was first derived with the planned 850 um spine (2,783.52 um wide, 5,145,114 um²). It was
+widened after run t16 for the reason given under Floorplan, with the RTL unchanged.
 
 A later change of the RTL that moves the partition's area by more than the 2% tolerance of its utilization
 check changes this outline, and the outline is then derived again here.
