@@ -3,8 +3,10 @@ desman-lmu design review
 
 The plan was reviewed before design work by working concrete cases through it: ordinary traffic, limits,
 errors and mode changes, and the budgets. Every fault that could be shown with a failing case was fixed in
-the plan, and each one is covered by a test or a run. The last four rows come from a second reading of the
-plan after the fixes.
+the plan, and each one is covered by a test or a run. Rows 12 to 15 come from a second reading of the plan
+after the fixes. Rows 16 to 19 come from a review of the wider spine (1,150 um in place of 850 um) that
+run t16 called for, in which the cases were worked by hand and three geometric figures were read off the
+first placement of the new floorplan.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -145,3 +147,37 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - None in hardware. The interface description states that bank contents are undefined after a core
        reset, and the reference model does the same.
      - ``test=reset_core``: only words written since the last core reset are checked.
+   * - 16
+     - The top's share of the IR drop is read where there is none. Each TopMetal2 strap is a supply pin over
+       its whole 3,083.52 um, so the sign-off feeds every strap along its length and reads about 0.3 mV.
+       TopMetal2 is the kit's top metal, so a chip grid can join the straps only at the east and west die
+       edges. Fed there, 24 straps of 2.2 um (20.3 ohm end to end) carrying 1.76 mA from each partition pair
+       and 1.94 mA from the spine drop 13.7 mV at the die centre, and 17.0 mV with the top at 79 mW, against
+       18 mV.
+     - moderate
+     - The top's sign-off feeds each supply at both ends of every TopMetal2 strap and nowhere else. The
+       integration notes tell the chip to join the straps at the die edges.
+     - ``signoff`` ir on the top with the edge feed points.
+   * - 17
+     - The worst north-south cut carries more than the plan's 1,400 wires. On the first placement of the wider
+       spine at least 2,401 nets cross y = 1,250 um, 2,200 of them inside the top, since the cluster now runs
+       from y = 325 um to the north edge. Under the 1,039 um cluster Metal2 and Metal4 keep 2,995 tracks after
+       the grid and the global router's reserves, so the cut is at 80% or more.
+     - moderate
+     - None in the floorplan before a global route shows it. The global route of the wider spine is read at
+       y = 1,200 to 1,350 um before detailed routing is started.
+     - Global route of run t17: layer use and overflow, then the detailed route's violations.
+   * - 18
+     - The north pin field spreads the address compares. Over the wider spine lane 0's and lane 15's
+       ``cmd_addr`` bytes lie 1,061 um apart, against 779 um at 850 um, which adds 0.02 to 0.1 ns to the
+       compare of that pair. ``cmd_*`` to H was -0.075 ns at t10.
+     - moderate
+     - FIX18
+     - Placed timing of ``cmd_*`` to H in run t17.
+   * - 19
+     - The plan said that the four clock branches are equal. From ``clk`` at the north edge they are about
+       1,040 um to the north partitions and 1,960 um to the south ones.
+     - minor
+     - The clocking section says that the east and west branches are equal and the tree builder delays the
+       north ones.
+     - The own clock-tree check across the partitions on the final layout.

@@ -170,8 +170,8 @@ edge, and ``reg_clk`` and ``reg_rst_n`` on the west edge with the register port.
 The partition is a rectangle at 52% utilization, counting standard cells and SRAMs over the core, with every
 pin on the spine edge (west in the master). The four SRAMs lie in two rows of two along the north edge (R0)
 and the south edge (MX), so their pins on the long edge face the centre band, where the lanes' logic runs
-east from the pins. The clock pin is at the middle of the spine edge, so the top's four clock branches are
-equal.
+east from the pins. The clock pin is at the middle of the spine edge, so the east and west copies of each
+pair have the same clock branch length.
 
 Partition signals use Metal1 to Metal5, with the grid on Metal5 and TopMetal1. Metal5 straps cross the
 SRAMs' Metal4 supply pins, and the supply pins of the partition are on TopMetal1. Top signals use Metal2 to
@@ -260,8 +260,11 @@ closed gate would then keep its power-up value in simulation. Clocking those reg
 them take their reset values in every legal power-up order.
 
 The top's tree starts the four partition clock pins earlier by the partitions' own insertion delay, so that
-partition and top registers are balanced. All four branches are equal, because the clock pin is at the same
-place on every copy and the copies are placed symmetrically about the spine. The tree builder reads the
+partition and top registers are balanced. The east and west branches of each pair are equal, because the
+clock pin is at the same place on every copy and the copies are placed symmetrically about the spine. The
+north and south branches are not: ``clk`` enters at the north edge, about 1,040 um of wire from the north
+partitions' clock pins and 1,960 um from the south ones, and the tree builder delays the north branches to
+match. The tree builder reads the
 insertion delay from the partition's Liberty view. After the tree (run t14, placement parasitics) the
 partitions' registers are between 0.102 ns early and 0.008 ns late against the mean of the top's registers
 (2.809 ns) at the slow corner, and within 0.042 ns of it at the fast corner.

@@ -3,6 +3,7 @@
 source $::env(TOP_HOOKS)/margins.tcl
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
+source $::env(TOP_HOOKS)/buffer_chains.tcl
 
 # Hold repair may use the delay cells and nothing else, in both modes.
 proc repair_hold_with_delay_cells {} {
@@ -61,6 +62,8 @@ set ::env(SETUP_SLACK_MARGIN) [stage_margin clock_tree]
 # return port's output gate above all), and repair would spend hours on
 # them: bound its iterations.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) -verbose
+puts "cts: [remove_rebuffer_chains] chained rebuffer cells removed"
+estimate_parasitics -placement
 repair_hold_with_delay_cells
 report_stage "functional mode after repair"
 
@@ -83,6 +86,7 @@ report_stage "functional mode after legalization"
 # setup from -0.14 to -0.75 ns (t13): repair setup once more, without
 # giving back hold, and legalize the few new cells.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) -verbose
+puts "cts: [remove_rebuffer_chains] chained rebuffer cells removed"
 detailed_placement
 global_connect
 estimate_parasitics -placement

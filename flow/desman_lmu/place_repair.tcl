@@ -12,8 +12,15 @@ foreach line [split [read $margins] \n] {
 close $margins
 puts "place: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
 
+source $::env(TOP_HOOKS)/buffer_chains.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
+report_worst_slack -max
+report_tns
+
+# take out the rebuffer chains that the repair left
+puts "place: [remove_rebuffer_chains] chained rebuffer cells removed"
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 

@@ -58,8 +58,8 @@ foreach inst [$block getInsts] {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
     set name [$group getName]
-    set sum [expr {[dict exists $group_area $name] ? [dict get $group_area $name] : 0.0}]
-    dict set group_area $name [expr {$sum + $area}]
+    set total [expr {[dict exists $group_area $name] ? [dict get $group_area $name] : 0.0}]
+    dict set group_area $name [expr {$total + $area}]
   }
 }
 note $channel [format "%d cells, %.0f um2, spine %.1f%% of %.0f um2" $cells $cell_area \
@@ -201,8 +201,16 @@ lassign [dict get $geometry west_channel] channel_llx channel_lly channel_urx ch
 set in_spine 0
 set in_channel 0
 set elsewhere 0
-set source [open $congestion]
-foreach line [split [read $source] \n] {
+# The router writes the report only where it leaves overflow.
+set lines {}
+if {[file exists $congestion]} {
+  set source [open $congestion]
+  set lines [split [read $source] \n]
+  close $source
+} else {
+  puts "review: no congestion report, so the global route left no overflow"
+}
+foreach line $lines {
   if {![regexp {\(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x0 y0 x1 y1]} {
     continue
   }
@@ -216,7 +224,6 @@ foreach line [split [read $source] \n] {
     incr elsewhere
   }
 }
-close $source
 set channel [open $report a]
 note $channel "congested global cells: $in_spine in the spine, $in_channel in the west channel, $elsewhere elsewhere"
 close $channel
