@@ -172,7 +172,9 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        ``cmd_addr`` bytes lie 1,061 um apart, against 779 um at 850 um, which adds 0.02 to 0.1 ns to the
        compare of that pair. ``cmd_*`` to H was -0.075 ns at t10.
      - moderate
-     - FIX18
+     - Not yet made. t17 kept the field across the whole spine, and after its tree 73 of H's
+       address-equality registers failed setup. Squeezing the field to about 830 um in lane order is the
+       change for the next placement.
      - Placed timing of ``cmd_*`` to H in run t17.
    * - 19
      - The plan said that the four clock branches are equal. From ``clk`` at the north edge they are about
