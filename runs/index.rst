@@ -25,11 +25,13 @@ q8    GDS, sign-off           +0.232      0             +0.034       0          
 q9    GDS, partial sign-off   +0.197      0             +0.033       0           0         14,114  54.8%  73d0b24
 q10   GDS, sign-off           +0.192      0             +0.023       0           0         14,143  54.9%  73d0b24
 q11   GDS, SIGNOFF PASS       +0.164      0             +0.102       0           0         14,433  55.6%  4c6a952
+q12   GDS, SIGNOFF PASS       +0.189      0             +0.097       0           0         14,189  --     02b294a
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (a) ideal clocks, before hold repair. (b) after the tree, placement parasitics. (c) the flow's own final
 report. q1 to q5 ran at ``REQ_DEPTH`` 4 and q3 and q6 onwards at 6. q11 is the partition built from the
-frozen RTL, with hold repaired to 0.12 ns after the tree.
+frozen RTL, with hold repaired to 0.12 ns after the tree. q12 is the same partition rebuilt on a new machine
+with the RC table and stage margins fitted to q11.
 
 Top ``desman_lmu``
 ------------------
@@ -55,9 +57,13 @@ t12   clock tree              -2.864 (e)  -303.3 (e)    -0.322 (e)  --          
 t13   clock tree, repair      -0.749 (b)  -18.1 (b)     +0.116 (b)  --          --        --      --     f269d89
 t14   clock tree, repair      -0.335 (b)  -3.21 (b)     +0.023 (b)  3,757 (f)   --        --      --     f269d89
 t15   global route            see record                            0           --        --      --     f4e7a86
+t16   GDS, partial sign-off   -1.667 (g)  not read      not read     0           156,268   --      --     f4e7a86
+t17   detailed route          -0.668 (b)  -420.2 (b)    +0.079 (b)   0           0         52,750  38.5%  f9eb04d
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(d) against a partition view whose clock insertion read 7.3 ns. (e) the tree as built, before any repair;
+(d) against a partition view whose clock insertion read 7.3 ns. (g) sign-off's extraction on a layout with
+2,541 shorts; DRC is the router's count after its antenna repair. t17 runs on the 1,150 um spine; its
+figures are after the tree and repair, its cell count after global routing. (e) the tree as built, before any repair;
 stopped. (f) total overflow after 20 rounds, stopped: the layer reserves of the floorplan (30%) were in
 force. t12 and t13 ran on earlier states of the hooks committed in f269d89: t12 without the gate clones,
 the design repair and the second setup repair, t13 with a hold margin of 0.12 ns, ``scan_en`` held constant
@@ -72,5 +78,6 @@ Records:
 - `lmu_quad, rebuild from the frozen RTL <lmu_quad_q11.rst>`_ (q11)
 - `desman_lmu, placement <desman_lmu_placement.rst>`_ (t1 to t10)
 - `desman_lmu, clock tree and repair <desman_lmu_clock_tree.rst>`_ (t11 to t15)
+- `desman_lmu, wider spine <desman_lmu_spine.rst>`_ (t16, t17)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `Murphi models <model.rst>`_

@@ -1,0 +1,100 @@
+desman_lmu, wider spine (t16, t17)
+===================================
+
+Route at 850 um (t16)
+---------------------
+
+t16 took t15's global route (no overflow, with 20% of Metal2 and 10% of Metal4 reserved) through detailed
+routing at twelve threads. The router did not converge:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 80110.
+    [INFO DRT-0199]   Number of violations = 54386.
+    [INFO DRT-0199]   Number of violations = 52060.
+
+Most were Metal2 shorts and spacing faults in a band across the middle of the spine, where the buses to
+the south partitions cross the fenced cluster. Global routing had used 64% of Metal2 there, 45% of Metal4
+and only 15% of Metal5. The run was cut to two passes to reach GDS, and the antenna repair after detailed
+routing then took the count to 156,268. The sign-off run on that GDS read 2,541 shorts and setup at
+-1.667 ns.
+
+The spine held 45,673 cells at 52% of its rows, about three times the logic that the 850 um width was
+planned for, and its placement density of 0.65 left no room for pin access on Metal2 in the cluster.
+
+Changes for t17
+---------------
+
+* The spine is 1,150.08 um wide and the die 3,083.52 x 1,848.42 um. The plan derives the width and the
+  design review has the cases worked for it (rows 16 to 19).
+* The cluster fence is sized at 45% and the placement density is 0.55, which puts the spine's cells at
+  38.5% of its rows.
+* Global routing reserves 40% of Metal2 and 30% of Metal3, so that long wires move to Metal4 and Metal5.
+* Detailed routing may run 30 passes, and the antenna repair after it is off. Antennas are repaired after
+  global routing, with diodes at the partition edges.
+* Tree buffers over the fanout limit of 8 are cloned on their input net right after the tree, so that
+  their sinks keep the number of tree levels (six nets in t17).
+* The top's sign-off feeds the supply at both ends of each TopMetal2 strap only (review row 16).
+
+Rebuffer chains
+---------------
+
+The first placement of the wider spine (t17 before the fix) ended at -1.007 ns. Its worst path went from
+H's bank bits through the scheduler into the forward register through a chain of 43 one-load buffers:
+
+::
+
+     1    0.005    0.050    0.164    3.343 ^ u_scheduler/rebuffer12619/X (sg13g2_buf_1)
+     1    0.006    0.055    0.122    3.464 ^ u_scheduler/rebuffer12618/X (sg13g2_buf_1)
+     ...
+     1    0.005    0.048    0.109    7.189 ^ u_scheduler/rebuffer12585/X (sg13g2_buf_1)
+                                    -1.007   slack (VIOLATED)
+
+Setup repair had left them there. ``flow/desman_lmu/buffer_chains.tcl`` removes every rebuffer cell that
+drives one load where that load or its own driver is another rebuffer cell. It runs after the setup repair
+at placement and after each setup repair that follows the tree. At placement it removed 219 cells and the
+worst slack went from -1.007 to -0.477 ns; after the tree it removed 40 more.
+
+Results of t17
+--------------
+
+=========================  ==================  ==================
+figure                     t14 to t16 (850)    t17 (1,150)
+=========================  ==================  ==================
+cells in the spine's rows  52.0%               38.5%
+placed WNS, ideal clocks   -0.131 ns           -0.477 ns
+after the tree and repair  -0.335 ns           -0.668 ns
+TNS after the tree         -3.21 ns            -420.2 ns
+hold, fast, after repair   +0.023 ns           +0.079 ns
+partitions from top mean   -0.102 to -0.008    -0.113 to -0.067
+global route overflow      0                   0
+Metal2 to Metal5 use       64, 50, 45, 15%     56, 48, 37, 18% (a)
+=========================  ==================  ==================
+
+(a) of the capacity left after the reserves, which are larger in t17.
+
+The wider spine costs setup: the forward and return buses to the partitions and the return stages' select
+trees are longer. The return port's skid, read data and assembly registers make up 1,711 of the 1,927
+failing endpoints after the tree. Their worst path runs from the pass settings queue through both return
+stages and the assembly select into ``rd_data``.
+
+Global routing took 17 minutes with no overflow, and its repair left -0.467 ns with global-route
+parasitics. The diodes at the partition edges and two rounds of antenna repair left no antenna violation:
+
+::
+
+    [INFO GRT-0012] Found 289 antenna violations.
+    [INFO GRT-0015] Inserted 290 diodes.
+    [INFO GRT-0015] Inserted 21 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing converged in twelve passes at twelve threads (about 33 minutes):
+
+====  ==========  ====  ==========  ====  ==========
+pass  violations  pass  violations  pass  violations
+====  ==========  ====  ==========  ====  ==========
+0     35,329      4     156         8     20
+1     14,674      5     120         9     20
+2     13,906      6     91          10    20
+3     1,052       7     29          11    0
+====  ==========  ====  ==========  ====  ==========
