@@ -147,6 +147,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/route_prepare.tcl
 # stopping the stage, so that the congestion can be read and pictured.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export TOP_ANTENNA_DIODE = sg13g2_antennanp
+# Design repair at global routing keeps room for the diodes' load and the
+# detailed route's longer wires: t17 signed off with 37 pins over the slew
+# limit, on nets with diodes, and 5 port buffers over the capacitance limit
+# by up to 3.5%.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 # Antennas are repaired after global routing by antennas.tcl with a ratio
 # margin, in place of the stock repair without one.
 export SKIP_ANTENNA_REPAIR = 1
@@ -161,14 +167,18 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # routed ECO, ahead of the filler cells
-# eco.tcl is left out while detailed routing leaves violations across the
-# spine (t16), since its own routing pass would work on all of them.
+# eco.tcl is left out of the flow: on t17's clean route its repair took
+# setup from -0.949 to -0.622 ns with its own extraction, but its routing
+# pass stopped with DRT-1010 on wires to partition pins that the full route
+# had written, even with those nets kept as routed.
 # export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
 export TOP_CLOCK_FANOUT = 8
 export TOP_ECO_HOLD_MARGIN = 0.03
-# one pass of detailed routing for the touched nets: more passes would
-# work on every violation left by the route
-export TOP_ECO_ROUTE_ITERATIONS = 1
+# The ECO extracts at nominal RC, and sign-off reads the slow corner with
+# 1.12 times the capacitance: repair setup to a margin for it.
+export TOP_ECO_SETUP_MARGIN = 0.1
+# passes of detailed routing for the touched nets, on a route left clean
+export TOP_ECO_ROUTE_ITERATIONS = 10
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses

@@ -19,8 +19,16 @@ proc eco_report {title} {
   }
 }
 
+# Extract and give both corners the result: extract_parasitics alone
+# annotates no corner, and an ECO timed without it read +1.05 ns where the
+# sign-off read -1.28 ns (t17).
 proc extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Time the routed design with the tree built and extracted wires
@@ -30,10 +38,54 @@ define_process_corner -ext_model_index 0 X
 extract
 eco_report "routed"
 
+# Keep the nets of the block's ports and of the partitions' pins as routed,
+# with the cells on them: rerouted after an ECO, their wires to the edge
+# pins stopped the router with DRT-1010 (t17).
+proc keep_net {net} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    return 0
+  }
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+  return 1
+}
+set kept 0
+foreach bterm [$block getBTerms] {
+  incr kept [keep_net [$bterm getNet]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      incr kept [keep_net [$iterm getNet]]
+    }
+  }
+}
+puts "eco: $kept port and partition nets kept as routed"
+
 # Note every cell as it is, to find what the ECO adds, resizes or moves
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Note every net's pins, to find the nets whose pins the ECO changes
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 global_route -start_incremental
 
@@ -45,7 +97,8 @@ extract
 
 # Repair design rules, setup and hold
 repair_design
-repair_timing -setup -setup_margin 0 -max_iterations $::env(TOP_REPAIR_ITERATIONS)
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
+  -skip_pin_swap -skip_buffer_removal
 set buffers [get_lib_cells -quiet */sg13g2_buf_*]
 set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
 set_dont_use $buffers
@@ -77,6 +130,7 @@ foreach inst $locked {
 puts "eco: [llength $changed] cells added or resized, [check_placement -verbose] placement violations"
 
 # Route the touched nets again
+# Every net of a new or changed cell and every net whose pins changed.
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -84,6 +138,15 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $nets $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set nets $name $net
   }
 }
 dict for {name net} $nets {
@@ -95,6 +158,12 @@ global_connect
 global_route -end_incremental
 puts "eco: [dict size $nets] nets routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
+
+# Repair the antennas that the route left, with diodes, and route again
+if {[repair_antennas -ratio_margin 10]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas
 extract
 eco_report "after the ECO"
 report_partition_balance "after the ECO"
