@@ -75,10 +75,9 @@ if {$parasitics eq "placement"} {
 } else {
     puts "clock: parasitics $parasitics"
     read_spef $parasitics
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    source tests/annotation.tcl
+    set unannotated [unannotated_drivers]
+    if {$unannotated < 0} {
         verdict [list "no parasitic annotation report"]
     }
     puts "clock: $unannotated drivers without parasitics"

@@ -49,10 +49,9 @@ switch $::env(CORRELATION_STEP) {
     }
     compare {
         # Demand extracted parasitics on every driver
-        sta::redirect_string_begin
-        report_parasitic_annotation
-        set annotation [sta::redirect_string_end]
-        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        source tests/annotation.tcl
+        set unannotated [unannotated_drivers]
+        if {$unannotated < 0} {
             stop correlation "no parasitic annotation report"
         }
         puts "correlation: $unannotated drivers without reference parasitics"

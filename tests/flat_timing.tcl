@@ -67,11 +67,9 @@ if {$::clock_tree_built} {
 }
 
 # Report unannotated nets
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+source tests/annotation.tcl
+set unannotated [unannotated_drivers]
+if {$unannotated < 0} {
     verdict [list "no parasitic annotation report"]
 }
 if {$unannotated > $::env(FLAT_UNANNOTATED_LIMIT)} {
