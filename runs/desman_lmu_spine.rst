@@ -98,3 +98,66 @@ pass  violations  pass  violations  pass  violations
 2     13,906      6     91          10    20
 3     1,052       7     29          11    0
 ====  ==========  ====  ==========  ====  ==========
+
+Sign-off of t17
+---------------
+
+The sign-off run on t17's GDS (commit f9eb04d) passes routing, DRC, LVS, IR drop, grid, crossings,
+clocks, power, constraints and the bench. With the supply fed only at the ends of the TopMetal2 straps
+(review row 16) VDD drops 18.0 mV (1.497%), against 18 mV. It fails:
+
+::
+
+    FAIL  antenna      32 nets break an antenna rule: cfg_rdata[12] on Metal2 at u_reg_port/_381_/B
+                       (ratio 254.56, at most 200.00), net4402 on Metal4 at u_cmd_port/fanout10445/A
+                       (ratio 291.42, at most 200.00) ...
+    OPEN  electrical   slew 37 pins over; worst u_return_port/fanout6415/A 2.683 ns (at most 2.507)
+                       capacitance 5 pins over; worst output5609/X 310.4 fF (at most 300)
+                       port_buffers: scan_in[16], scan_out[16]
+    OPEN  slack        setup -1.2756 ns, u_cmd_port/fwd_lanes[5]$_DFF_P_/Q to u_quad1/req_wdata[33];
+                       2685 of 14962 endpoints miss, by 757.9 ns in all
+                       cmd_ready -0.35622 ns
+
+Hold is met at every corner (+0.051 ns fast). The slew misses all lie on nets that carry diodes, which
+count as load.
+
+Routed ECO
+----------
+
+``flow/desman_lmu/eco.tcl`` was tried on t17's routed database (outside the flow, on a copy). Its first
+timing read +1.05 ns, because ``extract_parasitics`` alone gives the timer no wire parasitics. It now
+writes the extraction as SPEF and reads it for both corners, which gave -0.949 ns before repair and
+-0.622 ns after (1,002 cells added or resized, nominal RC). Its routing pass then stopped:
+
+::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2116.8, 619.08) end=(2110.08, 619.5),
+                     layer Metal3 on net low_out\[546\]
+
+The nets named connect partition pins or ports, and the same error came with those nets and their cells
+kept as routed, so the router cannot read back some wires that the full route wrote to partition and
+edge pins. The ECO stays out of the flow. The same missing SPEF read was found in the own margin-endpoint
+check, which had passed the top; with the extraction read back it finds 47 endpoints that met the
+placement margin and fail routed setup.
+
+Own checks on t17 and q12
+-------------------------
+
+The top's flat timing, correlation and clock-tree checks first failed on 349 drivers without parasitics.
+All are outputs of the tree builder's dummy loads (``clkload*``), which drive no net, and the count now
+leaves such outputs out (with one net dropped from the SPEF it still fails). Results:
+
+========================  ===============================================  ======
+check                     figure                                           result
+========================  ===============================================  ======
+flat timing, slow         setup -1.831 ns, TNS -1,323.6 ns (into u_quad1)  FAIL
+flat timing, fast         hold -0.011 ns (``cmd_addr[1]`` to H)            FAIL
+idle power                10.4% of full load (20.8 of 199.9 mW)            PASS
+correlation, lmu_quad     17 of 500 outside 5%, worst ratio 1.120          FAIL
+correlation, desman_lmu   18 of 500 outside 5%, worst ratio 0.862          FAIL
+margin endpoints          lmu_quad none; desman_lmu 47                     FAIL
+scan shift                4 partition and 17 top chains                    PASS
+clock tree                both levels, both corners                        PASS
+floorplan sizes           partition utilization 55.07% final               FAIL
+reset (four-state)        RTL, both netlists, gates                        PASS
+========================  ===============================================  ======

@@ -38,12 +38,27 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extract {
+        # Read the extraction back as SPEF: extract_parasitics alone leaves
+        # the timer without wire parasitics.
         extract_parasitics -ext_model_file $::env(TIMING_RCX_RULES)
+        close [file tempfile spef_file .spef]
+        write_spef $spef_file
+        read_spef $spef_file
+        file delete $spef_file
     }
     spef {
         read_spef $::env(TIMING_SPEF)
     }
     default {
         stop $::env(TIMING_CHECK) "unknown parasitics '$parasitics'"
+    }
+}
+
+# Demand wire parasitics on every driver that drives a net
+if {$parasitics in {extract spef}} {
+    source tests/annotation.tcl
+    set unannotated [unannotated_drivers]
+    if {$unannotated != 0} {
+        stop $::env(TIMING_CHECK) "$unannotated drivers without $parasitics parasitics"
     }
 }

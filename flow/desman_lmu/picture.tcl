@@ -2,6 +2,9 @@
 
 set odb $::env(TOP_PICTURE_ODB)
 set out $::env(TOP_PICTURE)
+if {![info exists ::env(TOP_PICTURE_WIDTH)]} {
+  set ::env(TOP_PICTURE_WIDTH) 1600
+}
 puts "picture: reading $odb"
 read_db $odb
 
@@ -20,7 +23,7 @@ proc save_pictures {out} {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $out
+  save_image -width $::env(TOP_PICTURE_WIDTH) $out
   puts "picture: wrote $out"
 }
 

@@ -11,67 +11,72 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-![desman_lmu placed, run t10](runs/pictures/desman_lmu_placed_t10.png)
+![desman_lmu routed, run t17](runs/pictures/desman_lmu_routed_t17.png)
 
-The top as placed in run t10 (2,783.52 x 1,848.42 um): the four partitions with the west pair mirrored, the
-spine's fenced cluster, the register-port strip at mid-height west, command and read pins on the north edge.
+The top as routed in run t17 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
+the 1,150 um spine between them, command and read pins on the north edge, the register port's wires in the
+west channel.
 
-The RTL of both levels is frozen at commit 003b8f2.
+The RTL of both levels is frozen at commit 003b8f2. The spine was widened from 850 to 1,150 um after
+run t16, with the RTL unchanged (see the plan's floorplan and the design review).
 
-**Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS. The top `desman_lmu` has a clock
-tree, a global route without overflow and a GDS (run t16, commit after f4e7a86), but its detailed route
-does not converge: sign-off reads 2,541 shorts and setup -1.667 ns, so DRC, LVS, slack and the electrical
-checks fail (see Open items and `signoff/pending`). The top's sign-off run of t16 had not finished when
-this was written.
-
-![desman_lmu routed, run t16](runs/pictures/desman_lmu_routed_t16.png)
+**Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12). The top `desman_lmu` is
+routed clean: its sign-off run on t17 passes routing, DRC, LVS, IR drop, crossings, clocks, power and the
+bench, and fails setup (-1.276 ns), antennas (32 nets) and the electrical checks (37 slew and 5
+capacitance misses), with the 16 partition scan inputs still open in the equivalence checks. Each miss is
+listed under Open items and in `signoff/pending`.
 
 ## Results
 
 Targets are the specification's. Each figure names the run and the commit behind it. Runs are described in
-`runs/index.rst`.
+`runs/index.rst`. Sign-off figures come from the `signoff` command; the others from the project's own
+checks (`make checks`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad` routed: setup slack +0.164 ns | q11 sign-off, 4c6a952 |
-| | | `desman_lmu` placed, ideal clocks: -0.131 ns, TNS -3.2 ns (126 endpoints) | t10, 6bf0ae2 |
-| hold, fast corner | slack >= 0 | `lmu_quad` routed: +0.102 ns | q11 sign-off, 4c6a952 |
-| | | `desman_lmu`: no clock tree or hold repair yet | |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift mode: setup +10.0 ns, hold +0.10 ns | q11 sign-off, 4c6a952 |
-| port budgets (input 2.9 ns, outputs 2.5, 3.2, 3.9 ns, register port 50%) | as listed | top constraints pass the sign-off's early run (sdc, constrained, exceptions) | CI, 6bf0ae2 |
-| static IR drop | 1.5% per level | `lmu_quad` 0.11% | q11 sign-off, 4c6a952 |
-| idle cell power | at most 15% of full load | 10.8% (estimate: placed databases, no clock tree) | check-idle-power-dry, c5171ff |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad` final: 115 of 500 outside, worst ratio 1.090 (the estimate is pessimistic on the reset tree); top not routed | check-correlation on q11, 4c6a952 |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; top not routed | check-margin-endpoints on q11, 4c6a952 |
-| scan shift through every chain | every chain | `lmu_quad` final netlist: four chains of 594-595 flops pass; top: seventeen chains pass on its placed database only | check-scan on q11, check-scan-dry, c5171ff |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
+| | | `desman_lmu`: -1.276 ns, 2,685 of 14,962 endpoints, TNS -757.9 ns (top register to partition input) | t17 sign-off, f9eb04d |
+| | | flat across both levels: -1.831 ns | check-flat-timing on q12 and t17 |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.051 ns | q12, t17 sign-off |
+| | | flat across both levels: -0.011 ns (`cmd_addr[1]` to H) | check-flat-timing on q12 and t17 |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +6.01 ns, hold +0.051 ns | q12, t17 sign-off |
+| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.356 ns | t17 sign-off |
+| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 1.497% (18.0 mV), fed at the strap ends only | q12, t17 sign-off |
+| idle cell power | at most 15% of full load | 10.4% (20.8 of 199.9 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t17 |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 18 outside, worst 0.862 | check-correlation on q12 and t17 |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 47 endpoints | check-margin-endpoints on q12 and t17 |
+| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t17 |
+| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t17 |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
-| DRC, LVS | clean | `lmu_quad` clean | q11 sign-off, 4c6a952 |
-| partition utilization | 52% | 52.0% at placement, 55.6% routed | q11, 4c6a952 |
-| channels | at most 25 um | 24.78 um (dry run, placed databases) | check-floorplan-sizes-dry, c5171ff |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,433 a partition routed; top 45,673 placed; 103,405 in all | q11, t10 |
+| DRC, LVS | clean | `lmu_quad` and `desman_lmu` clean | q12, t17 sign-off |
+| partition utilization | 52% | 52.0% at placement, 55.07% final (outside the 2% tolerance) | check-floorplan-sizes on q12 |
+| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t17 |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 52,788 placed (33,154 logic cells in sign-off's count); 109,544 placed in all | q12, t17 sign-off |
 
 Size. `REQ_DEPTH` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition: every
 depth synthesizes below it (5,067 cells at 2 and 6,378 at 6 in a first generic mapping; 9,374 mapped to
-SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,433 cells. The top is
+SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,189 cells. The top is
 far over its plan: 22,466 cells after generic synthesis (the pattern table alone 6,087 and the return port
-7,728) and 45,673 placed, most of the growth being repair buffers on the spine's long nets. The design
-therefore misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
+7,728), 35,893 mapped and 52,788 after repair, clock tree, hold cells and diodes. The design therefore
+misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
 
 ## Open items
 
-- `desman_lmu`: detailed routing of the spine does not converge. Metal2 shorts and spacing dominate
-  (52,060 violations after three passes; the post-route antenna repair took it to 156,268, and it must be
-  switched off with `SKIP_ANTENNA_REPAIR_POST_DRT`). The spine holds about three times its planned logic;
-  a wider spine or the RTL changes in the record are the remedies. Clock tree (t14): partitions within
-  0.102 ns of the top registers' mean, setup -0.335 ns and hold +0.023 ns with placement parasitics.
-- Correlation of placement-estimated and extracted delay fails at the partition (115 of 500 paths beyond 5%).
-  The RC table is still the platform's values; it is to be fitted to the extraction, and the stage margins set
-  from the same measurements.
-- Own checks that need the routed top (flat timing across both levels, idle power with extracted parasitics,
-  correlation and margin endpoints at the top, scan shift on the top's final netlist) have run only on placed
-  databases (`-dry` targets), which say so in their output.
+- `desman_lmu` setup: -1.276 ns at sign-off (t17). The failing endpoints are the top's registers into the
+  partitions' inputs and the return port's skid, read data and assembly registers, whose paths run from
+  the pass settings queue through both return stages. The routed ECO stage (`flow/desman_lmu/eco.tcl`)
+  repairs timing with extracted parasitics, but its routing pass stops with DRT-1010 on wires to the
+  partition pins, so it stays out of the flow. `cmd_ready` misses its output budget by 0.356 ns.
+- `desman_lmu` antennas: 32 nets above the ratio limit after detailed routing (ratios up to 291 against
+  200). Electrical: 37 pins over the slew limit, all on nets with diodes, 5 port buffers over the
+  capacitance limit, and `scan_in[16]` and `scan_out[16]` without a port buffer.
+- `desman_lmu` equivalence and RTL comparison: the 16 partition scan inputs are stitched after synthesis.
+- The top's IR drop (1.497%) has no margin against its 1.5% share.
+- Flat timing (-1.831 ns setup, -0.011 ns hold), correlation at both levels, the margin endpoints at the
+  top and the partition's final utilization fail their targets.
+- The north pin field spans the whole spine, which lengthens the address compares into H (design review
+  row 18).
 - Every open item has a row in `signoff/pending`, the own checks under keys without a colon.
-- `make signoff` rebuilds the partition to GDS and stops at the top's missing back end.
 
 ## Documents
 
