@@ -161,3 +161,36 @@ clock tree                both levels, both corners                        PASS
 floorplan sizes           partition utilization 55.07% final               FAIL
 reset (four-state)        RTL, both netlists, gates                        PASS
 ========================  ===============================================  ======
+
+t18: margins at global routing
+------------------------------
+
+t18 starts from t17's clock-tree database (commit 130f140). Global routing repairs antennas with a 60%
+ratio margin (30% in t17) and design rules with 50% slew and 20% capacitance margins, for the 32 antenna,
+37 slew and 5 capacitance misses of t17. Detailed routing again converged to no violation, in thirteen
+passes (35,355, 14,027, 13,383, 1,102, 438, 405, 334, 206, 82, 17, 15, 15, 0). Its GDS was signed off with
+``--record``, which wrote the top's figures to ``runs/signoff.csv``.
+
+=========================  ==================  ==================
+sign-off figure            t17                 t18
+=========================  ==================  ==================
+setup WNS                  -1.276 ns           -1.439 ns
+setup TNS, endpoints       -757.9 ns, 2,685    -614.6 ns, 2,293
+``cmd_ready`` budget       -0.356 ns           -0.341 ns
+hold (fast)                +0.051 ns           +0.051 ns
+antenna nets               32                  32
+slew, capacitance misses   37, 5               3, 2
+fanout misses              0                   4 (17 loads)
+IR drop, VDD               1.497%              1.518%
+DRC, LVS, routing          clean               clean
+=========================  ==================  ==================
+
+The margins cleared most of the slew and capacitance misses, but repair buffers with 17 loads appeared,
+and the antenna repair after global routing did not reach the nets that the detailed route lengthened
+(ratios up to 608 on Metal4). The IR drop, 0.2% over its share, shows that the TopMetal2 straps leave no
+margin when fed at their ends. The own checks on t18 read flat setup -1.572 ns and hold -0.018 ns, idle
+power 10.4%, 21 of 500 paths outside 5% at the top (worst ratio 0.870), 27 margin endpoints, and pass scan
+shift and the clock tree.
+
+Left unchecked: the ECO on t18, the antenna repair after detailed routing on a clean route, and wider
+TopMetal2 straps. Each needs another run of the top.

@@ -58,12 +58,14 @@ t13   clock tree, repair      -0.749 (b)  -18.1 (b)     +0.116 (b)  --          
 t14   clock tree, repair      -0.335 (b)  -3.21 (b)     +0.023 (b)  3,757 (f)   --        --      --     f269d89
 t15   global route            see record                            0           --        --      --     f4e7a86
 t16   GDS, partial sign-off   -1.667 (g)  not read      not read     0           156,268   --      --     f4e7a86
-t17   detailed route          -0.668 (b)  -420.2 (b)    +0.079 (b)   0           0         52,750  38.5%  f9eb04d
+t17   GDS, sign-off           -1.276      -757.9        +0.051       0           0         52,788  38.5%  f9eb04d
+t18   GDS, sign-off           -1.439      -614.6        +0.051       0           0         53,009  --     130f140
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (d) against a partition view whose clock insertion read 7.3 ns. (g) sign-off's extraction on a layout with
-2,541 shorts; DRC is the router's count after its antenna repair. t17 runs on the 1,150 um spine; its
-figures are after the tree and repair, its cell count after global routing. (e) the tree as built, before any repair;
+2,541 shorts; DRC is the router's count after its antenna repair. t17 and t18 run on the 1,150 um spine;
+their figures are the sign-off's. t17 read -0.668 ns (TNS -420.2 ns) after the tree with placement
+parasitics. (e) the tree as built, before any repair;
 stopped. (f) total overflow after 20 rounds, stopped: the layer reserves of the floorplan (30%) were in
 force. t12 and t13 ran on earlier states of the hooks committed in f269d89: t12 without the gate clones,
 the design repair and the second setup repair, t13 with a hold margin of 0.12 ns, ``scan_en`` held constant

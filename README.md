@@ -11,9 +11,9 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-![desman_lmu routed, run t17](runs/pictures/desman_lmu_routed_t17.png)
+![desman_lmu routed, run t18](runs/pictures/desman_lmu_routed_t18.png)
 
-The top as routed in run t17 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
+The top as routed in run t18 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
 the 1,150 um spine between them, command and read pins on the north edge, the register port's wires in the
 west channel.
 
@@ -21,10 +21,10 @@ The RTL of both levels is frozen at commit 003b8f2. The spine was widened from 8
 run t16, with the RTL unchanged (see the plan's floorplan and the design review).
 
 **Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12). The top `desman_lmu` is
-routed clean: its sign-off run on t17 passes routing, DRC, LVS, IR drop, crossings, clocks, power and the
-bench, and fails setup (-1.276 ns), antennas (32 nets) and the electrical checks (37 slew and 5
-capacitance misses), with the 16 partition scan inputs still open in the equivalence checks. Each miss is
-listed under Open items and in `signoff/pending`.
+routed clean: its sign-off run on t18 passes routing, DRC, LVS, crossings, clocks, power and the bench, and
+fails setup (-1.439 ns), antennas (32 nets), IR drop (1.518% against 1.5%) and the electrical checks, with
+the 16 partition scan inputs still open in the equivalence checks. Each miss is listed under Open items and
+in `signoff/pending`.
 
 ## Results
 
@@ -35,44 +35,49 @@ checks (`make checks`).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
-| | | `desman_lmu`: -1.276 ns, 2,685 of 14,962 endpoints, TNS -757.9 ns (top register to partition input) | t17 sign-off, f9eb04d |
-| | | flat across both levels: -1.831 ns | check-flat-timing on q12 and t17 |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.051 ns | q12, t17 sign-off |
-| | | flat across both levels: -0.011 ns (`cmd_addr[1]` to H) | check-flat-timing on q12 and t17 |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +6.01 ns, hold +0.051 ns | q12, t17 sign-off |
-| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.356 ns | t17 sign-off |
-| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 1.497% (18.0 mV), fed at the strap ends only | q12, t17 sign-off |
-| idle cell power | at most 15% of full load | 10.4% (20.8 of 199.9 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t17 |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 18 outside, worst 0.862 | check-correlation on q12 and t17 |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 47 endpoints | check-margin-endpoints on q12 and t17 |
-| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t17 |
-| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t17 |
+| | | `desman_lmu`: -1.439 ns, 2,293 of 14,962 endpoints, TNS -614.6 ns (pass settings to the return skid) | t18 sign-off, 130f140 |
+| | | flat across both levels: -1.572 ns, TNS -1,129.7 ns | check-flat-timing on q12 and t18 |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.051 ns | q12, t18 sign-off |
+| | | flat across both levels: -0.018 ns (`cmd_addr[64]` to H) | check-flat-timing on q12 and t18 |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.98 ns, hold +0.051 ns | q12, t18 sign-off |
+| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.341 ns | t18 sign-off |
+| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 1.518% (18.2 mV; t17 1.497%), fed at the strap ends only | q12, t18 sign-off |
+| idle cell power | at most 15% of full load | 10.4% (20.9 of 200.6 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t18 |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 21 outside, worst 0.870 | check-correlation on q12 and t18 |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 27 endpoints | check-margin-endpoints on q12 and t18 |
+| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t18 |
+| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t18 |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
-| DRC, LVS | clean | `lmu_quad` and `desman_lmu` clean | q12, t17 sign-off |
+| DRC, LVS | clean | `lmu_quad` and `desman_lmu` clean | q12, t18 sign-off |
 | partition utilization | 52% | 52.0% at placement, 55.07% final (outside the 2% tolerance) | check-floorplan-sizes on q12 |
-| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t17 |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 52,788 placed (33,154 logic cells in sign-off's count); 109,544 placed in all | q12, t17 sign-off |
+| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t18 |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,009 placed (33,154 logic cells in sign-off's count); 109,765 placed in all | q12, t18 sign-off |
 
 Size. `REQ_DEPTH` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition: every
 depth synthesizes below it (5,067 cells at 2 and 6,378 at 6 in a first generic mapping; 9,374 mapped to
 SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,189 cells. The top is
 far over its plan: 22,466 cells after generic synthesis (the pattern table alone 6,087 and the return port
-7,728), 35,893 mapped and 52,788 after repair, clock tree, hold cells and diodes. The design therefore
+7,728), 35,893 mapped and 53,009 after repair, clock tree, hold cells and diodes. The design therefore
 misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
 
 ## Open items
 
-- `desman_lmu` setup: -1.276 ns at sign-off (t17). The failing endpoints are the top's registers into the
-  partitions' inputs and the return port's skid, read data and assembly registers, whose paths run from
-  the pass settings queue through both return stages. The routed ECO stage (`flow/desman_lmu/eco.tcl`)
+- `desman_lmu` setup: -1.439 ns at sign-off (t18). The failing endpoints are the return port's skid, read
+  data and assembly registers, whose paths run from the pass settings queue through both return stages,
+  and the top's registers into the partitions' inputs. The routed ECO stage (`flow/desman_lmu/eco.tcl`)
   repairs timing with extracted parasitics, but its routing pass stops with DRT-1010 on wires to the
-  partition pins, so it stays out of the flow. `cmd_ready` misses its output budget by 0.356 ns.
-- `desman_lmu` antennas: 32 nets above the ratio limit after detailed routing (ratios up to 291 against
-  200). Electrical: 37 pins over the slew limit, all on nets with diodes, 5 port buffers over the
-  capacitance limit, and `scan_in[16]` and `scan_out[16]` without a port buffer.
+  partition pins, so it stays out of the flow. `cmd_ready` misses its output budget by 0.341 ns.
+- `desman_lmu` antennas: 32 nets above the ratio limit after detailed routing (ratios up to 608 against
+  200). The repair after global routing does not foresee the detailed routes, and the repair after
+  detailed routing is off since t16.
+- `desman_lmu` electrical: 3 slew misses on nets with diodes, 2 port buffers over the capacitance limit, 4
+  repair buffers with 17 loads, and `scan_in[16]` and `scan_out[16]` without a port buffer. t17, with
+  smaller slew and capacitance margins at global routing, had 37 slew and 5 capacitance misses and no
+  fanout miss.
+- `desman_lmu` IR drop: 1.518% with the supply fed only at the ends of the TopMetal2 straps, which need
+  more width.
 - `desman_lmu` equivalence and RTL comparison: the 16 partition scan inputs are stitched after synthesis.
-- The top's IR drop (1.497%) has no margin against its 1.5% share.
-- Flat timing (-1.831 ns setup, -0.011 ns hold), correlation at both levels, the margin endpoints at the
+- Flat timing (-1.572 ns setup, -0.018 ns hold), correlation at both levels, the margin endpoints at the
   top and the partition's final utilization fail their targets.
 - The north pin field spans the whole spine, which lengthens the address compares into H (design review
   row 18).
