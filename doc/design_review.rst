@@ -164,9 +164,10 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        from y = 325 um to the north edge. Under the 1,039 um cluster Metal2 and Metal4 keep 2,995 tracks after
        the grid and the global router's reserves, so the cut is at 80% or more.
      - moderate
-     - None in the floorplan before a global route shows it. The global route of the wider spine is read at
-       y = 1,200 to 1,350 um before detailed routing is started.
-     - Global route of run t17: layer use and overflow, then the detailed route's violations.
+     - None in the floorplan, since the global route decides it. The global route of t17 left no overflow
+       anywhere and its detailed route converged to no violation in twelve passes (t18 in thirteen). The
+       layer use at this cut was not read on its own.
+     - Global and detailed routes of runs t17 and t18.
    * - 18
      - The north pin field spreads the address compares. Over the wider spine lane 0's and lane 15's
        ``cmd_addr`` bytes lie 1,061 um apart, against 779 um at 850 um, which adds 0.02 to 0.1 ns to the
