@@ -105,9 +105,10 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout. `build/` may be a link t
 | `make tech` | generates the technology set-up from the installed kit into `build/tech` |
 | `make lmu_quad-final lmu_quad-views` | the partition to GDS, and its LEF and Liberty views |
 | `make desman_lmu-place` | the top through placement |
+| `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | every level as far as its flow goes, `signoff run` at each level and the own checks |
-| `make handoff` | the partition's GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (about 2.5 hours on 15 cores) |
+| `make handoff` | both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench; the partition's
