@@ -192,5 +192,18 @@ margin when fed at their ends. The own checks on t18 read flat setup -1.572 ns a
 power 10.4%, 21 of 500 paths outside 5% at the top (worst ratio 0.870), 27 margin endpoints, and pass scan
 shift and the clock tree.
 
-Left unchecked: the ECO on t18, the antenna repair after detailed routing on a clean route, and wider
-TopMetal2 straps. Each needs another run of the top.
+The cause of DRT-1010 in the ECO was then found on t18's routed database. Routed again as it stands, it
+gives no error; after ``extract_parasitics`` in the same session, the router stops on 32 such wires to
+edge and partition pins. Extraction rewrites the wires that it works on. The ECO now extracts in a session
+of its own (``flow/desman_lmu/eco_extract.tcl``) and reads the SPEF. Its trial on t18 timed the route at
+-1.126 ns (TNS -303.5 ns, nominal RC) and then stopped in the design repair:
+
+::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net14894
+
+That net is one of the repair buffers with 17 loads, whose loads include cells kept as routed. The ECO
+therefore stays out of the flow.
+
+Left unchecked: the ECO past its design repair, the antenna repair after detailed routing on a clean
+route, and wider TopMetal2 straps. Each needs another run of the top.

@@ -167,10 +167,10 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # routed ECO, ahead of the filler cells
-# eco.tcl is left out of the flow: on t17's clean route its repair took
-# setup from -0.949 to -0.622 ns with its own extraction, but its routing
-# pass stopped with DRT-1010 on wires to partition pins that the full route
-# had written, even with those nets kept as routed.
+# eco.tcl is left out of the flow: on t17 its routing pass stopped with
+# DRT-1010 on wires that extraction had rewritten, and on t18, with the
+# extraction in a session of its own, its design repair stopped with
+# RSZ-3006 on a net whose loads are kept as routed.
 # export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
 export TOP_CLOCK_FANOUT = 8
 export TOP_ECO_HOLD_MARGIN = 0.03

@@ -19,22 +19,25 @@ proc eco_report {title} {
   }
 }
 
-# Extract and give both corners the result: extract_parasitics alone
-# annotates no corner, and an ECO timed without it read +1.05 ns where the
-# sign-off read -1.28 ns (t17).
+# Extract the routed database in a session of its own and read the result
+# for both corners: extract_parasitics rewrites the wires that it works on,
+# and the router then stopped on them with DRT-1010 (t17). The timer gets no
+# wire parasitics from extract_parasitics alone.
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(RESULTS_DIR)/5_eco_extract.odb
   set spef $::env(RESULTS_DIR)/5_eco.spef
-  write_spef $spef
+  write_db $odb
+  exec env TOP_ECO_EXTRACT_ODB=$odb TOP_ECO_EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit $::env(TOP_HOOKS)/eco_extract.tcl >@ stdout 2>@ stderr
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+  file delete $odb
 }
 
 # Time the routed design with the tree built and extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
-define_process_corner -ext_model_index 0 X
 extract
 eco_report "routed"
 

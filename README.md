@@ -65,8 +65,7 @@ misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in a
 - `desman_lmu` setup: -1.439 ns at sign-off (t18). The failing endpoints are the return port's skid, read
   data and assembly registers, whose paths run from the pass settings queue through both return stages,
   and the top's registers into the partitions' inputs. The routed ECO stage (`flow/desman_lmu/eco.tcl`)
-  repairs timing with extracted parasitics, but its routing pass stops with DRT-1010 on wires to the
-  partition pins, so it stays out of the flow. `cmd_ready` misses its output budget by 0.341 ns.
+  is out of the flow: its design repair stops with RSZ-3006 on t18 (see the run record). `cmd_ready` misses its output budget by 0.341 ns.
 - `desman_lmu` antennas: 32 nets above the ratio limit after detailed routing (ratios up to 608 against
   200). The repair after global routing does not foresee the detailed routes, and the repair after
   detailed routing is off since t16.
