@@ -62,102 +62,102 @@ reason = "address, write data and read data are held while the request or acknow
 # by flow/desman_lmu/supply_sources.tcl from the floorplan's grid.
 [power]
 sources.VDD = [
-  ["TopMetal2", 1.00, 62.74],
-  ["TopMetal2", 1.00, 138.34],
-  ["TopMetal2", 1.00, 213.94],
-  ["TopMetal2", 1.00, 289.54],
-  ["TopMetal2", 1.00, 365.14],
-  ["TopMetal2", 1.00, 440.74],
-  ["TopMetal2", 1.00, 516.34],
-  ["TopMetal2", 1.00, 591.94],
-  ["TopMetal2", 1.00, 667.54],
-  ["TopMetal2", 1.00, 743.14],
-  ["TopMetal2", 1.00, 818.74],
-  ["TopMetal2", 1.00, 894.34],
-  ["TopMetal2", 1.00, 969.94],
-  ["TopMetal2", 1.00, 1045.54],
-  ["TopMetal2", 1.00, 1121.14],
-  ["TopMetal2", 1.00, 1196.74],
-  ["TopMetal2", 1.00, 1272.34],
-  ["TopMetal2", 1.00, 1347.94],
-  ["TopMetal2", 1.00, 1423.54],
-  ["TopMetal2", 1.00, 1499.14],
-  ["TopMetal2", 1.00, 1574.74],
-  ["TopMetal2", 1.00, 1650.34],
-  ["TopMetal2", 1.00, 1725.94],
-  ["TopMetal2", 1.00, 1801.54],
-  ["TopMetal2", 3082.52, 62.74],
-  ["TopMetal2", 3082.52, 138.34],
-  ["TopMetal2", 3082.52, 213.94],
-  ["TopMetal2", 3082.52, 289.54],
-  ["TopMetal2", 3082.52, 365.14],
-  ["TopMetal2", 3082.52, 440.74],
-  ["TopMetal2", 3082.52, 516.34],
-  ["TopMetal2", 3082.52, 591.94],
-  ["TopMetal2", 3082.52, 667.54],
-  ["TopMetal2", 3082.52, 743.14],
-  ["TopMetal2", 3082.52, 818.74],
-  ["TopMetal2", 3082.52, 894.34],
-  ["TopMetal2", 3082.52, 969.94],
-  ["TopMetal2", 3082.52, 1045.54],
-  ["TopMetal2", 3082.52, 1121.14],
-  ["TopMetal2", 3082.52, 1196.74],
-  ["TopMetal2", 3082.52, 1272.34],
-  ["TopMetal2", 3082.52, 1347.94],
-  ["TopMetal2", 3082.52, 1423.54],
-  ["TopMetal2", 3082.52, 1499.14],
-  ["TopMetal2", 3082.52, 1574.74],
-  ["TopMetal2", 3082.52, 1650.34],
-  ["TopMetal2", 3082.52, 1725.94],
-  ["TopMetal2", 3082.52, 1801.54]
+  ["TopMetal2", 1.00, 60.84],
+  ["TopMetal2", 1.00, 136.44],
+  ["TopMetal2", 1.00, 212.04],
+  ["TopMetal2", 1.00, 287.64],
+  ["TopMetal2", 1.00, 363.24],
+  ["TopMetal2", 1.00, 438.84],
+  ["TopMetal2", 1.00, 514.44],
+  ["TopMetal2", 1.00, 590.04],
+  ["TopMetal2", 1.00, 665.64],
+  ["TopMetal2", 1.00, 741.24],
+  ["TopMetal2", 1.00, 816.84],
+  ["TopMetal2", 1.00, 892.44],
+  ["TopMetal2", 1.00, 968.04],
+  ["TopMetal2", 1.00, 1043.64],
+  ["TopMetal2", 1.00, 1119.24],
+  ["TopMetal2", 1.00, 1194.84],
+  ["TopMetal2", 1.00, 1270.44],
+  ["TopMetal2", 1.00, 1346.04],
+  ["TopMetal2", 1.00, 1421.64],
+  ["TopMetal2", 1.00, 1497.24],
+  ["TopMetal2", 1.00, 1572.84],
+  ["TopMetal2", 1.00, 1648.44],
+  ["TopMetal2", 1.00, 1724.04],
+  ["TopMetal2", 1.00, 1799.64],
+  ["TopMetal2", 3082.52, 60.84],
+  ["TopMetal2", 3082.52, 136.44],
+  ["TopMetal2", 3082.52, 212.04],
+  ["TopMetal2", 3082.52, 287.64],
+  ["TopMetal2", 3082.52, 363.24],
+  ["TopMetal2", 3082.52, 438.84],
+  ["TopMetal2", 3082.52, 514.44],
+  ["TopMetal2", 3082.52, 590.04],
+  ["TopMetal2", 3082.52, 665.64],
+  ["TopMetal2", 3082.52, 741.24],
+  ["TopMetal2", 3082.52, 816.84],
+  ["TopMetal2", 3082.52, 892.44],
+  ["TopMetal2", 3082.52, 968.04],
+  ["TopMetal2", 3082.52, 1043.64],
+  ["TopMetal2", 3082.52, 1119.24],
+  ["TopMetal2", 3082.52, 1194.84],
+  ["TopMetal2", 3082.52, 1270.44],
+  ["TopMetal2", 3082.52, 1346.04],
+  ["TopMetal2", 3082.52, 1421.64],
+  ["TopMetal2", 3082.52, 1497.24],
+  ["TopMetal2", 3082.52, 1572.84],
+  ["TopMetal2", 3082.52, 1648.44],
+  ["TopMetal2", 3082.52, 1724.04],
+  ["TopMetal2", 3082.52, 1799.64]
 ]
 sources.VSS = [
-  ["TopMetal2", 1.00, 24.94],
-  ["TopMetal2", 1.00, 100.54],
-  ["TopMetal2", 1.00, 176.14],
-  ["TopMetal2", 1.00, 251.74],
-  ["TopMetal2", 1.00, 327.34],
-  ["TopMetal2", 1.00, 402.94],
-  ["TopMetal2", 1.00, 478.54],
-  ["TopMetal2", 1.00, 554.14],
-  ["TopMetal2", 1.00, 629.74],
-  ["TopMetal2", 1.00, 705.34],
-  ["TopMetal2", 1.00, 780.94],
-  ["TopMetal2", 1.00, 856.54],
-  ["TopMetal2", 1.00, 932.14],
-  ["TopMetal2", 1.00, 1007.74],
-  ["TopMetal2", 1.00, 1083.34],
-  ["TopMetal2", 1.00, 1158.94],
-  ["TopMetal2", 1.00, 1234.54],
-  ["TopMetal2", 1.00, 1310.14],
-  ["TopMetal2", 1.00, 1385.74],
-  ["TopMetal2", 1.00, 1461.34],
-  ["TopMetal2", 1.00, 1536.94],
-  ["TopMetal2", 1.00, 1612.54],
-  ["TopMetal2", 1.00, 1688.14],
-  ["TopMetal2", 1.00, 1763.74],
-  ["TopMetal2", 3082.52, 24.94],
-  ["TopMetal2", 3082.52, 100.54],
-  ["TopMetal2", 3082.52, 176.14],
-  ["TopMetal2", 3082.52, 251.74],
-  ["TopMetal2", 3082.52, 327.34],
-  ["TopMetal2", 3082.52, 402.94],
-  ["TopMetal2", 3082.52, 478.54],
-  ["TopMetal2", 3082.52, 554.14],
-  ["TopMetal2", 3082.52, 629.74],
-  ["TopMetal2", 3082.52, 705.34],
-  ["TopMetal2", 3082.52, 780.94],
-  ["TopMetal2", 3082.52, 856.54],
-  ["TopMetal2", 3082.52, 932.14],
-  ["TopMetal2", 3082.52, 1007.74],
-  ["TopMetal2", 3082.52, 1083.34],
-  ["TopMetal2", 3082.52, 1158.94],
-  ["TopMetal2", 3082.52, 1234.54],
-  ["TopMetal2", 3082.52, 1310.14],
-  ["TopMetal2", 3082.52, 1385.74],
-  ["TopMetal2", 3082.52, 1461.34],
-  ["TopMetal2", 3082.52, 1536.94],
-  ["TopMetal2", 3082.52, 1612.54],
-  ["TopMetal2", 3082.52, 1688.14],
-  ["TopMetal2", 3082.52, 1763.74]
+  ["TopMetal2", 1.00, 23.04],
+  ["TopMetal2", 1.00, 98.64],
+  ["TopMetal2", 1.00, 174.24],
+  ["TopMetal2", 1.00, 249.84],
+  ["TopMetal2", 1.00, 325.44],
+  ["TopMetal2", 1.00, 401.04],
+  ["TopMetal2", 1.00, 476.64],
+  ["TopMetal2", 1.00, 552.24],
+  ["TopMetal2", 1.00, 627.84],
+  ["TopMetal2", 1.00, 703.44],
+  ["TopMetal2", 1.00, 779.04],
+  ["TopMetal2", 1.00, 854.64],
+  ["TopMetal2", 1.00, 930.24],
+  ["TopMetal2", 1.00, 1005.84],
+  ["TopMetal2", 1.00, 1081.44],
+  ["TopMetal2", 1.00, 1157.04],
+  ["TopMetal2", 1.00, 1232.64],
+  ["TopMetal2", 1.00, 1308.24],
+  ["TopMetal2", 1.00, 1383.84],
+  ["TopMetal2", 1.00, 1459.44],
+  ["TopMetal2", 1.00, 1535.04],
+  ["TopMetal2", 1.00, 1610.64],
+  ["TopMetal2", 1.00, 1686.24],
+  ["TopMetal2", 1.00, 1761.84],
+  ["TopMetal2", 3082.52, 23.04],
+  ["TopMetal2", 3082.52, 98.64],
+  ["TopMetal2", 3082.52, 174.24],
+  ["TopMetal2", 3082.52, 249.84],
+  ["TopMetal2", 3082.52, 325.44],
+  ["TopMetal2", 3082.52, 401.04],
+  ["TopMetal2", 3082.52, 476.64],
+  ["TopMetal2", 3082.52, 552.24],
+  ["TopMetal2", 3082.52, 627.84],
+  ["TopMetal2", 3082.52, 703.44],
+  ["TopMetal2", 3082.52, 779.04],
+  ["TopMetal2", 3082.52, 854.64],
+  ["TopMetal2", 3082.52, 930.24],
+  ["TopMetal2", 3082.52, 1005.84],
+  ["TopMetal2", 3082.52, 1081.44],
+  ["TopMetal2", 3082.52, 1157.04],
+  ["TopMetal2", 3082.52, 1232.64],
+  ["TopMetal2", 3082.52, 1308.24],
+  ["TopMetal2", 3082.52, 1383.84],
+  ["TopMetal2", 3082.52, 1459.44],
+  ["TopMetal2", 3082.52, 1535.04],
+  ["TopMetal2", 3082.52, 1610.64],
+  ["TopMetal2", 3082.52, 1686.24],
+  ["TopMetal2", 3082.52, 1761.84]
 ]

@@ -67,6 +67,12 @@ export PARTITION_CHANNEL = 25
 export PARTITION_EDGE_GAP_X = 10.08
 export PARTITION_EDGE_GAP_Y = 11.34
 export PARTITION_KEEPOUT = 5
+# width of the north pin field in um, centred on the spine, at most the
+# spine less 10 um at each side. At 830 um (design review row 18), t19's
+# placement repair crowded the cluster fence under the field and left
+# registers without a legal site (DPL-0017), even with the legalizer's
+# window at 2,000 by 400 um: the field spans the whole spine.
+export TOP_NORTH_FIELD = 1150
 export PRE_FLOORPLAN_TCL = $(TOP_HOOKS)/floorplan.tcl
 export MAKE_TRACKS = $(TOP_HOOKS)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_HOOKS)/fastroute.tcl
@@ -111,6 +117,8 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/regroup.tcl
 # the first legalization, the sized-up cells left it unable to place some
 # cells in the dense parts of the cluster fence (DPL-0017).
 export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_repair.tcl
+# legalization window after that repair, in sites and rows
+export TOP_DPL_MAX_DISPLACEMENT = 2000 400
 
 # clock tree
 # The kit's Liberty limits every net to a fanout of 8, the clock included.
@@ -151,8 +159,11 @@ export TOP_ANTENNA_DIODE = sg13g2_antennanp
 # detailed route's longer wires: t17 signed off with 37 pins over the slew
 # limit, on nets with diodes, and 5 port buffers over the capacitance limit
 # by up to 3.5%.
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
+# They are set for global routing alone (route_prepare.tcl): set here, they
+# acted at placement too, whose 141 more buffers in the cluster fence left
+# a register without a legal site (DPL-0017, t19).
+export TOP_ROUTE_SLEW_MARGIN = 50
+export TOP_ROUTE_CAP_MARGIN = 20
 # Antennas are repaired after global routing by antennas.tcl with a ratio
 # margin, in place of the stock repair without one.
 export SKIP_ANTENNA_REPAIR = 1
@@ -167,18 +178,26 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # routed ECO, ahead of the filler cells
-# eco.tcl is left out of the flow: on t17 its routing pass stopped with
-# DRT-1010 on wires that extraction had rewritten, and on t18, with the
-# extraction in a session of its own, its design repair stopped with
-# RSZ-3006 on a net whose loads are kept as routed.
-# export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
+# eco.tcl repairs the routed database with its extracted parasitics and
+# routes the nets that it touches again.
+export PRE_FILLCELL_TCL = $(TOP_HOOKS)/eco.tcl
 export TOP_CLOCK_FANOUT = 8
 export TOP_ECO_HOLD_MARGIN = 0.03
-# The ECO extracts at nominal RC, and sign-off reads the slow corner with
-# 1.12 times the capacitance: repair setup to a margin for it.
+# Sign-off times the slow corner with maximum and the fast corner with
+# minimum capacitance, about 11% from nominal; its SPEF headers of t18 give
+# 1.12 and 0.88. The ECO extracts at nominal and scales by these.
+export TOP_ECO_C_SCALE = slow 1.12 fast 0.88
+# setup margin for the wires of the repaired nets, which are routed again
 export TOP_ECO_SETUP_MARGIN = 0.1
+export TOP_ECO_SLEW_MARGIN = 20
+export TOP_ECO_CAP_MARGIN = 10
+# antenna ratio margin of the diodes that the ECO adds on the routed wires
+export TOP_ECO_ANTENNA_MARGIN = 10
 # passes of detailed routing for the touched nets, on a route left clean
-export TOP_ECO_ROUTE_ITERATIONS = 10
+export TOP_ECO_ROUTE_ITERATIONS = 20
+# radius in um around each new or changed cell within which every cell's
+# nets are routed again
+export TOP_ECO_ACCESS_RADIUS = 3
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses

@@ -1,9 +1,10 @@
 # Routed ECO
 
 # Runs ahead of the filler cells on the routed database: the last setup,
-# hold and clock fanout misses are repaired with the extracted parasitics,
-# the new and resized cells are legalized with every other cell locked, and
-# only the nets that they touch are routed again.
+# hold, design-rule and clock fanout misses are repaired with the extracted
+# parasitics, the new and resized cells are legalized with every other cell
+# locked, only the nets that they touch are routed again, and antennas are
+# repaired on the result.
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
 set block [ord::get_db_block]
@@ -20,55 +21,38 @@ proc eco_report {title} {
 }
 
 # Extract the routed database in a session of its own and read the result
-# for both corners: extract_parasitics rewrites the wires that it works on,
-# and the router then stopped on them with DRT-1010 (t17). The timer gets no
-# wire parasitics from extract_parasitics alone.
+# for both corners: extract_parasitics rewrites the wires of the database
+# that it works on, and the router then stopped on them with DRT-1010 (t17).
+# The timer gets no wire parasitics from extract_parasitics alone. Sign-off
+# times the slow corner with maximum and the fast corner with minimum
+# capacitance, about 11% from nominal ('signoff help timing'); its SPEF
+# headers give the factors, TOP_ECO_C_SCALE, which are applied to the
+# nominal extraction here by its capacitance unit.
 proc extract {} {
   set odb $::env(RESULTS_DIR)/5_eco_extract.odb
   set spef $::env(RESULTS_DIR)/5_eco.spef
   write_db $odb
   exec env TOP_ECO_EXTRACT_ODB=$odb TOP_ECO_EXTRACT_SPEF=$spef \
     openroad -no_init -no_splash -exit $::env(TOP_HOOKS)/eco_extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "eco: $spef has no capacitance unit of 1 PF"
+  }
+  foreach {corner scale} $::env(TOP_ECO_C_SCALE) {
+    set scaled $::env(RESULTS_DIR)/5_eco_$corner.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $scaled
+    file delete $scaled
   }
   file delete $odb
 }
 
-# Time the routed design with the tree built and extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
-extract
-eco_report "routed"
-
-# Keep the nets of the block's ports and of the partitions' pins as routed,
-# with the cells on them: rerouted after an ECO, their wires to the edge
-# pins stopped the router with DRT-1010 (t17).
-proc keep_net {net} {
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-    return 0
-  }
-  set_dont_touch [get_nets [$net getName]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      set_dont_touch [get_cells [$inst getName]]
-    }
-  }
-  return 1
-}
-set kept 0
-foreach bterm [$block getBTerms] {
-  incr kept [keep_net [$bterm getNet]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      incr kept [keep_net [$iterm getNet]]
-    }
-  }
-}
-puts "eco: $kept port and partition nets kept as routed"
 
 # Note every cell as it is, to find what the ECO adds, resizes or moves
 set before [dict create]
@@ -90,18 +74,26 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+
+# Time the routed design with the tree built and extracted wires. The
+# global-route estimate comes first, so that the nets that the repair
+# changes are estimated from their global routes; the extraction then
+# replaces it on every routed net.
+estimate_parasitics -global_routing
+extract
+eco_report "routed"
 global_route -start_incremental
 
 # Split clock nets over the fanout limit
 set split [split_clock_fanout $::env(TOP_CLOCK_FANOUT)]
 global_connect
 puts "eco: $split clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
-extract
 
-# Repair design rules, setup and hold
-repair_design
+# Repair design rules, setup and hold. The margins allow for the wires
+# that the repaired nets get when they are routed again.
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
-  -skip_pin_swap -skip_buffer_removal
+  -skip_buffer_removal
 set buffers [get_lib_cells -quiet */sg13g2_buf_*]
 set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
 set_dont_use $buffers
@@ -130,10 +122,27 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] cells added or resized, [check_placement -verbose] placement violations"
+check_placement -verbose
+puts "eco: [llength $changed] cells added or resized and legalized"
+
+# Repair the antennas of the route, with diodes, once the repair is
+# legal: the diodes' nets change their pins and are routed again with the
+# rest. Repaired after the ECO's detailed route, the diodes' own global
+# route marked the guides as congested and the router refused them
+# (DRT-0352, t18); repaired ahead of the timing repair, they left the
+# estimate inconsistent (EST-0104).
+check_antennas
+repair_antennas -ratio_margin $::env(TOP_ECO_ANTENNA_MARGIN)
 
 # Route the touched nets again
 # Every net of a new or changed cell and every net whose pins changed.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -152,21 +161,72 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+set touched [dict size $nets]
+
+# Take up the wires of the cells beside the new and changed ones too: the
+# router stopped on pins of untouched cells there without an access point
+# (DRT-1231, t18, three fanout buffers of the return port beside new
+# diodes), and a second route in the same session after that stop diverged.
+proc cells_near {insts radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($radius * $dbu)}]
+  set bin [expr {20 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend grid([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
+  }
+  set near [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+        if {![info exists grid($i,$j)]} {
+          continue
+        }
+        foreach other $grid($i,$j) {
+          set b [$other getBBox]
+          if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+            dict set near [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [dict values $near]
+}
+set near [cells_near $changed $::env(TOP_ECO_ACCESS_RADIUS)]
+foreach inst $near {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "eco: $touched nets touched, [dict size $nets] with those of the [llength $near] cells beside them"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_connect
-global_route -end_incremental
+# The stock layer adjustments of the incremental route, not the global
+# route's reserves (fastroute.tcl), which left the routed database
+# congested in its eyes (GRT-0116 on t18); the detailed route judges.
+global_route -end_incremental -allow_congestion
 puts "eco: [dict size $nets] nets routed again"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
 
-# Repair the antennas that the route left, with diodes, and route again
-if {[repair_antennas -ratio_margin 10]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
-}
-check_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 extract
 eco_report "after the ECO"
 report_partition_balance "after the ECO"

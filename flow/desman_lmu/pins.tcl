@@ -115,7 +115,14 @@ lappend north rd_ready rd_valid {*}[port_bits rd_tag]
 for {set lane 8} {$lane < 16} {incr lane} {
   lappend north {*}[lane_pins $lane]
 }
-place_pin_row "north edge" $north north [expr {$spine_llx + $margin}] [expr {$spine_urx - $margin}] {Metal2 Metal4}
+# The field is TOP_NORTH_FIELD wide, at most the spine less the margins,
+# and centred on the spine. A narrower field brings the lanes' address
+# bytes closer for the compares into H (design review row 18); the flow
+# settings say why the field spans the whole spine.
+set spine_middle [expr {($spine_llx + $spine_urx) / 2.0}]
+set north_half [expr {min($::env(TOP_NORTH_FIELD), $spine_urx - $spine_llx - 2 * $margin) / 2.0}]
+place_pin_row "north edge" $north north [expr {$spine_middle - $north_half}] [expr {$spine_middle + $north_half}] \
+  {Metal2 Metal4}
 
 # Order the south pins by the quadrant that each chain serves: chain 16 and
 # the core reset to the west, where the reset and register port logic sits.

@@ -25,8 +25,13 @@ report_worst_slack -max
 report_tns
 
 # legalize the repaired cells inside their fences
+# The repair's buffers crowd the cluster fence where the return buses meet
+# it: with the stock window of 500 sites and 100 rows, t19 left a fanout
+# buffer there without a legal site (DPL-0017). The wider window lets the
+# legalizer reach free rows further off; cells with room close by still
+# land close by.
 source $::env(TOP_HOOKS)/regroup.tcl
-detailed_placement
+detailed_placement -max_displacement $::env(TOP_DPL_MAX_DISPLACEMENT)
 puts "place: placement violations after repair: [check_placement -verbose]"
 estimate_parasitics -placement
 report_worst_slack -max

@@ -14,6 +14,52 @@ foreach inst [$block getInsts] {
 }
 buffer_ports
 
+# buffer_ports leaves out an input that nothing reads and an output that a
+# tie cell drives: in the RTL, scan_in[16] and scan_out[16], which the scan
+# stitching joins to chain 16 after this step. Buffer them here, so that
+# every signal port has its buffer (t18 signed off without these two).
+proc buffer_port {bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set name [string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set inst [odb::dbInst_create $block $master input_$name]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect [odb::dbNet_create $block ${name}_buffered]
+  } else {
+    set inst [odb::dbInst_create $block $master output_$name]
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  puts "port buffers: [$inst getName] added on [$bterm getName]"
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {([$bterm getIoType] eq "INPUT" && $loads == 0) || ([$bterm getIoType] eq "OUTPUT" && $tied)} {
+    buffer_port $bterm
+  }
+}
+global_connect
+
 # give each new buffer to the fence that its pin faces
 set joined [dict create]
 foreach inst [$block getInsts] {

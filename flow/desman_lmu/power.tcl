@@ -12,7 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid top -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+# The TopMetal2 straps are fed only at the die edges and carry the
+# partitions' current too: at 2.2 um, VDD dropped 18.2 mV (1.518%) in t18,
+# nearly all of it along the straps (about 700 squares of 0.0145 ohm each
+# from an edge to the spine). At 6 um that part falls to about a third.
+add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 75.6 -offset 11.7 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

@@ -7,6 +7,9 @@ source $::env(TOP_HOOKS)/margins.tcl
 source $::env(FASTROUTE_TCL)
 set ::env(SETUP_SLACK_MARGIN) [stage_margin route]
 puts "route: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
+set ::env(SLEW_MARGIN) $::env(TOP_ROUTE_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(TOP_ROUTE_CAP_MARGIN)
+puts "route: repairing design rules to margins of $::env(SLEW_MARGIN)% slew and $::env(CAP_MARGIN)% capacitance"
 
 # Take the tree's non-default rules off its nets: in a probe of t13's
 # tree, the global router spent its time disabling them one net at a time
