@@ -117,8 +117,6 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/regroup.tcl
 # the first legalization, the sized-up cells left it unable to place some
 # cells in the dense parts of the cluster fence (DPL-0017).
 export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_repair.tcl
-# legalization window after that repair, in sites and rows
-export TOP_DPL_MAX_DISPLACEMENT = 2000 400
 
 # clock tree
 # The kit's Liberty limits every net to a fanout of 8, the clock included.
@@ -191,13 +189,14 @@ export TOP_ECO_C_SCALE = slow 1.12 fast 0.88
 export TOP_ECO_SETUP_MARGIN = 0.1
 export TOP_ECO_SLEW_MARGIN = 20
 export TOP_ECO_CAP_MARGIN = 10
-# antenna ratio margin of the diodes that the ECO adds on the routed wires
+# antenna repair in the ECO (1) or none (0), and the ratio margin of the
+# diodes that it adds on the routed wires
+export TOP_ECO_ANTENNAS = 0
 export TOP_ECO_ANTENNA_MARGIN = 10
 # passes of detailed routing for the touched nets, on a route left clean
 export TOP_ECO_ROUTE_ITERATIONS = 20
-# radius in um around each new or changed cell within which every cell's
-# nets are routed again
-export TOP_ECO_ACCESS_RADIUS = 3
+# rounds of repair, legalization, routing and extraction at most
+export TOP_ECO_ROUNDS = 2
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses

@@ -77,7 +77,7 @@ report_stage "shift mode after hold repair"
 
 # Return to the functional constraints, which the later stages read.
 read_sdc $::env(TOP_FUNC_SDC)
-detailed_placement -max_displacement $::env(TOP_DPL_MAX_DISPLACEMENT)
+detailed_placement
 global_connect
 estimate_parasitics -placement
 report_stage "functional mode after legalization"
@@ -87,7 +87,7 @@ report_stage "functional mode after legalization"
 # giving back hold, and legalize the few new cells.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) -verbose
 puts "cts: [remove_rebuffer_chains] chained rebuffer cells removed"
-detailed_placement -max_displacement $::env(TOP_DPL_MAX_DISPLACEMENT)
+detailed_placement
 global_connect
 estimate_parasitics -placement
 report_partition_balance "after repair"

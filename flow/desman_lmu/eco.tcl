@@ -1,10 +1,10 @@
 # Routed ECO
 
-# Runs ahead of the filler cells on the routed database: the last setup,
-# hold, design-rule and clock fanout misses are repaired with the extracted
-# parasitics, the new and resized cells are legalized with every other cell
-# locked, only the nets that they touch are routed again, and antennas are
-# repaired on the result.
+# Runs ahead of the filler cells on the routed database, in TOP_ECO_ROUNDS
+# rounds: the last setup, hold, design-rule and clock fanout misses are
+# repaired with the extracted parasitics, the new and resized cells are
+# legalized with every other cell locked, only the nets that they touch are
+# routed again, and the result is extracted for the next round.
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
 set block [ord::get_db_block]
@@ -51,16 +51,7 @@ proc extract {} {
   file delete $odb
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FUNC_SDC)
-
-# Note every cell as it is, to find what the ECO adds, resizes or moves
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Note every net's pins, to find the nets whose pins the ECO changes
+# Note every net's pins, to find the nets whose pins a round changes
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -68,165 +59,134 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
 
 # Time the routed design with the tree built and extracted wires. The
 # global-route estimate comes first, so that the nets that the repair
 # changes are estimated from their global routes; the extraction then
 # replaces it on every routed net.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -global_routing
 extract
 eco_report "routed"
-global_route -start_incremental
 
-# Split clock nets over the fanout limit
-set split [split_clock_fanout $::env(TOP_CLOCK_FANOUT)]
-global_connect
-puts "eco: $split clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
-
-# Repair design rules, setup and hold. The margins allow for the wires
-# that the repaired nets get when they are routed again.
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
-  -skip_buffer_removal
-set buffers [get_lib_cells -quiet */sg13g2_buf_*]
-set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
-set_dont_use $buffers
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-read_sdc $::env(TOP_SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-read_sdc $::env(TOP_FUNC_SDC)
-unset_dont_use $buffers
-set_dont_use $delay_cells
-eco_report "repaired, before legalization"
-
-# Legalize the new and changed cells alone
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
+  if {[sta::worst_slack_scene slow max] >= 0 && [sta::worst_slack_scene fast min] >= 0} {
+    break
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "eco: [llength $changed] cells added or resized and legalized"
 
-# Repair the antennas of the route, with diodes, once the repair is
-# legal: the diodes' nets change their pins and are routed again with the
-# rest. Repaired after the ECO's detailed route, the diodes' own global
-# route marked the guides as congested and the router refused them
-# (DRT-0352, t18); repaired ahead of the timing repair, they left the
-# estimate inconsistent (EST-0104).
-check_antennas
-repair_antennas -ratio_margin $::env(TOP_ECO_ANTENNA_MARGIN)
-
-# Route the touched nets again
-# Every net of a new or changed cell and every net whose pins changed.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  # Note every cell and every net's pins as they are
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set pins_before [$net getName] [net_pins $net]
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $nets $name]} {
-    continue
-  }
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-set touched [dict size $nets]
+  global_route -start_incremental
 
-# Take up the wires of the cells beside the new and changed ones too: the
-# router stopped on pins of untouched cells there without an access point
-# (DRT-1231, t18, three fanout buffers of the return port beside new
-# diodes), and a second route in the same session after that stop diverged.
-proc cells_near {insts radius} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($radius * $dbu)}]
-  set bin [expr {20 * $dbu}]
+  # Split clock nets over the fanout limit
+  set split [split_clock_fanout $::env(TOP_CLOCK_FANOUT)]
+  global_connect
+  puts "eco: round $round, $split clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
+
+  # Repair design rules, setup and hold. The margins allow for the wires
+  # that the repaired nets get when they are routed again.
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
+    -skip_pin_swap -skip_buffer_removal
+  set buffers [get_lib_cells -quiet */sg13g2_buf_*]
+  set delay_cells [get_lib_cells */sg13g2_dlygate4sd*]
+  set_dont_use $buffers
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  read_sdc $::env(TOP_SHIFT_SDC)
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  read_sdc $::env(TOP_FUNC_SDC)
+  unset_dont_use $buffers
+  set_dont_use $delay_cells
+  eco_report "round $round repaired, before legalization"
+
+  # Legalize the new and changed cells alone
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Antenna repair with diodes, once the repair is legal, so that the
+  # diodes' nets are routed again with the rest. Repaired after the ECO's
+  # detailed route, the diodes' own global route marked the guides as
+  # congested and the router refused them (DRT-0352, t18); repaired ahead
+  # of the timing repair, they left the estimate inconsistent (EST-0104);
+  # repaired here, the router stopped on a pin beside the new cells without
+  # an access point (DRT-1231), also with a free site beside each diode.
+  # TOP_ECO_ANTENNAS turns it on.
+  if {$::env(TOP_ECO_ANTENNAS)} {
+    set_placement_padding -masters $::env(TOP_ANTENNA_DIODE) -left 1 -right 1
+    repair_antennas -ratio_margin $::env(TOP_ECO_ANTENNA_MARGIN)
+    set_placement_padding -masters $::env(TOP_ANTENNA_DIODE) -left 0 -right 0
+    check_placement -verbose
+  }
+
+  # Route again every net of a new or changed cell and every net whose
+  # pins changed.
+  set nets [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
       continue
     }
-    set box [$inst getBBox]
-    lappend grid([expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]) $inst
-  }
-  set near [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
-      for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
-        if {![info exists grid($i,$j)]} {
-          continue
-        }
-        foreach other $grid($i,$j) {
-          set b [$other getBBox]
-          if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
-            dict set near [$other getName] $other
-          }
-        }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
       }
     }
   }
-  return [dict values $near]
-}
-set near [cells_near $changed $::env(TOP_ECO_ACCESS_RADIUS)]
-foreach inst $near {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $nets $name]} {
+      continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set nets $name $net
     }
   }
-}
-puts "eco: $touched nets touched, [dict size $nets] with those of the [llength $near] cells beside them"
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_connect
+  # The stock layer adjustments of the incremental route, not the global
+  # route's reserves (fastroute.tcl), which left the routed database
+  # congested in its eyes (GRT-0116 on t18); the detailed route judges.
+  global_route -end_incremental -allow_congestion
+  puts "eco: round $round, $changed cells added or resized, [dict size $nets] nets routed again"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+  # The next round estimates the nets that it changes from placement:
+  # from the global routes left by a round, the design repair stopped on a
+  # net whose route missed a pin (RSZ-0074, t18).
+  estimate_parasitics -placement
+  extract
+  eco_report "after round $round"
 }
-global_connect
-# The stock layer adjustments of the incremental route, not the global
-# route's reserves (fastroute.tcl), which left the routed database
-# congested in its eyes (GRT-0116 on t18); the detailed route judges.
-global_route -end_incremental -allow_congestion
-puts "eco: [dict size $nets] nets routed again"
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-extract
-eco_report "after the ECO"
 report_partition_balance "after the ECO"
