@@ -195,8 +195,11 @@ export TOP_ECO_ANTENNAS = 0
 export TOP_ECO_ANTENNA_MARGIN = 10
 # passes of detailed routing for the touched nets, on a route left clean
 export TOP_ECO_ROUTE_ITERATIONS = 20
-# rounds of repair, legalization, routing and extraction at most
-export TOP_ECO_ROUNDS = 2
+# rounds of repair, legalization, routing and extraction at most. A second
+# round stopped in its design repair on t18 and t19 (RSZ-0074, a global
+# route that misses a pin), also with the changed nets estimated from
+# placement: one round.
+export TOP_ECO_ROUNDS = 1
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses

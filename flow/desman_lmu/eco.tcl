@@ -180,10 +180,6 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   puts "eco: round $round, $changed cells added or resized, [dict size $nets] nets routed again"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) \
     -verbose 1
-  # The next round estimates the nets that it changes from placement:
-  # from the global routes left by a round, the design repair stopped on a
-  # net whose route missed a pin (RSZ-0074, t18).
-  estimate_parasitics -placement
   extract
   eco_report "after round $round"
 }
