@@ -156,7 +156,8 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        18 mV.
      - moderate
      - The top's sign-off feeds each supply at both ends of every TopMetal2 strap and nowhere else. The
-       integration notes tell the chip to join the straps at the die edges.
+       integration notes tell the chip to join the straps at the die edges. Fed so, t17 and t18 read 1.497%
+       and 1.518% with 2.2 um straps; from t19 the straps are 6 um wide, and t19 read 0.77%.
      - ``signoff`` ir on the top with the edge feed points.
    * - 17
      - The worst north-south cut carries more than the plan's 1,400 wires. On the first placement of the wider
@@ -173,9 +174,11 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        ``cmd_addr`` bytes lie 1,061 um apart, against 779 um at 850 um, which adds 0.02 to 0.1 ns to the
        compare of that pair. ``cmd_*`` to H was -0.075 ns at t10.
      - moderate
-     - Not yet made. t17 kept the field across the whole spine, and after its tree 73 of H's
-       address-equality registers failed setup. Squeezing the field to about 830 um in lane order is the
-       change for the next placement.
+     - Not made. t17 kept the field across the whole spine, and after its tree 73 of H's
+       address-equality registers failed setup. t19 squeezed the field to 830 um in lane order: its placed
+       setup improved (-0.23 ns after repair, against -0.477 ns for the placement that t17 and t18 used), but the legalization after the
+       placement repair found no site for cluster registers under the field (DPL-0017), even with its
+       window widened to 2,000 by 400 um. The field spans the whole spine again.
      - Placed timing of ``cmd_*`` to H in run t17.
    * - 19
      - The plan said that the four clock branches are equal. From ``clk`` at the north edge they are about

@@ -120,9 +120,9 @@ Power
 -----
 
 The block has one supply pair, VDD at 1.2 V (1.08 V at the slow corner) and VSS. The block's grid is on
-TopMetal1 and TopMetal2. Its 24 VDD and 24 VSS straps on TopMetal2 run east to west across the whole die,
-75.6 um apart, and TopMetal2 is the kit's top metal, so you connect the chip grid to both ends of every strap
-at the east and west die edges. The static IR drop inside the block is signed off at 1.5% of the supply in
+TopMetal1 and TopMetal2. Its 24 VDD and 24 VSS straps on TopMetal2, each 6 um wide, run east to west
+across the whole die, 75.6 um apart, and TopMetal2 is the kit's top metal, so you connect the chip grid to
+both ends of every strap at the east and west die edges. The static IR drop inside the block is signed off at 1.5% of the supply in
 each partition and 1.5% at the top, 3% in all. The top's figure is read with the supply fed at the strap
 ends alone, so the chip grid's own drop up to the die edges comes on top of it.
 

@@ -206,4 +206,5 @@ That net is one of the repair buffers with 17 loads, whose loads include cells k
 therefore stays out of the flow.
 
 Left unchecked: the ECO past its design repair, the antenna repair after detailed routing on a clean
-route, and wider TopMetal2 straps. Each needs another run of the top.
+route, and wider TopMetal2 straps. Each needs another run of the top. All three were taken up next, in the
+record of the routed ECO and run t19.

@@ -11,9 +11,9 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-![desman_lmu routed, run t18](runs/pictures/desman_lmu_routed_t18.png)
+![desman_lmu routed, run t19](runs/pictures/desman_lmu_routed_t19.png)
 
-The top as routed in run t18 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
+The top as routed in run t19 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
 the 1,150 um spine between them, command and read pins on the north edge, the register port's wires in the
 west channel.
 
@@ -21,10 +21,10 @@ The RTL of both levels is frozen at commit 003b8f2. The spine was widened from 8
 run t16, with the RTL unchanged (see the plan's floorplan and the design review).
 
 **Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12). The top `desman_lmu` is
-routed clean: its sign-off run on t18 passes routing, DRC, LVS, crossings, clocks, power and the bench, and
-fails setup (-1.439 ns), antennas (32 nets), IR drop (1.518% against 1.5%) and the electrical checks, with
-the 16 partition scan inputs still open in the equivalence checks. Each miss is listed under Open items and
-in `signoff/pending`.
+routed clean and repaired by one round of the routed ECO: its sign-off run on t19 passes routing, DRC, LVS, IR
+drop (0.77%), crossings, clocks, power and the bench, and fails setup (-0.547 ns), the `cmd_ready` output
+budget (-0.074 ns), antennas (34 nets) and one port buffer's capacitance, with the 16 partition scan inputs
+still open in the equivalence checks. Each miss is listed under Open items and in `signoff/pending`.
 
 ## Results
 
@@ -35,51 +35,53 @@ checks (`make checks`).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
-| | | `desman_lmu`: -1.439 ns, 2,293 of 14,962 endpoints, TNS -614.6 ns (pass settings to the return skid) | t18 sign-off, 130f140 |
-| | | flat across both levels: -1.572 ns, TNS -1,129.7 ns | check-flat-timing on q12 and t18 |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.051 ns | q12, t18 sign-off |
-| | | flat across both levels: -0.018 ns (`cmd_addr[64]` to H) | check-flat-timing on q12 and t18 |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.98 ns, hold +0.051 ns | q12, t18 sign-off |
-| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.341 ns | t18 sign-off |
-| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 1.518% (18.2 mV; t17 1.497%), fed at the strap ends only | q12, t18 sign-off |
-| idle cell power | at most 15% of full load | 10.4% (20.9 of 200.6 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t18 |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 21 outside, worst 0.870 | check-correlation on q12 and t18 |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 27 endpoints | check-margin-endpoints on q12 and t18 |
-| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t18 |
-| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t18 |
+| | | `desman_lmu`: -0.547 ns, 1,648 of 14,961 endpoints, TNS -281.7 ns (pass settings to the read return register), after one round of the routed ECO | t19 sign-off, b979369 |
+| | | flat across both levels: -0.910 ns, TNS -643.5 ns (into `u_quad1`) | check-flat-timing on q12 and t19 |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.067 ns | q12, t19 sign-off |
+| | | flat across both levels: +0.020 ns | check-flat-timing on q12 and t19 |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.45 ns, hold +0.067 ns | q12, t19 sign-off |
+| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.074 ns | t19 sign-off |
+| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.77% (9.2 mV), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, t19 sign-off |
+| idle cell power | at most 15% of full load | 10.5% (21.4 of 203.0 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t19 |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 69 outside, worst 0.930 | check-correlation on q12 and t19 |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 44 endpoints (before the ECO) | check-margin-endpoints on q12 and t19 |
+| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t19 |
+| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t19 |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
-| DRC, LVS | clean | `lmu_quad` and `desman_lmu` clean | q12, t18 sign-off |
+| DRC, LVS | clean | `lmu_quad` and `desman_lmu` clean | q12, t19 sign-off |
 | partition utilization | 52% | 52.0% at placement, 55.07% final (outside the 2% tolerance) | check-floorplan-sizes on q12 |
-| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t18 |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,009 placed (33,154 logic cells in sign-off's count); 109,765 placed in all | q12, t18 sign-off |
+| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t19 |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,425 placed (33,154 logic cells in sign-off's count); 110,181 placed in all | q12, t19 sign-off |
 
 Size. `REQ_DEPTH` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition: every
 depth synthesizes below it (5,067 cells at 2 and 6,378 at 6 in a first generic mapping; 9,374 mapped to
 SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,189 cells. The top is
 far over its plan: 22,466 cells after generic synthesis (the pattern table alone 6,087 and the return port
-7,728), 35,893 mapped and 53,009 after repair, clock tree, hold cells and diodes. The design therefore
+7,728), 35,893 mapped and 53,425 after repair, clock tree, hold cells, diodes and the routed ECO (t19). The design therefore
 misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
 
 ## Open items
 
-- `desman_lmu` setup: -1.439 ns at sign-off (t18). The failing endpoints are the return port's skid, read
-  data and assembly registers, whose paths run from the pass settings queue through both return stages,
-  and the top's registers into the partitions' inputs. The routed ECO stage (`flow/desman_lmu/eco.tcl`)
-  is out of the flow: its design repair stops with RSZ-3006 on t18 (see the run record). `cmd_ready` misses its output budget by 0.341 ns.
-- `desman_lmu` antennas: 32 nets above the ratio limit after detailed routing (ratios up to 608 against
-  200). The repair after global routing does not foresee the detailed routes, and the repair after
-  detailed routing is off since t16.
-- `desman_lmu` electrical: 3 slew misses on nets with diodes, 2 port buffers over the capacitance limit, 4
-  repair buffers with 17 loads, and `scan_in[16]` and `scan_out[16]` without a port buffer. t17, with
-  smaller slew and capacitance margins at global routing, had 37 slew and 5 capacitance misses and no
-  fanout miss.
-- `desman_lmu` IR drop: 1.518% with the supply fed only at the ends of the TopMetal2 straps, which need
-  more width.
+- `desman_lmu` setup: -0.547 ns at sign-off (t19), after one round of the routed ECO
+  (`flow/desman_lmu/eco.tcl`), which took the route from -0.960 to -0.689 ns in the flow's own extraction.
+  The failing endpoints are the return port's read return register, skid and assembly registers, whose
+  paths run from the pass settings queue through both return stages: the detailed route takes their nets
+  well around the global routes (see the run record). A second ECO round stops in its design repair
+  (RSZ-0074). `cmd_ready` misses its output budget by 0.074 ns.
+- `desman_lmu` antennas: 34 nets above the ratio limit after detailed routing (ratios up to 665.6 against
+  200). The repair after global routing does not foresee the detailed routes; the antenna repair in the
+  routed ECO is off, since each place tried for it stopped the router or the estimate (DRT-0352, EST-0104,
+  DRT-1231).
+- `desman_lmu` electrical: one port buffer on the north edge drives 341.2 fF at the slow corner (limit 300).
 - `desman_lmu` equivalence and RTL comparison: the 16 partition scan inputs are stitched after synthesis.
-- Flat timing (-1.572 ns setup, -0.018 ns hold), correlation at both levels, the margin endpoints at the
-  top and the partition's final utilization fail their targets.
+- Own checks on q12 and t19: flat timing (-0.910 ns setup into the partitions), correlation at both levels
+  (17 and 69 of 500 paths outside 5%), the margin endpoints at the top (44) and the partition's final
+  utilization (55.07%) fail their targets.
 - The north pin field spans the whole spine, which lengthens the address compares into H (design review
-  row 18).
+  row 18): squeezed to 830 um in t19, it left cluster registers without a legal site after the placement
+  repair.
+- In t19 the legalization after the placement repair found no site inside the cluster fence, and the
+  fences were released there, one stage earlier than the flow otherwise does.
 - Every open item has a row in `signoff/pending`, the own checks under keys without a colon.
 
 ## Documents
@@ -106,7 +108,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout. `build/` may be a link t
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (not timed as one run; its stages took about 2.7 hours in the runs of q12 and t17) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (not run as one command; its stages, run one at a time, added up to about 2.3 hours for q12 and t19) |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
