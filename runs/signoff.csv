@@ -22,15 +22,15 @@ lmu_quad,bench_idle_start_ns,259.3
 lmu_quad,bench_steady_end_ns,26013.3
 lmu_quad,bench_steady_start_ns,4537.3
 lmu_quad,bench_throughput_gbps,71.689
-lmu_quad,cell_area_um2,271652
+lmu_quad,cell_area_um2,267312
 lmu_quad,core_area_um2,844835
 lmu_quad,die_area_um2,860632
 lmu_quad,excepted_endpoints,0
 lmu_quad,exceptions,2
-lmu_quad,hold_slack_ns,0.101592
+lmu_quad,hold_slack_ns,0.097212
 lmu_quad,period_ns,7.142
-lmu_quad,power_mw,25.2878
-lmu_quad,setup_slack_ns,0.164069
+lmu_quad,power_mw,25.169
+lmu_quad,setup_slack_ns,0.189385
 lmu_quad,synth_cells,9374
 lmu_quad,timed_endpoints,11456
-lmu_quad,wire_length_um,760517
+lmu_quad,wire_length_um,760692
