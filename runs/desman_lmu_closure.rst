@@ -10,14 +10,14 @@ Its worst path, read with OpenSTA on the sign-off's own slow-corner SPEF, runs f
 ``g_skid[1].value[30]`` (-1.571 ns; sign-off's own report, with its settings, -1.439 ns). Three nets of the
 return stages carry most of the loss:
 
-=====================================  ===============  ===============  ========================
-net (driver)                           global route     extracted        routed length
-=====================================  ===============  ===============  ========================
-``u_return_low/_0213_`` (nand2_1)      90 fF, 0.703 ns  136 fF, 1.021 ns 560 um for pins 256 um
-                                                                         apart (341 um on Metal5)
-``low_data[286]`` (nand2_2)            69 fF, 0.608 ns  116 fF, 0.937 ns 404 um
-``u_return_high/_0493_`` (nand2_1)     34 fF, 0.501 ns  57 fF, 0.809 ns  194 um
-=====================================  ===============  ===============  ========================
+=====================================  ===============  ================  ========================
+net (driver)                           global route     extracted         routed length
+=====================================  ===============  ================  ========================
+``u_return_low/_0213_`` (nand2_1)      90 fF, 0.703 ns  136 fF, 1.021 ns  560 um for pins 256 um
+                                                                          apart (341 um on Metal5)
+``low_data[286]`` (nand2_2)            69 fF, 0.608 ns  116 fF, 0.937 ns  404 um
+``u_return_high/_0493_`` (nand2_1)     34 fF, 0.501 ns  57 fF, 0.809 ns   194 um
+=====================================  ===============  ================  ========================
 
 The detailed route takes these nets well around their global routes, and weak drivers that the global
 route's repair left in place then drive 1.6 to 1.7 times the load it expected. The setup loss between the
@@ -35,7 +35,7 @@ round then repairs design rules, setup (margin 0.1 ns) and hold (0.03 ns, delay 
 and resized cells with every other cell locked, routes again every net of a new or resized cell or with
 changed pins, and extracts the result.
 
-One round on t18 (commit 95a4341 with the antenna repair off):
+One round on t18, as the ECO of commit b979369 runs it (one round, antenna repair off):
 
 ==========================================  ====================================================
 step                                        result
@@ -59,8 +59,9 @@ database:
 - Antenna repair in an incremental window of its own ahead of the timing repair (48 diodes for 32 nets)
   left the estimate inconsistent, and the design repair stopped (EST-0104).
 - Antenna repair after the legalization (55 diodes for 33 nets): the detailed route stopped on
-  ``u_return_port/fanout7406/X`` without an access point (DRT-1231), also with a free site kept beside
-  each diode and with the wires of every cell within 3 um of a new cell taken up (6,048 nets). Routing
+  ``u_return_port/fanout7406/X`` without an access point (DRT-1231), also with the wires of every cell
+  within 3 um of a new cell taken up (6,048 nets routed again), and with a free site kept beside each
+  diode as well (5,994 nets). Routing
   again in the same session after that stop diverged (27,875 and then 54,142 violations).
 
 The antenna repair in the ECO is therefore off (``TOP_ECO_ANTENNAS``), and t18's 32 antenna nets stay open.

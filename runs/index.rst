@@ -17,7 +17,7 @@ q1    detailed placement      +0.255      0             -0.08 (a)    not run    
 q2    detailed placement      +0.268      0             -0.08 (a)    0           not run   11,137  52.2%  4d1482d
 q3    detailed placement      +0.273      0             not read     0           not run   12,711  52.2%  4d1482d
 q4    detailed placement      +0.374      0             not read     0           not run   10,689  51.5%  f75a2c0
-q5a   global placement        stopped by the own gate (supply rails beside an SRAM unconnected)                f75a2c0
+q5a   global placement        gate (h)                                                                    f75a2c0
 q5    detailed placement      +0.374      0             not read     0           not run   11,018  51.3%  f75a2c0
 q6    clock tree              +0.207 (b)  0             +0.050 (b)   0           not run   --      --     73d0b24
 q7    detailed route          +0.10 (c)   0             met (c)      0           0         --      54.7%  73d0b24
@@ -31,7 +31,8 @@ q12   GDS, SIGNOFF PASS       +0.189      0             +0.097       0          
 (a) ideal clocks, before hold repair. (b) after the tree, placement parasitics. (c) the flow's own final
 report. q1 to q5 ran at ``REQ_DEPTH`` 4 and q3 and q6 onwards at 6. q11 is the partition built from the
 frozen RTL, with hold repaired to 0.12 ns after the tree. q12 is the same partition rebuilt on a new machine
-with the RC table and stage margins fitted to q11.
+with the RC table and stage margins fitted to q11. (h) stopped by the own gate: supply rails beside
+an SRAM unconnected.
 
 Top ``desman_lmu``
 ------------------
@@ -43,27 +44,29 @@ repair. Utilization is cell area over the spine's rows.
 run   stage reached           WNS (ns)    TNS (ns)      hold (ns)    overflow    DRC       cells   util.  commit
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 t1    floorplan               not timed                                                                   0055b80
-t2    global placement        legalizer stalled                                                           0055b80
+t2    global placement        (i)                                                                         0055b80
 t3    global placement        DPL-0017                                                                    0055b80
 t4    global placement        DPL-0017                                                                    0055b80
-t5    global placement        RSZ-2008 in timing-driven placement                                         0055b80
+t5    global placement        RSZ-2008    (j)                                                             0055b80
 t6    detailed placement      -9.19 (d)   -16,195       -6.74        not read    not run   43,555  49.9%  0055b80
-t7    global placement        DPL-0017 after placement repair                                             0055b80
+t7    global placement        DPL-0017    (k)                                                             0055b80
 t8    global placement        DPL-0017                                                                    0055b80
 t9    detailed placement      -0.109      -1.6          -0.300       not read    not run   44,411  51.4%  6bf0ae2
 t10   detailed placement      -0.131      -3.2          -0.300       not read    not run   45,673  52.0%  6bf0ae2
-t11   clock tree (trial)      DPL-0036: 1,497 clock buffers not legalized inside the fences               6bf0ae2
-t12   clock tree              -2.864 (e)  -303.3 (e)    -0.322 (e)  --          --        --      --     f269d89
-t13   clock tree, repair      -0.749 (b)  -18.1 (b)     +0.116 (b)  --          --        --      --     f269d89
-t14   clock tree, repair      -0.335 (b)  -3.21 (b)     +0.023 (b)  3,757 (f)   --        --      --     f269d89
-t15   global route            see record                            0           --        --      --     f4e7a86
+t11   clock tree (trial)      DPL-0036    (l)                                                             6bf0ae2
+t12   clock tree              -2.864 (e)  -303.3 (e)    -0.322 (e)   --          --        --      --     f269d89
+t13   clock tree, repair      -0.749 (b)  -18.1 (b)     +0.116 (b)   --          --        --      --     f269d89
+t14   clock tree, repair      -0.335 (b)  -3.21 (b)     +0.023 (b)   3,757 (f)   --        --      --     f269d89
+t15   global route            see record                             0           --        --      --     f4e7a86
 t16   GDS, partial sign-off   -1.667 (g)  not read      not read     0           156,268   --      --     f4e7a86
 t17   GDS, sign-off           -1.276      -757.9        +0.051       0           0         52,788  38.5%  f9eb04d
 t18   GDS, sign-off           -1.439      -614.6        +0.051       0           0         53,009  --     130f140
 t19   GDS, ECO, sign-off      -0.547      -281.7        +0.067       0           0         53,425  --     b979369
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(d) against a partition view whose clock insertion read 7.3 ns. (g) sign-off's extraction on a layout with
+(d) against a partition view whose clock insertion read 7.3 ns. (i) the legalizer stalled. (j) in
+timing-driven placement. (k) after the placement repair. (l) 1,497 clock buffers not legalized inside the
+fences. (g) sign-off's extraction on a layout with
 2,541 shorts; DRC is the router's count after its antenna repair. t17 to t19 run on the 1,150 um spine;
 their figures are the sign-off's, t19's after one round of the routed ECO. t17 read -0.668 ns (TNS -420.2
 ns) after the tree with placement parasitics, t19 -0.625 ns (TNS -226.5 ns). (e) the tree as built, before any repair;
