@@ -286,7 +286,8 @@ Scan uses ``sg13g2_sdfrbpq`` flops, with ``scan_en`` as the test enable of every
 synchronized reset is forced inactive while ``scan_en`` is high, inside ``lmu_reset_sync``, and the reset
 synchronizers' own flops and the first stages of crossing synchronizers stay out of the chains. Each quad
 has four chains (``scan_in[3:0]``). The top joins chain k of quad q with a top segment into port chain
-4q + k, and chain 16 holds the ``reg_clk`` domain. The ``shift`` mode runs both clocks at 40 ns.
+4q + k: ``scan_in[4q + k]`` reaches the quad's chain k directly, as in the RTL, and the top segment runs
+from the quad's ``scan_out[k]`` to ``scan_out[4q + k]``. Chain 16 holds the ``reg_clk`` domain. The ``shift`` mode runs both clocks at 40 ns.
 
 The first mapped quad has 2,019 flops at ``REQ_DEPTH`` 4, about 500 for each of its chains. With a top
 segment of about 375 flops (6,000 top flops, a first estimate) the core chains are about 900 flops long, and

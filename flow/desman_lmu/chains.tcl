@@ -130,11 +130,18 @@ foreach side $sides {
   lappend quarters [lrange $by_y 0 [expr {$half - 1}]] [lrange $by_y $half end]
 }
 
+# Each segment follows its partition's chain: scan_in[4q+k] reaches
+# chain k of partition q as in the RTL, and the segment runs from the
+# partition's scan_out[k] to the port scan_out[4q+k]. With the segment
+# ahead of the partition (t19), the partition's scan inputs were driven
+# from top registers that the RTL does not have, and the comparison of the
+# netlist with the RTL and with the synthesized netlist failed on those 16
+# partition pins; the scan outputs are ports that the comparison leaves out.
 set lengths {}
 foreach quad {0 1 2 3} quarter $quarters {
   set partition [$block findInst u_quad$quad]
   set pins [lsort -integer -decreasing -index 1 [lmap k {0 1 2 3} {
-    list $k [lindex [centre [$partition findITerm "scan_in\[$k\]"]] 1]
+    list $k [lindex [centre [$partition findITerm "scan_out\[$k\]"]] 1]
   }]]
   set count [llength $quarter]
   foreach pin $pins band {0 1 2 3} {
@@ -143,14 +150,26 @@ foreach quad {0 1 2 3} quarter $quarters {
     set last [expr {($band + 1) * $count / 4 - 1}]
     set members [lmap entry [lrange $quarter $first $last] {lindex $entry 0}]
 
-    # Insert the segment between the chain's scan input and the partition.
+    # Insert the segment between the partition and the chain's scan output,
+    # or the output's port buffer.
     set chain [expr {4 * $quad + $k}]
-    set partition_in [$partition findITerm "scan_in\[$k\]"]
-    set source [$partition_in getNet]
-    set start [centre [$block findBTerm "scan_in\[$chain\]"]]
-    set ordered [chain_order $members $start]
-    $partition_in disconnect
-    $partition_in connect [stitch $ordered $source]
+    set partition_out [$partition findITerm "scan_out\[$k\]"]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set driver [net_driver_term [$port getNet]]
+    if {$driver ne {} && [$driver getInst] ne $partition &&
+        [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set sink [[$driver getInst] findITerm A]
+    } else {
+      set sink $port
+    }
+    set source [$sink getNet]
+    if {[$partition_out getNet] ne $source} {
+      error "chains: u_quad$quad/scan_out\[$k\] does not reach scan_out\[$chain\]"
+    }
+    set ordered [chain_order $members [centre $partition_out]]
+    set last_net [stitch $ordered $source]
+    $sink disconnect
+    $sink connect $last_net
     dict set lengths $chain [llength $ordered]
   }
 }

@@ -185,16 +185,27 @@ export TOP_ECO_HOLD_MARGIN = 0.03
 # minimum capacitance, about 11% from nominal; its SPEF headers of t18 give
 # 1.12 and 0.88. The ECO extracts at nominal and scales by these.
 export TOP_ECO_C_SCALE = slow 1.12 fast 0.88
-# setup margin for the wires of the repaired nets, which are routed again
-export TOP_ECO_SETUP_MARGIN = 0.1
+# setup margin for the wires of the repaired nets, which are routed again:
+# rerouting gave back 0.08 ns of the estimate on t19 and 0.19 ns on t19's
+# route with the early clock, at a margin of 0.1
+export TOP_ECO_SETUP_MARGIN = 0.3
 export TOP_ECO_SLEW_MARGIN = 20
 export TOP_ECO_CAP_MARGIN = 10
 # antenna repair in the ECO (1) or none (0), and the ratio margin of the
 # diodes that it adds on the routed wires
 export TOP_ECO_ANTENNAS = 0
 export TOP_ECO_ANTENNA_MARGIN = 10
+# antenna repair after the filler cells, in a session of its own
+# (antenna_eco.tcl), in at most this many rounds of repair and routing
+export POST_FILLCELL_TCL = $(TOP_HOOKS)/fill_antennas.tcl
+export TOP_ANTENNA_ECO_ROUNDS = 2
 # passes of detailed routing for the touched nets, on a route left clean
 export TOP_ECO_ROUTE_ITERATIONS = 20
+# registers clocked early in the first round (early_clock.tcl), by about
+# this many ns at the slow corner, from a buffer of this master
+export TOP_ECO_EARLY_CLOCK = u_return_port/settings_read*
+export TOP_ECO_EARLY_CLOCK_ADVANCE = 0.7
+export TOP_ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global
 # route that misses a pin), also with the changed nets estimated from

@@ -7,6 +7,7 @@
 # routed again, and the result is extracted for the next round.
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
+source $::env(TOP_HOOKS)/early_clock.tcl
 set block [ord::get_db_block]
 
 proc eco_report {title} {
@@ -51,6 +52,39 @@ proc extract {} {
   file delete $odb
 }
 
+# Buffers over their Liberty capacitance limit after the design repair: the
+# register port's output buffers stand at the spine's west edge and drive
+# about 1 mm of channel wire to their pins, where the repair can put no
+# buffer (t19: output5640, a sg13g2_buf_1, at 341 fF against its 300). Each
+# such buffer takes the next drive strength. Returns the number resized.
+proc upsize_capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set resized 0
+  set seen {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set name [file dirname $pin]
+    if {$name in $seen} {
+      continue
+    }
+    lappend seen $name
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 16} {
+      puts "eco: $pin over its capacitance limit, left as it is"
+      continue
+    }
+    set master sg13g2_buf_[expr {$size * 2}]
+    replace_cell $name $master
+    puts "eco: $name resized to $master for the capacitance on $pin"
+    incr resized
+  }
+  return $resized
+}
+
 # Note every net's pins, to find the nets whose pins a round changes
 proc net_pins {net} {
   set pins {}
@@ -93,6 +127,14 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   global_connect
   puts "eco: round $round, $split clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
 
+  # Clock the pass settings read pointer early (early_clock.tcl)
+  if {$round == 1 && $::env(TOP_ECO_EARLY_CLOCK) ne ""} {
+    set moved [early_clock $::env(TOP_ECO_EARLY_CLOCK) $::env(TOP_ECO_EARLY_CLOCK_ADVANCE) \
+      $::env(TOP_ECO_EARLY_CLOCK_BUFFER)]
+    global_connect
+    eco_report "round $round, $moved registers clocked early"
+  }
+
   # Repair design rules, setup and hold. The margins allow for the wires
   # that the repaired nets get when they are routed again.
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
@@ -108,6 +150,8 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   read_sdc $::env(TOP_FUNC_SDC)
   unset_dont_use $buffers
   set_dont_use $delay_cells
+  set resized [upsize_capacitance_violators]
+  puts "eco: round $round, $resized buffers resized for their capacitance limit"
   eco_report "round $round repaired, before legalization"
 
   # Legalize the new and changed cells alone
