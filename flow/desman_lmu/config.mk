@@ -201,10 +201,10 @@ export POST_FILLCELL_TCL = $(TOP_HOOKS)/fill_antennas.tcl
 export TOP_ANTENNA_ECO_ROUNDS = 2
 # passes of detailed routing for the touched nets, on a route left clean
 export TOP_ECO_ROUTE_ITERATIONS = 20
-# registers clocked early in the first round (early_clock.tcl), by about
-# this many ns at the slow corner, from a buffer of this master
-export TOP_ECO_EARLY_CLOCK = u_return_port/settings_read*
-export TOP_ECO_EARLY_CLOCK_ADVANCE = 0.7
+# registers clocked early in the first round (early_clock.tcl): name
+# patterns and the advance in ns at the slow corner, group by group, each
+# group from one buffer of TOP_ECO_EARLY_CLOCK_BUFFER
+export TOP_ECO_EARLY_CLOCK = {u_return_port/settings_read*} 0.7 {u_cmd_port/h_write* u_cmd_port/h_vector*} 0.3
 export TOP_ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global

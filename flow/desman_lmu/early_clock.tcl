@@ -1,4 +1,4 @@
-# Early clock for the pass settings read pointer
+# Early clock for the registers that start the longest routed paths
 
 # The routed setup misses of t19 start at the four registers of the pass
 # settings queue's read pointer (1,740 of the 1,858 failing paths in
@@ -13,28 +13,45 @@
 # The later hold repair of the ECO mends the hold that the scan connections
 # from the pointer lose.
 #
-# early_clock PATTERNS ADVANCE MASTER: the registers that match each of
-# PATTERNS get one buffer of MASTER, driven from the latest buffer output on
-# the clock path of the first of them whose slow-corner arrival lies
-# ADVANCE ns (plus an allowance for the new buffer and its wire) before the
-# latest of theirs. Returns the number of registers moved.
-proc early_clock {patterns advance master} {
+# cmd_ready is formed from the held command's registers through about 4 ns
+# of the scheduler's logic and missed its output budget by 0.08 ns after
+# the ECO on t19's route; its first registers h_write and h_vector have
+# 2.4 ns of setup slack on their inputs. They sit behind a clock gate, so
+# their advance is bounded by the gate's own subtree.
+#
+# early_clock GROUPS MASTER: GROUPS alternates a list of name patterns and
+# an advance in ns. The registers of each group get one buffer of MASTER,
+# driven from the latest buffer output on the clock path of the first of
+# them whose slow-corner arrival lies the advance (plus an allowance for the
+# new buffer and its wire) before the latest of theirs. Returns the number
+# of registers moved.
+proc early_clock {group_list master} {
   set block [ord::get_db_block]
   set groups [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-          error "early_clock: $name has no clock net"
+  set advances [dict create]
+  foreach {patterns advance} $group_list {
+    dict set advances $patterns $advance
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          # other cells named after the register (its repair buffers)
+          # have no clock pin
+          set clock [$inst findITerm CLK]
+          if {$clock eq "NULL"} {
+            break
+          }
+          if {[$clock getNet] eq "NULL"} {
+            error "early_clock: $name has no clock net"
+          }
+          dict lappend groups $patterns $clock
+          break
         }
-        dict lappend groups $pattern $clock
       }
     }
-  }
-  if {![dict size $groups]} {
-    error "early_clock: no register matches $patterns"
+    if {![dict exists $groups $patterns]} {
+      error "early_clock: no register matches $patterns"
+    }
   }
   set allowance 0.2
   # insert_buffer legalizes the buffer with the detailed placer, which
@@ -43,6 +60,7 @@ proc early_clock {patterns advance master} {
   set moved 0
   set index 0
   dict for {pattern sinks} $groups {
+    set advance [dict get $advances $pattern]
     set arrival 0.0
     set sx 0
     set sy 0
@@ -55,7 +73,10 @@ proc early_clock {patterns advance master} {
     }
     set goal [expr {$arrival - $advance - $allowance}]
 
-    # Walk up the clock path through its buffers
+    # Walk up the clock path through its buffers. A clock gate ends the
+    # walk, since a tap above it would bypass the gate: the net that the
+    # gate drives is then the tap, for as much of the advance as its
+    # subtree gives.
     set tap ""
     set tap_arrival 0.0
     set net [[lindex $sinks 0] getNet]
@@ -70,10 +91,14 @@ proc early_clock {patterns advance master} {
         break
       }
       set inst [$driver getInst]
+      set time [sta::pin_property [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
       if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {$level > 0} {
+          set tap $net
+          set tap_arrival $time
+        }
         break
       }
-      set time [sta::pin_property [sta::find_pin "[$inst getName]/X"] arrival_max_rise]
       if {$time <= $goal} {
         set tap $net
         set tap_arrival $time

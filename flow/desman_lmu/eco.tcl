@@ -127,10 +127,9 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   global_connect
   puts "eco: round $round, $split clock nets split to at most $::env(TOP_CLOCK_FANOUT) sinks"
 
-  # Clock the pass settings read pointer early (early_clock.tcl)
+  # Clock the first registers of the longest paths early (early_clock.tcl)
   if {$round == 1 && $::env(TOP_ECO_EARLY_CLOCK) ne ""} {
-    set moved [early_clock $::env(TOP_ECO_EARLY_CLOCK) $::env(TOP_ECO_EARLY_CLOCK_ADVANCE) \
-      $::env(TOP_ECO_EARLY_CLOCK_BUFFER)]
+    set moved [early_clock $::env(TOP_ECO_EARLY_CLOCK) $::env(TOP_ECO_EARLY_CLOCK_BUFFER)]
     global_connect
     eco_report "round $round, $moved registers clocked early"
   }
