@@ -204,7 +204,12 @@ export TOP_ECO_ROUTE_ITERATIONS = 20
 # registers clocked early in the first round (early_clock.tcl): name
 # patterns and the advance in ns at the slow corner, group by group, each
 # group from one buffer of TOP_ECO_EARLY_CLOCK_BUFFER
-export TOP_ECO_EARLY_CLOCK = {u_return_port/settings_read*} 0.7 {u_cmd_port/h_write* u_cmd_port/h_vector*} 0.3
+# h_write and h_vector, which start cmd_ready, sit behind a clock gate: a
+# buffer on the gate's output took their clock 0.35 ns earlier in arrival
+# at the tap, but the weak gate then drove the buffer's wire as well, and
+# their clock arrived as late as before (trial on t19's route). They are
+# left out.
+export TOP_ECO_EARLY_CLOCK = {u_return_port/settings_read*} 0.7
 export TOP_ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global

@@ -13,11 +13,8 @@
 # The later hold repair of the ECO mends the hold that the scan connections
 # from the pointer lose.
 #
-# cmd_ready is formed from the held command's registers through about 4 ns
-# of the scheduler's logic and missed its output budget by 0.08 ns after
-# the ECO on t19's route; its first registers h_write and h_vector have
-# 2.4 ns of setup slack on their inputs. They sit behind a clock gate, so
-# their advance is bounded by the gate's own subtree.
+# Registers behind a clock gate can only be tapped below the gate, where
+# the advance is bounded by the gate's own subtree.
 #
 # early_clock GROUPS MASTER: GROUPS alternates a list of name patterns and
 # an advance in ns. The registers of each group get one buffer of MASTER,
