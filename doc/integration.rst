@@ -113,7 +113,8 @@ Scan
 ----
 
 There are 17 chains. Chains 0 to 15 shift on ``clk``, chain 16 on ``reg_clk``, both at 40 ns with
-``scan_en`` high. The reset synchronizers and the first stages of the crossing synchronizers are not in the
+``scan_en`` high. Chain 4q + k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a
+segment of top registers to ``scan_out[4q + k]``. The reset synchronizers and the first stages of the crossing synchronizers are not in the
 chains.
 
 Power

@@ -62,13 +62,15 @@ t16   GDS, partial sign-off   -1.667 (g)  not read      not read     0          
 t17   GDS, sign-off           -1.276      -757.9        +0.051       0           0         52,788  38.5%  f9eb04d
 t18   GDS, sign-off           -1.439      -614.6        +0.051       0           0         53,009  --     130f140
 t19   GDS, ECO, sign-off      -0.547      -281.7        +0.067       0           0         53,425  --     b979369
+t20   GDS, ECO, sign-off      -0.240      -5.45         +0.060       0           0         53,692  --     91341ab
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (d) against a partition view whose clock insertion read 7.3 ns. (i) the legalizer stalled. (j) in
 timing-driven placement. (k) after the placement repair. (l) 1,497 clock buffers not legalized inside the
 fences. (g) sign-off's extraction on a layout with
 2,541 shorts; DRC is the router's count after its antenna repair. t17 to t19 run on the 1,150 um spine;
-their figures are the sign-off's, t19's after one round of the routed ECO. t17 read -0.668 ns (TNS -420.2
+their figures are the sign-off's, t19's and t20's after one round of the routed ECO; t20 ran to detailed
+routing on 079a14d (the same flow up to that stage) and from its routed database on 91341ab. t17 read -0.668 ns (TNS -420.2
 ns) after the tree with placement parasitics, t19 -0.625 ns (TNS -226.5 ns). (e) the tree as built, before any repair;
 stopped. (f) total overflow after 20 rounds, stopped: the layer reserves of the floorplan (30%) were in
 force. t12 and t13 ran on earlier states of the hooks committed in f269d89: t12 without the gate clones,
@@ -86,5 +88,6 @@ Records:
 - `desman_lmu, clock tree and repair <desman_lmu_clock_tree.rst>`_ (t11 to t15)
 - `desman_lmu, wider spine <desman_lmu_spine.rst>`_ (t16 to t18)
 - `desman_lmu, routed ECO and run t19 <desman_lmu_closure.rst>`_ (ECO trials on t18, t19)
+- `desman_lmu, early clock, antenna stage and run t20 <desman_lmu_t20.rst>`_ (trials on t19's route, t20)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `Murphi models <model.rst>`_
