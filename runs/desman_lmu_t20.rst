@@ -169,3 +169,10 @@ from ``skid_count``, and ``h_write`` to ``cmd_ready`` and to ``ctl_clk_en``. Of 
 ``cmd_ready`` and ``ctl_clk_en``), so no offset of their clock can mend both. The 120 ``h_addr_equal``
 registers have at least +0.06 ns on the paths that they start, and those that miss on their inputs at least
 +0.50 ns: a later clock for them would mend 7 endpoints, and was not tried.
+
+The ECO's own reading after its round (-0.372 ns, both corners loaded in one session) is 0.13 ns below
+sign-off's -0.240 ns on the same route; the antenna stage's diodes come after it. The own checks on q12
+and t20 (``make -k checks``): flat setup -0.345 ns, TNS -16.2 ns (t19: -0.910 ns, TNS -643.5 ns), the worst
+into a partition -0.272 ns (``u_quad1``), flat hold +0.029 ns; idle power 10.8%; correlation 95 of 500 top
+paths outside 5% (worst ratio 0.869); 47 margin endpoints; scan, clock tree (partitions 0.161 to 0.170 ns
+before the top's mean at the slow corner, within the top's range), reset and channel width pass.

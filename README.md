@@ -36,21 +36,21 @@ checks (`make checks`).
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
 | | | `desman_lmu`: -0.240 ns, 54 of 14,962 endpoints, TNS -5.45 ns (the command pins into the held command's `h_addr_equal` and `h_bank`), after the routed ECO with the pass settings read pointer clocked early (t19: -0.547 ns, 1,648 endpoints) | t20 sign-off, 91341ab |
-| | | flat across both levels: -0.910 ns, TNS -643.5 ns (into `u_quad1`) | check-flat-timing on q12 and t19 |
+| | | flat across both levels: -0.345 ns, TNS -16.2 ns; into the partitions at worst -0.272 ns (`u_quad1`) | check-flat-timing on q12 and t20 |
 | hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.060 ns | q12, t20 sign-off |
-| | | flat across both levels: +0.020 ns | check-flat-timing on q12 and t19 |
+| | | flat across both levels: +0.029 ns | check-flat-timing on q12 and t20 |
 | register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +4.90 ns, hold +0.060 ns | q12, t20 sign-off |
 | `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.186 ns, from `h_bank[56]` (t19: -0.074 ns) | t20 sign-off, 91341ab |
 | static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.76% (9.1 mV), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, t20 sign-off |
-| idle cell power | at most 15% of full load | 10.5% (21.4 of 203.0 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t19 |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 69 outside, worst 0.930 | check-correlation on q12 and t19 |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 44 endpoints (before the ECO) | check-margin-endpoints on q12 and t19 |
-| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t19 |
-| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t19 |
+| idle cell power | at most 15% of full load | 10.8% (22.0 of 203.2 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t20 |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 95 outside, worst 0.869 | check-correlation on q12 and t20 |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 47 endpoints (before the ECO) | check-margin-endpoints on q12 and t20 |
+| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t20 |
+| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t20 |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
 | DRC, LVS, antennas | clean | `lmu_quad` and `desman_lmu` clean (t20: no antenna net, 2,401 diodes) | q12, t20 sign-off |
 | partition utilization | 52% | 52.0% at placement, 55.07% final (outside the 2% tolerance) | check-floorplan-sizes on q12 |
-| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t19 |
+| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t20 |
 | cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,692 placed (33,154 logic cells in sign-off's count); 110,448 placed in all | q12, t20 sign-off |
 
 Size. `REQ_DEPTH` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition: every
@@ -71,7 +71,9 @@ misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in a
   can help them. The north pin field that spans the whole spine lengthens these input paths (design review
   row 18). The routed ECO runs one round; a second stops in its design repair (RSZ-0074), also in a session
   of its own.
-- Own checks: OWN_CHECKS_LINE
+- Own checks on q12 and t20: flat timing (setup -0.345 ns, TNS -16.2 ns; -0.272 ns into `u_quad1`),
+  correlation at both levels (17 and 95 of 500 paths outside 5%), the margin endpoints at the top (47) and
+  the partition's final utilization (55.07%) fail their targets.
 - The north pin field spans the whole spine (design review row 18): squeezed to 830 um in t19, it left
   cluster registers without a legal site after the placement repair.
 - In t19 and t20 the legalization after the placement repair found no site inside the cluster fence, and the
@@ -105,7 +107,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout. `build/` may be a link t
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (not run as one command; its stages, run one at a time, added up to about 2.3 hours for q12 and t19) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (not run as one command; its stages, run one at a time, added up to about 2.7 hours for q12 and t20) |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
