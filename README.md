@@ -23,7 +23,7 @@ run t16, with the RTL unchanged (see the plan's floorplan and the design review)
 **Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12). The top `desman_lmu` gives
 SIGNOFF OPEN on run t20: every check passes (DRC, LVS, antennas, routing, IR drop, electrical, equivalence
 with the RTL and the synthesized netlist, crossings, clocks, power, the bench) except setup at the slow
-corner: -0.240 ns on 54 of 14,962 endpoints (TNS -5.45 ns), all on the inputs into the held command, and the
+corner: -0.240 ns on 54 of 14,962 endpoints (TNS -5.45 ns), 49 of them on the inputs into the held command, and the
 `cmd_ready` output budget, -0.186 ns. Each miss is listed under Open items and in `signoff/pending`.
 
 ## Results
