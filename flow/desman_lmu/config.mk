@@ -88,6 +88,9 @@ export POST_PDN_TCL = $(TOP_HOOKS)/regions.tcl
 # The north cluster and the west region are exclusive fences, each sized
 # from its cells at the utilization given here.
 export TOP_CLUSTER_UNITS = u_cmd_port u_scheduler u_pattern_table u_forward_high u_forward_low u_return_port
+# cluster units in a band of their own along the north edge, so that the
+# pattern table and the scheduler stand near the command pins and cmd_ready
+export TOP_UPPER_UNITS = u_cmd_port u_pattern_table u_scheduler
 export TOP_WEST_UNITS = u_reg_port u_core_reset
 export TOP_CLUSTER_UTILIZATION = 45
 export TOP_WEST_UTILIZATION = 45
@@ -112,7 +115,7 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/chains.tcl
 export PRE_RESIZE_TCL = $(TOP_HOOKS)/scan_enable.tcl
-export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/regroup.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_legalize.tcl
 # Repair timing on the legal placement and legalize again: repaired ahead of
 # the first legalization, the sized-up cells left it unable to place some
 # cells in the dense parts of the cluster fence (DPL-0017).

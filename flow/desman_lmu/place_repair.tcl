@@ -27,26 +27,9 @@ report_tns
 # Legalize the repaired cells inside their fences. Where the repair's
 # buffers crowd the cluster fence, the legalizer can find no site for a
 # register there (DPL-0017 in t19, under the north pin field, also with
-# its window at 2,000 by 400 um): the fences are then released, as they
-# are ahead of the tree in any case (cts_prepare.tcl), and the cells are
-# legalized where they stand.
+# its window at 2,000 by 400 um), and the fences are released.
 source $::env(TOP_HOOKS)/regroup.tcl
-if {[catch {detailed_placement} message]} {
-  set block [ord::get_db_block]
-  foreach group [$block getGroups] {
-    set members [$group getInsts]
-    foreach inst $members {
-      $group removeInst $inst
-    }
-    puts "place: legalization in the fences stopped ($message); fence [$group getName] released,\
-      [llength $members] cells"
-    odb::dbGroup_destroy $group
-  }
-  foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-  }
-  detailed_placement
-}
+legalize_in_fences place
 puts "place: placement violations after repair: [check_placement -verbose]"
 estimate_parasitics -placement
 report_worst_slack -max

@@ -44,10 +44,15 @@ set west [lsort -unique [lsearch -all -inline -not -exact $west {}]]
 
 # collect the north cluster: command port, pattern table, scheduler, forward stages and return port
 set cluster {}
+set upper {}
 foreach inst [$block getInsts] {
   set unit [lindex [split [$inst getName] /] 0]
   if {$unit in $::env(TOP_CLUSTER_UNITS) && $inst ni $west} {
-    lappend cluster $inst
+    if {$unit in $::env(TOP_UPPER_UNITS)} {
+      lappend upper $inst
+    } else {
+      lappend cluster $inst
+    }
   }
 }
 
@@ -59,10 +64,15 @@ set cluster_area 0.0
 foreach inst $cluster {
   set cluster_area [expr {$cluster_area + [cell_area $inst]}]
 }
+set upper_area 0.0
+foreach inst $upper {
+  set upper_area [expr {$upper_area + [cell_area $inst]}]
+}
 set west_area [expr {$west_area / $dbu / $dbu}]
 set cluster_area [expr {$cluster_area / $dbu / $dbu}]
-puts [format "regions: cluster %d cells %.0f um2, west %d cells %.0f um2" \
-  [llength $cluster] $cluster_area [llength $west] $west_area]
+set upper_area [expr {$upper_area / $dbu / $dbu}]
+puts [format "regions: cluster %d cells %.0f um2 below %d cells %.0f um2, west %d cells %.0f um2" \
+  [llength $cluster] $cluster_area [llength $upper] $upper_area [llength $west] $west_area]
 
 # Keep both regions off the partition edges, where the spine meets the partition pins.
 lassign [dict get $geometry spine] spine_llx spine_lly spine_urx spine_ury
@@ -86,14 +96,24 @@ set west_box [list $left $west_lly $west_urx $west_ury]
 # edge down as far as its utilization needs: the global placer confines a
 # group to the bounding box of its region, so a fence that wrapped around
 # the west region would let cluster cells into it.
+#
+# The units of TOP_UPPER_UNITS take a band of their own along the north
+# edge, above the rest of the cluster. In t20 the pattern table sank to the
+# south end of the single fence, 1.2 mm from the pattern select pins, and
+# its reads into the held command missed setup by up to 0.23 ns.
 set cluster_width [expr {$right - $west_urx}]
+set upper_height 0.0
+if {[llength $upper] > 0} {
+  set upper_height [snap_up [expr {$upper_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0) / $cluster_width}] 3.78]
+}
+set upper_bottom [expr {$top - $upper_height}]
 set cluster_height [snap_up [expr {$cluster_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0) / $cluster_width}] 3.78]
-set bottom [expr {$top - $cluster_height}]
+set bottom [expr {$upper_bottom - $cluster_height}]
 if {$bottom < $core_lly} {
   error "regions: the spine cannot hold the cluster at $::env(TOP_CLUSTER_UTILIZATION)%"
 }
-set cluster_boxes [list [list $west_urx $bottom $right $top]]
-set fence_area [expr {$cluster_width * $cluster_height}]
+set cluster_boxes [list [list $west_urx $bottom $right $upper_bottom]]
+set fence_area [expr {$cluster_width * ($cluster_height + $upper_height)}]
 
 # Create one exclusive region and group for each set of cells.
 proc make_fence {name boxes insts} {
@@ -115,6 +135,9 @@ proc make_fence {name boxes insts} {
 }
 
 make_fence north_cluster $cluster_boxes $cluster
+if {[llength $upper] > 0} {
+  make_fence upper_cluster [list [list $west_urx $upper_bottom $right $top]] $upper
+}
 make_fence register_port [list $west_box] $west
 
 # Give every other cell whose neighbours all lie in one fence to that fence:
@@ -146,6 +169,6 @@ foreach inst [$block getInsts] {
 }
 puts "regions: $joined cells joined the fence of their neighbours"
 puts [format "regions: cluster fence %.0f um2 at %.0f%%, down to y %.2f of %.2f" \
-  $fence_area [expr {100.0 * $cluster_area / $fence_area}] $bottom $top]
+  $fence_area [expr {100.0 * ($cluster_area + $upper_area) / $fence_area}] $bottom $top]
 puts [format "regions: west region %.2f x %.2f um at %.0f%%" [expr {$west_urx - $left}] \
   [expr {$west_ury - $west_lly}] [expr {100.0 * $west_area / (($west_urx - $left) * ($west_ury - $west_lly))}]]

@@ -78,3 +78,27 @@ proc fence_group_at {x y} {
   }
   return NULL
 }
+
+# Legalize inside the fences. Where the legalizer finds no site for a cell
+# in its fence (DPL-0016 or DPL-0017), the fences are released, as they are
+# ahead of the tree in any case (cts_prepare.tcl), and every cell is
+# legalized where it stands.
+proc legalize_in_fences {stage} {
+  if {![catch {detailed_placement} message]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set members [$group getInsts]
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    puts "$stage: legalization in the fences stopped ($message); fence [$group getName] released,\
+      [llength $members] cells"
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  detailed_placement
+}
