@@ -194,6 +194,10 @@ export TOP_ECO_C_SCALE = slow 1.12 fast 0.88
 export TOP_ECO_SETUP_MARGIN = 0.3
 export TOP_ECO_SLEW_MARGIN = 20
 export TOP_ECO_CAP_MARGIN = 10
+# drivers resized at this percentage of their capacitance limit, among the
+# worst pins (upsize_capacitance_violators in eco.tcl)
+export TOP_ECO_CAP_UPSIZE = 75
+export TOP_ECO_CAP_COUNT = 200
 # antenna repair in the ECO (1) or none (0), and the ratio margin of the
 # diodes that it adds on the routed wires
 export TOP_ECO_ANTENNAS = 0
@@ -207,13 +211,22 @@ export TOP_ECO_ROUTE_ITERATIONS = 20
 # registers clocked early in the first round (early_clock.tcl): name
 # patterns and the advance in ns at the slow corner, group by group, each
 # group from one buffer of TOP_ECO_EARLY_CLOCK_BUFFER
-# h_write and h_vector, which start cmd_ready, sit behind a clock gate: a
-# buffer on the gate's output took their clock 0.35 ns earlier in arrival
-# at the tap, but the weak gate then drove the buffer's wire as well, and
-# their clock arrived as late as before (trial on t19's route). They are
-# left out.
+# The held command's registers, which start cmd_ready, sit behind a clock
+# gate, and are left out. On t19's route a buffer on the gate's output took
+# h_write and h_vector 0.35 ns earlier at the tap, but the weak gate then
+# drove the buffer's wire as well, and their clock arrived as late as
+# before. On t21's route, 70 registers of h_bank, h_write and h_vector on
+# buffers beside their gates left cmd_ready at -0.256 ns after the repair,
+# against -0.163 ns without them.
 export TOP_ECO_EARLY_CLOCK = {u_return_port/settings_read*} 0.7
 export TOP_ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
+# Ports and registers whose buffer trees the ECO builds again, balanced,
+# at most TOP_ECO_FANOUT loads a buffer (fanout_tree.tcl): the selects of
+# the pattern table's two reads
+export TOP_ECO_FANOUT_TREES = cmd_pattern[0] cmd_pattern[1] cmd_pattern[2] cmd_pattern[3] cmd_pattern[4] \
+  u_reg_port/access_addr*
+export TOP_ECO_FANOUT = 8
+export TOP_ECO_FANOUT_BUFFER = sg13g2_buf_8
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global
 # route that misses a pin), also with the changed nets estimated from

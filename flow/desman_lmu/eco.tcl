@@ -8,6 +8,7 @@
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
 source $::env(TOP_HOOKS)/early_clock.tcl
+source $::env(TOP_HOOKS)/fanout_tree.tcl
 set block [ord::get_db_block]
 
 proc eco_report {title} {
@@ -52,19 +53,26 @@ proc extract {} {
   file delete $odb
 }
 
-# Buffers over their Liberty capacitance limit after the design repair: the
+# Cells near their Liberty capacitance limit after the design repair: the
 # register port's output buffers stand at the spine's west edge and drive
 # about 1 mm of channel wire to their pins, where the repair can put no
-# buffer (t19: output5640, a sg13g2_buf_1, at 341 fF against its 300). Each
-# such buffer takes the next drive strength. Returns the number resized.
+# buffer (t19: output5640, a sg13g2_buf_1, at 341 fF against its 300), and
+# sign-off read t21's read return registers up to 384 fF against 300 where
+# this session saw no violation (the later antenna diodes and routes add to
+# the loads). Every driver above TOP_ECO_CAP_UPSIZE percent of its limit on
+# the TOP_ECO_CAP_COUNT worst pins takes the next drive strength: a buffer
+# doubles, a cell of strength 1 goes to 2. Returns the number resized.
 proc upsize_capacitance_violators {} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_count $::env(TOP_ECO_CAP_COUNT)
   set text [sta::redirect_string_end]
   set resized 0
   set seen {}
   foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> pin limit load]} {
+      continue
+    }
+    if {$limit <= 0 || $load < $limit * $::env(TOP_ECO_CAP_UPSIZE) / 100.0} {
       continue
     }
     set name [file dirname $pin]
@@ -72,14 +80,25 @@ proc upsize_capacitance_violators {} {
       continue
     }
     lappend seen $name
+    # the database keeps bus indices escaped in cell names
     set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] || $size >= 16} {
-      puts "eco: $pin over its capacitance limit, left as it is"
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [regsub -all {([][])} $name {\\\1}]]
+    }
+    set master ""
+    if {$inst ne "NULL" && [regexp {^(sg13g2_\w+)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+      if {$family eq "sg13g2_buf" && $size < 16} {
+        set master ${family}_[expr {$size * 2}]
+      } elseif {$family ne "sg13g2_buf" && $size == 1 && [get_lib_cells -quiet */${family}_2] ne ""} {
+        set master ${family}_2
+      }
+    }
+    if {$master eq ""} {
+      puts "eco: $pin at $load of $limit, left as it is"
       continue
     }
-    set master sg13g2_buf_[expr {$size * 2}]
-    replace_cell $name $master
-    puts "eco: $name resized to $master for the capacitance on $pin"
+    replace_cell [$inst getName] $master
+    puts "eco: [$inst getName] resized to $master for $load of $limit on $pin"
     incr resized
   }
   return $resized
@@ -134,6 +153,14 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     eco_report "round $round, $moved registers clocked early"
   }
 
+  # Build the select inputs' fanout trees again (fanout_tree.tcl)
+  if {$round == 1 && $::env(TOP_ECO_FANOUT_TREES) ne ""} {
+    set built [fanout_tree $::env(TOP_ECO_FANOUT_TREES) $::env(TOP_ECO_FANOUT) $::env(TOP_ECO_FANOUT_BUFFER)]
+    eliminate_dead_logic
+    global_connect
+    eco_report "round $round, $built buffers in new fanout trees"
+  }
+
   # Repair design rules, setup and hold. The margins allow for the wires
   # that the repaired nets get when they are routed again.
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
@@ -150,7 +177,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   unset_dont_use $buffers
   set_dont_use $delay_cells
   set resized [upsize_capacitance_violators]
-  puts "eco: round $round, $resized buffers resized for their capacitance limit"
+  puts "eco: round $round, $resized cells resized for their capacitance limit"
   eco_report "round $round repaired, before legalization"
 
   # Legalize the new and changed cells alone

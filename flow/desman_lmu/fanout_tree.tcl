@@ -1,0 +1,174 @@
+# Balanced fanout trees for the pattern table's read selects
+
+# cmd_pattern selects the pattern table's read: cmd_pattern[2] alone
+# reaches about 2,000 gate inputs. The repairs of placement, tree and
+# global route buffer such a net one chain of fanout buffers at a time,
+# and t21's routed tree of cmd_pattern[2] was 13 buffers deep (1.8 ns at
+# the slow corner) where fanout 8 needs 4. Here every leaf below the
+# port buffer (gates, and the inverters, whose outputs get trees of their
+# own) is hung again on a tree built top down by bisection of the leaves'
+# locations, at most 8 loads a buffer, with insert_buffer, which keeps
+# the repair's estimate in step. The old buffers are then left without
+# loads, and eliminate_dead_logic removes them.
+
+proc fanout_tree_leaves {net} {
+  set leaves {}
+  set inverters {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+        continue
+      }
+      lappend leaves $iterm
+      if {[string match sg13g2_inv_* $master]} {
+        lappend inverters $inst
+      }
+    }
+  }
+  return [list $leaves $inverters]
+}
+
+# Split the leaves into at most COUNT groups of about equal size, each
+# half along the longer side of its box
+proc fanout_tree_split {leaves count} {
+  if {$count <= 1 || [llength $leaves] <= 1} {
+    return [list $leaves]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $leaves {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$wide >= $tall ? 0 : 1}]
+  set keyed {}
+  foreach iterm $leaves {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set low [expr {$count / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $low / $count))}]
+  return [concat [fanout_tree_split [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [fanout_tree_split [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# Drive LEAVES from NET through a tree of at most FANOUT loads a buffer
+proc fanout_tree_build {net leaves fanout master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set built 0
+  # groups of at most fanout^levels leaves, so that no level is wasted
+  set count_all [llength $leaves]
+  set span $fanout
+  while {$span * $fanout < $count_all} {
+    set span [expr {$span * $fanout}]
+  }
+  set groups [expr {($count_all + $span - 1) / $span}]
+  foreach group [fanout_tree_split $leaves $groups] {
+    if {[llength $group] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength $group]
+    set location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]]
+    set name "fanout_tree_[incr ::fanout_tree_index]"
+    set pins [lmap iterm $group {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins -load_pins_on_diff_nets \
+      -location $location -buffer_name $name -net_name "${name}_net"
+    incr built
+    # insert_buffer can number the names that it is given: find the
+    # buffer as the new driver of the group
+    set buffer ""
+    foreach iterm [[[lindex $group 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne $master} {
+      error "fanout_tree: insert_buffer left [[lindex $group 0] getInst] without a new $master"
+    }
+    if {$count > $fanout} {
+      incr built [fanout_tree_build [[$buffer findITerm X] getNet] $group $fanout $master]
+    }
+  }
+  return $built
+}
+
+# The register port's read address (access_addr) selects the table's
+# other read port in the same way.
+#
+# fanout_tree NAMES FANOUT MASTER: NAMES are ports or register name
+# patterns. Returns the number of buffers built.
+proc fanout_tree {ports fanout master} {
+  set block [ord::get_db_block]
+  if {![info exists ::fanout_tree_index]} {
+    set ::fanout_tree_index 0
+  }
+  # insert_buffer legalizes each buffer, which needs the placer set up; the
+  # check itself can fail on the early clock's buffers, not legal yet
+  catch {check_placement}
+  set built 0
+  foreach port $ports {
+    # A port's tree starts below its port buffer, a register's at its Q
+    set roots {}
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend roots [$output getNet]
+        }
+      }
+    } else {
+      foreach inst [$block getInsts] {
+        if {[string match $port [$inst getName]]} {
+          set output [$inst findITerm Q]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend roots [$output getNet]
+          }
+        }
+      }
+    }
+    if {[llength $roots] == 0} {
+      error "fanout_tree: no port or register matches $port"
+    }
+    while {[llength $roots] > 0} {
+      set root [lindex $roots 0]
+      set roots [lrange $roots 1 end]
+      lassign [fanout_tree_leaves $root] leaves inverters
+      if {[llength $leaves] > $fanout} {
+        set count [fanout_tree_build $root $leaves $fanout $master]
+        puts "fanout_tree: $port, [$root getName]: [llength $leaves] loads on $count new buffers"
+        incr built $count
+      }
+      foreach inverter $inverters {
+        set output [[$inverter findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend roots $output
+        }
+      }
+    }
+  }
+  return $built
+}
