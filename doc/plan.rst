@@ -167,6 +167,13 @@ and ``u_quad1`` meets it, on Metal3 and Metal5, and their wires run in that 25 u
 the two layers). ``clk`` enters at the north edge of the spine, ``rst_n`` and the scan ports at its south
 edge, and ``reg_clk`` and ``reg_rst_n`` on the west edge with the register port.
 
+The cluster is placed in two fences stacked along the spine, both at 45%. The command port, pattern table
+and scheduler take the band along the north edge, 767 um deep, and the forward stages and return port the
+band below it, down to 321 um above the die's south edge. In one fence (t20) the pattern table settled at
+the fence's south end, 1.2 mm from the ``cmd_pattern`` pins, and its reads into the held command missed
+setup by 0.23 ns. The fences hold through placement only. The tree's buffers join no group, so the fences
+are released ahead of the tree, and earlier where the legalizer finds no site in them.
+
 The partition is a rectangle at 52% utilization, counting standard cells and SRAMs over the core, with every
 pin on the spine edge (west in the master). The four SRAMs lie in two rows of two along the north edge (R0)
 and the south edge (MX), so their pins on the long edge face the centre band, where the lanes' logic runs

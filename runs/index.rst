@@ -63,10 +63,16 @@ t17   GDS, sign-off           -1.276      -757.9        +0.051       0          
 t18   GDS, sign-off           -1.439      -614.6        +0.051       0           0         53,009  --     130f140
 t19   GDS, ECO, sign-off      -0.547      -281.7        +0.067       0           0         53,425  --     b979369
 t20   GDS, ECO, sign-off      -0.240      -5.45         +0.060       0           0         53,692  --     91341ab
+t21   GDS, ECO, sign-off      -0.295      -2.48         +0.065       0           0         53,903  --     9e31110
+t22   ECO, stopped            -0.179 (m)  -0.41 (m)     --           --          --        --      --     (n)
+t23   GDS, ECO, sign-off      -0.294      -1.06         +0.066       0           0         53,493  --     142f7c9 (o)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(d) against a partition view whose clock insertion read 7.3 ns. (i) the legalizer stalled. (j) in
-timing-driven placement. (k) after the placement repair. (l) 1,497 clock buffers not legalized inside the
+(m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
+edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
+the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (d) against a partition view whose clock insertion read 7.3 ns. (i) the
+legalizer stalled. (j) in timing-driven placement. (k) after the placement repair. (l) 1,497 clock buffers not legalized inside the
 fences. (g) sign-off's extraction on a layout with
 2,541 shorts; DRC is the router's count after its antenna repair. t17 to t19 run on the 1,150 um spine;
 their figures are the sign-off's, t19's and t20's after one round of the routed ECO; t20 ran to detailed
@@ -89,5 +95,6 @@ Records:
 - `desman_lmu, wider spine <desman_lmu_spine.rst>`_ (t16 to t18)
 - `desman_lmu, routed ECO and run t19 <desman_lmu_closure.rst>`_ (ECO trials on t18, t19)
 - `desman_lmu, early clock, antenna stage and run t20 <desman_lmu_t20.rst>`_ (trials on t19's route, t20)
+- `desman_lmu, cluster bands, select fanout trees <desman_lmu_t21.rst>`_ (t21 to t23)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `Murphi models <model.rst>`_

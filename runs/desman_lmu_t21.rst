@@ -1,0 +1,194 @@
+desman_lmu: cluster bands, select fanout trees and runs t21 to t23
+====================================================================
+
+Where t20's pattern reads stood
+-------------------------------
+
+t20's sign-off layout was read again in OpenROAD (sign-off's final database and slow SPEF, the functional
+SDC, slow libraries only). The pattern table's 13,735 cells lay between 329 and 1,089 um from the die's
+south edge, inside a cluster fence that reached from 325 to 1,837 um, and ``h_bank`` between 616 and 945 um.
+The ``cmd_pattern`` pins stand at the north edge (1,847 um), so the worst read path ran 1.2 mm south to the
+table and back up to ``h_bank``:
+
+==============================================  ==========
+part of ``cmd_pattern[2]`` to ``h_bank[10]``    slow delay
+==============================================  ==========
+port to the table's first gate, 14 buffers      2.14 ns
+table read, 7 gates                             1.52 ns
+slack                                           -0.231 ns
+==============================================  ==========
+
+The tree of ``cmd_pattern[2]`` had 452 buffers and inverters and reached its 1,950 gate inputs 6 to 18 of
+them deep; a tree of fanout 8 needs 4. Removing its buffers in the routed ECO and letting the design repair build the trees
+again (trial on t20's route, 727 buffers removed) gained nothing: ``h_bank`` read -0.129 ns after the repair,
+against -0.141 ns without it. The repair builds one chain of fanout buffers at a time.
+
+Two fence bands
+---------------
+
+``flow/desman_lmu/regions.tcl`` now gives the units of ``TOP_UPPER_UNITS`` (command port, pattern table,
+scheduler) a fence of their own along the north edge, 767 um deep, above the rest of the cluster (forward
+stages and return port, down to 321 um), both at 45%. The ORFS legalization found no site for
+``u_return_port/_08621_`` in the lower band (DPL-0017), with the groups' cells at 47.5% and 48.9% of their
+fences and no 100 um bin of the spine above 63%. Trials with a two-row gap between the bands and with one
+merged fence were meant to narrow this down, but the script left the old fence boxes in place, so they
+tested nothing. The first legalization therefore runs in a hook of its own (``place_legalize.tcl``), which
+releases the fences where it fails, as the placement repair already did.
+
+Placement figures (ideal clocks, placement parasitics, read by the same script on both placed databases):
+
+==================================  ==========  ==========
+class (worst path)                  t20         t21
+==================================  ==========  ==========
+``cmd_pattern`` to ``h_bank``       -0.534 ns   -0.119 ns
+``cmd_addr`` to ``h_addr_equal``    -0.318 ns   -0.124 ns
+``h_bank`` to ``cmd_ready``         -0.537 ns   -0.171 ns
+top to partition inputs             -0.516 ns   -0.177 ns
+failing endpoints                   2,109       318
+==================================  ==========  ==========
+
+Run t21
+-------
+
+t21 runs the top from its floorplan on commit 9e31110, with t20's synthesis and t20's routed ECO.
+
+==============================  ==========================================  =====================================
+stage                           t20                                         t21
+==============================  ==========================================  =====================================
+placed, after repair            -0.54 ns, TNS -436.1 ns                     -0.18 ns, TNS -16.7 ns; -0.24 ns once
+                                                                            legal
+after the tree and repair       -0.642 ns, TNS -194.0 ns                    +0.029 ns
+global route, after repair      -0.365 ns, 1,983 endpoints, no overflow     -0.117 ns, 38 endpoints, no overflow
+detailed route                  7 passes to 0, 21 minutes                   8 passes to 0 (36,284, 14,440,
+                                                                            13,712, 1,415, 284, 58, 48, 0),
+                                                                            22 minutes
+routed, ECO's extraction        -1.516 ns, TNS -666.2 ns                    -0.935 ns, TNS -101.6 ns
+ECO repaired (estimate)         -0.232 ns, TNS -1.32 ns                     -0.202 ns, TNS -2.30 ns
+ECO routed again                -0.372 ns, TNS -13.7 ns                     -0.297 ns, TNS -7.11 ns
+antenna stage                   31 nets, then 1, then 0                     98 nets, then 6, then 0
+==============================  ==========================================  =====================================
+
+The global route's wire length grew from 6.71 to 6.88 m. Sign-off of t21 (``--record``) reads SIGNOFF FAIL:
+electrical fails and slack is open. DRC, LVS, antennas, routing, IR drop (0.68%), equivalence, crossings,
+clocks, power and the bench pass.
+
+===========================  ==================  ==================
+sign-off figure              t20                 t21
+===========================  ==================  ==================
+setup WNS                    -0.240 ns           -0.295 ns
+setup TNS, endpoints         -5.45 ns, 54        -2.48 ns, 31
+``cmd_ready`` budget         -0.186 ns           -0.204 ns
+hold (fast)                  +0.060 ns           +0.065 ns
+capacitance misses (slow)    0                   8
+IR drop, VDD                 0.759%              0.681%
+placed cells (top)           53,692              53,903
+===========================  ==================  ==================
+
+Read in a slow-only session, 20 endpoints fail: 7 from ``cmd_pattern`` into ``h_bank``, 12 from the
+register port's ``access_addr`` through the pattern table's other read into ``read_hold``, and
+``cmd_ready``. The register port stayed at the west side at mid-height while the table moved north, and
+``access_addr[5:0]`` selects that read as ``cmd_pattern`` selects the first. The capacitance misses are
+read return registers (``rd_data[383]`` at 384.3 fF against 300 at the slow corner), which drive the 800 um
+to their pins from the lower band; the ECO saw none of them over the limit.
+
+Select fanout trees and capacitance step
+----------------------------------------
+
+``flow/desman_lmu/fanout_tree.tcl`` runs in the ECO's first round, after the early clock. Below each port
+buffer of ``cmd_pattern`` and each ``access_addr`` register, it collects the gate inputs that the buffers
+reach (an inverter is such a load, and its output gets a tree of its own), and hangs them again on a tree
+built top down by bisection of their locations, at most 8 loads a buffer, with ``insert_buffer``. The old
+buffers, left without loads, go by ``eliminate_dead_logic``. The capacitance step of the ECO now resizes
+every driver above 75% of its limit among the 200 worst pins (a buffer to twice its strength, a cell of
+strength 1 to 2), where it took buffers over the limit only.
+
+Trials on t21's route (the ECO up to its repair, figures before the legalization):
+
+=========================================================  ==========================  =========================
+trial                                                      ECO repaired (estimate)     endpoints failing
+=========================================================  ==========================  =========================
+t21 as run                                                 -0.202 ns, TNS -2.30 ns     12 or more
+``cmd_pattern`` trees                                      -0.163 ns, TNS -0.30 ns     4; ``h_bank`` +0.347 ns
+trees, and 70 ``h_bank``, ``h_write``, ``h_vector``        -0.256 ns, TNS -1.10 ns     20; ``cmd_ready``
+registers clocked early beside their gates                                             -0.256 ns
+=========================================================  ==========================  =========================
+
+The early clock of the held command was dropped: each of its 25 clock nets got a buffer at its clock gate,
+and the gates' weak outputs then drove several buffers each.
+
+Run t22 ran the stage of the filler cells on t21's route with the ``cmd_pattern`` trees and the new
+capacitance step (-0.179 ns, TNS -0.41 ns after the repair, 85 cells resized), and was stopped during its
+detailed route once t21's sign-off had shown the ``access_addr`` paths.
+
+Run t23
+-------
+
+t23 runs the stage of the filler cells on t21's routed database with the ECO of commit 142f7c9 (both select
+trees, the new capacitance step), then finishing, views and sign-off. The stage took 43 minutes at 12
+threads, since the ECO's detailed route started from 44,747 violations and took 10 passes.
+
+===============================  =====================================  =====================================
+ECO figure                       t21                                    t23
+===============================  =====================================  =====================================
+routed, ECO's extraction         -0.935 ns, TNS -101.6 ns               the same route
+after the fanout trees           --                                     TNS -89.0 ns; 738 buffers
+ECO repaired (estimate)          -0.202 ns, TNS -2.30 ns                -0.179 ns, TNS -0.35 ns; 85 cells
+                                                                        resized near their capacitance limit
+ECO routed again                 -0.297 ns, TNS -7.11 ns                -0.422 ns, TNS -4.36 ns
+antenna stage                    98, 6, then 0 nets                     151, 10, then 4 nets after two rounds
+===============================  =====================================  =====================================
+
+Sign-off of the two-round layout showed the four antenna nets and was stopped. A third round ran on the
+filled database in a session of its own (``antenna_eco.tcl`` with one round, the same script and thread
+count as the stage) and left one net, ``net12095``, the scan enable of a clock gate clone of the skid, at a
+ratio of 225.38 on Metal3. ``TOP_ANTENNA_ECO_ROUNDS`` is 3 from then on. The flow runs the third round in the stage's own session,
+which was not run: its router starts from the same database but not from a freshly read one, so its result
+can differ from t23's. Finishing, views and sign-off (``--record``) then ran on that database.
+
+Sign-off of t23 reads SIGNOFF FAIL: antenna fails (the net above, which had no row in
+``signoff/pending`` yet), slack and electrical are open. DRC, LVS, routing, IR drop, equivalence with the
+synthesized netlist and with the RTL, crossings, clocks, power and the bench pass.
+
+===========================  ==================  ==================  ==================
+sign-off figure              t20                 t21                 t23
+===========================  ==================  ==================  ==================
+setup WNS                    -0.240 ns           -0.295 ns           -0.294 ns
+setup TNS, endpoints         -5.45 ns, 54        -2.48 ns, 31        -1.06 ns, 12
+``cmd_ready`` budget         -0.186 ns           -0.204 ns           -0.230 ns
+hold (fast)                  +0.060 ns           +0.065 ns           +0.066 ns
+capacitance misses (slow)    0                   8                   8
+antenna nets                 0                   0                   1
+IR drop, VDD                 0.759%              0.681%              0.690%
+placed cells (top)           53,692              53,903              53,493
+===========================  ==================  ==================  ==================
+
+Read in a slow-only session with sign-off's slow SPEF, t23 has 5 failing endpoints: 4 from ``access_addr``
+into ``read_hold`` and ``h_vector`` to ``cmd_ready``. Every ``h_bank`` register meets setup on its inputs
+now. On the ECO's own result, the worst ``access_addr`` path ran through the rebuilt tree into the table's
+address decode, then through a second tree of ``sg13g2_buf_2`` fanout buffers below the decoded selects
+(about 0.46 ns each, not rebuilt), and ended in a 0.74 ns gate driving the wire from the north band back to
+the register port at mid-height. ``read_hold`` is also clocked 0.43 ns before ``access_addr``. The
+capacitance misses are again read return registers (``rd_data[300]`` at 340.0 fF): the ECO resized two of
+them, but saw the others below 75% of their limit. None of these was tried further in this run.
+
+Own checks
+----------
+
+``make -k checks`` ran on q12 with t21 and again with t23, each after its sign-off:
+
+=====================================  ==============================  ==============================
+check                                  t21                             t23
+=====================================  ==============================  ==============================
+flat setup (slow)                      -0.430 ns, TNS -18.2 ns         -0.495 ns, TNS -24.4 ns
+worst into a partition                 -0.321 ns (``u_quad0``)         -0.495 ns (``u_quad0``)
+flat hold (fast)                       -0.008 ns (``cmd_addr[90]``)    +0.000 ns
+idle power                             11.5%                           11.7%
+correlation, top, outside 5%           103 of 500, worst 0.885         92 of 500, worst 0.900
+margin endpoints, top                  59                              59 (t21's route)
+reset, scan, clock tree, channels      pass                            pass
+partition utilization                  55.07%, fails                   55.07%, fails
+=====================================  ==============================  ==============================
+
+The worst flat misses run from the top's registers into the partitions' input registers, which the top's
+sign-off times against the partition's Liberty view and finds met. They grew from t20 (-0.345 ns) to t23;
+the paths were not analysed further.
