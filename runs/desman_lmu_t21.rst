@@ -19,9 +19,9 @@ slack                                           -0.231 ns
 ==============================================  ==========
 
 The tree of ``cmd_pattern[2]`` had 452 buffers and inverters and reached its 1,950 gate inputs 6 to 18 of
-them deep; a tree of fanout 8 needs 4. Removing its buffers in the routed ECO and letting the design repair build the trees
-again (trial on t20's route, 727 buffers removed) gained nothing: ``h_bank`` read -0.129 ns after the repair,
-against -0.141 ns without it. The repair builds one chain of fanout buffers at a time.
+them deep; a tree of fanout 8 needs 4. Removing its buffers in the routed ECO and letting the design repair
+build the trees again (trial on t20's route, 727 buffers removed) gained nothing: ``h_bank`` read -0.129 ns
+after the repair, against -0.141 ns without it. The repair builds one chain of fanout buffers at a time.
 
 Two fence bands
 ---------------
@@ -107,7 +107,7 @@ Trials on t21's route (the ECO up to its repair, figures before the legalization
 =========================================================  ==========================  =========================
 trial                                                      ECO repaired (estimate)     endpoints failing
 =========================================================  ==========================  =========================
-t21 as run                                                 -0.202 ns, TNS -2.30 ns     12 or more
+t21 as run                                                 -0.202 ns, TNS -2.30 ns     not counted
 ``cmd_pattern`` trees                                      -0.163 ns, TNS -0.30 ns     4; ``h_bank`` +0.347 ns
 trees, and 70 ``h_bank``, ``h_write``, ``h_vector``        -0.256 ns, TNS -1.10 ns     20; ``cmd_ready``
 registers clocked early beside their gates                                             -0.256 ns
@@ -141,9 +141,10 @@ antenna stage                    98, 6, then 0 nets                     151, 10,
 Sign-off of the two-round layout showed the four antenna nets and was stopped. A third round ran on the
 filled database in a session of its own (``antenna_eco.tcl`` with one round, the same script and thread
 count as the stage) and left one net, ``net12095``, the scan enable of a clock gate clone of the skid, at a
-ratio of 225.38 on Metal3. ``TOP_ANTENNA_ECO_ROUNDS`` is 3 from then on. The flow runs the third round in the stage's own session,
-which was not run: its router starts from the same database but not from a freshly read one, so its result
-can differ from t23's. Finishing, views and sign-off (``--record``) then ran on that database.
+ratio of 225.38 on Metal3. ``TOP_ANTENNA_ECO_ROUNDS`` is 3 from then on. The flow runs the third round in
+the stage's own session, which was not run: its router starts from the same database but not from a freshly
+read one, so its result can differ from t23's. Finishing, views and sign-off (``--record``) then ran on that
+database.
 
 Sign-off of t23 reads SIGNOFF FAIL: antenna fails (the net above, which had no row in
 ``signoff/pending`` yet), slack and electrical are open. DRC, LVS, routing, IR drop, equivalence with the
@@ -168,8 +169,9 @@ now. On the ECO's own result, the worst ``access_addr`` path ran through the reb
 address decode, then through a second tree of ``sg13g2_buf_2`` fanout buffers below the decoded selects
 (about 0.46 ns each, not rebuilt), and ended in a 0.74 ns gate driving the wire from the north band back to
 the register port at mid-height. ``read_hold`` is also clocked 0.43 ns before ``access_addr``. The
-capacitance misses are again read return registers (``rd_data[300]`` at 340.0 fF): the ECO resized two of
-them, but saw the others below 75% of their limit. None of these was tried further in this run.
+capacitance misses are again read return registers (``rd_data[300]`` at 340.0 fF): the ECO resized 60 of
+them to ``sg13g2_sdfrbpq_2`` (and 4 other flops and 21 buffers), but saw these 8 below 75% of their limit.
+None of these was tried further in this run.
 
 Own checks
 ----------
