@@ -205,8 +205,8 @@ export TOP_ECO_ANTENNA_MARGIN = 10
 # antenna repair after the filler cells, in a session of its own
 # (antenna_eco.tcl), in at most this many rounds of repair and routing
 export POST_FILLCELL_TCL = $(TOP_HOOKS)/fill_antennas.tcl
-# t23's ECO left 151 nets, then 10, then 4 after two rounds
-export TOP_ANTENNA_ECO_ROUNDS = 3
+# t23's ECO left 151 nets, then 10, 4 and 1, and 0 after the fourth round
+export TOP_ANTENNA_ECO_ROUNDS = 4
 # passes of detailed routing for the touched nets, on a route left clean
 export TOP_ECO_ROUTE_ITERATIONS = 20
 # registers clocked early in the first round (early_clock.tcl): name
