@@ -173,6 +173,19 @@ capacitance misses are again read return registers (``rd_data[300]`` at 340.0 fF
 them to ``sg13g2_sdfrbpq_2`` (and 4 other flops and 21 buffers), but saw these 8 below 75% of their limit.
 None of these was tried further in this run.
 
+Run t24
+-------
+
+t24 is t23's filled database after a fourth antenna round, run as the third was (``antenna_eco.tcl`` with
+one round, in a session of its own, 12 threads). It repaired ``net12095`` and left no net breaking a rule;
+finishing, views and sign-off (``--record``) followed. ``TOP_ANTENNA_ECO_ROUNDS`` is 4 from then on (commit
+6e40325), and the antenna row left ``signoff/pending``. The flow's four rounds in one session were not run.
+
+Sign-off of t24 reads SIGNOFF OPEN, with slack and electrical open and every other check passing. Setup
+(-0.294 ns, 12 endpoints, TNS -1.06 ns), ``cmd_ready`` (-0.230 ns) and the 8 capacitance misses read as on
+t23. Hold +0.066 ns, IR drop 0.69%, 53,504 placed cells at the top. The own checks were not run again on
+t24.
+
 Own checks
 ----------
 

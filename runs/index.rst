@@ -66,12 +66,14 @@ t20   GDS, ECO, sign-off      -0.240      -5.45         +0.060       0          
 t21   GDS, ECO, sign-off      -0.295      -2.48         +0.065       0           0         53,903  --     9e31110
 t22   ECO, stopped            -0.179 (m)  -0.41 (m)     --           --          --        --      --     (n)
 t23   GDS, ECO, sign-off      -0.294      -1.06         +0.066       0           0         53,493  --     142f7c9 (o)
+t24   GDS, sign-off           -0.294      -1.06         +0.066       0           0         53,504  --     6e40325 (p)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
-the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (d) against a partition view whose clock insertion read 7.3 ns. (i) the
+the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
+layout after a fourth antenna round in a session of its own. (d) against a partition view whose clock insertion read 7.3 ns. (i) the
 legalizer stalled. (j) in timing-driven placement. (k) after the placement repair. (l) 1,497 clock buffers not legalized inside the
 fences. (g) sign-off's extraction on a layout with
 2,541 shorts; DRC is the router's count after its antenna repair. t17 to t19 run on the 1,150 um spine;

@@ -22,12 +22,12 @@ The RTL of both levels is frozen at commit 003b8f2. The spine was widened from 8
 run t16, with the RTL unchanged (see the plan's floorplan and the design review).
 
 **Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12). The top `desman_lmu` gives
-SIGNOFF FAIL on run t23. DRC, LVS, routing, IR drop, equivalence with the RTL and the synthesized netlist,
-crossings, clocks, power and the bench pass. Setup at the slow corner misses by 0.294 ns on 12 of 14,962
-endpoints (TNS -1.06 ns), at worst on the register port's reads of the pattern table, and the `cmd_ready`
-output budget by 0.230 ns. Eight read return registers drive more than their 300 fF limit (electrical), and
-one net breaks an antenna rule. The antenna net had no row in `signoff/pending` when sign-off ran, so that
-check reads FAIL. Each miss is listed under Open items and in `signoff/pending`.
+SIGNOFF OPEN on run t24, t23's layout after a fourth antenna round. DRC, LVS, antennas, routing, IR drop,
+equivalence with the RTL and the synthesized netlist, crossings, clocks, power and the bench pass. Setup at
+the slow corner misses by 0.294 ns on 12 of 14,962 endpoints (TNS -1.06 ns), at worst on the register
+port's reads of the pattern table, and the `cmd_ready` output budget by 0.230 ns. Eight read return
+registers drive more than their 300 fF limit (electrical). Each miss is listed under Open items and in
+`signoff/pending`. The own checks ran on t23, which differs from t24 by one antenna diode and its routes.
 
 ## Results
 
@@ -38,30 +38,30 @@ checks (`make checks`).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
-| | | `desman_lmu`: -0.294 ns, 12 of 14,962 endpoints, TNS -1.06 ns (the register port's reads of the pattern table into `read_hold`), after the routed ECO with the pattern table's select trees rebuilt (t20: -0.240 ns, 54 endpoints) | t23 sign-off, 142f7c9 |
+| | | `desman_lmu`: -0.294 ns, 12 of 14,962 endpoints, TNS -1.06 ns (the register port's reads of the pattern table into `read_hold`), after the routed ECO with the pattern table's select trees rebuilt (t20: -0.240 ns, 54 endpoints) | t24 sign-off, 6e40325 |
 | | | flat across both levels: -0.495 ns, TNS -24.4 ns, at worst into `u_quad0` (t20: -0.345 ns) | check-flat-timing on q12 and t23 |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.066 ns | q12, t23 sign-off |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.066 ns | q12, t24 sign-off |
 | | | flat across both levels: +0.000 ns (t21: -0.008 ns, from `cmd_addr[90]`) | check-flat-timing on q12 and t23 |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.34 ns, hold +0.066 ns | q12, t23 sign-off |
-| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.230 ns, from `h_bank[49]` (t20: -0.186 ns) | t23 sign-off, 142f7c9 |
-| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.69% (8.3 mV), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, t23 sign-off |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.34 ns, hold +0.066 ns | q12, t24 sign-off |
+| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.230 ns, from `h_bank[49]` (t20: -0.186 ns) | t24 sign-off, 6e40325 |
+| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.69% (8.3 mV), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, t24 sign-off |
 | idle cell power | at most 15% of full load | 11.7% (23.8 of 203.9 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t23 |
 | placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 92 outside, worst 0.900 | check-correlation on q12 and t23 |
 | routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 59 endpoints (before the ECO) | check-margin-endpoints on q12 and t23 |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t23 |
 | clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t23 |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
-| DRC, LVS, antennas | clean | `lmu_quad` clean; `desman_lmu` DRC and LVS clean, one antenna net (`net12095`, ratio 225.38 against 200 on Metal3) | q12, t23 sign-off |
+| DRC, LVS, antennas | clean | `lmu_quad` and `desman_lmu` clean (t23 left one antenna net after three rounds) | q12, t24 sign-off |
 | partition utilization | 52% | 52.0% at placement, 55.07% final (outside the 2% tolerance) | check-floorplan-sizes on q12 |
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes on t23 |
-| electrical (capacitance, slew, fanout) | Liberty limits | `lmu_quad` passes; `desman_lmu`: 8 read return registers over their 300 fF limit at the slow corner, up to 340.0 fF | q12, t23 sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,493 placed (33,154 logic cells in sign-off's count); 110,249 placed in all | q12, t23 sign-off |
+| electrical (capacitance, slew, fanout) | Liberty limits | `lmu_quad` passes; `desman_lmu`: 8 read return registers over their 300 fF limit at the slow corner, up to 340.0 fF | q12, t24 sign-off |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,504 placed (33,154 logic cells in sign-off's count); 110,260 placed in all | q12, t24 sign-off |
 
 Size. `REQ_DEPTH` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition: every
 depth synthesizes below it (5,067 cells at 2 and 6,378 at 6 in a first generic mapping; 9,374 mapped to
 SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,189 cells. The top is
 far over its plan: 22,466 cells after generic synthesis (the pattern table alone 6,087 and the return port
-7,728), 35,893 mapped and 53,493 after repair, clock tree, hold cells, diodes and the routed ECO (t23). The design therefore
+7,728), 35,893 mapped and 53,504 after repair, clock tree, hold cells, diodes and the routed ECO (t24). The design therefore
 misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
 
 ## Open items
@@ -78,9 +78,8 @@ misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in a
   lower band to their north pins above their 300 fF limit, up to 340.0 fF (t23). The routed ECO resizes
   drivers above 75% of their limit by its own extraction, which read these below it before the antenna
   stage's diodes and routes.
-- `desman_lmu` antennas: one net (`net12095`, the scan enable of a skid clock gate clone) at a ratio of 225.38
-  against 200 on Metal3 after three antenna rounds (t23). The third round ran in a session of its own; the
-  flow now runs three rounds in the stage.
+- The antenna stage needed four rounds on t23's database (151, 10, 4 and 1 nets). The third and fourth ran in
+  sessions of their own. The flow now runs four rounds in the stage, which was not run as such.
 - Own checks on q12 and t23: flat timing (setup -0.495 ns, TNS -24.4 ns, at worst on the top's requests into
   `u_quad0`, which the top's sign-off times against the partition's Liberty view), correlation at both
   levels (17 and 92 of 500 paths outside 5%), the margin endpoints at the top (59) and the partition's final
