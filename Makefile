@@ -25,10 +25,12 @@ ci: function lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract des
 
 # Every level to GDS, the sign-off command at each level and the own checks.
 # The partition's sign-off comes first, since the top's levels check reads it.
+# SIGNOFF_ARGS passes options such as --record or -j to both sign-off runs.
+SIGNOFF_ARGS ?=
 signoff: lmu_quad-final lmu_quad-views desman_lmu-quad-views desman_lmu-final
 	@status=0; \
-	signoff run signoff/lmu_quad.toml --out $(SIGNOFF_OUT)/lmu_quad || status=1; \
-	signoff run signoff/desman_lmu.toml --out $(SIGNOFF_OUT)/desman_lmu || status=1; \
+	signoff run signoff/lmu_quad.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lmu_quad || status=1; \
+	signoff run signoff/desman_lmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/desman_lmu || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 

@@ -228,6 +228,12 @@ export TOP_ECO_FANOUT_TREES = cmd_pattern[0] cmd_pattern[1] cmd_pattern[2] cmd_p
   u_reg_port/access_addr*
 export TOP_ECO_FANOUT = 8
 export TOP_ECO_FANOUT_BUFFER = sg13g2_buf_8
+# gate levels below those trees whose outputs get trees as well: the
+# decoder's word selects
+export TOP_ECO_FANOUT_DEPTH = 1
+# registers of strength 1 whose wire spans more than this many um take
+# strength 2 (upsize_long_wire_registers in eco.tcl)
+export TOP_ECO_LONG_WIRE = 700
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global
 # route that misses a pin), also with the changed nets estimated from

@@ -104,6 +104,48 @@ proc upsize_capacitance_violators {} {
   return $resized
 }
 
+# Registers of strength 1 whose output wire spans more than DISTANCE um,
+# as the Manhattan distance from the register to its farthest load: t24's
+# sign-off read 8 read return registers, 722 to 954 um from their port
+# buffers, at 316 to 340 fF against their 300 fF limit, after the antenna
+# stage had added diodes and routed their wires again. The ECO's last
+# extraction had read one of them (rd_data[201]) at 208 fF, below
+# TOP_ECO_CAP_UPSIZE, with its wire as routed before. Each such register takes strength 2,
+# whose limit is 600 fF. Returns the number resized.
+proc upsize_long_wire_registers {distance} {
+  set block [ord::get_db_block]
+  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(sg13g2_\w+)_1$} [[$inst getMaster] getName] -> family] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$q getNet] eq "NULL" || [get_lib_cells -quiet */${family}_2] eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set far 0
+    foreach iterm [[$q getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+      }
+    }
+    foreach bterm [[$q getNet] getBTerms] {
+      set box [$bterm getBBox]
+      set far [expr {max($far, abs([$box xMin] - $x0) + abs([$box yMin] - $y0))}]
+    }
+    if {$far > $limit} {
+      replace_cell [$inst getName] ${family}_2
+      puts [format "eco: %s resized to %s_2 for its wire of %.0f um" [$inst getName] $family \
+        [expr {double($far) / [$block getDbUnitsPerMicron]}]]
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # Note every net's pins, to find the nets whose pins a round changes
 proc net_pins {net} {
   set pins {}
@@ -155,10 +197,17 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
 
   # Build the select inputs' fanout trees again (fanout_tree.tcl)
   if {$round == 1 && $::env(TOP_ECO_FANOUT_TREES) ne ""} {
-    set built [fanout_tree $::env(TOP_ECO_FANOUT_TREES) $::env(TOP_ECO_FANOUT) $::env(TOP_ECO_FANOUT_BUFFER)]
+    set built [fanout_tree $::env(TOP_ECO_FANOUT_TREES) $::env(TOP_ECO_FANOUT) $::env(TOP_ECO_FANOUT_BUFFER) \
+      $::env(TOP_ECO_FANOUT_DEPTH)]
     eliminate_dead_logic
     global_connect
     eco_report "round $round, $built buffers in new fanout trees"
+  }
+
+  # Registers on long wires take strength 2 ahead of the repair
+  if {$round == 1} {
+    set resized [upsize_long_wire_registers $::env(TOP_ECO_LONG_WIRE)]
+    eco_report "round $round, $resized registers on long wires resized"
   }
 
   # Repair design rules, setup and hold. The margins allow for the wires

@@ -14,6 +14,7 @@
 proc fanout_tree_leaves {net} {
   set leaves {}
   set inverters {}
+  set gates {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
@@ -34,10 +35,12 @@ proc fanout_tree_leaves {net} {
       lappend leaves $iterm
       if {[string match sg13g2_inv_* $master]} {
         lappend inverters $inst
+      } elseif {[$inst findITerm CLK] eq "NULL"} {
+        lappend gates $inst
       }
     }
   }
-  return [list $leaves $inverters]
+  return [list $leaves $inverters $gates]
 }
 
 # Split the leaves into at most COUNT groups of about equal size, each
@@ -118,26 +121,34 @@ proc fanout_tree_build {net leaves fanout master} {
 # The register port's read address (access_addr) selects the table's
 # other read port in the same way.
 #
-# fanout_tree NAMES FANOUT MASTER: NAMES are ports or register name
+# Below the trees, the decoder's gates drive the word selects, and the
+# repairs chain those nets the same way: t23's worst path ran from
+# access_addr[3] through a nand2 into three sg13g2_buf_2 fanout buffers in
+# a row (1.2 ns). The outputs of the gates that a tree drives get trees of
+# their own, DEPTH gate levels down (inverters do not count as a level).
+#
+# fanout_tree NAMES FANOUT MASTER DEPTH: NAMES are ports or register name
 # patterns. Returns the number of buffers built.
-proc fanout_tree {ports fanout master} {
+proc fanout_tree {ports fanout master {depth 0}} {
   set block [ord::get_db_block]
   if {![info exists ::fanout_tree_index]} {
     set ::fanout_tree_index 0
   }
+  set ::fanout_tree_done [dict create]
   # insert_buffer legalizes each buffer, which needs the placer set up; the
   # check itself can fail on the early clock's buffers, not legal yet
   catch {check_placement}
   set built 0
   foreach port $ports {
     # A port's tree starts below its port buffer, a register's at its Q
+    # roots as pairs of a net and its gate level
     set roots {}
     set bterm [$block findBTerm $port]
     if {$bterm ne "NULL"} {
       foreach iterm [[$bterm getNet] getITerms] {
         set output [[$iterm getInst] findITerm X]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend roots [$output getNet]
+          lappend roots [list [$output getNet] 0]
         }
       }
     } else {
@@ -145,7 +156,7 @@ proc fanout_tree {ports fanout master} {
         if {[string match $port [$inst getName]]} {
           set output [$inst findITerm Q]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend roots [$output getNet]
+            lappend roots [list [$output getNet] 0]
           }
         }
       }
@@ -154,18 +165,32 @@ proc fanout_tree {ports fanout master} {
       error "fanout_tree: no port or register matches $port"
     }
     while {[llength $roots] > 0} {
-      set root [lindex $roots 0]
+      lassign [lindex $roots 0] root level
       set roots [lrange $roots 1 end]
-      lassign [fanout_tree_leaves $root] leaves inverters
+      # a gate that two trees drive is rebuilt once
+      if {[dict exists $::fanout_tree_done [$root getName]]} {
+        continue
+      }
+      dict set ::fanout_tree_done [$root getName] 1
+      lassign [fanout_tree_leaves $root] leaves inverters gates
       if {[llength $leaves] > $fanout} {
         set count [fanout_tree_build $root $leaves $fanout $master]
-        puts "fanout_tree: $port, [$root getName]: [llength $leaves] loads on $count new buffers"
+        puts "fanout_tree: $port, [$root getName] (level $level): [llength $leaves] loads on $count new buffers"
         incr built $count
       }
       foreach inverter $inverters {
         set output [[$inverter findITerm Y] getNet]
         if {$output ne "NULL"} {
-          lappend roots $output
+          lappend roots [list $output $level]
+        }
+      }
+      if {$level < $depth} {
+        foreach gate $gates {
+          foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+              lappend roots [list [$iterm getNet] [expr {$level + 1}]]
+            }
+          }
         }
       }
     }
