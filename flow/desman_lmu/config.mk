@@ -231,9 +231,14 @@ export TOP_ECO_FANOUT_BUFFER = sg13g2_buf_8
 # gate levels below those trees whose outputs get trees as well: the
 # decoder's word selects
 export TOP_ECO_FANOUT_DEPTH = 1
-# registers of strength 1 whose wire spans more than this many um take
-# strength 2 (upsize_long_wire_registers in eco.tcl)
+# a register whose tree's leaves centre more than this many um away drives
+# its tree through a buffer of this kind beside it (fanout_tree.tcl)
+export TOP_ECO_FANOUT_NEAR = 200
+export TOP_ECO_FANOUT_ROOT_BUFFER = sg13g2_buf_16
+# registers, and gates, of strength 1 whose wire spans more than this many
+# um take strength 2 (upsize_long_wire_drivers in eco.tcl)
 export TOP_ECO_LONG_WIRE = 700
+export TOP_ECO_LONG_WIRE_GATE = 200
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global
 # route that misses a pin), also with the changed nets estimated from

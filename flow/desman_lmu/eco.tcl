@@ -104,42 +104,53 @@ proc upsize_capacitance_violators {} {
   return $resized
 }
 
-# Registers of strength 1 whose output wire spans more than DISTANCE um,
-# as the Manhattan distance from the register to its farthest load: t24's
-# sign-off read 8 read return registers, 722 to 954 um from their port
-# buffers, at 316 to 340 fF against their 300 fF limit, after the antenna
-# stage had added diodes and routed their wires again. The ECO's last
-# extraction had read one of them (rd_data[201]) at 208 fF, below
-# TOP_ECO_CAP_UPSIZE, with its wire as routed before. Each such register takes strength 2,
-# whose limit is 600 fF. Returns the number resized.
-proc upsize_long_wire_registers {distance} {
+# Registers of strength 1 whose output wire spans more than REGISTERS um,
+# and gates of strength 1 whose output wire spans more than GATES um, as
+# the Manhattan distance from the cell to its farthest load, take
+# strength 2. t24's sign-off read 8 read return registers, 722 to 954 um
+# from their port buffers, at 316 to 340 fF against their 300 fF limit,
+# after the antenna stage had added diodes and routed their wires again.
+# The ECO's last extraction had read one of them (rd_data[201]) at 208 fF,
+# below TOP_ECO_CAP_UPSIZE, with its wire as routed before. On t25 the
+# worst path, cfg_write into a pattern table word's clock gate, ran
+# through a nand3_1 (1.52 ns) and an o21ai_1 (1.24 ns), each driving about
+# 100 fF, and check-correlation read it 0.90 ns slower with extracted wires
+# than with placement estimates. Buffers, which the repair sizes, are left
+# out. Returns the number resized.
+proc upsize_long_wire_drivers {registers gates} {
   set block [ord::get_db_block]
-  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
   set resized 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(sg13g2_\w+)_1$} [[$inst getMaster] getName] -> family] || [$inst findITerm CLK] eq "NULL"} {
+    if {![regexp {^(sg13g2_\w+)_1$} [[$inst getMaster] getName] -> family] ||
+        [regexp {^sg13g2_(buf|dly|antenna|fill|decap|tie|lgcp|slgcp)} $family]} {
       continue
     }
-    set q [$inst findITerm Q]
-    if {$q eq "NULL" || [$q getNet] eq "NULL" || [get_lib_cells -quiet */${family}_2] eq ""} {
+    set register [expr {[$inst findITerm CLK] ne "NULL"}]
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [[$output getNet] getSigType] ne "SIGNAL" || [get_lib_cells -quiet */${family}_2] eq ""} {
       continue
     }
     lassign [$inst getLocation] x0 y0
     set far 0
-    foreach iterm [[$q getNet] getITerms] {
+    foreach iterm [[$output getNet] getITerms] {
       if {[$iterm getInst] ne $inst} {
         lassign [[$iterm getInst] getLocation] x y
         set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
       }
     }
-    foreach bterm [[$q getNet] getBTerms] {
+    foreach bterm [[$output getNet] getBTerms] {
       set box [$bterm getBBox]
       set far [expr {max($far, abs([$box xMin] - $x0) + abs([$box yMin] - $y0))}]
     }
-    if {$far > $limit} {
+    if {$far > ($register ? $registers : $gates) * $dbu} {
       replace_cell [$inst getName] ${family}_2
-      puts [format "eco: %s resized to %s_2 for its wire of %.0f um" [$inst getName] $family \
-        [expr {double($far) / [$block getDbUnitsPerMicron]}]]
+      puts [format "eco: %s resized to %s_2 for its wire of %.0f um" [$inst getName] $family [expr {double($far) / $dbu}]]
       incr resized
     }
   }
@@ -204,10 +215,10 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     eco_report "round $round, $built buffers in new fanout trees"
   }
 
-  # Registers on long wires take strength 2 ahead of the repair
+  # Registers and gates on long wires take strength 2 ahead of the repair
   if {$round == 1} {
-    set resized [upsize_long_wire_registers $::env(TOP_ECO_LONG_WIRE)]
-    eco_report "round $round, $resized registers on long wires resized"
+    set resized [upsize_long_wire_drivers $::env(TOP_ECO_LONG_WIRE) $::env(TOP_ECO_LONG_WIRE_GATE)]
+    eco_report "round $round, $resized registers and gates on long wires resized"
   }
 
   # Repair design rules, setup and hold. The margins allow for the wires

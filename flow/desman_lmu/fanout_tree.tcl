@@ -118,6 +118,60 @@ proc fanout_tree_build {net leaves fanout master} {
   return $built
 }
 
+# A register far from its tree drives the wire to the tree's first
+# buffers itself: on t25, access_addr[3] (sg13g2_sdfrbpq_2) took 0.88 ns
+# to drive 235 fF from the register port at mid-height to the pattern
+# table in the north band. When the leaves' centre lies more than
+# TOP_ECO_FANOUT_NEAR um from the register, a TOP_ECO_FANOUT_ROOT_BUFFER
+# beside the register drives that wire. Returns 1 for a buffer, else 0.
+proc fanout_tree_root_buffer {net leaves} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $leaves {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $leaves]
+  lassign [$driver getLocation] x0 y0
+  set distance [expr {(abs(double($sx) / $count - $x0) + abs(double($sy) / $count - $y0)) / $dbu}]
+  if {$distance <= $::env(TOP_ECO_FANOUT_NEAR)} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set master $::env(TOP_ECO_FANOUT_ROOT_BUFFER)
+  set name "fanout_root_[incr ::fanout_tree_index]"
+  insert_buffer -buffer_cell $master -net [$net getName] -load_pins $loads \
+    -location [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]] -buffer_name $name -net_name "${name}_net"
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getName] ne $master} {
+    error "fanout_tree: insert_buffer left [$driver getName] without a root $master"
+  }
+  puts [format "fanout_tree: %s drives its tree %.0f um away through %s" [$driver getName] $distance [$buffer getName]]
+  return 1
+}
+
 # The register port's read address (access_addr) selects the table's
 # other read port in the same way.
 #
@@ -177,6 +231,9 @@ proc fanout_tree {ports fanout master {depth 0}} {
         set count [fanout_tree_build $root $leaves $fanout $master]
         puts "fanout_tree: $port, [$root getName] (level $level): [llength $leaves] loads on $count new buffers"
         incr built $count
+        if {$level == 0 && $bterm eq "NULL"} {
+          incr built [fanout_tree_root_buffer $root $leaves]
+        }
       }
       foreach inverter $inverters {
         set output [[$inverter findITerm Y] getNet]
