@@ -186,24 +186,78 @@ Sign-off of t24 reads SIGNOFF OPEN, with slack and electrical open and every oth
 t23. Hold +0.066 ns, IR drop 0.69%, 53,504 placed cells at the top. The own checks were not run again on
 t24.
 
+Run t25
+-------
+
+Two findings of t23 and t24 went into the routed ECO (commit 7715d2c):
+
+- The worst ``access_addr`` path ran from the rebuilt tree into a decoder ``nand2`` and then through three
+  ``sg13g2_buf_2`` fanout buffers in a row (about 1.2 ns). ``fanout_tree.tcl`` now also rebuilds the tree
+  of every gate output that a select tree drives, one gate level down (``TOP_ECO_FANOUT_DEPTH`` 1).
+- The 8 capacitance misses were read return registers 722 to 954 um from their port buffers. A slow-only
+  reading of t24 with the ECO's last extraction put ``rd_data[201]`` at 208 fF, where sign-off read 333.7 fF
+  after the antenna stage had added a diode to each of these nets and routed them again. The ECO now gives
+  strength 2 (a 600 fF limit) to every strength-1 register whose wire spans more than 700 um from the
+  register to its farthest load (``TOP_ECO_LONG_WIRE``), ahead of its repair.
+
+A trial on t21's route, the ECO stopped after its repair (6 threads), built 1,131 tree buffers, resized
+319 registers and ended at -0.179 ns, TNS -0.32 ns on 5 endpoints by the ECO's estimate, none of them from
+``access_addr``. Run t25 then ran the stage of the filler cells on t21's routed database with 12 threads,
+the flow's antenna stage with its four rounds in one session included, then finishing, the views one corner
+a session, and sign-off. The ECO repeated the trial's figures to the digit. After its detailed route and
+extraction it read -0.327 ns, TNS -2.41 ns (t23: -0.422 ns). The antenna stage left 175, 11, 1 and 0 nets
+after its four rounds.
+
+The first sign-off of t25 read FAIL on the electrical pending row alone: every electrical item passed, at
+worst ``input4388/X`` at 265.1 fF against 300, so the row left ``signoff/pending``. The sign-off run again
+without it (``--out build/signoff/desman_lmu_t25``, ``--record``) reads SIGNOFF OPEN, with 29
+checks passing and slack alone open.
+
+===========================  ==================  ==================
+sign-off figure              t24                 t25
+===========================  ==================  ==================
+setup WNS                    -0.294 ns           -0.250 ns
+setup TNS, endpoints         -1.06 ns, 12        -1.39 ns, 13
+``cmd_ready`` budget         -0.230 ns           -0.174 ns
+hold (fast)                  +0.066 ns           +0.061 ns
+capacitance misses (slow)    8                   0
+antenna nets                 0                   0
+IR drop, VDD                 0.690%              0.691%
+placed cells (top)           53,504              53,422
+===========================  ==================  ==================
+
+The failing endpoints of t25 at sign-off, in its slow setup report: ``cfg_write`` into the enable of
+``g_word[41]``'s clock gate (-0.250 ns), ``access_addr[3]`` and ``access_addr[0]`` into ``read_hold``
+(-0.235 ns at worst) and ``h_vector`` to ``cmd_ready`` (-0.174 ns). Both register-port paths cross the
+distance between the register port, at mid-height on the west side, and the pattern table in the north
+band twice. On the ``access_addr[3]`` path the register's output drives 235 fF (0.88 ns) to the root of
+its tree, the rebuilt trees below the decoder now cost 0.26 to 0.35 ns a level, and a ``nand2_2`` drives
+155 fF (0.76 ns) on the way back. On the ``cfg_write`` path a ``nand3_1`` (1.52 ns) and an ``o21ai_1``
+(1.24 ns) drive about 100 fF each into the gate's enable. Moving the register port's region next to the
+north band would take a run from the floorplan, which was not started here.
+
 Own checks
 ----------
 
-``make -k checks`` ran on q12 with t21 and again with t23, each after its sign-off:
+``make -k checks`` ran on q12 with t21, with t23 and with t25, each after its sign-off:
 
-=====================================  ==============================  ==============================
-check                                  t21                             t23
-=====================================  ==============================  ==============================
-flat setup (slow)                      -0.430 ns, TNS -18.2 ns         -0.495 ns, TNS -24.4 ns
-worst into a partition                 -0.321 ns (``u_quad0``)         -0.495 ns (``u_quad0``)
-flat hold (fast)                       -0.008 ns (``cmd_addr[90]``)    +0.000 ns
-idle power                             11.5%                           11.7%
-correlation, top, outside 5%           103 of 500, worst 0.885         92 of 500, worst 0.900
-margin endpoints, top                  59                              59 (t21's route)
-reset, scan, clock tree, channels      pass                            pass
-partition utilization                  55.07%, fails                   55.07%, fails
-=====================================  ==============================  ==============================
+==================================  ===========================  ===========================  ===========================
+check                               t21                          t23                          t25
+==================================  ===========================  ===========================  ===========================
+flat setup (slow)                   -0.430 ns, TNS -18.2 ns      -0.495 ns, TNS -24.4 ns      -0.367 ns, TNS -17.9 ns
+worst into a partition              -0.321 ns (``u_quad0``)      -0.495 ns (``u_quad0``)      -0.357 ns (``u_quad1``)
+flat hold (fast)                    -0.008 ns (``cmd_addr[90]``) +0.000 ns                    -0.013 ns (``cmd_wdata[56]``)
+idle power                          11.5%                        11.7%                        11.7%
+correlation, top, outside 5%        103 of 500, worst 0.885      92 of 500, worst 0.900       89 of 500, worst 0.869
+margin endpoints, top               59                           59 (t21's route)             59 (t21's route)
+reset, scan, clock tree, channels   pass                         pass                         pass
+partition utilization               55.07%, fails                55.07%, fails                55.07%, fails
+==================================  ===========================  ===========================  ===========================
 
-The worst flat misses run from the top's registers into the partitions' input registers, which the top's
-sign-off times against the partition's Liberty view and finds met. They grew from t20 (-0.345 ns) to t23;
-the paths were not analysed further.
+On t23 the worst flat misses ran from the top's registers into the partitions' input registers, which the
+top's sign-off times against the partition's Liberty view and finds met; they had grown from t20
+(-0.345 ns). On t25 the worst flat path is sign-off's own worst ``access_addr`` path into ``read_hold``
+(-0.367 ns flat), and the worst into a partition is -0.357 ns. The flat hold miss of t25, ``cmd_wdata[56]``
+into ``h_wdata[56]``, reads +0.061 ns at sign-off, where the partitions are timed by their Liberty views;
+the clock arrival at ``h_wdata[56]`` in the two analyses was not compared. The paths into the partitions
+were not analysed further.

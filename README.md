@@ -11,9 +11,9 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-![desman_lmu routed, run t23](runs/pictures/desman_lmu_routed_t23.png)
+![desman_lmu routed, run t25](runs/pictures/desman_lmu_routed_t25.png)
 
-The top as routed in run t23 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
+The top as routed in run t25 (3,083.52 x 1,848.42 um): the four partitions with the west pair mirrored and
 the 1,150 um spine between them, command and read pins on the north edge, the register port's wires in the
 west channel. The command port, pattern table and scheduler were placed in a band along the north edge,
 the forward stages and return port below it.
@@ -22,12 +22,12 @@ The RTL of both levels is frozen at commit 003b8f2. The spine was widened from 8
 run t16, with the RTL unchanged (see the plan's floorplan and the design review).
 
 **Status: not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12). The top `desman_lmu` gives
-SIGNOFF OPEN on run t24, t23's layout after a fourth antenna round. DRC, LVS, antennas, routing, IR drop,
-equivalence with the RTL and the synthesized netlist, crossings, clocks, power and the bench pass. Setup at
-the slow corner misses by 0.294 ns on 12 of 14,962 endpoints (TNS -1.06 ns), at worst on the register
-port's reads of the pattern table, and the `cmd_ready` output budget by 0.230 ns. Eight read return
-registers drive more than their 300 fF limit (electrical). Each miss is listed under Open items and in
-`signoff/pending`. The own checks ran on t23, which differs from t24 by one antenna diode and its routes.
+SIGNOFF OPEN on run t25 (t21's route with the routed ECO and antenna stage of 7715d2c), with slack alone
+open. DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and the synthesized
+netlist, crossings, clocks, power and the bench pass. Setup at the slow corner misses by 0.250 ns on 13 of
+14,962 endpoints (TNS -1.39 ns), all on paths between the register port and the pattern table, and the
+`cmd_ready` output budget by 0.174 ns. Each miss is listed under Open items and in `signoff/pending`. The
+own checks ran on q12 and t25.
 
 ## Results
 
@@ -38,52 +38,50 @@ checks (`make checks`).
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
-| | | `desman_lmu`: -0.294 ns, 12 of 14,962 endpoints, TNS -1.06 ns (the register port's reads of the pattern table into `read_hold`), after the routed ECO with the pattern table's select trees rebuilt (t20: -0.240 ns, 54 endpoints) | t24 sign-off, 6e40325 |
-| | | flat across both levels: -0.495 ns, TNS -24.4 ns, at worst into `u_quad0` (t20: -0.345 ns) | check-flat-timing on q12 and t23 |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.066 ns | q12, t24 sign-off |
-| | | flat across both levels: +0.000 ns (t21: -0.008 ns, from `cmd_addr[90]`) | check-flat-timing on q12 and t23 |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.34 ns, hold +0.066 ns | q12, t24 sign-off |
-| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.230 ns, from `h_bank[49]` (t20: -0.186 ns) | t24 sign-off, 6e40325 |
-| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.69% (8.3 mV), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, t24 sign-off |
-| idle cell power | at most 15% of full load | 11.7% (23.8 of 203.9 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t23 |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 92 outside, worst 0.900 | check-correlation on q12 and t23 |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 59 endpoints (before the ECO) | check-margin-endpoints on q12 and t23 |
-| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t23 |
-| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t23 |
+| | | `desman_lmu`: -0.250 ns, 13 of 14,962 endpoints, TNS -1.39 ns (the register port's `cfg_write` into a pattern table word's clock gate enable, and its `access_addr` through the table's second read into `read_hold`), after the routed ECO (t24: -0.294 ns, 12 endpoints) | t25 sign-off, 7715d2c |
+| | | flat across both levels: -0.367 ns, TNS -17.9 ns, at worst `access_addr` into `read_hold` as at sign-off, and -0.357 ns on the top's requests into `u_quad1` (t23: -0.495 ns, into `u_quad0`) | check-flat-timing on q12 and t25 |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.061 ns | q12, t25 sign-off |
+| | | flat across both levels: -0.013 ns, TNS -0.023 ns, `cmd_wdata[56]` into `h_wdata[56]` (sign-off: +0.061 ns on the same path; t23: +0.000 ns) | check-flat-timing on q12 and t25 |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.81 ns, hold +0.061 ns | q12, t25 sign-off |
+| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.174 ns, from `h_vector` (t24: -0.230 ns) | t25 sign-off, 7715d2c |
+| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.69% (8.3 mV), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, t25 sign-off |
+| idle cell power | at most 15% of full load | 11.7% (23.8 of 204.1 mW, final netlists with extracted parasitics) | check-idle-power on q12 and t25 |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 89 outside, worst 0.869 | check-correlation on q12 and t25 |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 59 endpoints (t21's route, before the ECO) | check-margin-endpoints on q12 and t25 |
+| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and t25 |
+| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and t25 |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
-| DRC, LVS, antennas | clean | `lmu_quad` and `desman_lmu` clean (t23 left one antenna net after three rounds) | q12, t24 sign-off |
+| DRC, LVS, antennas | clean | `lmu_quad` and `desman_lmu` clean; t25's antenna stage ran its four rounds in one session (175, 11, 1 and 0 nets left) | q12, t25 sign-off |
 | partition utilization | 52% | 52.0% at placement, 55.07% final (outside the 2% tolerance) | check-floorplan-sizes on q12 |
-| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t23 |
-| electrical (capacitance, slew, fanout) | Liberty limits | `lmu_quad` passes; `desman_lmu`: 8 read return registers over their 300 fF limit at the slow corner, up to 340.0 fF | q12, t24 sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,504 placed (33,154 logic cells in sign-off's count); 110,260 placed in all | q12, t24 sign-off |
+| channels | at most 25 um | 24.78 um | check-floorplan-sizes on t25 |
+| electrical (capacitance, slew, fanout) | Liberty limits | `lmu_quad` passes; `desman_lmu` passes, at worst 265.1 fF against 300 (t24: 8 read return registers over, up to 340.0 fF) | q12, t25 sign-off |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 53,422 placed (33,154 logic cells in sign-off's count); 110,178 placed in all | q12, t25 sign-off |
 
 Size. `REQ_DEPTH` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition: every
 depth synthesizes below it (5,067 cells at 2 and 6,378 at 6 in a first generic mapping; 9,374 mapped to
 SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,189 cells. The top is
 far over its plan: 22,466 cells after generic synthesis (the pattern table alone 6,087 and the return port
-7,728), 35,893 mapped and 53,504 after repair, clock tree, hold cells, diodes and the routed ECO (t24). The design therefore
+7,728), 35,893 mapped and 53,422 after repair, clock tree, hold cells, diodes and the routed ECO (t25). The design therefore
 misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
 
 ## Open items
 
-- `desman_lmu` setup: -0.294 ns at sign-off (t23), 12 endpoints, TNS -1.06 ns. The worst paths run from the
-  register port's `access_addr` through the pattern table's second read into `read_hold`. The pattern table
-  now stands in the north band while the register port stays at the west side at mid-height. The rebuilt
-  trees cover the address registers' outputs but not the decoded selects below them, which are still chains
-  of `sg13g2_buf_2` fanout buffers, and `read_hold` is clocked 0.43 ns before `access_addr`. `cmd_ready`
-  misses its 2.5 ns budget by 0.230 ns from `h_bank[49]`. Every `h_bank` register meets setup on its inputs
-  now (t20: 42 missed), but an early clock beside their clock gates made `cmd_ready` worse in a trial. The
-  routed ECO runs one round; a second stops in its design repair (RSZ-0074), also in a session of its own.
-- `desman_lmu` electrical: 8 read return registers (`rd_data`, `sg13g2_sdfrbpq_1`) drive the 800 um from the
-  lower band to their north pins above their 300 fF limit, up to 340.0 fF (t23). The routed ECO resizes
-  drivers above 75% of their limit by its own extraction, which read these below it before the antenna
-  stage's diodes and routes.
-- The antenna stage needed four rounds on t23's database (151, 10, 4 and 1 nets). The third and fourth ran in
-  sessions of their own. The flow now runs four rounds in the stage, which was not run as such.
-- Own checks on q12 and t23: flat timing (setup -0.495 ns, TNS -24.4 ns, at worst on the top's requests into
-  `u_quad0`, which the top's sign-off times against the partition's Liberty view), correlation at both
-  levels (17 and 92 of 500 paths outside 5%), the margin endpoints at the top (59) and the partition's final
-  utilization (55.07%) fail their targets.
+- `desman_lmu` setup: -0.250 ns at sign-off (t25), 13 endpoints, TNS -1.39 ns. The worst paths run between
+  the register port and the pattern table: `cfg_write` into a table word's clock gate enable, and
+  `access_addr` through the table's second read into `read_hold`. The pattern table stands in the north band
+  while the register port stays on the west side at mid-height, and each of these paths crosses that
+  distance twice, through gates of strength 1 and 2 with slews up to 1.5 ns. On the final netlist, check-correlation
+  reads the `cfg_write` path 0.90 ns slower with extracted wires than with placement estimates.
+  Moving the register port's region next to the north band needs a run from the floorplan. `cmd_ready`
+  misses its 2.5 ns budget by 0.174 ns from `h_vector`. The routed ECO runs one round; a second stops in its
+  design repair (RSZ-0074), also in a session of its own.
+- Own checks on q12 and t25: flat timing (setup -0.367 ns, TNS -17.9 ns, at worst sign-off's own
+  `access_addr` path, and -0.357 ns on the top's requests into `u_quad1`; hold -0.013 ns from `cmd_wdata[56]`,
+  which sign-off reads at +0.061 ns), correlation at both levels (17 and 89 of 500 paths outside 5%), the
+  margin endpoints at the top (59, on t21's route) and the partition's final utilization (55.07%) fail their
+  targets.
+- `make signoff` was not run as one command from a clean checkout. t25 ran its stages one at a time from
+  t21's routed database; the flow's antenna stage with its four rounds ran as such in t25.
 - The north pin field spans the whole spine (design review row 18): squeezed to 830 um in t19, it left
   cluster registers without a legal site after the placement repair.
 - The legalizer finds no site inside the fences at the first legalization of t21 (DPL-0017 in the lower
@@ -115,7 +113,7 @@ Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout. `build/` may be a link t
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks (not run as one command; its stages, run one at a time, added up to about 2.7 hours for q12 and t20) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` to both runs (not run as one command; its stages, run one at a time, added up to about 2.7 hours for q12 and t20) |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff` |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
