@@ -236,10 +236,55 @@ its tree, the rebuilt trees below the decoder now cost 0.26 to 0.35 ns a level, 
 (1.24 ns) drive about 100 fF each into the gate's enable. Moving the register port's region next to the
 north band would take a run from the floorplan, which was not started here.
 
+Run t26
+-------
+
+t25's failing paths went into two more steps of the routed ECO (commit 272ac77):
+
+- ``access_addr[3]`` (``sg13g2_sdfrbpq_2``) took 0.88 ns to drive 235 fF from the register port to its tree
+  in the north band. ``fanout_tree.tcl`` now puts a ``sg13g2_buf_16`` beside the driver of a level-0 tree
+  whose leaves centre more than 200 um away (``TOP_ECO_FANOUT_NEAR``). On t21's route it did so for the six
+  ``access_addr`` registers (236 to 949 um) and for one inverter of ``access_addr`` in the pattern table,
+  which the tree treats as part of its level 0 (427 um).
+- ``cfg_write``'s path to ``g_word[41]``'s clock gate ran through a ``nand3_1`` (1.52 ns) and an
+  ``o21ai_1`` (1.24 ns), each on about 100 fF, and check-correlation read it 0.90 ns slower with extracted
+  wires than with placement estimates. Gates of strength 1 whose wire spans more than 200 um now take
+  strength 2 as well (``TOP_ECO_LONG_WIRE_GATE``), buffers and clock gates aside.
+
+No trial came first. t26 ran as t25 did: the stage of the filler cells on t21's routed database (12
+threads), finishing, the views one corner a session, sign-off (``--record``), the picture and
+``make -k checks``. The ECO resized 463 registers and gates on long wires (t25: 319 registers), built 1,138
+tree buffers and ended its repair at -0.179 ns, TNS -0.35 ns by its estimate. After its detailed route and
+extraction it read -0.274 ns, TNS -2.31 ns (t25: -0.327 ns, TNS -2.41 ns). The antenna stage left 158, 9
+and 0 nets.
+
+Sign-off of t26 reads SIGNOFF OPEN, with 29 checks passing and slack alone open:
+
+===========================  ==================  ==================  ==================
+sign-off figure              t24                 t25                 t26
+===========================  ==================  ==================  ==================
+setup WNS                    -0.294 ns           -0.250 ns           -0.139 ns
+setup TNS, endpoints         -1.06 ns, 12        -1.39 ns, 13        -0.42 ns, 6
+``cmd_ready`` budget         -0.230 ns           -0.174 ns           -0.173 ns
+hold (fast)                  +0.066 ns           +0.061 ns           +0.058 ns
+capacitance misses (slow)    8                   0                   0
+IR drop, VDD                 0.690%              0.691%              0.691%
+placed cells (top)           53,504              53,422              53,394
+===========================  ==================  ==================  ==================
+
+All 6 failing register endpoints of t26 are ``read_hold`` bits, from ``access_addr[0]`` and
+``access_addr[1]``; the ``cfg_write`` path no longer fails. On the worst, ``access_addr[0]`` to
+``read_hold[9]`` (-0.139 ns), the register now drives its buffer in 0.39 ns, the trees down to the
+decoded selects take 2.1 ns, the read's gates 1.9 ns, and two cells at the end take most of what is
+left: a ``nand2_2`` of the table driving 121 fF back towards the register port (0.60 ns) and an
+``a22oi_1`` of the register port (0.54 ns). ``read_hold`` is clocked 0.44 ns before ``access_addr``,
+whose clock passes the register port's access clock gate. ``cmd_ready`` (-0.173 ns from ``h_vector``)
+was not worked on in t25 or t26.
+
 Own checks
 ----------
 
-``make -k checks`` ran on q12 with t21, with t23 and with t25, each after its sign-off:
+``make -k checks`` ran on q12 with t21, t23, t25 and t26, each after its sign-off. t21, t23 and t25:
 
 ==================================  ===========================  ===========================  ===========================
 check                               t21                          t23                          t25
@@ -261,3 +306,9 @@ top's sign-off times against the partition's Liberty view and finds met; they ha
 into ``h_wdata[56]``, reads +0.061 ns at sign-off, where the partitions are timed by their Liberty views;
 the clock arrival at ``h_wdata[56]`` in the two analyses was not compared. The paths into the partitions
 were not analysed further.
+
+On t26: flat setup -0.345 ns, TNS -12.4 ns, at worst ``fwd_lanes[15]`` into ``u_quad1`` (the worst into
+the other partitions -0.193 to -0.290 ns); flat hold -0.014 ns, TNS -0.027 ns, again ``cmd_wdata[56]`` into
+``h_wdata[56]``; idle power 11.7%; correlation at the top 114 of 500 paths outside 5%, worst 0.897; margin
+endpoints 59 (t21's route); partition utilization 55.07%, failing; reset, scan, clock tree and channels
+(24.78 um) pass.
