@@ -95,6 +95,9 @@ export TOP_WEST_UNITS = u_reg_port u_core_reset
 export TOP_CLUSTER_UTILIZATION = 45
 export TOP_WEST_UTILIZATION = 45
 export TOP_WEST_WIDTH = 100
+# where the west region stands along the spine's west edge (regions.tcl):
+# channel, at the west channel's mouth, or upper, beside the north band
+export TOP_WEST_ALIGN ?= channel
 
 # scan
 # Synchronizer flops and the reset distribution register stay plain.

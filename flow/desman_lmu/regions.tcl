@@ -83,14 +83,17 @@ set left [expr {$core_llx + [snap_up [expr {$spine_llx + $keepout - $core_llx}] 
 set right [expr {$core_llx + [snap_down [expr {$spine_urx - $keepout - $core_llx}] 0.48]}]
 set top $core_ury
 
-# Centre the west region on the channel mouth, at its own utilization.
+# The west region is TOP_WEST_WIDTH um wide at the spine's west edge, at
+# its own utilization. TOP_WEST_ALIGN places it: "channel" centres it on
+# the west channel's mouth, where the register port's pins are; "upper"
+# centres it on the band of TOP_UPPER_UNITS along the north edge. On t26
+# every failing register endpoint ran from the register port's
+# access_addr through the pattern table in that band and back into
+# read_hold, crossing the distance between the two twice; the register
+# side's own paths run at 25 MHz.
 set west_width $::env(TOP_WEST_WIDTH)
 set west_height [expr {$west_area / ($::env(TOP_WEST_UTILIZATION) / 100.0) / $west_width}]
-set channel_middle [expr {($channel_lly + $channel_ury) / 2.0}]
-set west_lly [expr {$core_lly + [snap_down [expr {$channel_middle - $west_height / 2.0 - $core_lly}] 3.78]}]
-set west_ury [expr {$core_lly + [snap_up [expr {$channel_middle + $west_height / 2.0 - $core_lly}] 3.78]}]
 set west_urx [expr {$core_llx + [snap_up [expr {$left + $west_width - $core_llx}] 0.48]}]
-set west_box [list $left $west_lly $west_urx $west_ury]
 
 # Give the cluster one rectangle east of the west region, from the north
 # edge down as far as its utilization needs: the global placer confines a
@@ -112,6 +115,26 @@ set bottom [expr {$upper_bottom - $cluster_height}]
 if {$bottom < $core_lly} {
   error "regions: the spine cannot hold the cluster at $::env(TOP_CLUSTER_UTILIZATION)%"
 }
+
+switch $::env(TOP_WEST_ALIGN) {
+  channel {
+    set west_middle [expr {($channel_lly + $channel_ury) / 2.0}]
+  }
+  upper {
+    set west_middle [expr {($upper_bottom + $top) / 2.0}]
+    # keep the region inside the core
+    set west_middle [expr {min($west_middle, $top - $west_height / 2.0 - 3.78)}]
+  }
+  default {
+    error "regions: TOP_WEST_ALIGN is $::env(TOP_WEST_ALIGN), not channel or upper"
+  }
+}
+set west_lly [expr {$core_lly + [snap_down [expr {$west_middle - $west_height / 2.0 - $core_lly}] 3.78]}]
+set west_ury [expr {$core_lly + [snap_up [expr {$west_middle + $west_height / 2.0 - $core_lly}] 3.78]}]
+if {$west_ury > $top} {
+  set west_ury [expr {$core_lly + [snap_down [expr {$top - $core_lly}] 3.78]}]
+}
+set west_box [list $left $west_lly $west_urx $west_ury]
 set cluster_boxes [list [list $west_urx $bottom $right $upper_bottom]]
 set fence_area [expr {$cluster_width * ($cluster_height + $upper_height)}]
 
