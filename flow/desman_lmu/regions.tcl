@@ -40,7 +40,20 @@ foreach inst [$block getInsts] {
     lappend west [net_driver [[$inst findITerm rst_n] getNet]]
   }
 }
-set west [lsort -unique [lsearch -all -inline -not -exact $west {}]]
+# Drop empty and repeated entries, keeping the database's order: sorted
+# as handles (lsort -unique), the cells joined the group in the order of
+# their memory addresses, and two runs of one commit from different
+# folders placed the top differently.
+set unique {}
+set seen [dict create]
+foreach inst $west {
+  if {$inst eq {} || [dict exists $seen [$inst getName]]} {
+    continue
+  }
+  dict set seen [$inst getName] 1
+  lappend unique $inst
+}
+set west $unique
 
 # collect the north cluster: command port, pattern table, scheduler, forward stages and return port
 set cluster {}
