@@ -97,7 +97,7 @@ export TOP_WEST_UTILIZATION = 45
 export TOP_WEST_WIDTH = 100
 # where the west region stands along the spine's west edge (regions.tcl):
 # channel, at the west channel's mouth, or upper, beside the north band
-export TOP_WEST_ALIGN ?= channel
+export TOP_WEST_ALIGN = upper
 
 # scan
 # Synchronizer flops and the reset distribution register stay plain.
