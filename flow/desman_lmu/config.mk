@@ -255,6 +255,10 @@ export TOP_ECO_FANOUT_DEPTH = 1
 # its tree through a buffer of this kind beside it (fanout_tree.tcl)
 export TOP_ECO_FANOUT_NEAR = 200
 export TOP_ECO_FANOUT_ROOT_BUFFER = sg13g2_buf_16
+# a level of those trees whose groups span more than this many um (half
+# perimeter) is cut further, the widest group first, up to TOP_ECO_FANOUT
+# groups (fanout_tree.tcl); empty: levels by count alone
+export TOP_ECO_FANOUT_SPREAD = 400
 # registers, and gates, of strength 1 whose wire spans more than this many
 # um take strength 2 (upsize_long_wire_drivers in eco.tcl)
 export TOP_ECO_LONG_WIRE = 700

@@ -43,6 +43,19 @@ proc fanout_tree_leaves {net} {
   return [list $leaves $inverters $gates]
 }
 
+# Where a leaf's pin is: a partition's pin lies up to a partition's height
+# from the instance's origin, which is where t27's tree of access_addr[3]
+# placed u_quad2's and u_quad3's cfg_lane[0] (y 936 and 11 um) and so
+# hung them on one buffer with pattern table inputs at y 1,259 to 1,293 um:
+# 636 fF of wire, and -0.544 ns at sign-off.
+proc fanout_tree_where {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    return [list $x $y]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
 # Split the leaves into at most COUNT groups of about equal size, each
 # half along the longer side of its box
 proc fanout_tree_split {leaves count} {
@@ -52,7 +65,7 @@ proc fanout_tree_split {leaves count} {
   set xs {}
   set ys {}
   foreach iterm $leaves {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [fanout_tree_where $iterm] x y
     lappend xs $x
     lappend ys $y
   }
@@ -61,13 +74,120 @@ proc fanout_tree_split {leaves count} {
   set index [expr {$wide >= $tall ? 0 : 1}]
   set keyed {}
   foreach iterm $leaves {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $index] $iterm]
+    lappend keyed [list [lindex [fanout_tree_where $iterm] $index] $iterm]
   }
   set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
   set low [expr {$count / 2}]
   set cut [expr {int(round(double([llength $sorted]) * $low / $count))}]
   return [concat [fanout_tree_split [lrange $sorted 0 [expr {$cut - 1}]] $low] \
     [fanout_tree_split [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# The span of a group of leaves: the half perimeter of their box, in
+# database units
+proc fanout_tree_span {leaves} {
+  set xs {}
+  set ys {}
+  foreach iterm $leaves {
+    lassign [fanout_tree_where $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Cut LEAVES in two along the longer side of their box, where the two
+# halves' spans add up to the least: a far cluster of leaves (partition
+# pins, say) then goes apart from the rest, where a cut at the median would
+# keep it with half of them.
+proc fanout_tree_cut {leaves} {
+  set xs {}
+  set ys {}
+  foreach iterm $leaves {
+    lassign [fanout_tree_where $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$wide >= $tall ? 0 : 1}]
+  set keyed {}
+  foreach iterm $leaves x $xs y $ys {
+    lappend keyed [list [expr {$index == 0 ? $x : $y}] $x $y $iterm]
+  }
+  set sorted [lsort -integer -index 0 $keyed]
+  set count [llength $sorted]
+  # spans of every prefix and every suffix
+  set low {}
+  set lo_x1 {}; set lo_x2 {}; set lo_y1 {}; set lo_y2 {}
+  foreach item $sorted {
+    lassign $item - x y
+    if {$lo_x1 eq ""} {
+      lassign [list $x $x $y $y] lo_x1 lo_x2 lo_y1 lo_y2
+    } else {
+      set lo_x1 [expr {min($lo_x1, $x)}]
+      set lo_x2 [expr {max($lo_x2, $x)}]
+      set lo_y1 [expr {min($lo_y1, $y)}]
+      set lo_y2 [expr {max($lo_y2, $y)}]
+    }
+    lappend low [expr {$lo_x2 - $lo_x1 + $lo_y2 - $lo_y1}]
+  }
+  set high {}
+  set hi_x1 {}; set hi_x2 {}; set hi_y1 {}; set hi_y2 {}
+  foreach item [lreverse $sorted] {
+    lassign $item - x y
+    if {$hi_x1 eq ""} {
+      lassign [list $x $x $y $y] hi_x1 hi_x2 hi_y1 hi_y2
+    } else {
+      set hi_x1 [expr {min($hi_x1, $x)}]
+      set hi_x2 [expr {max($hi_x2, $x)}]
+      set hi_y1 [expr {min($hi_y1, $y)}]
+      set hi_y2 [expr {max($hi_y2, $y)}]
+    }
+    lappend high [expr {$hi_x2 - $hi_x1 + $hi_y2 - $hi_y1}]
+  }
+  set high [lreverse $high]
+  set best 1
+  set best_sum ""
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set sum [expr {[lindex $low [expr {$cut - 1}]] + [lindex $high $cut]}]
+    if {$best_sum eq "" || $sum < $best_sum} {
+      set best $cut
+      set best_sum $sum
+    }
+  }
+  set leaves_sorted [lmap item $sorted {lindex $item 3}]
+  return [list [lrange $leaves_sorted 0 [expr {$best - 1}]] [lrange $leaves_sorted $best end]]
+}
+
+# Where TOP_ECO_FANOUT_SPREAD is set (um), the groups of one level are cut
+# further, the widest first, while a group spans more than that and the
+# level has fewer than FANOUT groups. The tree sized its levels by count
+# alone: on t28 the first level of access_addr[3]'s tree had two buffers,
+# one of which (a sg13g2_buf_8) drove 551 fF to loads from the partition
+# pins at y 508 um to the pattern table at y 1,293 um.
+proc fanout_tree_spread {groups fanout limit} {
+  while {[llength $groups] < $fanout} {
+    set worst -1
+    set worst_span 0
+    set index 0
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        set span [fanout_tree_span $group]
+        if {$span > $worst_span} {
+          set worst $index
+          set worst_span $span
+        }
+      }
+      incr index
+    }
+    if {$worst < 0 || $worst_span <= $limit} {
+      break
+    }
+    set groups [lreplace $groups $worst $worst {*}[fanout_tree_cut [lindex $groups $worst]]]
+  }
+  return $groups
 }
 
 # Drive LEAVES from NET through a tree of at most FANOUT loads a buffer
@@ -82,14 +202,18 @@ proc fanout_tree_build {net leaves fanout master} {
     set span [expr {$span * $fanout}]
   }
   set groups [expr {($count_all + $span - 1) / $span}]
-  foreach group [fanout_tree_split $leaves $groups] {
+  set split [fanout_tree_split $leaves $groups]
+  if {[info exists ::env(TOP_ECO_FANOUT_SPREAD)] && $::env(TOP_ECO_FANOUT_SPREAD) ne ""} {
+    set split [fanout_tree_spread $split $fanout [expr {$::env(TOP_ECO_FANOUT_SPREAD) * $dbu}]]
+  }
+  foreach group $split {
     if {[llength $group] == 0} {
       continue
     }
     set sx 0
     set sy 0
     foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [fanout_tree_where $iterm] x y
       incr sx $x
       incr sy $y
     }
@@ -139,7 +263,7 @@ proc fanout_tree_root_buffer {net leaves} {
   set sx 0
   set sy 0
   foreach iterm $leaves {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [fanout_tree_where $iterm] x y
     incr sx $x
     incr sy $y
   }
