@@ -161,10 +161,14 @@ in all) and takes the cluster's fence down to 45% utilization.
 
 The command register, pattern table, scheduler, forward register, top butterfly stages and read return
 register form one cluster in the north half of the spine, so each quad is reached by its own
-point-to-point bus of about 350 wires. The register port, status and reset logic sit at the west side of
-the spine near mid-height. Their pins, about 80, are on the west edge where the channel between ``u_quad0``
-and ``u_quad1`` meets it, on Metal3 and Metal5, and their wires run in that 25 um channel (118 tracks on
-the two layers). ``clk`` enters at the north edge of the spine, ``rst_n`` and the scan ports at its south
+point-to-point bus of about 350 wires. The register port, status and reset logic sit in a 100 um column at
+the west side of the spine, beside the band of the command port, pattern table and scheduler and centred on
+it: the register port's read address selects the pattern table's second read, and its read data return to
+the register port, so those paths cross the distance between the two twice. At mid-height, by the channel,
+the column left the top's routed setup 0.14 ns short on those paths (t26). Their pins, about 80, stay on
+the west edge where the channel between ``u_quad0`` and ``u_quad1`` meets it, on Metal3 and Metal5, and
+their wires run in that 25 um channel (118 tracks on the two layers) and up the spine's west side; the
+register side's own paths run at 25 MHz. ``clk`` enters at the north edge of the spine, ``rst_n`` and the scan ports at its south
 edge, and ``reg_clk`` and ``reg_rst_n`` on the west edge with the register port.
 
 The cluster is placed in two fences stacked along the spine, both at 45%. The command port, pattern table

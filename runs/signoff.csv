@@ -4,19 +4,19 @@ desman_lmu,bench_idle_start_ns,259.3
 desman_lmu,bench_steady_end_ns,26013.3
 desman_lmu,bench_steady_start_ns,4537.3
 desman_lmu,bench_throughput_gbps,71.689
-desman_lmu,cell_area_um2,989619
+desman_lmu,cell_area_um2,982539
 desman_lmu,core_area_um2,5.5929e+06
 desman_lmu,die_area_um2,5.69964e+06
-desman_lmu,excepted_endpoints,336
+desman_lmu,excepted_endpoints,344
 desman_lmu,exceptions,18
-desman_lmu,hold_slack_ns,0.058343
+desman_lmu,hold_slack_ns,0.073073
 desman_lmu,max_delays_ns,47.142
 desman_lmu,period_ns,7.142
-desman_lmu,power_mw,187.239
-desman_lmu,setup_slack_ns,-0.172873
+desman_lmu,power_mw,185.548
+desman_lmu,setup_slack_ns,-0.416478
 desman_lmu,synth_cells,35893
-desman_lmu,timed_endpoints,33710
-desman_lmu,wire_length_um,5.87035e+06
+desman_lmu,timed_endpoints,33714
+desman_lmu,wire_length_um,5.48182e+06
 lmu_quad,bench_idle_end_ns,10972.3
 lmu_quad,bench_idle_start_ns,259.3
 lmu_quad,bench_steady_end_ns,26013.3
