@@ -266,13 +266,8 @@ export TOP_ECO_LONG_WIRE_GATE = 200
 # rounds of repair, legalization, routing and extraction at most. A second
 # round stopped in its design repair on t18 and t19 (RSZ-0074, a global
 # route that misses a pin), also with the changed nets estimated from
-# placement, so rounds after the first only resize and swap pins
-# (TOP_ECO_LATER_SEQUENCE, repair_timing's moves) on the extracted wires
-# of the round before. On the first round's result of w2 a second round
-# took the extracted setup from -0.187 ns (TNS -1.01 ns) to -0.155 ns
-# (TNS -0.44 ns), resizing 73 cells; it had estimated +0.130 ns.
+# placement: one round.
 export TOP_ECO_ROUNDS = 1
-export TOP_ECO_LATER_SEQUENCE = sizeup,swap
 
 # finishing
 # Decap cells next to some cells break M1.b in the kit's deck, so fill uses

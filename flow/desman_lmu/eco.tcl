@@ -231,30 +231,16 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
 
   # Repair design rules, setup and hold. The margins allow for the wires
   # that the repaired nets get when they are routed again.
-  #
-  # Later rounds only resize and swap pins, on the extracted wires of the
-  # round before. Its estimate of the nets that the first round builds
-  # is short: on w1's route the first round ended its repair at +0.080 ns
-  # and read -0.419 ns once routed and extracted, on strength-1 gates that
-  # drive long routed wires (an o21ai_1 on 92 fF into a word's clock gate).
-  # A second round with the design repair and buffering stopped on t18 and
-  # t19 (RSZ-0074, a global route that misses a pin).
-  if {$round == 1} {
-    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
-      -skip_pin_swap -skip_buffer_removal
-  } else {
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
-      -sequence $::env(TOP_ECO_LATER_SEQUENCE)
-    eco_report "round $round, resized"
-  }
+  repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
+    -skip_pin_swap -skip_buffer_removal
   # A second setup pass with pin swaps and buffer removal among its moves:
   # on t21's route it took the ECO's estimate from -0.101 to +0.034 ns,
   # on cmd_ready's paths, with 91 cells resized, 18 buffers added and 103
   # pin swaps. By the end of the hold repairs below, which read the SDC of
   # each mode again, the estimate stood at -0.044 ns on the same endpoint
   # (without this pass: -0.178 ns); the cause of that loss was not traced.
-  if {$round == 1 && $::env(TOP_ECO_SETUP_SEQUENCE) ne ""} {
+  if {$::env(TOP_ECO_SETUP_SEQUENCE) ne ""} {
     repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
       -sequence $::env(TOP_ECO_SETUP_SEQUENCE)
     eco_report "round $round, second setup pass"
