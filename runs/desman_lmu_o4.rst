@@ -86,7 +86,7 @@ in the first. A trial on w2's ECO result (before its antenna stage, 6 threads) r
 253 nets again; it estimated +0.130 ns and read -0.155 ns, TNS -0.44 ns, once routed and extracted
 (-0.187 ns, TNS -1.01 ns before). The new worst path, ``h_write`` into ``ctl_clk_en[1]``, had been at
 +0.160 ns: two ``nand3_1`` of the register port on it drove 9 and 17 fF more after their loads were resized
-and routed again. ``TOP_ECO_ROUNDS`` stays 1; run v tests two rounds on o4's route.
+and routed again. ``TOP_ECO_ROUNDS`` stayed 1; run v tested two rounds on o4's route.
 
 One-shot ``make signoff`` at 63e3b79 (o4)
 -----------------------------------------
@@ -129,13 +129,16 @@ Two rounds on o4's route (v)
 v ran the stage of the filler cells on o4's detailed route with ``TOP_ECO_ROUNDS = 2`` (commit adf1e42,
 12 threads, as o4). Its first round repeated o4's figures to the digit. The second resized 251 cells,
 routed 978 nets again, estimated -0.124 ns (TNS -0.55 ns) and read -0.607 ns, TNS -7.51 ns, once routed and
-extracted (after the first round: -0.523 ns, TNS -8.38 ns). The later rounds therefore stay off.
+extracted (after the first round: -0.523 ns, TNS -8.38 ns), and signed off at -0.466 ns, 27 endpoints,
+TNS -4.51 ns (o4: -0.416 ns, 33, TNS -3.76 ns). The change was therefore reverted; main's flow files are
+again those of 63e3b79.
 
 Own checks of o4
 ----------------
 
 ``make signoff`` ran ``make -k checks`` to its end (00:56, 2 h 19 min after the start) and returned 2, since
-some checks fail; ``make handoff`` then wrote the views.
+some checks fail; ``make handoff`` then wrote both levels' GDS, LEF, Liberty for each corner, netlist,
+SPEF and SDC (exit 0, 01:01).
 
 ==================================  ===========================  ===========================
 check                               t26 (earlier floorplan)      o4

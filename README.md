@@ -82,7 +82,7 @@ misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in a
   pattern table. The others are mostly `cmd_pattern` through strength-1 gates of the table into `h_bank`.
   The routed ECO's estimate after its repair (-0.117 ns) does not predict its routed result (-0.523 ns by
   its own extraction): on w2's placement the same ECO read -0.187 ns. A second, resizing-only ECO round
-  (`TOP_ECO_ROUNDS = 2`, run v on o4's route) signed off worse (-0.466 ns, TNS -4.51 ns) and stays off.
+  (run v on o4's route, with the flow change of adf1e42) signed off worse (-0.466 ns, TNS -4.51 ns) and was reverted.
   The earlier floorplan's t26 (-0.139 ns) is the best top so far; main no longer builds it.
 - Own checks on q12 and o4: flat timing (setup -0.542 ns, TNS -23.5 ns, at worst `access_addr[0]` into
   `read_hold[15]`), correlation at both levels (17 and 336 of 500 paths outside 5%), the margin endpoints
@@ -91,8 +91,7 @@ misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in a
 - `make signoff` ran as one command from a clean checkout at 63e3b79 (run o4): the partition signed off
   (SIGNOFF PASS, q12's figures), the top signed off OPEN, and the own checks ran to their end with the
   failures above, so `make signoff` returned 2, as it does while any of them fails; `make handoff` then
-  wrote the views. Main's later commits change no file that the flow reads, except the routed ECO's later
-  rounds, which are off.
+  wrote the views. Main's later commits change no file that the flow reads.
 - The select trees of the routed ECO (`fanout_tree.tcl`) bound each group's span, but every first-level
   group still hangs on one root net; the root buffers of far registers drive up to 1 pF.
 - Tried and not kept, on the earlier floorplan: a late clock for `read_hold` (-0.544 ns in t27) and a second
