@@ -169,7 +169,8 @@ Binary splits of wide trees (trial, stopped)
 
 A trial on o4's route split every tree level whose leaves spanned more than 800 um in two, with the cut
 of ``fanout_tree.tcl`` that minimizes the two halves' spans, before the spread rule. It was stopped in the
-tree step after 30 minutes: the tree of ``cmd_pattern[1]`` took 508 buffers for 358 loads, since that cut
-can peel off a single far leaf and leave the rest as wide as before, level after level. The same cut serves
+tree step after 30 minutes: the tree of ``cmd_pattern[1]`` took 508 buffers for 358 loads. The likely
+cause, by reasoning and not traced, is that the cut can peel off a single far leaf and leave the rest as
+wide as before, level after level. The same cut serves
 the spread rule of main's flow, where it is bounded by eight groups a level; no sign-off figure came from
 the trial, and its code was not committed.

@@ -94,8 +94,8 @@ misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in a
   wrote the views. Main's later commits change no file that the flow reads.
 - The select trees of the routed ECO (`fanout_tree.tcl`) bound each group's span, but every first-level
   group still hangs on one root net; the root buffers of far registers drive up to 1 pF. The cut that
-  separates wide groups minimizes the two halves' spans and can peel off a single far leaf (seen in a
-  stopped trial of binary splits, see the run record of o4).
+  separates wide groups minimizes the two halves' spans and can, by reasoning, peel off a single far leaf;
+  a stopped trial of binary splits built 508 buffers for 358 loads (see the run record of o4).
 - Tried and not kept, on the earlier floorplan: a late clock for `read_hold` (-0.544 ns in t27) and a second
   setup pass with pin swaps and buffer removal (-0.456 ns in o1).
 - The north pin field spans the whole spine (design review row 18): squeezed to 830 um in t19, it left
