@@ -72,7 +72,7 @@ t26   GDS, ECO, sign-off      -0.139      -0.42         +0.058       0          
 t27   GDS, ECO, sign-off      -0.544      -5.59         +0.045       0           0         53,406  --     7b6f54b (q)
 o1    GDS, ECO, sign-off      -0.456      -5.13         +0.045       0           0         53,465  --     6313e39 (r)
 t28   GDS, ECO, sign-off      -0.204      -0.84         +0.044       0           0         53,388  --     72dc628 (q)
-w1    ECO, stopped            -0.419 (s)  -5.58 (s)     --           0           --        --      --     d08d596 (t)
+w1    ECO, stopped            -0.419 (s)  -5.58 (s)     --           0           --        --      --     55d8460 (t)
 w2    ECO, stopped            -0.187 (s)  -0.97 (s)     --           --          --        --      --     63e3b79 (u)
 o4    GDS, ECO, sign-off      -0.416      -3.76         +0.073       0           0         52,554  --     63e3b79 (r)
 v     GDS, ECO, sign-off      -0.466      -4.51         not read     0           not read  --      --     adf1e42 (v)
@@ -82,7 +82,7 @@ v     GDS, ECO, sign-off      -0.466      -4.51         not read     0          
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
-layout after a fourth antenna round in a session of its own. (q) t21's route with the routed ECO and the four-round antenna stage of the commit named. (r) ``make signoff`` from a clean checkout, which rebuilt t21's route; its own checks were stopped and run again. t27, o1 and t28 are not kept: main returned to t26's ECO at 174305f. (s) the routed ECO's own extraction after its detailed route, not sign-off. (t) the register port beside the north band, from synthesis, with the group order of its folder (see the record); stopped in its antenna stage. (u) w1's route with the tree spread of 63e3b79; its finishing step restarted the flow and was stopped. (v) o4's route with two rounds of the routed ECO (``TOP_ECO_ROUNDS = 2``); its hold and DRC were not read here. o4 and v run the register port beside the north band. (d) against a partition view whose clock insertion read 7.3 ns. (i) the
+layout after a fourth antenna round in a session of its own. (q) t21's route with the routed ECO and the four-round antenna stage of the commit named. (r) ``make signoff`` from a clean checkout, which rebuilt t21's route; its own checks were stopped and run again. t27, o1 and t28 are not kept: main returned to t26's ECO at 174305f. (s) the routed ECO's own extraction after its detailed route, not sign-off. (t) the register port beside the north band (``TOP_WEST_ALIGN = upper`` set on top of the commit named), from synthesis, with the group order of its folder (see the record); stopped in its antenna stage. (u) w1's route with the tree spread of 63e3b79; its finishing step restarted the flow and was stopped. (v) o4's route with two rounds of the routed ECO (``TOP_ECO_ROUNDS = 2``); its hold and DRC were not read here. o4 and v run the register port beside the north band. (d) against a partition view whose clock insertion read 7.3 ns. (i) the
 legalizer stalled. (j) in timing-driven placement. (k) after the placement repair. (l) 1,497 clock buffers not legalized inside the
 fences. (g) sign-off's extraction on a layout with
 2,541 shorts; DRC is the router's count after its antenna repair. t17 to t19 run on the 1,150 um spine;
