@@ -85,3 +85,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 71.68
+
+# outline fixed at RTL freeze: two partition pairs, the 1,150 um spine and 25 um channels (3,083.52 x 1,848.42 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5699641

@@ -26,3 +26,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# rectangle fixed at RTL freeze for 52% utilization (956.64 x 899.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 860632
