@@ -35,16 +35,39 @@ signoff: lmu_quad-final lmu_quad-views desman_lmu-quad-views desman_lmu-final
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF
-# of the sign-off extraction per corner, and SDC by mode.
+# of the sign-off extraction per corner, and SDC by mode. The SPEF comes from
+# the sign-off runs of make signoff, which must have run on the same layouts.
+# The partition's own 6_final.spef is left out, since it has the typical
+# corner's capacitance and no corner of its own.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+handoff_views = $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib 6_final.gds 6_final.v 6_final.sdc
 .PHONY: handoff
 handoff: lmu_quad-views desman_lmu-views
+	rm -rf $(HANDOFF)/lmu_quad $(HANDOFF)/desman_lmu
 	mkdir -p $(HANDOFF)/lmu_quad $(HANDOFF)/desman_lmu
-	cp $(BUILD)/lmu_quad/views/* $(HANDOFF)/lmu_quad/
-	cp flow/constraints/lmu_quad.func.sdc flow/constraints/lmu_quad.shift.sdc $(HANDOFF)/lmu_quad/
-	cp $(BUILD)/desman_lmu/views/* $(HANDOFF)/desman_lmu/
-	cp flow/constraints/desman_lmu.func.sdc flow/constraints/desman_lmu.shift.sdc $(HANDOFF)/desman_lmu/
-	cp $(SIGNOFF_OUT)/desman_lmu/parasitics/*.spef $(HANDOFF)/desman_lmu/
+	$(foreach level,lmu_quad desman_lmu,\
+	  cp $(addprefix $(BUILD)/$(level)/views/,$(call handoff_views,$(level))) $(HANDOFF)/$(level)/ && \
+	  cp flow/constraints/$(level).func.sdc flow/constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ && \
+	  cp $(HANDOFF_CORNERS:%=$(SIGNOFF_OUT)/$(level)/parasitics/%.spef) $(HANDOFF)/$(level)/ &&) true
+
+# Read every hand-off view back once with the installed tools, after make handoff.
+# READBACK_FOLDER names another hand-off folder.
+READBACK_FOLDER ?= $(HANDOFF)
+READBACK_CASE := $(BUILD)/checks/cases/readback
+.PHONY: handoff-readback handoff-readback-case
+handoff-readback:
+	THREADS=2 tests/handoff_readback.sh $(READBACK_FOLDER) $(BUILD)/checks/readback
+
+# The partition's LEF cut off halfway, beside links to its other views, must fail.
+handoff-readback-case:
+	rm -rf $(READBACK_CASE) && mkdir -p $(READBACK_CASE)/views/lmu_quad
+	ln -s $(abspath $(wildcard $(READBACK_FOLDER)/lmu_quad/*)) $(READBACK_CASE)/views/lmu_quad/
+	rm $(READBACK_CASE)/views/lmu_quad/lmu_quad.lef
+	lines=$$(wc -l < $(READBACK_FOLDER)/lmu_quad/lmu_quad.lef); \
+	  head -n $$((lines / 2)) $(READBACK_FOLDER)/lmu_quad/lmu_quad.lef > $(READBACK_CASE)/views/lmu_quad/lmu_quad.lef
+	LEVELS=lmu_quad THREADS=2 tests/expect_failure.sh handoff-readback-case "reads failed" $(READBACK_CASE)/check.log \
+	  tests/handoff_readback.sh $(READBACK_CASE)/views $(READBACK_CASE)/work
 
 clean:
 	rm -rf $(BUILD)/*
