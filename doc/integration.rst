@@ -1,132 +1,224 @@
 desman-lmu integration notes
 ============================
 
-desman-lmu is delivered as one hard block, ``desman_lmu``, that contains four placed copies of the lane
-quad ``lmu_quad``. The chip has one instance. This page gives what you need to place it, connect it and
-time it at chip level. The port behaviour is specified in the interface description, and the block's
-floorplan, clocking and budgets in the plan.
+desman-lmu is delivered as one hard block, ``desman_lmu``, 3,083.52 x 1,848.42 um, that contains four
+placed copies of the lane quad ``lmu_quad``. The chip has one instance. These notes give the chip's view of
+the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
+the interface description, and the block's floorplan, clocking and budgets in the plan.
+
+Figures below name the run they come from. o4 is the latest complete run of both levels, q12 the partition
+that o4 rebuilt with the same figures. A figure marked *estimate* rests on an abstract view (the
+partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
+it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
+corners.
 
 Hand-off views
 --------------
 
-Every view is rebuilt from the repository and the installed tools. None is kept in the repository.
+``make handoff`` follows ``make signoff`` and copies the views of both levels into ``build/handoff/lmu_quad``
+and ``build/handoff/desman_lmu``. None is kept in the repository.
 
-==============  ===========================================================================================
-view            content
-==============  ===========================================================================================
-GDS             ``desman_lmu`` with the four ``lmu_quad`` copies merged, on IHP SG13G2
-LEF             abstract of ``desman_lmu``: outline, pins, obstructions up to Metal5, supply pins on
-                TopMetal2
-Liberty         timing model of ``desman_lmu`` at the slow (1.08 V, 125 C), typical and fast (1.32 V,
-                -40 C) corners
-netlist         Verilog of ``desman_lmu`` and ``lmu_quad``, with scan chains stitched
-SPEF            extracted parasitics of each level
-SDC             constraints of ``desman_lmu`` for the ``func`` and ``shift`` modes
-==============  ===========================================================================================
+=====================================  ================================================================
+file                                   content
+=====================================  ================================================================
+``<level>.lef``                        abstract: outline, pins, obstructions on Metal1 to TopMetal2,
+                                       supply pins (TopMetal2 at the top, TopMetal1 in the partition)
+``<level>_slow.lib``, ``_typ.lib``,    timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+``_fast.lib``                          fast (1.32 V, -40 C)
+``6_final.gds``                        layout. The top's GDS holds the partition's layout and the SRAMs
+``6_final.v``                          netlist with the scan chains stitched. The top's netlist holds
+                                       ``lmu_quad`` as a cell, so you need both levels' netlists
+``slow_1p08V_125C.spef``,              sign-off extraction at each corner (maximum, nominal and minimum
+``typ_1p20V_25C.spef``,                capacitance)
+``fast_1p32V_m40C.spef``
+``<level>.func.sdc``,                  constraints of the ``func`` and ``shift`` modes as written
+``<level>.shift.sdc``
+``6_final.sdc``                        the flow's constraints of the final layout, with every reference
+                                       written out
+=====================================  ================================================================
 
-The SRAM macros are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``. Take their views from the same kit
-release that the block was built with.
+The SRAM macros are the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``. Take their views from the kit release
+that the block was built with. The kit's fast SRAM model is characterized at -55 C, the cells' at -40 C.
 
-Rebuilding
-----------
+Note the following before you use the views:
 
-The Makefile builds every level from a clean checkout. The technology set-up (cell lists, RC table, stage
-margins) is generated from the installed kit first, under ``build/tech``.
+- The mode SDC files source ``/opt/signoff/sdc.tcl``, which is installed with the sign-off command, for the
+  mean clock arrival at the port registers (``at_mean_arrival``). Where it is not installed, use
+  ``6_final.sdc``, in which that arrival is written out as a reference pin.
+- The Verilog netlists leave out the antenna diodes (``ANTENNA_*`` and the top's ``partition_diode_*``,
+  cell ``sg13g2_antennanp``), which the flow treats as physical cells. The SPEF files still name their nets
+  and pins, so a timer warns about names that are not in the netlist (101 in the partition and 15,535 at
+  the top, o4) and drops them.
+- The Liberty models were written from the flow's own extraction with nominal capacitance at every corner,
+  while sign-off extracts the slow corner with 1.12 times and the fast corner with 0.88 times that
+  capacitance. Their arcs are estimates.
 
-=======================  =====================================================================================
-command                  what it does
-=======================  =====================================================================================
-``make tech``            generates the technology set-up
-``make lmu_quad-place``  synthesizes and places the partition, the first step of its flow
-``make signoff``         rebuilds both levels to GDS, with the hand-off views, and runs the sign-off at every
-                         level. It takes hours.
-``make model``           runs the Murphi models of the access pipeline and the register port
-=======================  =====================================================================================
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
 
-Results are written under ``build/`` (a link to a cache folder). The sign-off results of each level are in
-its own folder under ``build/signoff``.
+``make handoff-readback`` reads every view once with the installed tools and fails on a missing file, a
+tool error, a pin count that differs between LEF and Liberty, an unannotated driver, or a SPEF name outside
+the netlist that is not an antenna diode. ``make handoff-readback-case`` shows it failing on a partition
+LEF cut off halfway. The read of o4's views is recorded in the run record of the hand-off read-back.
 
-Clocks
-------
+==============  =========================================================================================
+tool            what is read
+==============  =========================================================================================
+KLayout         each GDS: its single top cell, its size and the layouts of ``lmu_quad`` and the SRAM in it
+OpenROAD        each LEF over the kit's technology LEF, with each corner's Liberty: signal and supply
+                pins of the LEF against the Liberty cell's pins
+OpenSTA         each netlist with the kit's cells and the SRAM or ``lmu_quad`` Liberty of one corner, that
+                corner's SPEF (annotation counted) and one SDC: ``func`` at slow, ``6_final.sdc`` at
+                typical, ``shift`` at fast. One ``report_checks`` and the worst slack of each port group
+==============  =========================================================================================
 
-===========  ===========  ==========================================================================
-clock        period       note
-===========  ===========  ==========================================================================
-``clk``      7.142 ns     140 MHz core clock, 40 ns in scan shift
-``reg_clk``  40 ns        25 MHz register port clock, asynchronous to ``clk``
-===========  ===========  ==========================================================================
-
-``clk`` must run at four times the frequency of ``reg_clk`` or more, and both clocks must run while either
-reset is asserted or released. The block gates its own partitions at their clock roots and idles without
-help from the chip, so you need not gate ``clk`` outside.
-
-The port budgets are referred to the mean clock arrival at the block's port registers, not to the clock
-pin. At chip level, time the block's ports against the clock at its pin plus the block's insertion delay
-from the Liberty model, and balance the chip's tree to the block's clock pin so that the lane array's
-registers see the same arrival.
-
-=====================================  =============  ======================
-ports                                  direction      budget (slow corner)
-=====================================  =============  ======================
-``cmd_*``, ``rd_ready``                in             2.9 ns input delay
-``cmd_ready``                          out            2.5 ns output delay
-``rd_valid``, ``rd_tag``, ``rd_data``  out            3.2 ns output delay
-``status_busy``, ``status_stall``      out            3.9 ns output delay
-``reg_*``                              in and out     20 ns, half the period
-=====================================  =============  ======================
-
-The block assumes an ``sg13g2_buf_4`` driver and a 10 fF load at every port. ``cmd_ready`` is the only
-output that is not driven straight from a register, and it depends on registers only.
-
-Resets
-------
-
-``rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through synchronizers
-inside the block, so you can drive them from any chip reset without timing the release. Each may be
-applied alone. ``cmd_ready`` rises three or four ``clk`` edges after ``rst_n`` rises, and the register port
-takes requests from the third or fourth ``reg_clk`` edge after ``reg_rst_n`` rises. A core reset leaves the bank
-contents undefined. The interface description gives what each reset does to transfers in progress.
-
-Hold ``scan_en`` low in functional mode. While it is high every synchronized reset inside the block is held
-inactive.
+Not read: the GDS against the LEF beyond the outline, the Liberty arcs against the netlist's own timing,
+the two netlists joined flat (the flat timing check does that), each SDC at the other corners.
 
 Pins
 ----
 
-The block's pins face the three chip-side neighbours:
+Every signal pin is 0.2 um wide and 1 um deep at the die edge. The counts and positions are read from o4's final
+top database. x runs east from the die's west edge and y north from its south edge.
 
-===========  ======================================================================  ==================
-edge         pins                                                                    layers
-===========  ======================================================================  ==================
-north        command and read return buses in lane order (lane 0 west), ``clk`` and  Metal2, Metal4
-             the command and return controls in the middle
-west         register port, ``reg_clk``, ``reg_rst_n``, ``status_busy``,             Metal3, Metal5
-             ``status_stall``, at the mouth of the channel between the west pair
-south        ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``                        Metal2, Metal4
-===========  ======================================================================  ==================
+==========  ==================================================  ==============  ============================
+edge        pins                                                layers          span
+==========  ==================================================  ==============  ============================
+north       ``cmd_addr``, ``cmd_mask``, ``cmd_wdata`` and       Metal2, Metal4  x 977.28 to 2,106.24 um,
+            ``rd_data`` of lanes 0 to 7 (lane 0 west), then     alternating     1,192 pins
+            ``cmd_valid``, ``cmd_op``, ``cmd_pattern``,
+            ``cmd_tag``, ``cmd_ready``, ``clk``, ``rd_ready``,
+            ``rd_valid``, ``rd_tag``, then lanes 8 to 15
+west        ``status_busy``, ``status_stall``, ``reg_rdata``,   Metal3, Metal5  y 911.82 to 934.92 um,
+            ``reg_ack``, ``reg_clk``, ``reg_rst_n``,            alternating     79 pins
+            ``reg_req``, ``reg_write``, ``reg_addr``,
+            ``reg_wdata``, south to north
+south       ``rst_n``, ``scan_in[16]``, ``scan_out[16]``,       Metal2, Metal4  x 992.64 to 2,090.88 um,
+            chains 0 to 7, ``scan_en``, chains 8 to 15, west    alternating     36 pins
+            to east
+east and    ``VDD`` and ``VSS`` on the TopMetal2 straps         TopMetal2       see Power
+west
+==========  ==================================================  ==============  ============================
 
-The north edge pins lie over the spine, 1,150 um wide in the middle of the die, so place the lane
-array north of it. The sequencer that reads the status outputs can be distant, which the 3.9 ns output
-delay allows for.
+``clk`` is at x 1,545.12 um on Metal4, the middle of the spine. The command and return controls lie beside
+it (x 1,530.72 to 1,552.80 um). The north pins lie over the 1,150 um spine in the middle of the die, so
+place the lane array north of it. The west pins sit at the mouth of the 25 um channel between ``u_quad0``
+and ``u_quad1``.
+
+Clocks
+------
+
+===========  ==========  ============================================================================
+clock        period      source requirement
+===========  ==========  ============================================================================
+``clk``      7.142 ns    140 MHz core clock, 40 ns in ``shift``. At least four times the frequency of
+                         ``reg_clk``
+``reg_clk``  40 ns       25 MHz register port clock, asynchronous to ``clk``
+===========  ==========  ============================================================================
+
+The block was signed off with 0.21 ns of setup and 50 ps of hold uncertainty on both clocks and 5% OCV, so
+the jitter of the chip's clock source and tree at the block's pins must stay within that uncertainty. Both
+clocks must run while either reset is asserted or released. The block gates its own partitions at their
+clock roots and idles without help from the chip, so you need not gate ``clk`` outside. Every input,
+clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
+
+The clock arrival at the block's port registers, at the slow corner (o4 sign-off), is 2.658 ns mean on
+``clk`` (1,391 registers within 0.178 ns of the mean) and 1.222 ns on ``reg_clk``. The Liberty model gives
+smaller clock tree paths (*estimate*): 1.467 to 2.260 ns on ``clk`` and 0.371 to 0.394 ns on ``reg_clk`` at
+slow. Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs,
+which count from the clock pin.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low, asserted asynchronously and released
+through synchronizers inside the block, so you can drive them from any chip reset without timing the
+release. Each may be asserted alone, at any time and for any length, while the other domain runs.
+
+- After ``rst_n`` rises, ``cmd_ready`` rises after the third rising ``clk`` edge that samples it high. Allow
+  one edge more, since the release is asynchronous. While ``rst_n`` is low, ``cmd_ready``, ``rd_valid``,
+  ``status_busy`` and ``status_stall`` are low.
+- After ``reg_rst_n`` rises, a request is taken from the third rising ``reg_clk`` edge that samples it high
+  (allow one edge more). ``reg_req`` must be low while ``reg_rst_n`` is low.
+- A core reset restores the patterns and contexts and leaves the bank contents undefined. A register
+  reset does not touch them. What each reset does to transfers in progress is given in the interface
+  description's section on resets.
+
+At power-up you can release the two resets in either order, with both clocks running. Hold ``scan_en`` low
+in functional mode. While it is high every synchronized reset inside the block is held inactive, so a reset
+applied during scan shift takes effect only once ``scan_en`` falls.
 
 Scan
 ----
 
-There are 17 chains. Chains 0 to 15 shift on ``clk``, chain 16 on ``reg_clk``, both at 40 ns with
-``scan_en`` high. Chain 4q + k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a
-segment of top registers to ``scan_out[4q + k]``. The reset synchronizers and the first stages of the crossing synchronizers are not in the
-chains.
+The block has 17 chains, shifted with ``scan_en`` high and both clocks at 40 ns (mode ``shift``). Chain 4q +
+k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segment of top registers to
+``scan_out[4q + k]``. Chain 16 is the ``reg_clk`` domain. The reset synchronizers and the first stages of
+the crossing synchronizers are not in the chains.
+
+=======  ===========  ===============================================================
+chains   clock        flops (o4)
+=======  ===========  ===============================================================
+0 to 15  ``clk``      1,025 to 1,027 each, of which 594 or 595 in the partition
+16       ``reg_clk``  75
+=======  ===========  ===============================================================
+
+A full load of the longest chain takes 1,027 shifts, 41.1 us at 40 ns. Every chain shifted through in the
+scan simulation on the final netlists of both levels (``make check-scan`` on q12 and o4).
 
 Power
 -----
 
-The block has one supply pair, VDD at 1.2 V (1.08 V at the slow corner) and VSS. The block's grid is on
-TopMetal1 and TopMetal2. Its 24 VDD and 24 VSS straps on TopMetal2, each 6 um wide, run east to west
-across the whole die, 75.6 um apart, and TopMetal2 is the kit's top metal, so you connect the chip grid to
-both ends of every strap at the east and west die edges. The static IR drop inside the block is signed off at 1.5% of the supply in
-each partition and 1.5% at the top, 3% in all. The top's figure is read with the supply fed at the strap
-ends alone, so the chip grid's own drop up to the die edges comes on top of it.
+The block has one supply pair, VDD at 1.2 V (1.08 V at the slow corner, 1.32 V at the fast) and VSS. Its
+grid enters on TopMetal2, the kit's top metal: 24 VDD and 24 VSS straps, each 6 um wide, run east to west
+across the whole die at a pitch of 75.6 um for each net (VSS centred at y 23.04 to 1,761.84 um, VDD at
+60.84 to 1,799.64 um). The LEF gives each strap as a pin over the whole width, with a 2 um landing at each
+die edge. Connect the chip grid to both ends of every strap at the east and west die edges. The top's
+static IR drop was read with the supply fed at those 96 ends alone.
 
-Between pings the block idles with its partition clocks gated. Its idle power is at most 15% of full load,
-measured on final netlists with extracted parasitics. The figures for full load and idle are in the run
-records.
+==================  ==============================  ===================================  =============
+figure              ``lmu_quad``                    ``desman_lmu``                       run
+==================  ==============================  ===================================  =============
+static IR drop      0.082% VDD (0.99 mV),           0.68% VDD (8.15 mV),                 q12, o4
+                    0.074% VSS (0.88 mV)            0.69% VSS (8.30 mV), *estimate*
+share of the 3%     1.5%                            1.5%                                 specification
+power, workload     25.17 mW (typical corner)       185.5 mW with four partitions,       q12, o4
+                                                    *estimate*
+idle power          counted with the top            11.6% of full load (23.3 of 201.1    q12, o4
+                                                    mW), final netlists of both levels
+                                                    with extracted parasitics
+==================  ==============================  ===================================  =============
+
+The top's IR drop and power take each partition as its abstract (its own drop is signed off apart, and
+its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
+rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
+leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As
+measured, the two levels together take 0.77% (9.2 mV), so a chip drop of up to 2.2% (26.8 mV) at the
+strap ends would keep the sum within 3% (*estimate*).
+
+Port budgets as timed
+---------------------
+
+The port budgets are the specification's, counted from the mean clock arrival at the block's port
+registers. Setup slack at the slow corner in mode ``func``:
+
+=====================================  ===========  ===========  ===================  =====================
+ports                                  direction    budget       sign-off (o4)        read-back (o4)
+=====================================  ===========  ===========  ===================  =====================
+``cmd_*`` into the held command        in           2.9 ns       -0.384 ns            -0.489 ns
+``rd_ready``                           in           2.9 ns       met                  +0.584 ns
+``cmd_ready``                          out          2.5 ns       +0.029 ns            -0.058 ns
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       met                  +1.599 ns
+``status_busy``, ``status_stall``      out          3.9 ns       met                  +0.767 ns
+``reg_*``                              in           20 ns        +14.852 ns           +14.799 ns
+``reg_ack``, ``reg_rdata``             out          20 ns        met                  +17.276 ns
+``rst_n``                              in           7.142 ns     +0.336 ns            +0.298 ns
+=====================================  ===========  ===========  ===================  =====================
+
+The sign-off column gives the worst path that sign-off reports for the group, or "met" where its worst
+output or input path lies in another group with more slack than zero. ``cmd_*`` misses its budget, from
+``cmd_pattern[2]`` through the pattern table into ``h_bank[17]``, and this is one of the top's open setup
+misses. The read-back column is OpenSTA on o4's hand-off views. It reads 0.04 to 0.11 ns below sign-off on
+the same layout (and -0.54 ns against -0.416 ns at the top's worst path), and the cause of that difference
+was not investigated. Hold at the fast corner passes at both levels (+0.097 ns in the partition, q12, and
++0.073 ns at the top, o4).
