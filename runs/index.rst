@@ -110,4 +110,5 @@ Records:
 - `desman_lmu, late clock, second setup pass <desman_lmu_t27.rst>`_ (t27, t28, o1: make signoff from a clean checkout)
 - `desman_lmu, register port beside the north band, tree spread <desman_lmu_o4.rst>`_ (w1, w2, v, o4: make signoff from a clean checkout)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
+- `Hand-off views of o4, read back <handoff_o4.rst>`_ (partition SPEF added to ``make handoff``)
 - `Murphi models <model.rst>`_

@@ -26,7 +26,13 @@ if {![link_design $level]} { stop "6_final.v does not link as $level" }
 puts [format "readback: 6_final.v: %d instances, %d nets, %d ports" [llength [get_cells -hierarchical *]] \
     [llength [get_nets -hierarchical *]] [llength [get_ports *]]]
 
-# Read the constraints, with the clocks propagated as on the final layout
+# Annotate the extraction and count what it covers
+set spef $::env(READ_SPEF)
+read_spef $folder/$spef
+puts "readback: $spef: [llength [get_nets -hierarchical *]] nets in the netlist"
+report_parasitic_annotation
+
+# Read the constraints after the extraction, since their port delays refer to the mean clock arrival
 set ::clock_tree_built 1
 set sdc $::env(READ_SDC)
 read_sdc $folder/$sdc
@@ -35,13 +41,37 @@ set clocks [lmap clock [all_clocks] {get_full_name $clock}]
 if {![llength $clocks]} { stop "$sdc defines no clock" }
 puts "readback: $sdc: clocks $clocks"
 
-# Annotate the extraction and count what it covers
-set spef $::env(READ_SPEF)
-read_spef $folder/$spef
-puts "readback: $spef: [llength [get_nets -hierarchical *]] nets in the netlist"
-report_parasitic_annotation
-
 # Time once
 report_checks -path_delay min_max -format end -group_path_count 1
 report_worst_slack -max
 report_worst_slack -min
+
+# Report the worst slack of each port group
+proc worst_slack {direction ports delay} {
+    set worst ""
+    foreach end [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [$end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { return "none" }
+    return "[sta::format_time $worst 3] ns"
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach direction {from to} ports [list [all_inputs] [all_outputs]] {
+    set groups [dict create]
+    foreach port $ports {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        regexp {^[a-z]+} $name prefix
+        dict lappend groups $prefix $port
+    }
+    foreach prefix [lsort [dict keys $groups]] {
+        set members [dict get $groups $prefix]
+        puts [format "readback: ports %s_ %s: %d bits, setup slack %s, hold slack %s" $prefix \
+            [expr {$direction eq "from" ? "in" : "out"}] [llength $members] \
+            [worst_slack $direction $members max] [worst_slack $direction $members min]]
+    }
+}
