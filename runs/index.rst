@@ -95,6 +95,8 @@ the design repair and the second setup repair, t13 with a hold margin of 0.12 ns
 in the design repair and no second setup repair. t1 to t8 used flow settings between the
 commits named; the scripts of each run are described in its record.
 
+The closure history behind the README's status is in `desman-lmu closure history <history.rst>`_.
+
 Records:
 
 - `lmu_quad, first placements <lmu_quad_placement.rst>`_ (q1 to q5)

@@ -1,0 +1,79 @@
+desman-lmu closure history
+==========================
+
+This page keeps the history behind the README's status: how the top's floorplan came to be, the runs that
+set the best figures so far, and what was tried on the open misses. The table of runs and the record of
+each run are in the run index.
+
+Floorplan and RTL
+-----------------
+
+The RTL of both levels is frozen at commit 003b8f2. The spine was widened from 850 to 1,150 um after run
+t16, with the RTL unchanged (see the plan's floorplan and the design review).
+
+The top as routed in run o4 (3,083.52 x 1,848.42 um) holds the four partitions with the west pair mirrored
+and the 1,150 um spine between them, command and read pins on the north edge and the register port's wires
+in the west channel. The command port, pattern table and scheduler were placed in a band along the north
+edge, the forward stages and return port below it, and the register port in a column at the spine's west
+edge beside that band.
+
+Best top so far
+---------------
+
+The best top so far is still t26 (-0.139 ns, 6 endpoints, ``cmd_ready`` -0.173 ns), on the earlier
+floorplan with the register port at mid-height, which main no longer builds. That flow also added the
+register port's cells to their group in the order of their memory addresses. The order repeated in the
+earlier rebuilds of t21's placement, but two runs of the new floorplan from different folders diverged, and
+the flow now keeps the database's order. Main's floorplan puts the register port beside the north band. Its
+placement, tree and global route read better than t21's at every stage (global route +0.037 ns against
+-0.117 ns), and the routed ECO then loses the margin on the select trees (see the run record of w1, w2, v
+and o4).
+
+Size
+----
+
+``REQ_DEPTH`` is 6, the depth of the range 2 to 6 that comes nearest 14,000 cells per partition. Every
+depth synthesizes below it (5,067 cells at 2 and 6,378 at 6 in a first generic mapping, 9,374 mapped to
+SG13G2 at 6). After scan, ties, clock tree and hold repair the routed partition has 14,189 cells. The top is
+far over its plan: 22,466 cells after generic synthesis (the pattern table alone 6,087 and the return port
+7,728), 35,893 mapped and 52,554 after repair, clock tree, hold cells, diodes and the routed ECO (o4). The
+design therefore misses the planned split of 16,000 and 4 x 14,000 and is larger than 72,000 in all.
+
+Open misses in detail
+---------------------
+
+- ``desman_lmu`` setup: -0.416 ns at sign-off (o4), 33 of 14,964 endpoints, TNS -3.76 ns. The worst runs
+  from ``access_addr[0]`` into ``read_hold[15]``. The register's root buffer drives 1,024 fF (by the routed
+  ECO's extraction) to the first level of its select tree, whose groups spread from the partitions' pins to
+  the pattern table. The others are mostly ``cmd_pattern`` through strength-1 gates of the table into
+  ``h_bank``. The routed ECO's estimate after its repair (-0.117 ns) does not predict its routed result
+  (-0.523 ns by its own extraction). On w2's placement the same ECO read -0.187 ns. A second,
+  resizing-only ECO round (run v on o4's route, with the flow change of adf1e42) signed off worse
+  (-0.466 ns, TNS -4.51 ns) and was reverted.
+- Own checks on q12 and o4: flat timing (setup -0.542 ns, TNS -23.5 ns, at worst ``access_addr[0]`` into
+  ``read_hold[15]``), correlation at both levels (17 and 336 of 500 paths outside 5%), the margin endpoints
+  at the top (6) and the partition's final utilization (55.07%) fail their targets. Flat hold now passes
+  (+0.022 ns, against -0.014 ns in t26).
+- The select trees of the routed ECO (``fanout_tree.tcl``) bound each group's span, but every first-level
+  group still hangs on one root net, and the root buffers of far registers drive up to 1 pF. The cut that
+  separates wide groups minimizes the two halves' spans and can, by reasoning, peel off a single far leaf.
+  A stopped trial of binary splits built 508 buffers for 358 loads (see the run record of o4).
+- Tried and not kept, on the earlier floorplan: a late clock for ``read_hold`` (-0.544 ns in t27) and a
+  second setup pass with pin swaps and buffer removal (-0.456 ns in o1).
+- The north pin field spans the whole spine (design review row 18). Squeezed to 830 um in t19, it left
+  cluster registers without a legal site after the placement repair.
+- The legalizer found no site inside the fences at the first legalization of t21 (DPL-0017 in the lower
+  band at 48%), and in t19 and t20 after the placement repair, so the fences were then released early. With
+  the register port beside the north band (w1, o4) the fences held through the first legalization. The
+  release stays in the flow for the case.
+
+The complete run o4
+-------------------
+
+``make signoff`` ran as one command from a clean checkout at 63e3b79 (run o4). The partition signed off
+(SIGNOFF PASS, q12's figures), the top signed off OPEN, and the own checks ran to their end with the
+failures above, so ``make signoff`` returned 2, as it does while any of them fails. It took 2 h 6 min to
+the end of both sign-off runs and 2 h 19 min to the end of the own checks, beside other runs. ``make
+handoff`` then wrote the views, without the partition's sign-off SPEF, which the target now copies (see the
+record of the hand-off read-back). The commits after 63e3b79 up to c8d784b change none of the
+flow's files, the RTL or the Makefile.
