@@ -98,8 +98,10 @@ Hold cells (``hold_cells.txt``): ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_
 ``sg13g2_dlygate4sd3_1``. Because they are on the exclusion list, synthesis and setup repair never use them.
 The hold repair after the clock tree (``cts_repair.tcl`` of each level) and in the top's routed ECO
 (``eco.tcl``) lifts the exclusion from the delay cells and excludes the buffers for the duration of the
-repair, so hold is fixed with delay cells alone. These hooks select the cells by the name
-``sg13g2_dlygate4sd*``, which matches the same three cells.
+repair, so hold is fixed there with delay cells alone. These hooks select the cells by the name
+``sg13g2_dlygate4sd*``, which matches the same three cells. The flow's own repair at global routing can
+only buffer, so it keeps a hold margin of 0.05 ns, below the 0.12 ns (partition) and 0.08 ns (top) of the
+repair after the tree, and seldom acts on hold.
 
 Layer and via RC table
 ----------------------
