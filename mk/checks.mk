@@ -50,25 +50,36 @@ check-flat-timing-case:
 	  tests/expect_failure.sh flat-timing-case "drivers without parasitics" $(FLAT_CASE)/check.log \
 	  tests/flat_timing.sh final $(FLAT_CASE)/work
 
-# partition utilization and top channels; the partition's target and tolerance are the flow's
+# partition utilization at the floorplan and top channels; the partition's target, tolerance and growth
+# allowance are the flow's
 SIZES_UTILIZATION := $(shell sed -n 's/^export LMU_UTILIZATION *= *//p' flow/lmu_quad/config.mk)
 SIZES_TOLERANCE := $(shell sed -n 's/^export LMU_UTILIZATION_TOLERANCE *= *//p' flow/lmu_quad/config.mk)
+SIZES_GROWTH := $(shell sed -n 's/^set growth *//p' flow/lmu_quad/floorplan.tcl)
 CHANNEL_LIMIT_UM := 25
-SIZES = env SIZES_UTILIZATION=$(SIZES_UTILIZATION) SIZES_TOLERANCE=$(SIZES_TOLERANCE) SIZES_CHANNEL=$(CHANNEL_LIMIT_UM) \
+SIZES = env SIZES_UTILIZATION=$(SIZES_UTILIZATION) SIZES_TOLERANCE=$(SIZES_TOLERANCE) SIZES_GROWTH=$(SIZES_GROWTH) \
+	SIZES_CHANNEL=$(CHANNEL_LIMIT_UM) SIZES_SYNTH_ODB=$(QUAD_BASE)/1_synth.odb SIZES_FLOORPLAN_ODB=$(QUAD_BASE)/2_floorplan.odb \
 	openroad -no_init -exit -threads 1
+SIZES_PLACED = SIZES_QUAD_ODB=$(BUILD)/lmu_quad/placed.odb SIZES_QUAD_STAGE=placed SIZES_TOP_ODB=$(BUILD)/desman_lmu/placed.odb
 .PHONY: check-floorplan-sizes check-floorplan-sizes-dry check-floorplan-sizes-case
 check-floorplan-sizes:
-	SIZES_QUAD_ODB=$(QUAD_BASE)/6_final.odb SIZES_TOP_ODB=$(TOP_BASE)/6_final.odb SIZES_NOTE= \
+	SIZES_QUAD_ODB=$(QUAD_BASE)/6_final.odb SIZES_QUAD_STAGE=routed SIZES_TOP_ODB=$(TOP_BASE)/6_final.odb SIZES_NOTE= \
 	  $(SIZES) tests/floorplan_sizes.tcl
 
 check-floorplan-sizes-dry:
-	SIZES_QUAD_ODB=$(BUILD)/lmu_quad/placed.odb SIZES_TOP_ODB=$(BUILD)/desman_lmu/placed.odb \
-	  SIZES_NOTE="dry run on the placed databases, not the final ones" $(SIZES) tests/floorplan_sizes.tcl
+	$(SIZES_PLACED) SIZES_NOTE="dry run on the placed databases, not the final ones" $(SIZES) tests/floorplan_sizes.tcl
 
+# A channel widened by 10 um, a synthesized netlist grown by 2,000 buffers and a missing routed database
+# must each fail.
 check-floorplan-sizes-case:
-	SIZES_QUAD_ODB=$(BUILD)/lmu_quad/placed.odb SIZES_TOP_ODB=$(BUILD)/desman_lmu/placed.odb SIZES_NOTE= \
-	  SIZES_TOP_EDIT=tests/cases/sizes_channel.tcl tests/expect_failure.sh floorplan-sizes-case \
-	  "u_quad3 north gap to the u_quad2" $(CHECKS)/cases/floorplan_sizes.log $(SIZES) tests/floorplan_sizes.tcl
+	$(SIZES_PLACED) SIZES_NOTE= SIZES_TOP_EDIT=tests/cases/sizes_channel.tcl \
+	  tests/expect_failure.sh floorplan-sizes-channel "u_quad3 north gap to the u_quad2" \
+	  $(CHECKS)/cases/floorplan_sizes_channel.log $(SIZES) tests/floorplan_sizes.tcl
+	$(SIZES_PLACED) SIZES_NOTE= SIZES_SYNTH_EDIT=tests/cases/sizes_grown_netlist.tcl \
+	  tests/expect_failure.sh floorplan-sizes-growth "floorplan utilization" \
+	  $(CHECKS)/cases/floorplan_sizes_growth.log $(SIZES) tests/floorplan_sizes.tcl
+	$(SIZES_PLACED) SIZES_QUAD_ODB=$(CHECKS)/cases/missing.odb SIZES_NOTE= \
+	  tests/expect_failure.sh floorplan-sizes-missing "missing" \
+	  $(CHECKS)/cases/floorplan_sizes_missing.log $(SIZES) tests/floorplan_sizes.tcl
 
 # placement-estimated against extracted delay of the 500 worst setup paths of each level
 CORRELATION_LEVELS ?= lmu_quad desman_lmu
