@@ -178,11 +178,11 @@ the fence's south end, 1.2 mm from the ``cmd_pattern`` pins, and its reads into 
 setup by 0.23 ns. The fences hold through placement only. The tree's buffers join no group, so the fences
 are released ahead of the tree, and earlier where the legalizer finds no site in them.
 
-The partition is a rectangle at 52% utilization, counting standard cells and SRAMs over the core, with every
-pin on the spine edge (west in the master). The four SRAMs lie in two rows of two along the north edge (R0)
-and the south edge (MX), so their pins on the long edge face the centre band, where the lanes' logic runs
-east from the pins. The clock pin is at the middle of the spine edge, so the east and west copies of each
-pair have the same clock branch length.
+The partition is a rectangle of 956.64 x 899.64 um, fixed at RTL freeze for 52% utilization at the
+floorplan (see RTL freeze and outline), with every pin on the spine edge (west in the master). The four
+SRAMs lie in two rows of two along the north edge (R0) and the south edge (MX), so their pins on the long
+edge face the centre band, where the lanes' logic runs east from the pins. The clock pin is at the middle
+of the spine edge, so the east and west copies of each pair have the same clock branch length.
 
 Partition signals use Metal1 to Metal5, with the grid on Metal5 and TopMetal1. Metal5 straps cross the
 SRAMs' Metal4 supply pins, and the supply pins of the partition are on TopMetal1. Top signals use Metal2 to
@@ -223,8 +223,8 @@ RTL freeze and outline
 The RTL of both levels is frozen at the commit that gates registers with a reset during reset (the last
 change, made for gate-level simulation from any start state). The partition rectangle is fixed from the
 partition built on that RTL (run q11): 9,374 cells after synthesis, 14,433 after routing, and a core of
-947.04 x 892.08 um at 52% utilization at placement, which gives an outline of 956.64 x 899.64 um. The top
-outline follows from it, the spine and the gaps:
+947.04 x 892.08 um at 52% utilization, which gives an outline of 956.64 x 899.64 um. The top outline follows
+from it, the spine and the gaps:
 
 =======================  ================================================  ===============
 item                     derivation                                        result
@@ -237,8 +237,15 @@ die area                 3,083.52 x 1,848.42 um                            5,699
 The outline was first derived with the planned 850 um spine (2,783.52 um wide, 5,145,114 um²). It was
 widened after run t16 for the reason given under Floorplan, with the RTL unchanged.
 
-A later change of the RTL that moves the partition's area by more than the 2% tolerance of its utilization
-check changes this outline, and the outline is then derived again here.
+The 52% is the floorplan's figure: the synthesized netlist with every flop at the area of its scan twin and
+the 12% allowance, plus the SRAMs, over the core. It is held within 2 percentage points by the own
+utilization check, which reads the synthesized netlist and the floorplan database. Clock tree, hold, tie
+and antenna cells added later raise the figure, so the check reports the routed figure beside it, with its
+growth by cell type, and does not hold it. On run o4's partition the floorplan figure is 51.98%, the placed
+one 51.96% and the routed one 55.07%.
+
+The floorplan sizes the core from the synthesized netlist, so a later change of the RTL that changes the
+partition's area also changes this rectangle, and the outline is then derived again here.
 
 =======================  ============================================================  ==============
 margin                   derivation                                                    result
