@@ -178,6 +178,29 @@ the fence's south end, 1.2 mm from the ``cmd_pattern`` pins, and its reads into 
 setup by 0.23 ns. The fences hold through placement only. The tree's buffers join no group, so the fences
 are released ahead of the tree, and earlier where the legalizer finds no site in them.
 
+Below the fences, the south 310 um of the spine (up to y 321 um from the die's south edge) holds no top
+logic. In run o4 the cells there are antenna diodes and the buffers of the south-edge scan and reset pins,
+608 um² in all. The partition pins that face this band are the ``req_`` pins of the last lane of each
+south partition (lanes 7 and 15) and the ``ret_`` pins of that lane and part of the lane before it, 98
+pins a partition. The top logic on them also serves the north partitions or the north edge. The forward
+stage of stride 4 drives the lane buses among the ``req_`` pins of all four partitions (172 pins each)
+from one band between the north and south pin spans, and each of its outputs selects between a lane of a
+north and a lane of a south partition. The return port receives the ``ret_`` pins of all four partitions,
+joins them in its stages of stride 4 and 8, and drives the 512 ``rd_data`` pins on the north edge. The
+register port's ``cfg_write``, ``cfg_lane``, ``cfg_thread`` and ``cfg_wdata`` registers are shared by the
+four partitions. A unit placed further south therefore lengthens its nets to the north and takes none of
+them out of the north band, which 2,638 nets cross at y 1,300 um. The control pins of the south partitions
+(``clk``, ``rst_n``, ``ctl_clk_en``, ``ctl_hold`` and the ``cfg_`` pins) lie at y 428 to 510 um, above the
+band. The table gives o4's routed top.
+
+=================  ===============  =========================  ===============  =========================
+partitions         ``req_`` pins    ``u_forward_low`` cells    ``ret_`` pins    ``u_return_port`` cells
+                                    on them                                     on them
+=================  ===============  =========================  ===============  =========================
+north (0 and 2)    1,137-1,690 um   970-1,068 um               1,082-1,617 um   516-913 um
+south (1 and 3)    213-765 um       917-1,011 um               157-693 um       486-879 um
+=================  ===============  =========================  ===============  =========================
+
 The partition is a rectangle of 956.64 x 899.64 um, fixed at RTL freeze for 52% utilization at the
 floorplan (see RTL freeze and outline), with every pin on the spine edge (west in the master). The four
 SRAMs lie in two rows of two along the north edge (R0) and the south edge (MX), so their pins on the long
