@@ -297,7 +297,7 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The unit lowers ``reg_ack``. You may raise the next request in the cycle after ``reg_ack`` is seen low.
 
 The request crosses into ``clk`` through a two-stage synchronizer, and the acknowledge crosses back the same
-way. A pattern or identification access is done in the ``clk`` cycle after the core starts it. A context
+way. A pattern or identification access is done in the second ``clk`` cycle after the core starts it. A context
 access is done in the addressed quad over its registered configuration bus and takes about five ``clk``
 cycles. With ``clk`` at 140 MHz and ``reg_clk`` at 25 MHz, ``reg_ack`` is high by the sixth rising edge of
 ``reg_clk`` after the edge that samples ``reg_req`` high, and low by the fourth edge after the edge that

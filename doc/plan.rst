@@ -111,8 +111,14 @@ Register port and reset domains
 The register port runs a four-phase handshake in the ``reg_clk`` domain. The request level crosses into
 ``clk`` through a two-stage synchronizer, the core-side engine performs the access, and an acknowledge level
 crosses back. Address, write data and read data stay in holding registers without reset while their level is
-up, so they cross as qualified data. The engine copies the request into ``clk`` registers when it starts, and
-a pattern access is done in the following cycle. A context access goes over the registered ``cfg_`` bus of the
+up, so they cross as qualified data. The engine copies the request into ``clk`` registers when it starts. A pattern access takes the two
+following cycles: the table writes its word, or loads the word into its own read register, in the first, and
+the engine takes the answer in the second. The read register keeps the table's 64:1 word select beside the
+table, and the ``cfg_`` fields have their own register, loaded with ``cfg_valid``. Run o4 timed the register
+read through one path from the captured address, across the table to the read holding register, whose first
+buffer drove about 1 pF to a select tree that reached from the partitions' ``cfg_`` pins to the table (setup
+-0.416 ns). The register port has no latency requirement at the core clock, so the extra cycle costs nothing
+that the specification states. A context access goes over the registered ``cfg_`` bus of the
 addressed quad. The top loads ``cfg_valid`` at edge a, the quad captures it at a + 1 and answers at a + 2, and
 the top captures the answer at a + 3. The engine keeps that quad's clock enabled from a until the answer is
 back. A context write first waits until H is free once, so that a command accepted before the request uses the

@@ -61,6 +61,7 @@ module desman_lmu (
 
   // pattern table
   logic             pattern_write;
+  logic             pattern_read;
   logic [5:0]       pattern_index;
   logic [31:0]      pattern_wdata;
   logic [31:0]      pattern_rdata;
@@ -71,6 +72,7 @@ module desman_lmu (
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .write        (pattern_write),
+    .read         (pattern_read),
     .word_index   (pattern_index),
     .write_data   (pattern_wdata),
     .read_data    (pattern_rdata),
@@ -233,6 +235,7 @@ module desman_lmu (
     .status_busy     (status_busy),
     .status_stall    (status_stall),
     .pattern_write   (pattern_write),
+    .pattern_read    (pattern_read),
     .pattern_index   (pattern_index),
     .pattern_wdata   (pattern_wdata),
     .pattern_rdata   (pattern_rdata),

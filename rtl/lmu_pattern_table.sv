@@ -7,6 +7,7 @@ module lmu_pattern_table (
 
   // register port
   input  logic             write,
+  input  logic             read,
   input  logic [5:0]       word_index,
   input  logic [31:0]      write_data,
   output logic [31:0]      read_data,
@@ -46,6 +47,20 @@ module lmu_pattern_table (
   end
 
   assign pattern_bank = {word[{pattern, 1'b1}], word[{pattern, 1'b0}]};
-  assign read_data = word[word_index];
+
+  // The register read has its own output register, so the word select stays beside the table and the
+  // access takes one more clk cycle.
+  logic read_clk;
+
+  lmu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= word[word_index];
+  end
 
 endmodule

@@ -21,6 +21,7 @@ module lmu_reg_port (
 
   // pattern table
   output logic             pattern_write,
+  output logic             pattern_read,
   output logic [5:0]       pattern_index,
   output logic [31:0]      pattern_wdata,
   input  logic [31:0]      pattern_rdata,
@@ -131,6 +132,7 @@ module lmu_reg_port (
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
+    READ,
     WAIT
   } engine_t;
 
@@ -199,11 +201,16 @@ module lmu_reg_port (
         end
       end
       ACCESS: begin
-        if (!is_context | !reg_side_ready) begin
+        if (!is_context) begin
+          state_next = READ;
+        end else if (!reg_side_ready) begin
           state_next = IDLE;
         end else if (send) begin
           state_next = WAIT;
         end
+      end
+      READ: begin
+        state_next = IDLE;
       end
       default: begin
         if (cfg_returned) begin
@@ -232,13 +239,29 @@ module lmu_reg_port (
     end
   end
 
-  // drive the context access from the captured request and capture its answer
-  logic [15:0] returned_data;
+  // The context fields get their own register, loaded with cfg_valid, so that the captured address
+  // drives only the table's word select and not the wires to all four quads.
+  logic cfg_load;
+  logic cfg_clk;
 
-  assign cfg_write = access_write;
-  assign cfg_lane = access_addr[4:3];
-  assign cfg_thread = access_addr[2:0];
-  assign cfg_wdata = access_wdata[15:0];
+  assign cfg_load = (state == ACCESS) & (state_next == WAIT);
+
+  lmu_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_load),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_write <= access_write;
+    cfg_lane <= access_addr[4:3];
+    cfg_thread <= access_addr[2:0];
+    cfg_wdata <= access_wdata[15:0];
+  end
+
+  // capture the context answer
+  logic [15:0] returned_data;
 
   always_comb begin
     returned_data = '0;
@@ -251,12 +274,14 @@ module lmu_reg_port (
     cfg_return_data <= returned_data;
   end
 
-  // pattern and information accesses take the one cycle after the capture
+  // Pattern and information accesses take the two cycles after the capture. The table writes or
+  // registers its word in the first and the answer is taken in the second.
   assign pattern_write = (state == ACCESS) & is_pattern & access_write;
+  assign pattern_read = (state == ACCESS) & is_pattern & !access_write;
   assign pattern_index = access_addr[5:0];
   assign pattern_wdata = access_wdata;
 
-  assign finish = reg_side_ready & !abandon & (((state == ACCESS) & !is_context) | ((state == WAIT) & cfg_returned));
+  assign finish = reg_side_ready & !abandon & ((state == READ) | ((state == WAIT) & cfg_returned));
 
   // The acknowledge level belongs to the register side's reset domain, so a core reset leaves it.
   always_ff @(posedge clk) begin

@@ -48,6 +48,7 @@ TOP_MODULES := lmu_pkg desman_lmu lmu_cmd_port lmu_scheduler lmu_pattern_table l
                lmu_return_port lmu_reg_port lmu_reset_sync lmu_sync lmu_clock_gate
 export VERILOG_FILES := $(foreach module,$(TOP_MODULES),$(TOP_ROOT)/rtl/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(TOP_HOOKS)/synth_keep.tcl
 export SYNTH_HIERARCHICAL = 1
 export SDC_FILE = $(TOP_ROOT)/flow/constraints/desman_lmu.func.sdc
 TOP_PERIOD_NS := 7.142
@@ -116,7 +117,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/chains.tcl
+# Reset registers beside the partitions' pins, then scan stitching
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_HOOKS)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_legalize.tcl
 # Repair timing on the legal placement and legalize again: repaired ahead of

@@ -24,7 +24,7 @@ proc cell_area {inst} {
   return [expr {double([$master getWidth]) * [$master getHeight]}]
 }
 
-# collect the register port, reset and status cells for the west region
+# collect the register port, reset synchronizer and status cells for the west region
 set west {}
 foreach inst [$block getInsts] {
   set unit [lindex [split [$inst getName] /] 0]
@@ -34,11 +34,6 @@ foreach inst [$block getInsts] {
 }
 foreach port {status_busy status_stall} {
   lappend west [net_driver [[$block findBTerm $port] getNet]]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lmu_quad"} {
-    lappend west [net_driver [[$inst findITerm rst_n] getNet]]
-  }
 }
 # Drop empty and repeated entries, keeping the database's order: sorted
 # as handles (lsort -unique), the cells joined the group in the order of

@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(TOP_HOOKS)/reset_registers.tcl
+source $::env(TOP_HOOKS)/chains.tcl
