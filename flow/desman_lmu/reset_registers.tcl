@@ -36,6 +36,10 @@ foreach inst [$block getInsts] {
   } else {
     set x [expr {$pin_x - $offset - $width}]
   }
+  # Take it out of any fence that it joined with its neighbours.
+  if {[$driver getGroup] ne "NULL"} {
+    [$driver getGroup] removeInst $driver
+  }
   $driver setLocation $x $pin_y
   puts "reset_registers: [$driver getName] at [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}] um, beside [$inst getName]/rst_n"
   incr moved
