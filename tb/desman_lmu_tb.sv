@@ -1357,10 +1357,11 @@ module desman_lmu_tb;
   endtask
 
   // one register access with rst_n falling in a chosen phase
-  // The request reaches the core side at the reg_clk edge after it rises, E. A context access then
-  // takes two synchronizer edges and about five cycles, so it cannot be done before E + 6 clk periods,
-  // and a reset up to E + 4.5 periods finds it waiting or in progress. A pattern access can be done at
-  // E + 2 periods, so its reset comes at E + 1.
+  // The request reaches the core side at the reg_clk edge after it rises, E. The core starts the access
+  // at the third clk edge after E, once the request has passed the two synchronizer stages. A context
+  // access then takes about five cycles, so it cannot be done before E + 6 clk periods, and a reset up to
+  // E + 4.5 periods finds it waiting or in progress. A pattern access takes the two cycles after its
+  // start, so in phases 3 and 4 its reset falls in the middle of the first and of the second of them.
   task automatic register_phase_case(int phase, bit write, bit pattern_access);
     logic [7:0]  address;
     logic [31:0] value;
@@ -1401,14 +1402,17 @@ module desman_lmu_tb;
           3: delay = 3.0 * period_ns;
           default: delay = 4.5 * period_ns;
         endcase
-        if (pattern_access && phase > 2)
-          delay = 1.0 * period_ns;
-        delay = delay + 0.8 * reg_period_ns;
         fork
           reg_request(write, address, value, result);
           begin
             @(reg_drive);
-            #(delay);
+            #(0.8 * reg_period_ns);
+            if (pattern_access && phase > 2) begin
+              repeat (phase) @(posedge clk);
+              #(0.5 * period_ns);
+            end else begin
+              #(delay);
+            end
             rst_n = 1'b0;
             wait_cycles($urandom_range(4, 1));
             @(core_drive);
@@ -1501,8 +1505,8 @@ module desman_lmu_tb;
     for (int phase = 0; phase < 7; phase++) begin
       register_phase_case(phase, 1'b1, 1'b0);
       register_phase_case(phase, 1'b0, 1'b0);
-      if (phase == 0 || phase == 1 || phase == 5)
-        register_phase_case(phase, 1'b1, 1'b1);
+      register_phase_case(phase, 1'b1, 1'b1);
+      register_phase_case(phase, 1'b0, 1'b1);
       $display("reset_core: register phase %0d done, %0d register reads checked", phase, reg_checked);
     end
 
