@@ -7,7 +7,7 @@ const
 type
   id_t : 0..IDS - 1;
   master_t : enum { MASTER_IDLE, MASTER_WAIT, MASTER_DROP };
-  engine_t : enum { ENGINE_IDLE, ENGINE_ACCESS, ENGINE_WAIT };
+  engine_t : enum { ENGINE_IDLE, ENGINE_ACCESS, ENGINE_READ, ENGINE_WAIT };
 
 var
   -- register master, in the register reset domain
@@ -178,9 +178,18 @@ begin
   engine_context := hold_context;
 end;
 
--- pattern and identification accesses finish in the cycle after the capture
-rule "engine performs a pattern access"
+-- pattern and identification accesses take the two cycles after the capture
+rule "engine reads the pattern table"
   engine = ENGINE_ACCESS & running & !engine_context
+==>
+begin
+  engine := ENGINE_READ;
+end;
+
+-- The table is written in the first cycle, but a core reset in the second restores it, so the
+-- access counts as performed when the engine takes the answer.
+rule "engine performs a pattern access"
+  engine = ENGINE_READ & running
 ==>
 begin
   perform(engine_id);
