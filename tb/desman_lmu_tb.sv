@@ -1357,17 +1357,18 @@ module desman_lmu_tb;
   endtask
 
   // one register access with rst_n falling in a chosen phase
-  // The request reaches the core side at the reg_clk edge after it rises, E. The core starts the access
-  // at the third clk edge after E, once the request has passed the two synchronizer stages. A context
-  // access then takes about five cycles, so it cannot be done before E + 6 clk periods, and a reset up to
-  // E + 4.5 periods finds it waiting or in progress. A pattern access takes the two cycles after its
-  // start, so in phases 3 and 4 its reset falls in the middle of the first and of the second of them.
+  // The request reaches the core side at the reg_clk edge after it rises, E, and the core starts the
+  // access at the third clk edge after E, once the request has passed the two synchronizer stages.
+  // Phases 1 and 2 reset the core before the start. Phase 3 resets it in the middle of the cycle after
+  // the start. Phase 4 resets it in the middle of the second cycle of a pattern access, or of the cycle
+  // in which the quad answers a context access, two cycles after the engine sends it.
   task automatic register_phase_case(int phase, bit write, bit pattern_access);
     logic [7:0]  address;
     logic [31:0] value;
     reg_result_t result;
     logic [31:0] expected;
     real         delay;
+    int          edges;
 
     if (pattern_access)
       address = 8'(8'h80 + 2 * $urandom_range(1, 31) + $urandom_range(1));
@@ -1394,25 +1395,25 @@ module desman_lmu_tb;
           end
         join
       end
-      // reset a fixed time after the core side sees the request
+      // reset before the start, or in a chosen cycle of the access
       1, 2, 3, 4: begin
         case (phase)
           1: delay = 0.3 * period_ns;
           2: delay = 1.5 * period_ns;
-          3: delay = 3.0 * period_ns;
-          default: delay = 4.5 * period_ns;
+          default: delay = 0.5 * period_ns;
+        endcase
+        case (phase)
+          3: edges = 3;
+          4: edges = pattern_access ? 4 : 6;
+          default: edges = 0;
         endcase
         fork
           reg_request(write, address, value, result);
           begin
             @(reg_drive);
             #(0.8 * reg_period_ns);
-            if (pattern_access && phase > 2) begin
-              repeat (phase) @(posedge clk);
-              #(0.5 * period_ns);
-            end else begin
-              #(delay);
-            end
+            repeat (edges) @(posedge clk);
+            #(delay);
             rst_n = 1'b0;
             wait_cycles($urandom_range(4, 1));
             @(core_drive);
