@@ -24,7 +24,17 @@ set libs [dict create \
 if {![dict exists $libs $corner]} {
     verdict [list "unknown corner $corner"]
 }
+# Name each file's revision, since the kit's and the flow platform's copies differ in delay and pin
+# capacitance and sign-off reads the platform's.
 foreach lib [dict get $libs $corner] {
+    set channel [open $lib]
+    set head [read $channel 4000]
+    close $channel
+    if {[regexp {revision : "\$Revision: ([^ $"]+)} $head -> revision]} {
+        puts "flat: liberty $lib (revision $revision)"
+    } else {
+        puts "flat: liberty $lib"
+    }
     read_liberty $lib
 }
 
@@ -65,6 +75,11 @@ read_sdc $::env(FLAT_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# Time with sign-off's analysis settings
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # Report unannotated nets
 source tests/annotation.tcl
