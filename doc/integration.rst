@@ -31,7 +31,9 @@ Rebuilding
 ----------
 
 The Makefile builds every level from a clean checkout. The technology set-up (cell lists, RC table, stage
-margins) is generated from the installed kit first, under ``build/tech``.
+margins) is generated from the installed kit first, one for each level under ``build/tech/lmu_quad`` and
+``build/tech/desman_lmu``. Each level has its own RC and margin tables, because the top's long bus wires
+extract with more capacitance per micron than the partition's (0.221 against 0.186 fF/um on o4).
 
 =======================  =====================================================================================
 command                  what it does

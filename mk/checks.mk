@@ -87,7 +87,7 @@ check-correlation-dry:
 check-correlation-case:
 	rm -rf $(CORRELATION_CASE) && mkdir -p $(CORRELATION_CASE)/same/parasitics $(CORRELATION_CASE)/heavy/parasitics
 	cp $(BUILD)/lmu_quad/placed.odb $(CORRELATION_CASE)/placed.odb
-	VIEW_ODB=$(CORRELATION_CASE)/placed.odb VIEW_RC=$(BUILD)/tech/setRC.tcl VIEW_LIBS= \
+	VIEW_ODB=$(CORRELATION_CASE)/placed.odb VIEW_RC=$(BUILD)/tech/lmu_quad/setRC.tcl VIEW_LIBS= \
 	  VIEW_SPEF=$(CORRELATION_CASE)/same/$(SLOW_SPEF) VIEW_NETLIST=$(CORRELATION_CASE)/placed.v \
 	  openroad -no_init -exit -threads 1 tests/estimated_views.tcl > $(CORRELATION_CASE)/views.log 2>&1
 	awk -f tests/cases/correlation_heavy_wires.awk $(CORRELATION_CASE)/same/$(SLOW_SPEF) \
@@ -97,6 +97,20 @@ check-correlation-case:
 	TREE_BUILT=0 ODB=$(CORRELATION_CASE)/placed.odb OUT=$(CORRELATION_CASE)/heavy THREADS=$(CHECK_THREADS) \
 	  tests/expect_failure.sh correlation-case "paths outside 5%" $(CORRELATION_CASE)/heavy/check.log \
 	  tests/correlation.sh lmu_quad final $(CORRELATION_CASE)/heavy/work
+
+# Both checks must fail on a sign-off folder without the slow SPEF, and never time against the flow's own
+# typical SPEF of the final netlist instead.
+SPEF_CASE := $(CHECKS)/cases/no_slow_spef
+.PHONY: check-slow-spef-case
+check-slow-spef-case:
+	rm -rf $(SPEF_CASE) && mkdir -p $(SPEF_CASE)/signoff/parasitics
+	cp $(BUILD)/lmu_quad/placed.odb $(SPEF_CASE)/placed.odb
+	ODB=$(SPEF_CASE)/placed.odb OUT=$(SPEF_CASE)/signoff THREADS=$(CHECK_THREADS) \
+	  tests/expect_failure.sh correlation-spef-case "no sign-off extraction" $(SPEF_CASE)/correlation.log \
+	  tests/correlation.sh lmu_quad final $(SPEF_CASE)/correlation
+	PLACED_ODB=$(SPEF_CASE)/placed.odb ROUTED_ODB=$(SPEF_CASE)/placed.odb OUT=$(SPEF_CASE)/signoff \
+	  THREADS=$(CHECK_THREADS) tests/expect_failure.sh margin-spef-case "no sign-off extraction" \
+	  $(SPEF_CASE)/margin.log tests/margin_endpoints.sh lmu_quad final $(SPEF_CASE)/margin
 
 # endpoints that met the placement margin but fail routed setup before repair
 MARGIN_LEVELS ?= lmu_quad desman_lmu
@@ -174,4 +188,4 @@ checks: check-reset check-flat-timing check-idle-power check-correlation check-m
 	check-floorplan-sizes check-scan check-clock-tree
 
 check-cases: check-reset-case check-flat-timing-case check-idle-power-case check-correlation-case \
-	check-margin-endpoints-case check-floorplan-sizes-case check-scan-case check-clock-tree-case
+	check-margin-endpoints-case check-slow-spef-case check-floorplan-sizes-case check-scan-case check-clock-tree-case

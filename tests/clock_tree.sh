@@ -54,7 +54,7 @@ for level in $levels; do
     desman_lmu)
       files="$top_odb $views/lmu_quad_slow.lib $views/lmu_quad_fast.lib"
       if [ $top_parasitics = placement ]; then
-        files="$files build/tech/setRC.tcl"
+        files="$files build/tech/desman_lmu/setRC.tcl"
       else
         files="$files $top_parasitics/slow_1p08V_125C.spef $top_parasitics/fast_1p32V_m40C.spef"
       fi
@@ -96,7 +96,7 @@ for level in $levels; do
     [ $parasitics = placement ] || spef=$parasitics/$library_corner.spef
     echo "clock: $level at the $corner corner"
     CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_ODB=$work/$level.odb CLOCK_SDC=flow/constraints/$level.func.sdc \
-      CLOCK_PARASITICS=$spef CLOCK_RC=build/tech/setRC.tcl CLOCK_VIEWS=$views CLOCK_EDIT="$edit" \
+      CLOCK_PARASITICS=$spef CLOCK_RC=build/tech/$level/setRC.tcl CLOCK_VIEWS=$views CLOCK_EDIT="$edit" \
       timeout "$timeout" openroad -no_init -exit -threads "$threads" tests/clock_tree.tcl \
       >"$work/${level}_$corner.log" 2>&1
     status=$?

@@ -19,7 +19,7 @@ fail() {
 
 command -v openroad >/dev/null || fail "openroad is not installed"
 mkdir -p "$work"
-export TIMING_RC=build/tech/setRC.tcl TIMING_SDC=flow/constraints/$level.func.sdc
+export TIMING_RC=build/tech/$level/setRC.tcl TIMING_SDC=flow/constraints/$level.func.sdc
 export TIMING_LIBS=""
 [ $level = desman_lmu ] && TIMING_LIBS=${QUAD_LIB:-build/desman_lmu/quad_views/lmu_quad_slow.lib}
 export CORRELATION_PATHS=$work/paths.txt CORRELATION_COUNT=${COUNT:-500} CORRELATION_LIMIT_PCT=${LIMIT_PCT:-5}
@@ -32,7 +32,7 @@ case $sources in
     export TIMING_ODB=${ODB:-$base/6_final.odb} TIMING_TREE_BUILT=${TREE_BUILT:-1}
     # Only the sign-off extraction at slow serves: the flow's own SPEF is at the typical corner.
     spef=$out/parasitics/slow_1p08V_125C.spef
-    [ -f "$spef" ] || fail "no sign-off extraction at $spef"
+    [ -s "$spef" ] || fail "no sign-off extraction at $spef"
     reference=spef
     export CORRELATION_NOTE=""
     ;;

@@ -55,7 +55,9 @@ case $sources in
       echo "power: writing the netlist and estimated parasitics of $odb"
       libs=""
       [ $level = top ] && libs=${QUAD_LIB:-build/desman_lmu/quad_views/lmu_quad_slow.lib}
-      VIEW_ODB=$work/$level.odb VIEW_RC=build/tech/setRC.tcl VIEW_LIBS=$libs VIEW_SPEF=$work/$level.spef \
+      rc=build/tech/lmu_quad/setRC.tcl
+      [ $level = top ] && rc=build/tech/desman_lmu/setRC.tcl
+      VIEW_ODB=$work/$level.odb VIEW_RC=$rc VIEW_LIBS=$libs VIEW_SPEF=$work/$level.spef \
         VIEW_NETLIST=$work/$level.v timeout "$timeout" openroad -no_init -exit -threads "$threads" \
         tests/estimated_views.tcl >"$work/views_$level.log" 2>&1 || fail "openroad stopped on $odb, see $work/views_$level.log"
     done

@@ -43,6 +43,20 @@ switch $parasitics {
         extract_parasitics -ext_model_file $::env(TIMING_RCX_RULES)
         close [file tempfile spef_file .spef]
         write_spef $spef_file
+
+        # Scale the capacitance to the corner's, as the sign-off extraction does in its header
+        if {[info exists ::env(TIMING_C_UNIT)] && $::env(TIMING_C_UNIT) ne ""} {
+            set channel [open $spef_file]
+            set text [read $channel]
+            close $channel
+            if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(TIMING_C_UNIT)" text]} {
+                stop $::env(TIMING_CHECK) "the extraction's SPEF has no C_UNIT of 1 PF to scale"
+            }
+            set channel [open $spef_file w]
+            puts -nonewline $channel $text
+            close $channel
+            puts "timing: extracted capacitance scaled to *C_UNIT $::env(TIMING_C_UNIT)"
+        }
         read_spef $spef_file
         file delete $spef_file
     }

@@ -17,14 +17,14 @@ fail() {
 
 command -v openroad >/dev/null || fail "openroad is not installed"
 mkdir -p "$work"
-export TIMING_RC=build/tech/setRC.tcl TIMING_SDC=flow/constraints/$level.func.sdc
-export TIMING_RCX_RULES=${RCX_RULES:-build/tech/platform/ihp-sg13g2/rcx_patterns.rules}
+export TIMING_RC=build/tech/$level/setRC.tcl TIMING_SDC=flow/constraints/$level.func.sdc
+export TIMING_RCX_RULES=${RCX_RULES:-build/tech/$level/platform/ihp-sg13g2/rcx_patterns.rules}
 export TIMING_LIBS=""
 [ $level = desman_lmu ] && TIMING_LIBS=${QUAD_LIB:-build/desman_lmu/quad_views/lmu_quad_slow.lib}
 export MARGIN_ENDPOINTS=$work/endpoints.txt
 
 # Take the placement margin from the technology set-up
-margins=build/tech/margins.tsv
+margins=build/tech/$level/margins.tsv
 [ -f $margins ] || fail "missing $margins"
 export MARGIN_NS=$(awk -F'\t' '$1 == "placement" { print $2 }' $margins)
 [ -n "$MARGIN_NS" ] || fail "no placement row in $margins"
@@ -51,7 +51,18 @@ esac
 for file in $placed $routed $TIMING_RC $TIMING_SDC $TIMING_LIBS; do
   [ -f "$file" ] || fail "missing $file"
 done
-[ $parasitics = extract ] && { [ -f "$TIMING_RCX_RULES" ] || fail "missing $TIMING_RCX_RULES"; }
+
+# Extract at the slow corner: sign-off's slow SPEF gives the capacitance scale in its header. Its SPEF of
+# the final netlist can't stand in, because the routed database precedes the routed ECO.
+export TIMING_C_UNIT=""
+if [ $parasitics = extract ]; then
+  [ -f "$TIMING_RCX_RULES" ] || fail "missing $TIMING_RCX_RULES"
+  slow_spef=${OUT:-build/signoff/$level}/parasitics/slow_1p08V_125C.spef
+  [ -s "$slow_spef" ] || fail "no sign-off extraction at $slow_spef"
+  TIMING_C_UNIT=$(sed -n 's/^\*C_UNIT //p;/^\*NAME_MAP/q' "$slow_spef")
+  [[ $TIMING_C_UNIT =~ ^[0-9.]+\ PF$ ]] || fail "no C_UNIT in PF in $slow_spef"
+  echo "margin: routed extraction scaled to *C_UNIT $TIMING_C_UNIT from $slow_spef"
+fi
 echo "margin: $level, placement margin $MARGIN_NS ns from $margins"
 
 # Find the failing endpoints of the routed design

@@ -58,7 +58,9 @@ for part in $levels; do
       echo "scan: writing the netlist of $odb"
       libs=""
       [ $part = top ] && libs=${QUAD_LIB:-build/desman_lmu/quad_views/lmu_quad_slow.lib}
-      VIEW_ODB=$work/$part.odb VIEW_RC=build/tech/setRC.tcl VIEW_LIBS=$libs VIEW_SPEF=$work/$part.spef \
+      rc=build/tech/lmu_quad/setRC.tcl
+      [ $part = top ] && rc=build/tech/desman_lmu/setRC.tcl
+      VIEW_ODB=$work/$part.odb VIEW_RC=$rc VIEW_LIBS=$libs VIEW_SPEF=$work/$part.spef \
         VIEW_NETLIST=$work/${part}_placed.v timeout "$timeout" openroad -no_init -exit -threads 1 \
         tests/estimated_views.tcl >"$work/views_$part.log" 2>&1 || fail "openroad stopped on $odb"
       netlist=$work/${part}_placed.v

@@ -2,7 +2,7 @@
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_BUILD ?= $(TOP_ROOT)/build
-TOP_TECH := $(TOP_BUILD)/tech
+TOP_TECH := $(TOP_BUILD)/tech/desman_lmu
 TOP_HOOKS := $(TOP_ROOT)/flow/desman_lmu
 export TOP_ROOT TOP_TECH TOP_HOOKS
 

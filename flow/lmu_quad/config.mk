@@ -2,7 +2,7 @@
 
 LMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LMU_BUILD ?= $(LMU_ROOT)/build
-LMU_TECH := $(LMU_BUILD)/tech
+LMU_TECH := $(LMU_BUILD)/tech/lmu_quad
 
 # The flow reads the RTL, constraints and hooks from the mirror that mk/lmu_quad.mk keeps by content,
 # since ORFS takes several of them as make prerequisites and judges those by date.
