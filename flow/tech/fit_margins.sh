@@ -25,6 +25,10 @@ export TIMING_LIBS=""
 [ $level = desman_lmu ] && TIMING_LIBS=${QUAD_LIB:-build/desman_lmu/quad_views/lmu_quad_slow.lib}
 export FIT_COUNT=${COUNT:-500} FIT_WORK=$work FIT_KEEP=${KEEP:-synthesis 1.10 floorplan 0.50}
 export FIT_LEVEL=$level FIT_RUN=$RUN FIT_COMMIT=$COMMIT FIT_TABLE=$table
+
+# The top repairs its routed database (eco.tcl), so its route stage takes the 95th percentile as well
+export FIT_ROUTED_REPAIR=0
+[ $level = desman_lmu ] && FIT_ROUTED_REPAIR=1
 for file in $TIMING_RC $TIMING_SDC $TIMING_LIBS $TIMING_RCX_RULES $base/3_place.odb $base/4_cts.odb \
   $base/5_1_grt.odb $base/5_2_route.odb; do
   [ -f "$file" ] || fail "missing $file"

@@ -53,15 +53,16 @@ switch $::env(FIT_STEP) {
                 stop margin-fit "$stage: only [llength $losses] endpoints found on the routed layout"
             }
 
-            # Take the 95th percentile loss, or the worst after the last repair, rounded up to 10 ps
+            # Take the 95th percentile loss, or the worst where no repair follows, rounded up to 10 ps
             set losses [lsort -real $losses]
             set p95 [lindex $losses [expr {int(ceil(0.95 * [llength $losses])) - 1}]]
             set worst [lindex $losses end]
-            set basis [expr {$stage eq "route" ? $worst : $p95}]
+            set last [expr {$stage eq "route" && !$::env(FIT_ROUTED_REPAIR)}]
+            set basis [expr {$last ? $worst : $p95}]
             set margin [expr {max(0.0, ceil($basis * 100.0 - 1e-6) / 100.0)}]
             puts [format "margin-fit: %s: %d endpoints, %d not found, loss 95th %.3f ns, worst %.3f ns, margin %.2f ns" \
                 $stage [llength $losses] $absent $p95 $worst $margin]
-            lappend rows [list $stage $margin $p95 $worst]
+            lappend rows [list $stage $margin $p95 $worst $last]
         }
 
         # Write the table
@@ -78,8 +79,9 @@ switch $::env(FIT_STEP) {
             "database before its repair, extracted at the sign-off corner. An endpoint's loss is its slack at the" \
             "stage less its routed slack. Endpoints that fail at the stage are left out, because its repair takes" \
             "them. A stage's margin is the 95th percentile loss, rounded up to 10 ps, because the later repairs take" \
-            "the rest. The route stage takes the worst loss. Synthesis and the floorplan keep the margins given to" \
-            "the fit, since their figures measure no margin. Refit rather than edit."] {
+            "the rest. [expr {$::env(FIT_ROUTED_REPAIR) ? "A routed repair follows the route stage, so it does too" : "The route stage takes the worst loss, because no repair follows it"}]." \
+            "Synthesis and the floorplan keep the margins given to the fit, since their figures measure no margin." \
+            "Refit rather than edit."] {
             puts $out "# $line"
         }
         puts $out "stage\tsetup_margin_ns\tloss_p95_ns\tloss_worst_ns\tbasis"
@@ -87,8 +89,8 @@ switch $::env(FIT_STEP) {
             puts $out "$stage\t$margin\t-\t-\tkept"
         }
         foreach row $rows {
-            lassign $row stage margin p95 worst
-            set basis [expr {$stage eq "route" ? "worst" : "95th percentile"}]
+            lassign $row stage margin p95 worst last
+            set basis [expr {$last ? "worst" : "95th percentile"}]
             puts $out [format "%s\t%.2f\t%.3f\t%.3f\t%s, %s" $stage $margin $p95 $worst $basis $run]
         }
         close $out
