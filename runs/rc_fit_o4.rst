@@ -203,6 +203,8 @@ Not done
 No level was rebuilt with the new set-up, so no run has placed, repaired or routed with the top's rows or
 margins. The figures above are re-timings of o4's databases. The route stage's estimate in the margin fit
 comes from a new global route of ``5_1_grt.odb`` on Metal2 to Metal5 without the flow's layer adjustments.
-The partition's margin check, its clock tree and the flat timing, idle power and scan checks were not run
-again with the per-level set-up, although their scripts now read it. The rows are fitted at the slow
+With the per-level set-up the partition's margin check passes at the slow extraction (no routed failure on
+o4), and ``make check-correlation-case`` and ``make check-margin-endpoints-case`` pass on o4's placed
+partition. The clock tree, flat timing, idle power and scan checks were not run again, although their
+scripts now read each level's set-up. The rows are fitted at the slow
 corner. The fast corner's hold repair reads them too, as before.
