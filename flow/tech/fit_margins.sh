@@ -29,6 +29,8 @@ export FIT_LEVEL=$level FIT_RUN=$RUN FIT_COMMIT=$COMMIT FIT_TABLE=$table
 # The top repairs its routed database (eco.tcl), so its route stage takes the 95th percentile as well
 export FIT_ROUTED_REPAIR=0
 [ $level = desman_lmu ] && FIT_ROUTED_REPAIR=1
+
+# Check the inputs
 for file in $TIMING_RC $TIMING_SDC $TIMING_LIBS $TIMING_RCX_RULES $base/3_place.odb $base/4_cts.odb \
   $base/5_1_grt.odb $base/5_2_route.odb; do
   [ -f "$file" ] || fail "missing $file"
