@@ -9,6 +9,21 @@ synth = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/1_2_yosys.v"
 odb = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.odb"
 gds = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.gds"
 
+# Time with the cell Liberty of the installed kit, which synthesis and the flow's repairs read. The
+# flow platform's copy is an older release (0.1.3 against 0.1.4) and times o4's worst path 0.125 ns
+# faster than the kit's.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/lmu_quad.func.sdc"]
