@@ -237,17 +237,6 @@ export TOP_ECO_ROUTE_ITERATIONS = 20
 # against -0.163 ns without them.
 export TOP_ECO_EARLY_CLOCK = {u_return_port/settings_read*} 0.7
 export TOP_ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
-# registers clocked late in the first round (late_clock.tcl): name patterns
-# and the delay in ns at the slow corner, group by group, from buffers of
-# TOP_ECO_LATE_CLOCK_BUFFER, at most TOP_ECO_LATE_CLOCK_STAGES in series on
-# each clock net of a group (empty: none). read_hold ends t26's setup
-# misses, clocked 0.44 ns before the access address that starts them. With
-# {u_reg_port/read_hold*} 0.35, t21's route clocked read_hold at 2.97 ns
-# (3.10 ns at access_addr) but signed off at -0.544 ns (run t27), its
-# access_addr trees routed longer than t26's: off.
-export TOP_ECO_LATE_CLOCK =
-export TOP_ECO_LATE_CLOCK_BUFFER = sg13g2_buf_2
-export TOP_ECO_LATE_CLOCK_STAGES = 3
 # Ports and registers whose buffer trees the ECO builds again, balanced,
 # at most TOP_ECO_FANOUT loads a buffer (fanout_tree.tcl): the selects of
 # the pattern table's two reads

@@ -8,7 +8,6 @@
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
 source $::env(TOP_HOOKS)/early_clock.tcl
-source $::env(TOP_HOOKS)/late_clock.tcl
 source $::env(TOP_HOOKS)/fanout_tree.tcl
 set block [ord::get_db_block]
 
@@ -205,13 +204,6 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
     set moved [early_clock $::env(TOP_ECO_EARLY_CLOCK) $::env(TOP_ECO_EARLY_CLOCK_BUFFER)]
     global_connect
     eco_report "round $round, $moved registers clocked early"
-  }
-
-  # Clock the last registers of the longest paths late (late_clock.tcl)
-  if {$round == 1 && $::env(TOP_ECO_LATE_CLOCK) ne ""} {
-    set delayed [late_clock $::env(TOP_ECO_LATE_CLOCK) $::env(TOP_ECO_LATE_CLOCK_BUFFER)]
-    global_connect
-    eco_report "round $round, $delayed registers clocked late"
   }
 
   # Build the select inputs' fanout trees again (fanout_tree.tcl)
