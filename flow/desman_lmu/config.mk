@@ -91,12 +91,7 @@ export POST_PDN_TCL = $(TOP_HOOKS)/regions.tcl
 export TOP_CLUSTER_UNITS = u_cmd_port u_scheduler u_pattern_table u_forward_high u_forward_low u_return_port
 # cluster units in a band of their own along the north edge, so that the
 # pattern table and the scheduler stand near the command pins and cmd_ready
-export TOP_UPPER_UNITS = u_cmd_port u_scheduler
-# The pattern table takes a fence of its own in that band, under the
-# cmd_pattern pins and at a higher utilization, with the command port and
-# the scheduler west and east of it.
-export TOP_TABLE_UNITS = u_pattern_table
-export TOP_TABLE_UTILIZATION = 55
+export TOP_UPPER_UNITS = u_cmd_port u_pattern_table u_scheduler
 export TOP_WEST_UNITS = u_reg_port u_core_reset
 export TOP_CLUSTER_UTILIZATION = 45
 export TOP_WEST_UTILIZATION = 45

@@ -53,13 +53,10 @@ set west $unique
 # collect the north cluster: command port, pattern table, scheduler, forward stages and return port
 set cluster {}
 set upper {}
-set table {}
 foreach inst [$block getInsts] {
   set unit [lindex [split [$inst getName] /] 0]
   if {$unit in $::env(TOP_CLUSTER_UNITS) && $inst ni $west} {
-    if {$unit in $::env(TOP_TABLE_UNITS)} {
-      lappend table $inst
-    } elseif {$unit in $::env(TOP_UPPER_UNITS)} {
+    if {$unit in $::env(TOP_UPPER_UNITS)} {
       lappend upper $inst
     } else {
       lappend cluster $inst
@@ -79,16 +76,11 @@ set upper_area 0.0
 foreach inst $upper {
   set upper_area [expr {$upper_area + [cell_area $inst]}]
 }
-set table_area 0.0
-foreach inst $table {
-  set table_area [expr {$table_area + [cell_area $inst]}]
-}
 set west_area [expr {$west_area / $dbu / $dbu}]
 set cluster_area [expr {$cluster_area / $dbu / $dbu}]
 set upper_area [expr {$upper_area / $dbu / $dbu}]
-set table_area [expr {$table_area / $dbu / $dbu}]
-puts [format "regions: cluster %d cells %.0f um2 below %d cells %.0f um2 and table %d cells %.0f um2, west %d cells %.0f um2" \
-  [llength $cluster] $cluster_area [llength $upper] $upper_area [llength $table] $table_area [llength $west] $west_area]
+puts [format "regions: cluster %d cells %.0f um2 below %d cells %.0f um2, west %d cells %.0f um2" \
+  [llength $cluster] $cluster_area [llength $upper] $upper_area [llength $west] $west_area]
 
 # Keep both regions off the partition edges, where the spine meets the partition pins.
 lassign [dict get $geometry spine] spine_llx spine_lly spine_urx spine_ury
@@ -122,9 +114,8 @@ set west_urx [expr {$core_llx + [snap_up [expr {$left + $west_width - $core_llx}
 # its reads into the held command missed setup by up to 0.23 ns.
 set cluster_width [expr {$right - $west_urx}]
 set upper_height 0.0
-if {[llength $upper] + [llength $table] > 0} {
-  set band_area [expr {$upper_area + $table_area}]
-  set upper_height [snap_up [expr {$band_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0) / $cluster_width}] 3.78]
+if {[llength $upper] > 0} {
+  set upper_height [snap_up [expr {$upper_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0) / $cluster_width}] 3.78]
 }
 set upper_bottom [expr {$top - $upper_height}]
 set cluster_height [snap_up [expr {$cluster_area / ($::env(TOP_CLUSTER_UTILIZATION) / 100.0) / $cluster_width}] 3.78]
@@ -174,41 +165,9 @@ proc make_fence {name boxes insts} {
   }
 }
 
-# The table of TOP_TABLE_UNITS takes the band's full height under the
-# cmd_pattern pins, at TOP_TABLE_UTILIZATION, and the rest of the band
-# lies west and east of it. On o4 the table spread over 700 um of the
-# band, and cmd_pattern reached h_bank through 0.6 ns of select buffers
-# and strength-1 mux gates (-0.384 ns).
-set upper_boxes [list [list $west_urx $upper_bottom $right $top]]
-set table_box {}
-if {[llength $table] > 0} {
-  set pins_x {}
-  foreach term [$block getBTerms] {
-    if {[string match {cmd_pattern*} [$term getName]]} {
-      set box [$term getBBox]
-      lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    }
-  }
-  if {[llength $pins_x] == 0} {
-    error "regions: the cmd_pattern pins are not placed"
-  }
-  set pins_middle [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
-  set table_width [expr {$table_area / ($::env(TOP_TABLE_UTILIZATION) / 100.0) / $upper_height}]
-  set table_left [expr {$core_llx + [snap_down [expr {$pins_middle - $table_width / 2.0 - $core_llx}] 0.48]}]
-  set table_right [expr {$core_llx + [snap_up [expr {$pins_middle + $table_width / 2.0 - $core_llx}] 0.48]}]
-  if {$table_left < $west_urx || $table_right > $right} {
-    error "regions: the table does not fit the band at $::env(TOP_TABLE_UTILIZATION)%"
-  }
-  set table_box [list $table_left $upper_bottom $table_right $top]
-  set upper_boxes [list [list $west_urx $upper_bottom $table_left $top] [list $table_right $upper_bottom $right $top]]
-}
-
 make_fence north_cluster $cluster_boxes $cluster
 if {[llength $upper] > 0} {
-  make_fence upper_cluster $upper_boxes $upper
-}
-if {[llength $table] > 0} {
-  make_fence pattern_table [list $table_box] $table
+  make_fence upper_cluster [list [list $west_urx $upper_bottom $right $top]] $upper
 }
 make_fence register_port [list $west_box] $west
 
@@ -241,6 +200,6 @@ foreach inst [$block getInsts] {
 }
 puts "regions: $joined cells joined the fence of their neighbours"
 puts [format "regions: cluster fence %.0f um2 at %.0f%%, down to y %.2f of %.2f" \
-  $fence_area [expr {100.0 * ($cluster_area + $upper_area + $table_area) / $fence_area}] $bottom $top]
+  $fence_area [expr {100.0 * ($cluster_area + $upper_area) / $fence_area}] $bottom $top]
 puts [format "regions: west region %.2f x %.2f um at %.0f%%" [expr {$west_urx - $left}] \
   [expr {$west_ury - $west_lly}] [expr {100.0 * $west_area / (($west_urx - $left) * ($west_ury - $west_lly))}]]
