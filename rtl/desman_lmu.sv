@@ -62,6 +62,7 @@ module desman_lmu (
   // pattern table
   logic             pattern_write;
   logic             pattern_read;
+  logic             pattern_start;
   logic [5:0]       pattern_index;
   logic [31:0]      pattern_wdata;
   logic [31:0]      pattern_rdata;
@@ -73,7 +74,8 @@ module desman_lmu (
     .scan_en      (scan_en),
     .write        (pattern_write),
     .read         (pattern_read),
-    .word_index   (pattern_index),
+    .start        (pattern_start),
+    .held_index   (pattern_index),
     .write_data   (pattern_wdata),
     .read_data    (pattern_rdata),
     .pattern      (cmd_pattern),
@@ -236,6 +238,7 @@ module desman_lmu (
     .status_stall    (status_stall),
     .pattern_write   (pattern_write),
     .pattern_read    (pattern_read),
+    .pattern_start   (pattern_start),
     .pattern_index   (pattern_index),
     .pattern_wdata   (pattern_wdata),
     .pattern_rdata   (pattern_rdata),

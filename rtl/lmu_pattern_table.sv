@@ -8,7 +8,8 @@ module lmu_pattern_table (
   // register port
   input  logic             write,
   input  logic             read,
-  input  logic [5:0]       word_index,
+  input  logic             start,
+  input  logic [5:0]       held_index,
   input  logic [31:0]      write_data,
   output logic [31:0]      read_data,
 
@@ -18,6 +19,22 @@ module lmu_pattern_table (
 );
 
   logic [63:0][31:0] word;
+
+  // The register port's held address is stable while its request is up, so the table captures the
+  // word index in the cycle the engine starts, beside its own word selects.
+  logic       index_clk;
+  logic [5:0] word_index;
+
+  lmu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    word_index <= held_index;
+  end
 
   // Each word has its own gate, so the table takes no clock between writes. The gates stay open
   // during reset, so that a reset asserted before the synchronizer has ever released (power-up)

@@ -22,6 +22,7 @@ module lmu_reg_port (
   // pattern table
   output logic             pattern_write,
   output logic             pattern_read,
+  output logic             pattern_start,
   output logic [5:0]       pattern_index,
   output logic [31:0]      pattern_wdata,
   input  logic [31:0]      pattern_rdata,
@@ -278,7 +279,9 @@ module lmu_reg_port (
   // registers its word in the first and the answer is taken in the second.
   assign pattern_write = (state == ACCESS) & is_pattern & access_write;
   assign pattern_read = (state == ACCESS) & is_pattern & !access_write;
-  assign pattern_index = access_addr[5:0];
+  // The table captures its own copy of the word index when the engine starts, as the engine does.
+  assign pattern_start = start;
+  assign pattern_index = hold_addr[5:0];
   assign pattern_wdata = access_wdata;
 
   assign finish = reg_side_ready & !abandon & ((state == READ) | ((state == WAIT) & cfg_returned));
