@@ -236,7 +236,7 @@ export TOP_ECO_EARLY_CLOCK_BUFFER = sg13g2_buf_8
 # at most TOP_ECO_FANOUT loads a buffer (fanout_tree.tcl): the selects of
 # the pattern table's two reads
 export TOP_ECO_FANOUT_TREES = cmd_pattern[0] cmd_pattern[1] cmd_pattern[2] cmd_pattern[3] cmd_pattern[4] \
-  u_reg_port/access_addr*
+  u_pattern_table/word_index*
 export TOP_ECO_FANOUT = 8
 export TOP_ECO_FANOUT_BUFFER = sg13g2_buf_8
 # gate levels below those trees whose outputs get trees as well: the
