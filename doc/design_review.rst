@@ -6,7 +6,8 @@ errors and mode changes, and the budgets. Every fault that could be shown with a
 the plan, and each one is covered by a test or a run. Rows 12 to 15 come from a second reading of the plan
 after the fixes. Rows 16 to 19 come from a review of the wider spine (1,150 um in place of 850 um) that
 run t16 called for, in which the cases were worked by hand and three geometric figures were read off the
-first placement of the new floorplan.
+first placement of the new floorplan. Rows 20 to 24 come from reading the routed top of run o4, and each
+changed the plan, the RTL or the sign-off set-up.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -187,3 +188,47 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - The clocking section says that the east and west branches are equal and the tree builder delays the
        north ones.
      - The own clock-tree check across the partitions on the final layout.
+   * - 20
+     - The register read of the pattern table crosses the spine twice in one cycle. On o4 the worst setup path
+       ran from the register port's ``access_addr[0]``, through the table's 64:1 word select, back into
+       ``read_hold[15]`` (-0.416 ns). The same register drove ``cfg_lane`` and ``cfg_thread`` to all four
+       partitions, so its first buffer drove about 1 pF.
+     - serious
+     - The table captures its own copy of the word index when the engine starts and registers the word it
+       reads, so a pattern or identification access takes two ``clk`` cycles after the start. The ``cfg_``
+       fields have their own register, loaded with ``cfg_valid``. The register port has no latency
+       requirement at the core clock.
+     - Bench ``reset_core`` with pattern reads and writes at every handshake phase, ``regport``; ``signoff``
+       equivalence and timing on the final run.
+   * - 21
+     - The four partitions leave reset from one flop. Synthesis merges the four ``quad_rst_n`` registers, which
+       are equal in function, into one that drives ``rst_n`` of all four partitions, up to 1.9 mm apart.
+     - moderate
+     - Synthesis keeps the four registers apart, by a keep attribute set by query, and placement moves each
+       beside its partition's ``rst_n`` pin.
+     - The synthesis script's count assertion; the placement log lists each register's site; four-state reset
+       simulation.
+   * - 22
+     - The partition's timing view hides setup misses into the partition. ``write_timing_model`` writes each
+       input's setup and hold as one figure at a ``sg13g2_buf_4`` slew, without derates. Top nets bring up to
+       1.1 ns of slew to a partition pin, where the partition's first delay cell then takes 1.05 ns in place of
+       0.6 ns. On o4 the worst path into ``u_quad0`` read -0.004 ns with the view and -0.375 ns flat.
+     - serious
+     - The view's input checks are measured again with derates at the kit's table slews and written as slew
+       tables.
+     - Flat timing against sign-off on the final run.
+   * - 23
+     - Sign-off and the flow time with different cell libraries. The sign-off command's default is the flow
+       platform's copy of the cell Liberty (revision 0.1.3), while synthesis, the repairs and the flat check
+       read the installed kit's (0.1.4), which times o4's worst path 0.125 ns slower.
+     - moderate
+     - Both sign-off configurations name the kit's cell Liberty for every corner.
+     - Flat timing against sign-off on the final run.
+   * - 24
+     - ``cmd_pattern`` into ``h_bank`` spends its window in the select tree and in strength-1 select gates
+       that the placement repair left alone (o4: -0.384 ns).
+     - moderate
+     - The plan budgets the path by stage. A fence of its own for the table under the ``cmd_pattern`` pins was
+       not kept (run p2, no legal site for the band's cells). The RC rows of each level are fitted on that
+       level's sign-off extraction, so that the placement repair sees the path.
+     - Placed and routed timing of the path in the final run.

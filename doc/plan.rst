@@ -368,6 +368,26 @@ and back                                    1.93 ns      period and no path cros
 register port inputs and outputs            19.79 ns     20 ns, half the 40 ns period, as port delay
 ==========================================  ===========  =====================================================
 
+The pattern read is the longest part of the ``cmd_*`` window. ``cmd_pattern`` selects one of 32 patterns,
+so each of its five bits reaches the word selects of all 2,048 table flops before a 32:1 select of 64 bits
+feeds ``h_bank``. Its budget at the slow corner, with 0.44 ns for H's setup and the clock skew between the
+reference register of the input delay and H taken from the 4.03 ns window, is as follows.
+
+=====================================  ==========  ===================================================
+stage                                  budget      o4, routed and extracted
+=====================================  ==========  ===================================================
+pin and port buffer                    0.20 ns     0.19 ns
+select tree to the word selects        1.10 ns     1.36 ns, nine buffers of which one drives 0.34 ns
+32:1 select of the word                1.50 ns     2.00 ns, five gates, two of them strength 1
+wire into ``h_bank``                   0.20 ns     within the last gate's 0.32 ns
+=====================================  ==========  ===================================================
+
+The select gates must be sized at placement, where the repair sees the whole path, and not left to the
+routed ECO. The table's cells share the north band with the command port and the scheduler. A fence of its
+own under the ``cmd_pattern`` pins was tried (run p2). The global placer confines a group to the bounding box
+of its region, so the band's group spread over the table's fence too, and the legalizer found no site for a
+scheduler cell. The table therefore stays in the band.
+
 Partition ports
 ---------------
 

@@ -76,9 +76,12 @@ w1    ECO, stopped            -0.419 (s)  -5.58 (s)     --           0          
 w2    ECO, stopped            -0.187 (s)  -0.97 (s)     --           --          --        --      --     63e3b79 (u)
 o4    GDS, ECO, sign-off      -0.416      -3.76         +0.073       0           0         52,554  --     63e3b79 (r)
 v     GDS, ECO, sign-off      -0.466      -4.51         not read     0           not read  --      --     adf1e42 (v)
+p1    global route            -0.060 (w)  -0.2 (w)      -0.289 (a)   not read    --        45,125  38.1%  19f6edd
+p2    detailed placement      -2.030      -2,346        -0.290       --          --        44,967  37.8%  2df24dc
+p3    detailed placement      DPL-0017                                                                    8371377
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+(w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -111,6 +114,9 @@ Records:
 - `desman_lmu, cluster bands, select fanout trees <desman_lmu_t21.rst>`_ (t21 to t26)
 - `desman_lmu, late clock, second setup pass <desman_lmu_t27.rst>`_ (t27, t28, o1: make signoff from a clean checkout)
 - `desman_lmu, register port beside the north band, tree spread <desman_lmu_o4.rst>`_ (w1, w2, v, o4: make signoff from a clean checkout)
+- `desman_lmu, register read and table fence trials <desman_lmu_p1.rst>`_ (p1 to p3)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
+- `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
+- `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)
 - `Hand-off views of o4, read back <handoff_o4.rst>`_ (partition SPEF added to ``make handoff``)
 - `Murphi models <model.rst>`_
