@@ -12,11 +12,13 @@ Generation from the kit
 -----------------------
 
 The set-up is not kept in the repository. ``make tech`` generates it at build time from the installed kit
-(``$PDK_ROOT/ihp-sg13g2``) and the flow's ``ihp-sg13g2`` platform (``$FLOW_HOME/platforms/ihp-sg13g2``)
-into ``build/tech``. The generator is ``flow/tech/generate.tcl``. It reads two tables that are kept beside
-it: ``flow/tech/rc_fit.tsv``, written by ``flow/tech/fit_rc.py`` (``make rc-fit``), and
-``flow/tech/stage_margins.tsv``. ``mk/tech.mk`` keeps copies of the three inputs in ``build/tech/src`` that
-change only with their content, so a checkout that leaves them as they were does not redo any flow stage.
+(``$PDK_ROOT/ihp-sg13g2``) and the flow's ``ihp-sg13g2`` platform (``$FLOW_HOME/platforms/ihp-sg13g2``),
+one set for each level, into ``build/tech/lmu_quad`` and ``build/tech/desman_lmu``. The generator is
+``flow/tech/generate.tcl``. It reads the tables kept beside it for each level: ``rc_fit.tsv``, written by
+``flow/tech/fit_rc.py`` (``make rc-fit``), and ``stage_margins.tsv``, written by ``flow/tech/fit_margins.sh``
+(``make margin-fit-<level>``), both under ``flow/tech/<level>``. ``mk/tech.mk`` keeps copies of the inputs
+in ``build/tech/src`` that change only with their content, so a checkout that leaves them as they were does
+not redo any flow stage.
 
 =============================  ==========================================================================
 generated file                 use
@@ -106,50 +108,51 @@ repair after the tree, and seldom acts on hold.
 Layer and via RC table
 ----------------------
 
-The RC rows describe the routed wires to the flow's estimator. Rows that the fit covers come from
-``flow/tech/rc_fit.tsv``; the others are the platform's.
+The RC rows describe the routed wires to the flow's estimator. Each level has its own rows, fitted on its
+own final layout and sign-off extraction of run o4 (commit 63e3b79). Rows that the fit does not cover
+(Metal1, TopVia1 and TopVia2, which carry no routed signal) are the platform's.
 
-=================  ================  =============  ========  ==================================
-row                R                 C              source    basis
-=================  ================  =============  ========  ==================================
-Metal1             8.546 ohm/um      0 (1e-10)      platform  no routed signal in the partition
-Metal2             0.440 ohm/um      0.1886 fF/um   q11 fit   306,830 um routed
-Metal3             0.440 ohm/um      0.1859 fF/um   q11 fit   365,464 um routed
-Metal4             0.432 ohm/um      0.1618 fF/um   q11 fit   63,312 um routed
-Metal5             0.440 ohm/um      0.1368 fF/um   q11 fit   24,910 um routed
-Via1 to Via4       19.9 to 20.2 ohm  none           q11 fit   45,919, 46,236, 3,126 and 383 cuts
-TopVia1, TopVia2   0.4, 0.22 ohm     none           platform  no signal cut
-signal wire        1.248 ohm/um      0.1887 fF/um   q11 fit   R x0.602 over 31,407 sinks,
-                                                              C x1.090 over 14,599 nets
-clock wire         0.789 ohm/um      0.1900 fF/um   q11 fit   R x0.317 over 462 sinks,
-                                                              C x1.312 over 153 nets
-=================  ================  =============  ========  ==================================
+=================  =============================  =============================
+row                ``lmu_quad``, R and C          ``desman_lmu``, R and C
+=================  =============================  =============================
+Metal2             0.439 ohm/um, 0.1835 fF/um     0.437 ohm/um, 0.1968 fF/um
+Metal3             0.440 ohm/um, 0.1838 fF/um     0.440 ohm/um, 0.2185 fF/um
+Metal4             0.432 ohm/um, 0.1569 fF/um     0.437 ohm/um, 0.2085 fF/um
+Metal5             0.440 ohm/um, 0.1682 fF/um     0.439 ohm/um, 0.2093 fF/um
+Via1 to Via4       20.1 to 20.2 ohm               20.0 to 20.2 ohm
+signal wire        1.210 ohm/um, 0.1858 fF/um     0.804 ohm/um, 0.2206 fF/um
+clock wire         0.761 ohm/um, 0.1864 fF/um     1.041 ohm/um, 0.2211 fF/um
+=================  =============================  =============================
 
-Fit. ``make rc-fit RC_FIT_RUN=q11 RC_FIT_COMMIT=4c6a952`` fitted the table to the final database of the
-partition run q11 (commit 4c6a952) and its sign-off extraction at the slow corner (1.08 V, 125 C). The layer
-and via rows are a least-squares fit of every routed net's extracted resistance and capacitance to its
-routed length on each metal and its cuts on each via layer (14,752 nets, residual 0.8 ohm and 2.52 fF a
-net). The wire rows, which the placement estimate uses, are the platform's scaled so that the summed net
-capacitance and the summed Elmore delay to every sink equal the extracted sums. The run record of the fit
-gives the platform's rows beside the fitted ones.
+Fit. ``make rc-fit RC_FIT_RUN=o4 RC_FIT_COMMIT=63e3b79`` fits both levels. The layer and via rows are a
+least-squares fit of every routed net's extracted resistance and capacitance to its routed length on each
+metal and its cuts on each via layer (14,507 nets in the partition, 51,009 at the top). The wire rows, which
+the placement estimate uses, are the platform's scaled so that the summed net capacitance and the summed
+Elmore delay to every sink equal the extracted sums. Each table's header names the command, the run and the
+commit. The partition's sign-off extraction of o4 equals q12's in its figures.
+
+Where one set of rows holds. Resistance and vias agree between the levels (0.44 ohm/um and about 20 ohm a
+cut), so those rows describe the process. Capacitance does not. The top's wires run long on Metal3 to
+Metal5 beside other long wires and extract at 0.221 fF/um on average, the partition's at 0.186 fF/um. A
+joint fit is dominated by the top's 51,000 nets and reads the partition 16% heavy, so each level keeps its
+own rows. Refit your block's rows on its own first routed level.
 
 Correlation. The specification asks that the placement estimate of the final netlist lie within 5% of the
-extracted delay on its 500 worst paths (``make check-correlation``). On the latest final layouts:
+extracted delay on its 500 worst paths (``make check-correlation``). Timed again with the rows above on o4's
+final layouts (the run record of the fit):
 
-===========  ==========  ======================  ==================================================
-level        run         paths outside 5%        worst path
-===========  ==========  ======================  ==================================================
-lmu_quad     q12         17 of 500               ``req_addr[21]`` into ``lane_addr[21]``, ratio 1.120
-desman_lmu   o4          336 of 500              ``rst_n`` into the core reset synchronizer, 1.319
-===========  ==========  ======================  ==================================================
+===========  ========================  ========================  ========================================
+level        o4 with q11's rows        o4 with its own rows      what remains outside 5%
+===========  ========================  ========================  ========================================
+lmu_quad     17 of 500, worst 1.120    16 of 500, worst 1.115    input-port nets
+desman_lmu   336 of 500, worst 1.319   93 of 500, worst 1.399    pattern-table nets in the dense band
+                                                                 (0.91 to 0.95), long straight buses on
+                                                                 Metal4 and Metal5 (1.05 to 1.11),
+                                                                 ``rd_ready`` and ``rst_n``
+===========  ========================  ========================  ========================================
 
-Where one set of rows holds. The layer and via rows describe the process and hold for both levels, as long
-as the layers carry wires like the partition's: Metal2 and Metal3 carry 88% of the partition's wire, and
-the rows of Metal4 and Metal5 rest on 63 and 25 mm. The top routes 5.48 m, of which 1.62 m on Metal4 and
-0.77 m on Metal5 (o4), so its rows of those layers rest on a small part of what it uses. The wire rows are
-averages over one level's nets and do not carry over. In the partition the paths outside 5% read long, by
-1.06 to 1.12 among those listed (input-port nets and the ``lane_bank`` paths into the request queues, q12). At the top the estimate reads short on the long ``cmd_pattern``
-select trees (ratios 0.88 to 0.95 among the listed paths) and long on ``rst_n`` (o4).
+The rows remove the top's bias. What remains is nets whose neighbours differ from the average, which one
+row a micron cannot follow. The figures of the final run are in the README.
 
 Stage margins
 -------------
@@ -158,21 +161,26 @@ Each stage repairs setup to its margin beyond the constraints' uncertainty and d
 that meets it still meets zero once the later stages add their delay. Synthesis times against the period
 less its margin, without uncertainty or derates.
 
-==========  ========  ===============  ===============  ====================================
-stage       margin    loss, 95th pct   loss, worst      basis
-==========  ========  ===============  ===============  ====================================
-synthesis   1.10 ns   (1.675 ns)       (3.072 ns)       kept, q11 ``1_synth``
-floorplan   0.50 ns   (-0.282 ns)      (0.188 ns)       kept, q11 ``2_floorplan``
-placement   0.29 ns   0.287 ns         0.428 ns         95th percentile, q11 ``3_place``
-clock tree  0.04 ns   0.036 ns         0.064 ns         95th percentile, q11 ``4_cts``
-route       0.11 ns   -0.008 ns        0.108 ns         worst, q11 ``5_1_grt``
-==========  ========  ===============  ===============  ====================================
+==========  ============  =========================  ==============  ====================
+stage       ``lmu_quad``  basis                      ``desman_lmu``  basis
+==========  ============  =========================  ==============  ====================
+synthesis   1.10 ns       kept, q11 ``1_synth``      1.10 ns         kept
+floorplan   0.50 ns       kept, q11 ``2_floorplan``  0.50 ns         kept
+placement   0.29 ns       95th percentile, q11       0.09 ns         95th percentile, o4
+clock tree  0.04 ns       95th percentile, q11       0.03 ns         95th percentile, o4
+route       0.11 ns       worst, q11                 0.08 ns         95th percentile, o4
+==========  ============  =========================  ==============  ====================
 
-Derivation. Every stage database of q11 (commit 4c6a952) was timed at the slow corner with the fitted RC
-rows, and the 500 worst endpoints of each stage were timed again on the routed layout with its sign-off
-extraction. An endpoint's loss is its slack at the stage less its routed slack. Placement and the clock
-tree take the 95th percentile loss, rounded up to 10 ps, because the repairs after them take the rest. The
-route stage takes the worst loss, because no repair follows it.
+Derivation. Every stage database was timed at the slow corner with its level's RC rows, and the 500 worst
+endpoints of each stage were timed again on the routed layout before any routed repair, with its sign-off
+extraction. An endpoint's loss is its slack at the stage less its routed slack. Placement and the clock tree
+take the 95th percentile loss, rounded up to 10 ps, because the repairs after them take the rest. In the
+partition no repair follows the route stage, so it takes the worst loss. At the top the routed ECO follows
+it, so it takes the 95th percentile too. The top's fit (``make margin-fit-desman_lmu``) leaves out the
+endpoints that fail at the stage, because the stage's repair takes them. Note that o4's stages were
+repaired with the partition's lighter rows, so many of the top's worst endpoints failed at placement under
+the new rows and were left out. The top's margins are due for a refit on a run repaired with its own rows.
+The same fit on the partition's o4 databases gave 0.25, 0.12 and 0.07 ns, and the partition keeps q11's.
 
 Synthesis and the floorplan keep their earlier margins. The synthesized worst endpoints outside the
 ``rst_n`` tree had at least 1.81 ns of slack at the full period, so what they lost later is slack that the
@@ -180,9 +188,11 @@ floorplan and placement spent (the floorplan removes the synthesis buffers), not
 needed. The synthesis margin also carries the 0.21 ns of uncertainty and about 0.30 ns of derate that
 synthesis does not see. The floorplan's worst endpoints gained 2.69 ns (median) at placement.
 
-The top reads the same table but was not measured. On its final layout (o4), 6 endpoints met the placement
-margin of 0.29 ns and failed routed setup before the routed ECO (``make check-margin-endpoints``), where
-the specification allows none. The partition has none (q12).
+The specification allows no endpoint that meets its placement margin to fail routed setup before the routed
+repair (``make check-margin-endpoints``, extracted at sign-off's slow scale). On o4's top, with the new rows
+and the fitted 0.09 ns, 70 endpoints did: 22 clock gate enables of the table's words and 28 partition inputs,
+whose clocks differ by about 1 ns between placement (ideal) and the routed tree, and 20 registers of the
+cluster and the return port that miss by 5 to 150 ps. The partition has none.
 
 What a later block sets and what it keeps
 -----------------------------------------
@@ -194,11 +204,11 @@ it. The table shows what both levels share and where they differ.
 ===============================  ===============================  ===============================  ============
 setting                          ``lmu_quad``                     ``desman_lmu``                   kept or set
 ===============================  ===============================  ===============================  ============
-platform                         ``build/tech/platform``          same                             kept
+platform                         ``build/tech/<level>/platform``  same                             kept
 ``DONT_USE_CELLS``               ``dont_use.txt``                 same                             kept
 clock buffers                    buffers of ``clock_cells.txt``   same                             kept
-``LAYER_PARASITICS_FILE``        ``setRC.tcl``                    same                             kept
-stage margins                    ``margins.tsv``                  same                             kept
+``LAYER_PARASITICS_FILE``        its own ``setRC.tcl``            its own ``setRC.tcl``            set
+stage margins                    its own ``margins.tsv``          its own ``margins.tsv``          set
 ``FILL_CELLS``                   fillers, no decaps               same                             kept
 ``CTS_CLUSTER_SIZE``             8, the kit's fanout limit        8                                kept
 synthesis library                slow corner (``LIB_FILES``)      slow corner                      kept
@@ -223,6 +233,6 @@ routed ECO                       none                             ``eco.tcl`` be
 
 Kept means that your block takes it from the set-up or the kit as it is. Set means that it follows from
 your block's size, floorplan and timing, and each level of desman-lmu gives its reason beside the setting
-in its ``config.mk``. If your block's wires differ from the partition's, refit the RC table with
-``make rc-fit`` on your first routed level and name its run and commit, and measure the stage margins on it
-as described above. The table and the margins are then your block's, and the run record says so.
+in its ``config.mk``. Refit the RC rows with ``make rc-fit`` and the stage margins with
+``make margin-fit-<level>`` on your first routed level, naming its run and commit. The tables are then your
+block's, and the run record says so.
