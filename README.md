@@ -84,7 +84,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | command | what it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run` calls it) |
-| `make tech` | generates the technology set-up from the installed kit into `build/tech` |
+| `make tech` | generates the technology set-up of each level from the installed kit into `build/tech/<level>` |
 | `make lmu_quad-final lmu_quad-views` | the partition to GDS, and its LEF and Liberty views |
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
