@@ -6,8 +6,8 @@ placed copies of the lane quad ``lmu_quad``. The chip has one instance. These no
 the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
 the interface description, and the block's floorplan, clocking and budgets in the plan.
 
-Figures below name the run they come from. o4 is the latest complete run of both levels, q12 the partition
-that o4 rebuilt with the same figures. A figure marked *estimate* rests on an abstract view (the
+Figures below name the run they come from. f1 is the closing run of both levels, ``make signoff`` from a
+clean checkout of release 1.0; o4 is the run before it. A figure marked *estimate* rests on an abstract view (the
 partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
 it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
 corners.
@@ -47,8 +47,8 @@ Note the following before you use the views:
   ``6_final.sdc``, in which that arrival is written out as a reference pin.
 - The Verilog netlists leave out the antenna diodes (``ANTENNA_*`` and the top's ``partition_diode_*``,
   cell ``sg13g2_antennanp``), which the flow treats as physical cells. The SPEF files still name their nets
-  and pins, so a timer warns about names that are not in the netlist (101 in the partition and 15,535 at
-  the top, o4) and drops them.
+  and pins, so a timer warns about names that are not in the netlist (91 in the partition and 15,349 at the top, f1) and drops
+  them.
 - The Liberty models were written from the flow's own extraction with nominal capacitance at every corner,
   while sign-off extracts the slow corner with 1.12 times and the fast corner with 0.88 times that
   capacitance. Their arcs are estimates.
@@ -59,7 +59,9 @@ Reading the views back
 ``make handoff-readback`` reads every view once with the installed tools and fails on a missing file, a
 tool error, a pin count that differs between LEF and Liberty, an unannotated driver, or a SPEF name outside
 the netlist that is not an antenna diode. ``make handoff-readback-case`` shows it failing on a partition
-LEF cut off halfway. The read of o4's views is recorded in the run record of the hand-off read-back.
+LEF cut off halfway. The read of o4's views is recorded in the run record of the hand-off read-back. The
+views of f1 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
+of lmu_quad desman_lmu read``).
 
 ==============  =========================================================================================
 tool            what is read
@@ -122,8 +124,9 @@ clocks must run while either reset is asserted or released. The block gates its 
 clock roots and idles without help from the chip, so you need not gate ``clk`` outside. Every input,
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
-The clock arrival at the block's port registers, at the slow corner (o4 sign-off), is 2.658 ns mean on
-``clk`` (1,391 registers within 0.178 ns of the mean) and 1.222 ns on ``reg_clk``. The Liberty model gives
+The clock arrival at the block's port registers, at the slow corner (f1 sign-off), is 3.04 ns mean on
+``clk`` and 1.18 ns on ``reg_clk``, the arrivals of the registers that sign-off takes as the port
+reference (o4: 2.658 and 1.222 ns). The Liberty model gives
 smaller clock tree paths (*estimate*): 1.467 to 2.260 ns on ``clk`` and 0.371 to 0.394 ns on ``reg_clk`` at
 slow. Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs,
 which count from the clock pin.
@@ -157,14 +160,14 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (o4)
+chains   clock        flops (f1)
 =======  ===========  ===============================================================
-0 to 15  ``clk``      1,025 to 1,027 each, of which 594 or 595 in the partition
+0 to 15  ``clk``      1,029 or 1,030 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
 =======  ===========  ===============================================================
 
-A full load of the longest chain takes 1,027 shifts, 41.1 us at 40 ns. Every chain shifted through in the
-scan simulation on the final netlists of both levels (``make check-scan`` on q12 and o4).
+A full load of the longest chain takes 1,030 shifts, 41.2 us at 40 ns. Every chain shifted through in the
+scan simulation on the final netlists of both levels (``make check-scan`` on f1).
 
 Power
 -----
@@ -179,12 +182,12 @@ static IR drop was read with the supply fed at those 96 ends alone.
 ==================  ==============================  ===================================  =============
 figure              ``lmu_quad``                    ``desman_lmu``                       run
 ==================  ==============================  ===================================  =============
-static IR drop      0.082% VDD (0.99 mV),           0.68% VDD (8.15 mV),                 q12, o4
-                    0.074% VSS (0.88 mV)            0.69% VSS (8.30 mV), *estimate*
+static IR drop      0.10% (1.15 mV), the worse      0.74% (8.9 mV), the worse rail,      f1
+                    rail                            *estimate*
 share of the 3%     1.5%                            1.5%                                 specification
-power, workload     25.17 mW (typical corner)       185.5 mW with four partitions,       q12, o4
+power, workload     25.41 mW (typical corner)       187.8 mW with four partitions,       f1
                                                     *estimate*
-idle power          counted with the top            11.6% of full load (23.3 of 201.1    q12, o4
+idle power          counted with the top            11.5% of full load (23.1 of 201.8    f1
                                                     mW), final netlists of both levels
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
@@ -193,7 +196,7 @@ The top's IR drop and power take each partition as its abstract (its own drop is
 its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
 rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
 leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As
-measured, the two levels together take 0.77% (9.2 mV), so a chip drop of up to 2.2% (26.8 mV) at the
+measured, the two levels together take 0.84% (10.1 mV), so a chip drop of up to 2.1% (25.8 mV) at the
 strap ends would keep the sum within 3% (*estimate*).
 
 Port budgets as timed
@@ -203,22 +206,22 @@ The port budgets are the specification's, counted from the mean clock arrival at
 registers. Setup slack at the slow corner in mode ``func``:
 
 =====================================  ===========  ===========  ===================  =====================
-ports                                  direction    budget       sign-off (o4)        read-back (o4)
+ports                                  direction    budget       sign-off (f1)        read-back (f1)
 =====================================  ===========  ===========  ===================  =====================
-``cmd_*`` into the held command        in           2.9 ns       -0.384 ns            -0.489 ns
-``rd_ready``                           in           2.9 ns       met                  +0.584 ns
-``cmd_ready``                          out          2.5 ns       +0.029 ns            -0.058 ns
-``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       met                  +1.599 ns
-``status_busy``, ``status_stall``      out          3.9 ns       met                  +0.767 ns
-``reg_*``                              in           20 ns        +14.852 ns           +14.799 ns
-``reg_ack``, ``reg_rdata``             out          20 ns        met                  +17.276 ns
-``rst_n``                              in           7.142 ns     +0.336 ns            +0.298 ns
+``cmd_*`` into the held command        in           2.9 ns       -0.252 ns            -0.253 ns
+``rd_ready``                           in           2.9 ns       met                  +0.298 ns
+``cmd_ready``                          out          2.5 ns       -0.070 ns            -0.058 ns
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       met                  +1.680 ns
+``status_busy``, ``status_stall``      out          3.9 ns       met                  +1.099 ns
+``reg_*``                              in           20 ns        +15.745 ns           +15.752 ns
+``reg_ack``, ``reg_rdata``             out          20 ns        met                  +18.100 ns
+``rst_n``                              in           7.142 ns     +0.398 ns            +0.493 ns
 =====================================  ===========  ===========  ===================  =====================
 
 The sign-off column gives the worst path that sign-off reports for the group, or "met" where its worst
 output or input path lies in another group with more slack than zero. ``cmd_*`` misses its budget, from
-``cmd_pattern[2]`` through the pattern table into ``h_bank[17]``, and this is one of the top's open setup
-misses. The read-back column is OpenSTA on o4's hand-off views. It reads 0.04 to 0.11 ns below sign-off on
-the same layout (and -0.54 ns against -0.416 ns at the top's worst path), and the cause of that difference
-was not investigated. Hold at the fast corner passes at both levels (+0.097 ns in the partition, q12, and
-+0.073 ns at the top, o4).
+``cmd_pattern[2]`` through the pattern table into ``h_bank[53]``, and ``cmd_ready`` misses its own. These
+are the top's open setup misses. The read-back column is OpenSTA on f1's hand-off views, with the kit's
+cell Liberty that sign-off also reads since release 1.0. On o4 the read-back had read 0.04 to 0.11 ns below
+sign-off, which then timed with the flow platform's older copy of the cell Liberty.
+Hold at the fast corner passes at both levels (+0.052 ns in the partition and +0.037 ns at the top, f1).

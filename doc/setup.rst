@@ -152,7 +152,10 @@ desman_lmu   336 of 500, worst 1.319   93 of 500, worst 1.399    pattern-table n
 ===========  ========================  ========================  ========================================
 
 The rows remove the top's bias. What remains is nets whose neighbours differ from the average, which one
-row a micron cannot follow. The figures of the final run are in the README.
+row a micron cannot follow. On the closing run f1, built with these rows, the partition had 22 of 500 paths
+outside 5% (worst 1.170, its input-port nets into the lane registers) and the top 60 of 500 (worst 1.388,
+``rst_n``, which runs alone on Metal2, then the ``cmd_pattern`` select nets). Neither level meets the
+target, and both stay listed as open.
 
 Stage margins
 -------------
@@ -189,8 +192,10 @@ needed. The synthesis margin also carries the 0.21 ns of uncertainty and about 0
 synthesis does not see. The floorplan's worst endpoints gained 2.69 ns (median) at placement.
 
 The specification allows no endpoint that meets its placement margin to fail routed setup before the routed
-repair (``make check-margin-endpoints``, extracted at sign-off's slow scale). On o4's top, with the new rows
-and the fitted 0.09 ns, 70 endpoints did: 22 clock gate enables of the table's words and 28 partition inputs,
+repair (``make check-margin-endpoints``, extracted at sign-off's slow scale). On f1, built with these
+margins, the partition had none and the top 12: five clock gate enables of the table's words, two partition
+inputs, four bits of the table's read register and one of ``h_bank``. Timed again on o4's top before any
+run had used them, with the new rows and the fitted 0.09 ns, 70 endpoints did: 22 clock gate enables of the table's words and 28 partition inputs,
 whose clocks differ by about 1 ns between placement (ideal) and the routed tree, and 20 registers of the
 cluster and the return port that miss by 5 to 150 ps. The partition has none.
 

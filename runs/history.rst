@@ -77,3 +77,20 @@ the end of both sign-off runs and 2 h 19 min to the end of the own checks, besid
 handoff`` then wrote the views, without the partition's sign-off SPEF, which the target now copies (see the
 record of the hand-off read-back). The commits after 63e3b79 up to c8d784b change none of the
 flow's files, the RTL or the Makefile.
+
+From o4 to the closing run f1
+-----------------------------
+
+Reading o4's routed top gave five changes, each with a row in the design review (rows 20 to 24). The
+register port's read of the pattern table, o4's worst path, got registers of its own inside the table, and
+the ``cfg_`` fields got their own register (the RTL changed after the freeze for this alone). The four
+partition reset registers were kept apart and placed beside the partition pins. The partition's timing
+view got slew tables for its input checks. Sign-off now times with the kit's cell Liberty, as the flow and
+the flat check do. The RC rows and stage margins were fitted for each level on o4's sign-off extractions.
+
+The routed result then followed the global route far more closely (o4 lost 0.99 ns from the global route
+to the routed database, f1 0.33 ns), and the top signed off at -0.252 ns on 14 endpoints, against -0.416
+ns on 33. Every remaining miss is ``cmd_pattern`` through the table's word select into ``h_bank``, with
+``cmd_ready`` 0.070 ns over its budget. A fence of its own for the table (p2) and a routed ECO without its
+select trees (e1) did not close that path. ``make signoff`` of ea432bc (f1) took 1 h 38 min to the end of
+the own checks.

@@ -79,9 +79,12 @@ v     GDS, ECO, sign-off      -0.466      -4.51         not read     0          
 p1    global route            -0.060 (w)  -0.2 (w)      -0.289 (a)   not read    --        45,125  38.1%  19f6edd
 p2    detailed placement      -2.030      -2,346        -0.290       --          --        44,967  37.8%  2df24dc
 p3    detailed placement      DPL-0017                                                                    8371377
+f1    GDS, ECO, sign-off      -0.252      -1.19         +0.037       0           0         52,436  --     ea432bc (x)
+e1    ECO, stopped            -0.273 (s)  -3.62 (s)     --           --          --        --      --     f97e8c7 (y)
+f2    clock tree, stopped     --                                                                          f97e8c7
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+(x) ``make signoff`` from a clean checkout, the closing run. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -115,6 +118,7 @@ Records:
 - `desman_lmu, late clock, second setup pass <desman_lmu_t27.rst>`_ (t27, t28, o1: make signoff from a clean checkout)
 - `desman_lmu, register port beside the north band, tree spread <desman_lmu_o4.rst>`_ (w1, w2, v, o4: make signoff from a clean checkout)
 - `desman_lmu, register read and table fence trials <desman_lmu_p1.rst>`_ (p1 to p3)
+- `desman_lmu, closing run <desman_lmu_f1.rst>`_ (f1, e1, f2: make signoff from a clean checkout)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

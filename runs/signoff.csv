@@ -4,33 +4,33 @@ desman_lmu,bench_idle_start_ns,259.3
 desman_lmu,bench_steady_end_ns,26013.3
 desman_lmu,bench_steady_start_ns,4537.3
 desman_lmu,bench_throughput_gbps,71.689
-desman_lmu,cell_area_um2,982539
+desman_lmu,cell_area_um2,996443
 desman_lmu,core_area_um2,5.5929e+06
 desman_lmu,die_area_um2,5.69964e+06
-desman_lmu,excepted_endpoints,344
+desman_lmu,excepted_endpoints,360
 desman_lmu,exceptions,18
-desman_lmu,hold_slack_ns,0.073073
+desman_lmu,hold_slack_ns,0.037106
 desman_lmu,max_delays_ns,47.142
 desman_lmu,period_ns,7.142
-desman_lmu,power_mw,185.548
-desman_lmu,setup_slack_ns,-0.416478
-desman_lmu,synth_cells,35893
-desman_lmu,timed_endpoints,33714
-desman_lmu,wire_length_um,5.48182e+06
+desman_lmu,power_mw,187.772
+desman_lmu,setup_slack_ns,-0.251654
+desman_lmu,synth_cells,35369
+desman_lmu,timed_endpoints,33964
+desman_lmu,wire_length_um,5.44936e+06
 lmu_quad,bench_idle_end_ns,10972.3
 lmu_quad,bench_idle_start_ns,259.3
 lmu_quad,bench_steady_end_ns,26013.3
 lmu_quad,bench_steady_start_ns,4537.3
 lmu_quad,bench_throughput_gbps,71.689
-lmu_quad,cell_area_um2,267312
+lmu_quad,cell_area_um2,267695
 lmu_quad,core_area_um2,844835
 lmu_quad,die_area_um2,860632
 lmu_quad,excepted_endpoints,0
 lmu_quad,exceptions,2
-lmu_quad,hold_slack_ns,0.097212
+lmu_quad,hold_slack_ns,0.052142
 lmu_quad,period_ns,7.142
-lmu_quad,power_mw,25.169
-lmu_quad,setup_slack_ns,0.189385
+lmu_quad,power_mw,25.4066
+lmu_quad,setup_slack_ns,0.103554
 lmu_quad,synth_cells,9374
 lmu_quad,timed_endpoints,11456
-lmu_quad,wire_length_um,760692
+lmu_quad,wire_length_um,757883

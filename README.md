@@ -11,54 +11,58 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_o4.png" width="480" alt="desman_lmu routed, run o4">
+<img src="runs/pictures/desman_lmu_routed_f1.png" width="480" alt="desman_lmu routed, run f1">
 
-The top as routed in run o4 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+The top as routed in run f1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
 between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). q12 is the partition at commit 02b294a, rebuilt with the same figures
-by o4, which is `make signoff` from a clean checkout at 63e3b79. The runs are listed in `runs/index.rst`.
+project's own checks (`make checks`). Every figure below is from run f1, which is `make signoff` from a
+clean checkout of ea432bc (release 1.0), followed by `make handoff`. It took 1 h 38 min and returned 2,
+because checks fail. The runs are listed in `runs/index.rst`, and f1 has its own record.
 
-| target | specification | measured | run, commit |
+| target | specification | measured in f1 | from |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.189 ns | q12 sign-off, 02b294a |
-| | | `desman_lmu`: -0.416 ns, 33 of 14,964 endpoints, TNS -3.76 ns (`access_addr[0]` into `read_hold[15]`; then `cmd_pattern` through the table into `h_bank`), after the routed ECO, with the partitions timed from their Liberty views (t26, earlier floorplan: -0.139 ns, 6 endpoints) | o4 sign-off, 63e3b79 |
-| | | flat across both levels: -0.542 ns, TNS -23.5 ns, at worst `access_addr[0]` into `read_hold[15]` (t26: -0.345 ns, TNS -12.4 ns) | check-flat-timing on q12 and o4, 63e3b79 |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.097 ns; `desman_lmu` +0.073 ns | q12, o4 sign-off |
-| | | flat across both levels: +0.022 ns (t26: -0.014 ns) | check-flat-timing on q12 and o4, 63e3b79 |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +10.05 ns, hold +0.097 ns; `desman_lmu` shift: setup +5.50 ns, hold +0.073 ns | q12, o4 sign-off |
-| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: +0.029 ns, from `h_bank[19]` (t26: -0.173 ns) | o4 sign-off, 63e3b79 |
-| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.69% (8.3 mV, an estimate with the partitions as abstracts), fed at the strap ends only, with 6 um TopMetal2 straps (t18 read 1.518% with 2.2 um) | q12, o4 sign-off |
-| idle cell power | at most 15% of full load | 11.6% (23.3 of 201.1 mW, final netlists with extracted parasitics) | check-idle-power on q12 and o4, 63e3b79 |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 17 outside, worst ratio 1.120; `desman_lmu`: 336 outside, worst 1.319 (t26: 114, worst 0.897) | check-correlation on q12 and o4, 63e3b79 |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 6 endpoints (t21's route: 59) | check-margin-endpoints on q12 and o4, 63e3b79 |
-| scan shift through every chain | every chain | four partition chains of 594-595 flops and seventeen top chains pass on the final netlists | check-scan on q12 and o4, 63e3b79 |
-| clock balance across partitions | within 0.1 ns | passes at both corners on the final layouts | check-clock-tree on q12 and o4, 63e3b79 |
-| throughput | 71.68 Gb/s | 71.689 Gb/s | bench `test=workload`, 003b8f2 |
-| DRC, LVS, antennas | clean | `lmu_quad` and `desman_lmu` clean; the antenna stage ran as the flow has it, in one session (o4: 232, 7, 1 and 0 nets left) | q12, o4 sign-off |
-| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 55.07% routed, reported beside it | check-floorplan-sizes on o4's databases, 63e3b79 |
-| channels | at most 25 um | 24.78 um | check-floorplan-sizes on o4, 63e3b79 |
-| electrical (capacitance, slew, fanout) | Liberty limits | `lmu_quad` passes; `desman_lmu` passes (t24: 8 read return registers over, up to 340.0 fF) | q12, o4 sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,189 a partition; top 52,554 placed (33,154 logic cells in sign-off's count); 109,310 placed in all | q12, o4 sign-off |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | every view of both levels read back (the partition's SPEF copied from sign-off, which `make handoff` now does) | handoff-readback on o4's views |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.104 ns | sign-off |
+| | | `desman_lmu`: -0.252 ns, 14 of 15,087 endpoints, TNS -1.19 ns, all `cmd_pattern` through the pattern table into `h_bank`, after the routed ECO (o4: -0.416 ns, 33 endpoints) | sign-off |
+| | | flat across both levels: -0.192 ns, TNS -0.662 ns, the same path | check-flat-timing |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.052 ns; `desman_lmu` +0.037 ns; flat +0.021 ns | sign-off, check-flat-timing |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.96 ns, hold +0.052 ns; `desman_lmu` shift: setup +5.61 ns, hold +0.037 ns | sign-off |
+| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.070 ns, from `h_write` (o4: +0.029 ns) | sign-off |
+| static IR drop | 1.5% per level | `lmu_quad` 0.10%; `desman_lmu` 0.74% (8.9 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
+| idle cell power | at most 15% of full load | 11.5% (23.1 of 201.8 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 22 outside, worst ratio 1.170; `desman_lmu`: 60 outside, worst 1.388 (o4: 17 and 336) | check-correlation |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 12 endpoints at 0.09 ns | check-margin-endpoints |
+| scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,029-1,030 and chain 16 of 75 | check-scan |
+| clock balance across partitions | within 0.1 ns | passes at both corners | check-clock-tree |
+| four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
+| throughput | 71.68 Gb/s | 71.689 Gb/s | sign-off bench |
+| DRC, LVS, antennas | clean | both levels clean | sign-off |
+| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 55.12% routed, reported beside it | check-floorplan-sizes |
+| channels | at most 25 um | 24.78 um | check-floorplan-sizes |
+| outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
+| electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,198 a partition; top 52,436 placed (32,652 logic cells in sign-off's count); 109,228 placed in all | sign-off |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
 
 ## Status
 
-**Not signed off.** The partition `lmu_quad` gives SIGNOFF PASS (q12, rebuilt with the same figures by o4).
-The top `desman_lmu` gives SIGNOFF OPEN on o4, with slack alone open.
+**Not signed off.** The partition `lmu_quad` gives SIGNOFF PASS. The top `desman_lmu` gives SIGNOFF OPEN,
+with slack alone open.
 
 Closed: DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and the synthesized
-netlist, crossings, clocks, power, the bench and the `cmd_ready` output budget at both levels, flat hold,
-idle power, scan shift, clock balance, channels and throughput.
+netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat hold, idle power,
+scan shift, clock balance, the four-state reset, partition utilization, channels and throughput.
 
 Open, each with a row in `signoff/pending` (the own checks under keys without a colon):
 
-- `desman_lmu` setup at the slow corner: -0.416 ns on 33 endpoints, from the register port's `access_addr`
-  through the pattern table into `read_hold`, and from `cmd_pattern` through the table into `h_bank`.
-- Own checks: flat setup (-0.542 ns), correlation at both levels, and the top's margin endpoints (6).
+- `desman_lmu` setup at the slow corner: -0.252 ns on 14 endpoints, all `cmd_pattern` through the pattern
+  table's 32:1 word select into `h_bank`, and `cmd_ready` at -0.070 ns. Three attempts did not close the
+  select path: a fence of its own for the table (p2), the RC rows fitted for each level so that the
+  placement repair sizes the path (f1), and the routed ECO without its select trees (e1).
+- Own checks: flat setup (-0.192 ns), correlation at both levels, and the top's margin endpoints (12).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
 The history behind these figures, the runs that were tried and why main builds what it builds are in
