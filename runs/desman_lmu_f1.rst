@@ -108,5 +108,24 @@ clock gate enables of the table's words meet their margin at placement with idea
 tree clocks each gate about 1 ns before the register that launches its enable. The
 placement stage does not see that skew.
 
+Hand-off and release
+--------------------
+
+``make handoff`` wrote both levels' views, and ``make handoff-readback`` read them::
+
+    readback: ports cmd_ in: 670 bits, setup slack -0.253 ns, hold slack 0.177 ns
+    readback: ports cmd_ out: 1 bits, setup slack -0.058 ns, hold slack 1.312 ns
+    CHECK readback: PASS every view of lmu_quad desman_lmu read
+
+The read-back now agrees with sign-off on ``cmd_*`` to 1 ps, where it read 0.11 ns below sign-off on o4.
+``signoff run --release`` ran on f1's build from a checkout beside the locked limits::
+
+    SIGNOFF PASS lmu_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL desman_lmu (not signed off): 30 passed; failed: slack; not applicable: frozen, rebuilt, faults
+
+The top's verdict is from a checkout that holds f1's recorded figures. From ea432bc, whose
+``runs/signoff.csv`` still held o4's, the record item failed as well (``setup_slack_ns: -0.25165, recorded
+as -0.41648``).
+
 Not checked in this record: the shift mode's figures beyond the verdict, and the routed ECO's hold figures
 other than sign-off's +0.037 ns.

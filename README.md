@@ -68,6 +68,25 @@ Open, each with a row in `signoff/pending` (the own checks under keys without a 
 The history behind these figures, the runs that were tried and why main builds what it builds are in
 `runs/history.rst`.
 
+## Release 1.0
+
+Release 1.0 is commit ea432bc (tag `v1.0`). Run f1 is its `make signoff` from a clean checkout, and
+`make handoff` and `make handoff-readback` followed it there. The commits after it change documents, run
+records, `signoff/pending` and `runs/signoff.csv` only. The RTL was frozen at 003b8f2. After the freeze
+the register port and the pattern table changed once, for the register read path (design review row 20),
+and the outline did not change.
+
+`signoff run --release` on f1's build, from a checkout beside the locked limits:
+
+| level | verdict | what fails |
+|---|---|---|
+| `lmu_quad` | SIGNOFF PASS | nothing (30 passed) |
+| `desman_lmu` | SIGNOFF FAIL | slack alone (30 passed): the open setup and `cmd_ready` misses above, since the release bars admit no pending row |
+
+The release bars of the top therefore fail, with the open items listed above. The top's verdict is from a
+checkout of the commit that holds f1's recorded figures. From a checkout of ea432bc itself the record item
+fails as well, because that commit still holds o4's.
+
 ## Documents
 
 | document | content |
