@@ -266,6 +266,10 @@ die area                 3,083.52 x 1,848.42 um                            5,699
 The outline was first derived with the planned 850 um spine (2,783.52 um wide, 5,145,114 um²). It was
 widened after run t16 for the reason given under Floorplan, with the RTL unchanged.
 
+The top's RTL changed once after the freeze, in the register port and the pattern table, to give the
+table's register read registers of its own (design review row 20). The partition's RTL did not change,
+and neither did the outline.
+
 The 52% is the floorplan's figure: the synthesized netlist with every flop at the area of its scan twin and
 the 12% allowance, plus the SRAMs, over the core. It is held within 2 percentage points by the own
 utilization check, which reads the synthesized netlist and the floorplan database. Clock tree, hold, tie

@@ -112,7 +112,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` to both runs (about 2 h 20 min in o4) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` to both runs (1 h 38 min in f1, 2 h 19 min in o4 beside other runs) |
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
