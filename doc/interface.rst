@@ -393,15 +393,19 @@ phase when ``rst_n`` falls                           outcome
 ``reg_req`` high, access not started in the core     performed once, after the core reset
 context access waiting for the command register, or  abandoned and started again after the reset,
 in progress over the quad's bus                      performed once, after the reset
+pattern or identification access in progress         abandoned and performed once, after the reset
+finished in the core, ``reg_ack`` not yet high       ``reg_ack`` rises within three ``reg_clk`` edges,
+                                                     also during the reset, and a write is lost to the
+                                                     reset, which restores patterns and contexts
 ``reg_ack`` high, ``reg_req`` still high             not performed again, ``reg_ack`` stays high
 ``reg_req`` low, ``reg_ack`` still high              ``reg_ack`` falls as usual
 idle                                                 nothing
 ===================================================  =================================================
 
 A read performed after a core reset returns the reset value, 0 for a context and the identity for a
-pattern half. ``reg_ack`` does not rise while the
-core is in reset, so a request open across a long core reset waits for it. The next request after such an
-access, raised in the first ``reg_clk`` cycle after ``reg_ack`` falls, completes normally.
+pattern half. Apart from an acknowledge already on its way (the table above), ``reg_ack`` does not rise
+while the core is in reset, so a request open across a long core reset waits for it. The next request after
+such an access, raised in the first ``reg_clk`` cycle after ``reg_ack`` falls, completes normally.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
