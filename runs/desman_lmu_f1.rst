@@ -108,6 +108,12 @@ clock gate enables of the table's words meet their margin at placement with idea
 tree clocks each gate about 1 ns before the register that launches its enable. The
 placement stage does not see that skew.
 
+Read from f1's final database, the select path makes a detour. ``cmd_pattern[2]`` enters at (1,535,
+1,847) um, its tree runs to the inverter ``u_pattern_table/_10750_`` at (1,128, 1,179) um, and the inverted
+select comes back to the word select at (1,358, 1,539) um, before ``h_bank`` at x 1,414 to 1,819 um. The
+routed ECO rebuilds the trees on both sides of such an inverter with their leaves at their pins, but leaves
+the inverter where placement put it. Whether moving it would close the path was not tried.
+
 Hand-off and release
 --------------------
 
