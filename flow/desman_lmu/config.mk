@@ -201,7 +201,9 @@ export TOP_ECO_SETUP_MARGIN = 0.3
 # removal are off (empty: no second pass). With the moves
 # unbuffer,sizeup,swap,buffer,clone,split and the late clock below, t21's
 # route signed off at -0.456 ns (run o1) against t26's -0.139 ns without
-# either: off.
+# either: off. With the constraints read after the extraction (eco.tcl), on
+# f1's route, a second pass of unbuffer,sizeup,swap,buffer took the
+# estimate from +0.172 to +0.093 ns (trial e7): off.
 export TOP_ECO_SETUP_SEQUENCE =
 export TOP_ECO_SLEW_MARGIN = 20
 export TOP_ECO_CAP_MARGIN = 10
@@ -246,10 +248,23 @@ export TOP_ECO_FANOUT_DEPTH = 1
 # its tree through a buffer of this kind beside it (fanout_tree.tcl)
 export TOP_ECO_FANOUT_NEAR = 200
 export TOP_ECO_FANOUT_ROOT_BUFFER = sg13g2_buf_16
+# an inverter that drives one of those trees and stands
+# more than this many um from the centre of its leaves moves there
+# (fanout_tree.tcl); empty: none moves
+export TOP_ECO_FANOUT_MOVE = 150
+# 1: an inverter of those trees hangs on the tree's root, not on a leaf of
+# its tree (fanout_tree.tcl)
+export TOP_ECO_FANOUT_INVERTERS_ON_ROOT = 1
 # a level of those trees whose groups span more than this many um (half
 # perimeter) is cut further, the widest group first, up to TOP_ECO_FANOUT
 # groups (fanout_tree.tcl); empty: levels by count alone
 export TOP_ECO_FANOUT_SPREAD = 400
+# after the setup repair: count of worst paths, wire length (um), buffer,
+# slack (ns) and passes. On that many worst paths below that slack, a net
+# whose driver stands more than that length from the path's load gets such
+# a buffer halfway, and the repair runs again, in that many passes at most
+# (split_long_wires in eco.tcl); empty: none
+export TOP_ECO_SPLIT = 50 250 sg13g2_buf_4 0.1 3
 # registers, and gates, of strength 1 whose wire spans more than this many
 # um take strength 2 (upsize_long_wire_drivers in eco.tcl)
 export TOP_ECO_LONG_WIRE = 700

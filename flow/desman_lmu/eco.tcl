@@ -10,6 +10,8 @@ source $::env(TOP_HOOKS)/clock_fanout.tcl
 source $::env(TOP_HOOKS)/early_clock.tcl
 source $::env(TOP_HOOKS)/fanout_tree.tcl
 set block [ord::get_db_block]
+# cells that fanout_tree.tcl moves
+set ::fanout_tree_moved {}
 
 proc eco_report {title} {
   puts "eco: $title"
@@ -157,6 +159,74 @@ proc upsize_long_wire_drivers {registers gates} {
   return $resized
 }
 
+# Long wires on the worst paths after the setup repair: on the ECO's
+# route of f1 with the select inverters moved, the worst path ended in a
+# sg13g2_nand2_2 of the table's select driving 100 fF over 420 um to
+# h_bank[53], at a slew of 0.5 ns that also took h_bank's setup time to
+# 0.5 ns, and the repair inserted no buffer there. On each of the COUNT
+# worst paths below SLACK (ns), every net whose driver stands more
+# than LENGTH um from the path's load on it gets a buffer of kind MASTER
+# halfway, for that load alone. The setup repair then runs again, and
+# sizes the buffers. Returns the number of buffers.
+proc split_long_wires {count length master slack} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set done [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $slack -group_path_count $count -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set driver ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+        continue
+      }
+      if {$driver eq "" || [get_property $pin is_port]} {
+        set driver ""
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      set from [eco_instance [get_full_name [get_cells -of_objects $driver]]]
+      set to [eco_instance [get_full_name [get_cells -of_objects $pin]]]
+      set driver ""
+      if {[dict exists $done $name] || $from eq "NULL" || $to eq "NULL"} {
+        continue
+      }
+      set iterm [$to findITerm [get_property $pin lib_pin_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$from getLocation] x0 y0
+      lassign [$to getLocation] x1 y1
+      set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+      if {$distance <= $length} {
+        continue
+      }
+      dict set done $name 1
+      set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      set buffer "wire_split_[incr ::eco_wire_splits]"
+      insert_buffer -buffer_cell $master -net $name -load_pins [list $pin] -location $location \
+        -buffer_name $buffer -net_name "${buffer}_net"
+      puts [format "eco: %s split %.0f um from %s to %s" $name $distance [$from getName] [get_full_name $pin]]
+      incr split
+    }
+  }
+  return $split
+}
+
+# The database instance of a timing name, whose bus indices the database
+# keeps escaped
+proc eco_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [regsub -all {([][])} $name {\\\1}]]
+  }
+  return $inst
+}
+
 # Note every net's pins, to find the nets whose pins a round changes
 proc net_pins {net} {
   set pins {}
@@ -169,11 +239,20 @@ proc net_pins {net} {
 # Time the routed design with the tree built and extracted wires. The
 # global-route estimate comes first, so that the nets that the repair
 # changes are estimated from their global routes; the extraction then
-# replaces it on every routed net.
+# replaces it on every routed net. The constraints are read once more
+# after each extraction: their port budgets count from the register whose
+# clock arrives at the mean of all registers, which the signoff SDC
+# helpers find when the constraints are read, with the parasitics then
+# loaded. Read before the extraction, they took a register whose clock,
+# with the extracted wires, arrived 0.085 ns before the mean, so that
+# f1's ECO repaired the cmd_pattern paths to a budget that much too easy:
+# its estimate read -0.184 ns at the end, and -0.269 ns with the
+# constraints read again (sign-off: -0.252 ns).
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -global_routing
 extract
+read_sdc $::env(TOP_FUNC_SDC)
 eco_report "routed"
 
 for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
@@ -226,6 +305,20 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
     -skip_pin_swap -skip_buffer_removal
+  eco_report "round $round, setup repair"
+  if {$::env(TOP_ECO_SPLIT) ne ""} {
+    set ::eco_wire_splits 0
+    lassign $::env(TOP_ECO_SPLIT) count length master slack passes
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      set split [split_long_wires $count $length $master $slack]
+      if {$split == 0} {
+        break
+      }
+      repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_iterations $::env(TOP_REPAIR_ITERATIONS) \
+        -skip_pin_swap -skip_buffer_removal
+      eco_report "round $round, pass $pass: $split long wires split"
+    }
+  }
   # A second setup pass with pin swaps and buffer removal among its moves:
   # on t21's route it took the ECO's estimate from -0.101 to +0.034 ns,
   # on cmd_ready's paths, with 91 cells resized, 18 buffers added and 103
@@ -256,7 +349,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+        [$inst getPlacementStatus] eq "PLACED" && $name ni $::fanout_tree_moved} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -288,7 +381,8 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName] &&
+        $name ni $::fanout_tree_moved} {
       continue
     }
     incr changed
@@ -322,6 +416,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_ROUNDS)} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) \
     -verbose 1
   extract
+  read_sdc $::env(TOP_FUNC_SDC)
   eco_report "after round $round"
 }
 

@@ -296,6 +296,61 @@ proc fanout_tree_root_buffer {net leaves} {
   return 1
 }
 
+# An inverter that drives a tree of its own moves to the centre of that
+# tree's leaves where it stands more than TOP_ECO_FANOUT_MOVE um from it
+# (empty: none moves). On f1's
+# route the inverter of cmd_pattern[2] stood at the table's south-west
+# corner, 1,070 um from the pin and about 500 um from the selects that it
+# drives, so that the select ran there and back through five buffers of
+# its trees (0.58 ns from the port buffer to the inverter). A moved cell is
+# noted in ::fanout_tree_moved: the ECO legalizes it with the new cells
+# and routes its nets again. Gates are left where they are, since their
+# other inputs can come from trees already built.
+proc fanout_tree_move {inst} {
+  if {![info exists ::env(TOP_ECO_FANOUT_MOVE)] || $::env(TOP_ECO_FANOUT_MOVE) eq ""} {
+    return 0
+  }
+  if {[$inst getName] in $::fanout_tree_moved} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq ""} {
+    return 0
+  }
+  set leaves [lindex [fanout_tree_leaves $output] 0]
+  if {[llength $leaves] == 0} {
+    return 0
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $leaves {
+    lassign [fanout_tree_where $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $leaves]
+  set x1 [expr {int(double($sx) / $count - [[$inst getMaster] getWidth] / 2)}]
+  set y1 [expr {int(double($sy) / $count - [[$inst getMaster] getHeight] / 2)}]
+  lassign [$inst getLocation] x0 y0
+  set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  if {$distance <= $::env(TOP_ECO_FANOUT_MOVE)} {
+    return 0
+  }
+  $inst setLocation $x1 $y1
+  $inst setPlacementStatus PLACED
+  lappend ::fanout_tree_moved [$inst getName]
+  puts [format "fanout_tree: %s (%s) moved %.0f um to the centre of its %d leaves (%.1f, %.1f)" [$inst getName] \
+    [[$inst getMaster] getName] $distance $count [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  return 1
+}
+
 # The register port's read address (access_addr) selects the table's
 # other read port in the same way.
 #
@@ -313,6 +368,9 @@ proc fanout_tree {ports fanout master {depth 0}} {
     set ::fanout_tree_index 0
   }
   set ::fanout_tree_done [dict create]
+  if {![info exists ::fanout_tree_moved]} {
+    set ::fanout_tree_moved {}
+  }
   # insert_buffer legalizes each buffer, which needs the placer set up; the
   # check itself can fail on the early clock's buffers, not legal yet
   catch {check_placement}
@@ -351,6 +409,31 @@ proc fanout_tree {ports fanout master {depth 0}} {
       }
       dict set ::fanout_tree_done [$root getName] 1
       lassign [fanout_tree_leaves $root] leaves inverters gates
+      # Inverters, whose outputs get trees of their own, stand where the
+      # placement left them for the old trees; they move first, so that this
+      # tree reaches them where they will stand.
+      foreach inverter $inverters {
+        fanout_tree_move $inverter
+      }
+      # An inverter drives a tree of its own, and so hangs on the root
+      # itself rather than on a leaf of the root's tree: on f1's route with
+      # the inverters moved, cmd_pattern[2]'s inverter stood three buffers
+      # down its port's tree (0.51 ns from the port buffer), ahead of the
+      # four levels of its own.
+      if {[info exists ::env(TOP_ECO_FANOUT_INVERTERS_ON_ROOT)] && $::env(TOP_ECO_FANOUT_INVERTERS_ON_ROOT)} {
+        set kept {}
+        foreach iterm $leaves {
+          if {[$iterm getInst] in $inverters} {
+            if {[$iterm getNet] ne $root} {
+              $iterm disconnect
+              $iterm connect $root
+            }
+          } else {
+            lappend kept $iterm
+          }
+        }
+        set leaves $kept
+      }
       if {[llength $leaves] > $fanout} {
         set count [fanout_tree_build $root $leaves $fanout $master]
         puts "fanout_tree: $port, [$root getName] (level $level): [llength $leaves] loads on $count new buffers"
