@@ -261,10 +261,13 @@ export TOP_ECO_FANOUT_INVERTERS_ON_ROOT = 1
 export TOP_ECO_FANOUT_SPREAD = 400
 # after the setup repair: count of worst paths, wire length (um), buffer,
 # slack (ns) and passes. On that many worst paths below that slack, a net
-# whose driver stands more than that length from the path's load gets such
-# a buffer halfway, and the repair runs again, in that many passes at most
-# (split_long_wires in eco.tcl); empty: none
-export TOP_ECO_SPLIT = 50 250 sg13g2_buf_4 0.1 3
+# whose driver, a gate of strength 1 or 2, stands more than that length
+# from the path's load gets such a buffer halfway, and the repair runs
+# again, in that many passes at most (split_long_wires in eco.tcl); empty:
+# none. On f1's route it split cmd_ready's last wire, from a
+# sg13g2_nor2b_2 to the port buffer 292 um away, and took the estimate
+# from +0.172 to +0.230 ns (trial e10).
+export TOP_ECO_SPLIT = 50 250 sg13g2_buf_4 0.2 3
 # registers, and gates, of strength 1 whose wire spans more than this many
 # um take strength 2 (upsize_long_wire_drivers in eco.tcl)
 export TOP_ECO_LONG_WIRE = 700

@@ -163,11 +163,14 @@ proc upsize_long_wire_drivers {registers gates} {
 # route of f1 with the select inverters moved, the worst path ended in a
 # sg13g2_nand2_2 of the table's select driving 100 fF over 420 um to
 # h_bank[53], at a slew of 0.5 ns that also took h_bank's setup time to
-# 0.5 ns, and the repair inserted no buffer there. On each of the COUNT
-# worst paths below SLACK (ns), every net whose driver stands more
-# than LENGTH um from the path's load on it gets a buffer of kind MASTER
-# halfway, for that load alone. The setup repair then runs again, and
-# sizes the buffers. Returns the number of buffers.
+# 0.5 ns, and the repair inserted no buffer there (trial e4: -0.116 to
+# -0.059 ns). With the inverters on their trees' roots as well, the worst
+# path was cmd_ready's, whose sg13g2_nor2b_2 drove 70 fF over 292 um to
+# the port buffer (trial e10: +0.172 to +0.230 ns). On each of the COUNT
+# worst paths below SLACK (ns), every net whose driver, a gate of strength
+# 1 or 2, stands more than LENGTH um from the path's load on it gets a
+# buffer of kind MASTER halfway, for that load alone. The setup repair then
+# runs again, and sizes the buffers. Returns the number of buffers.
 proc split_long_wires {count length master slack} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -196,6 +199,15 @@ proc split_long_wires {count length master slack} {
       }
       set iterm [$to findITerm [get_property $pin lib_pin_name]]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      # Buffers and inverters are sized by the repair, and a weaker buffer
+      # halfway slows their nets: on f1's route, buffers halfway on the
+      # wires of a sg13g2_buf_16 and a sg13g2_inv_16 on cmd_ready's path
+      # took its estimate from +0.172 to -0.285 ns (trial e9). Only gates
+      # of strength 1 or 2 get a buffer.
+      if {![regexp {^sg13g2_(\w+)_([0-9]+)$} [[$from getMaster] getName] -> family strength] ||
+          [regexp {^(buf|inv|dly)} $family] || $strength > 2} {
         continue
       }
       lassign [$from getLocation] x0 y0
