@@ -230,5 +230,18 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - moderate
      - The plan budgets the path by stage. A fence of its own for the table under the ``cmd_pattern`` pins was
        not kept (run p2, no legal site for the band's cells). The RC rows of each level are fitted on that
-       level's sign-off extraction, so that the placement repair sees the path.
+       level's sign-off extraction, so that the placement repair sees the path. The path closes in the
+       routed ECO: the select inverters move to the centre of their trees' leaves and hang on the port
+       buffer's net, and the repair reads the port budgets after its extraction (row 25). g3: +0.028 ns.
      - Placed and routed timing of the path in the final run.
+   * - 25
+     - The routed ECO repaired setup against port budgets that were too easy. The budgets count from the
+       register whose clock arrives at the mean of all registers, which the constraints find when they are
+       read. The ECO read them before its extraction, and took a register that, with the extracted wires,
+       was clocked 0.085 ns before the mean: on f1's final database the ECO's timing read -0.184 ns, and
+       -0.269 ns with the constraints read after the extraction (sign-off: -0.252 ns).
+     - serious
+     - The ECO reads the constraints again after each extraction. With that, the select inverters of
+       ``cmd_pattern`` moved to the centre of their trees' leaves and hung on their port buffer's net, the
+       ECO's estimate on f1's route went from -0.183 ns to +0.172 ns.
+     - The ECO trials e2 to e10 on f1's route and the sign-off of runs g1 to g3.

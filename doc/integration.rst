@@ -6,8 +6,9 @@ placed copies of the lane quad ``lmu_quad``. The chip has one instance. These no
 the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
 the interface description, and the block's floorplan, clocking and budgets in the plan.
 
-Figures below name the run they come from. f1 is the closing run of both levels, ``make signoff`` from a
-clean checkout of release 1.0; o4 is the run before it. A figure marked *estimate* rests on an abstract view (the
+Figures below name the run they come from. g3 is the closing run of both levels, ``make signoff`` from a
+clean checkout of release 1.1, which signs off both; f1 was the closing run of release 1.0 and o4 the run
+before it. A figure marked *estimate* rests on an abstract view (the
 partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
 it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
 corners.
@@ -47,7 +48,7 @@ Note the following before you use the views:
   ``6_final.sdc``, in which that arrival is written out as a reference pin.
 - The Verilog netlists leave out the antenna diodes (``ANTENNA_*`` and the top's ``partition_diode_*``,
   cell ``sg13g2_antennanp``), which the flow treats as physical cells. The SPEF files still name their nets
-  and pins, so a timer warns about names that are not in the netlist (91 in the partition and 15,349 at the top, f1) and drops
+  and pins, so a timer warns about names that are not in the netlist (91 in the partition and 15,239 at the top, g3) and drops
   them.
 - The Liberty models were written from the flow's own extraction with nominal capacitance at every corner,
   while sign-off extracts the slow corner with 1.12 times and the fast corner with 0.88 times that
@@ -60,7 +61,7 @@ Reading the views back
 tool error, a pin count that differs between LEF and Liberty, an unannotated driver, or a SPEF name outside
 the netlist that is not an antenna diode. ``make handoff-readback-case`` shows it failing on a partition
 LEF cut off halfway. The read of o4's views is recorded in the run record of the hand-off read-back. The
-views of f1 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
+views of f1, and then of g3, were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
 of lmu_quad desman_lmu read``).
 
 ==============  =========================================================================================
@@ -124,11 +125,11 @@ clocks must run while either reset is asserted or released. The block gates its 
 clock roots and idles without help from the chip, so you need not gate ``clk`` outside. Every input,
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
-The clock arrival at the block's port registers, at the slow corner (f1 sign-off), is 3.04 ns mean on
+The clock arrival at the block's port registers, at the slow corner (g3 sign-off), is 3.02 ns mean on
 ``clk`` and 1.18 ns on ``reg_clk``, the arrivals of the registers that sign-off takes as the port
-reference (o4: 2.658 and 1.222 ns). The Liberty model gives
-smaller clock tree paths (*estimate*): 1.467 to 2.260 ns on ``clk`` and 0.371 to 0.394 ns on ``reg_clk`` at
-slow. Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs,
+reference (f1: 3.04 and 1.18 ns). The Liberty model gives
+smaller clock tree paths (*estimate*): 0.947 to 1.559 ns on ``clk`` and 0.355 to 0.371 ns on ``reg_clk`` at
+slow (g3's view). Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs,
 which count from the clock pin.
 
 Resets
@@ -160,14 +161,14 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (f1)
+chains   clock        flops (g3)
 =======  ===========  ===============================================================
 0 to 15  ``clk``      1,029 or 1,030 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
 =======  ===========  ===============================================================
 
 A full load of the longest chain takes 1,030 shifts, 41.2 us at 40 ns. Every chain shifted through in the
-scan simulation on the final netlists of both levels (``make check-scan`` on f1).
+scan simulation on the final netlists of both levels (``make check-scan`` on g3).
 
 Power
 -----
@@ -182,12 +183,12 @@ static IR drop was read with the supply fed at those 96 ends alone.
 ==================  ==============================  ===================================  =============
 figure              ``lmu_quad``                    ``desman_lmu``                       run
 ==================  ==============================  ===================================  =============
-static IR drop      0.10% (1.15 mV), the worse      0.74% (8.9 mV), the worse rail,      f1
+static IR drop      0.10% (1.15 mV), the worse      0.74% (8.9 mV), the worse rail,      g3
                     rail                            *estimate*
 share of the 3%     1.5%                            1.5%                                 specification
-power, workload     25.41 mW (typical corner)       187.8 mW with four partitions,       f1
+power, workload     25.41 mW (typical corner)       187.7 mW with four partitions,       g3
                                                     *estimate*
-idle power          counted with the top            11.5% of full load (23.1 of 201.8    f1
+idle power          counted with the top            11.4% of full load (23.0 of 201.8    g3
                                                     mW), final netlists of both levels
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
@@ -206,22 +207,22 @@ The port budgets are the specification's, counted from the mean clock arrival at
 registers. Setup slack at the slow corner in mode ``func``:
 
 =====================================  ===========  ===========  ===================  =====================
-ports                                  direction    budget       sign-off (f1)        read-back (f1)
+ports                                  direction    budget       sign-off (g3)        read-back (g3)
 =====================================  ===========  ===========  ===================  =====================
-``cmd_*`` into the held command        in           2.9 ns       -0.252 ns            -0.253 ns
-``rd_ready``                           in           2.9 ns       met                  +0.298 ns
-``cmd_ready``                          out          2.5 ns       -0.070 ns            -0.058 ns
-``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       met                  +1.680 ns
-``status_busy``, ``status_stall``      out          3.9 ns       met                  +1.099 ns
-``reg_*``                              in           20 ns        +15.745 ns           +15.752 ns
-``reg_ack``, ``reg_rdata``             out          20 ns        met                  +18.100 ns
-``rst_n``                              in           7.142 ns     +0.398 ns            +0.493 ns
+``cmd_*`` into the held command        in           2.9 ns       +0.028 ns            +0.029 ns
+``rd_ready``                           in           2.9 ns       +0.295 ns            +0.311 ns
+``cmd_ready``                          out          2.5 ns       +0.091 ns            +0.090 ns
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.686 ns            +1.685 ns
+``status_busy``, ``status_stall``      out          3.9 ns       +1.104 ns            +1.103 ns
+``reg_*``                              in           20 ns        +15.775 ns           +15.781 ns
+``reg_ack``, ``reg_rdata``             out          20 ns        +18.100 ns           +18.100 ns
+``rst_n``                              in           7.142 ns     +0.322 ns            +0.330 ns
 =====================================  ===========  ===========  ===================  =====================
 
-The sign-off column gives the worst path that sign-off reports for the group, or "met" where its worst
-output or input path lies in another group with more slack than zero. ``cmd_*`` misses its budget, from
-``cmd_pattern[2]`` through the pattern table into ``h_bank[53]``, and ``cmd_ready`` misses its own. These
-are the top's open setup misses. The read-back column is OpenSTA on f1's hand-off views, with the kit's
-cell Liberty that sign-off also reads since release 1.0. On o4 the read-back had read 0.04 to 0.11 ns below
-sign-off, which then timed with the flow platform's older copy of the cell Liberty.
-Hold at the fast corner passes at both levels (+0.052 ns in the partition and +0.037 ns at the top, f1).
+The sign-off column gives the worst path that sign-off reports for the group (for ``rst_n``, its recovery
+into the core reset synchronizer). ``cmd_*`` binds, from ``cmd_pattern[4]`` through the pattern table into
+``h_bank[21]``, with 0.028 ns to spare. The read-back column is OpenSTA on g3's hand-off views, with the
+kit's cell Liberty that sign-off also reads since release 1.0.
+Hold at the fast corner passes at both levels in sign-off (+0.052 ns in the partition and +0.037 ns at the
+top, g3). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
+-0.000 ns as rounded (f1: +0.002 ns), where sign-off reads +0.037 ns in that mode; the cause was not traced.

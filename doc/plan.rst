@@ -377,14 +377,24 @@ so each of its five bits reaches the word selects of all 2,048 table flops befor
 feeds ``h_bank``. Its budget at the slow corner, with 0.44 ns for H's setup and the clock skew between the
 reference register of the input delay and H taken from the 4.03 ns window, is as follows.
 
-=====================================  ==========  ===================================================
-stage                                  budget      o4, routed and extracted
-=====================================  ==========  ===================================================
-pin and port buffer                    0.20 ns     0.19 ns
-select tree to the word selects        1.10 ns     1.36 ns, nine buffers of which one drives 0.34 ns
-32:1 select of the word                1.50 ns     2.00 ns, five gates, two of them strength 1
-wire into ``h_bank``                   0.20 ns     within the last gate's 0.32 ns
-=====================================  ==========  ===================================================
+=====================================  ==========  ==========================================  ==============================================
+stage                                  budget      o4, routed and extracted                    g3, routed and extracted (``cmd_pattern[4]``
+                                                                                               into ``h_bank[21]``, +0.028 ns)
+=====================================  ==========  ==========================================  ==============================================
+pin and port buffer                    0.20 ns     0.19 ns                                     0.40 ns, a ``sg13g2_buf_4`` driving 443 fF
+select tree to the word selects        1.10 ns     1.36 ns, nine buffers of which one drives   1.36 ns, the select's inverter (0.71 ns at
+                                                   0.34 ns                                     213 fF) and two tree buffers
+32:1 select of the word                1.50 ns     2.00 ns, five gates, two of them strength   0.96 ns, four gates: bit 4 selects at the
+                                                   1                                           third level
+wire into ``h_bank``                   0.20 ns     within the last gate's 0.32 ns              0.44 ns, the last ``sg13g2_nand2_2`` driving
+                                                                                               98 fF, and 0.02 ns of wire
+=====================================  ==========  ==========================================  ==============================================
+
+The path met its window in g3 only through the routed ECO, which rebuilds the select trees with the select
+inverters moved to the centre of their trees' leaves and hung on the port buffer's net, and repairs against
+port budgets read after its extraction (design review row 25). The budget's split between the stages is not
+kept: the pin and the select inverter take 0.65 ns more than planned, the word select for the later select
+bits less.
 
 The select gates must be sized at placement, where the repair sees the whole path, and not left to the
 routed ECO. The table's cells share the north band with the command port and the scheduler. A fence of its

@@ -94,3 +94,19 @@ ns on 33. Every remaining miss is ``cmd_pattern`` through the table's word selec
 ``cmd_ready`` 0.070 ns over its budget. A fence of its own for the table (p2) and a routed ECO without its
 select trees (e1) did not close that path. ``make signoff`` of ea432bc (f1) took 1 h 38 min to the end of
 the own checks.
+
+From f1 to the signed-off run g3
+--------------------------------
+
+The routed ECO had repaired the top against port budgets read before its extraction. The budgets count
+from the register at the mean clock arrival, which the constraints' helpers find when they are read; with
+the extracted wires the register that the ECO had taken was clocked 0.085 ns early, so it stopped 0.085 ns
+short on ``cmd_pattern`` and on ``cmd_ready`` (design review row 25). The ECO now reads the constraints
+again after each extraction. Its select trees now move each inverter of the ``cmd_pattern`` select to the
+centre of its own tree's leaves and hang it on the port buffer's net: f1's had left ``cmd_pattern[2]``'s
+inverter at the table's far corner, three buffers down the port's tree. And the last wire of the worst
+paths gets a buffer halfway where a weak gate drives it, which took ``cmd_ready``'s from its
+``sg13g2_nor2b_2`` to its port buffer. Trials e2 to e10 judged these on copies of f1's routed database,
+since the flow repeats exactly up to the ECO. g1 (e4fa0db) and g2 (f8f7557) met every timing item of the
+top and failed sign-off only on the pending row that still covered the top's slack; g3 (a261be6) is g2
+with that row removed.

@@ -82,9 +82,21 @@ p3    detailed placement      DPL-0017                                          
 f1    GDS, ECO, sign-off      -0.252      -1.19         +0.037       0           0         52,436  --     ea432bc (x)
 e1    ECO, stopped            -0.273 (s)  -3.62 (s)     --           --          --        --      --     f97e8c7 (y)
 f2    clock tree, stopped     --                                                                          f97e8c7
+e2    ECO                     -0.178 (s)  -0.28 (s)     --           --          --        --      --     (z)
+e3    ECO                     -0.472 (s)  -5.61 (s)     --           --          --        --      --     (z)
+e4    ECO, stopped            -0.059 (m)  -0.09 (m)     --           --          --        --      --     (z)
+e5    ECO, stopped            -0.059 (m)  -0.07 (m)     --           --          --        --      --     (z)
+e6    ECO, stopped            -0.043 (m)  -0.08 (m)     --           --          --        --      --     (z)
+e7    ECO, stopped            +0.093 (m)  0 (m)         --           --          --        --      --     (z)
+e8    ECO                     +0.039 (s)  0 (s)         --           --          --        --      --     e4fa0db
+e9    ECO, stopped            -0.285 (m)  -0.28 (m)     --           --          --        --      --     (z)
+e10   ECO, stopped            +0.229 (m)  0 (m)         --           --          --        --      --     f8f7557
+g1    GDS, ECO, sign-off      +0.015      0             +0.040       0           0         --      --     e4fa0db (x)
+g2    GDS, ECO, sign-off      +0.028      0             +0.037       0           0         52,392  --     f8f7557 (x)
+g3    GDS, ECO, SIGNOFF PASS  +0.028      0             +0.037       0           0         52,392  --     a261be6 (x)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(x) ``make signoff`` from a clean checkout, the closing run. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+(x) ``make signoff`` from a clean checkout; f1 and g3 are closing runs, g1 was stopped in its own checks. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -119,6 +131,7 @@ Records:
 - `desman_lmu, register port beside the north band, tree spread <desman_lmu_o4.rst>`_ (w1, w2, v, o4: make signoff from a clean checkout)
 - `desman_lmu, register read and table fence trials <desman_lmu_p1.rst>`_ (p1 to p3)
 - `desman_lmu, closing run <desman_lmu_f1.rst>`_ (f1, e1, f2: make signoff from a clean checkout)
+- `desman_lmu, routed ECO trials on f1's route, closing runs <desman_lmu_g1.rst>`_ (e2 to e10; g1 and g2: make signoff from a clean checkout)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

@@ -11,29 +11,29 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_f1.png" width="480" alt="desman_lmu routed, run f1">
+<img src="runs/pictures/desman_lmu_routed_g3.png" width="480" alt="desman_lmu routed, run g3">
 
-The top as routed in run f1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+The top as routed in run g3 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
 between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). Every figure below is from run f1, which is `make signoff` from a
-clean checkout of ea432bc (release 1.0), followed by `make handoff`. It took 1 h 38 min and returned 2,
-because checks fail. The runs are listed in `runs/index.rst`, and f1 has its own record.
+project's own checks (`make checks`). Every figure below is from run g3, which is `make signoff` from a
+clean checkout of a261be6 (release 1.1), followed by `make handoff`. It took 1 h 54 min beside other runs and returned 2, because own checks fail. The runs are listed in
+`runs/index.rst`; g1 to g3 have their record in `runs/desman_lmu_g1.rst`.
 
-| target | specification | measured in f1 | from |
+| target | specification | measured in g3 | from |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.104 ns | sign-off |
-| | | `desman_lmu`: -0.252 ns, 14 of 15,087 endpoints, TNS -1.19 ns, all `cmd_pattern` through the pattern table into `h_bank`, after the routed ECO (o4: -0.416 ns, 33 endpoints) | sign-off |
-| | | flat across both levels: -0.192 ns, TNS -0.662 ns, the same path | check-flat-timing |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.052 ns; `desman_lmu` +0.037 ns; flat +0.021 ns | sign-off, check-flat-timing |
+| | | `desman_lmu`: +0.028 ns (`cmd_pattern[4]` through the pattern table into `h_bank[21]`), no failing endpoint (f1: -0.252 ns on 14) | sign-off |
+| | | flat across both levels: +0.038 ns | check-flat-timing |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.052 ns; `desman_lmu` +0.037 ns; flat +0.010 ns | sign-off, check-flat-timing |
 | register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.96 ns, hold +0.052 ns; `desman_lmu` shift: setup +5.61 ns, hold +0.037 ns | sign-off |
-| `cmd_ready` output budget | 2.5 ns | `desman_lmu`: -0.070 ns, from `h_write` (o4: +0.029 ns) | sign-off |
+| `cmd_ready` output budget | 2.5 ns | +0.091 ns, from `h_bank[33]` (f1: -0.070 ns) | sign-off |
 | static IR drop | 1.5% per level | `lmu_quad` 0.10%; `desman_lmu` 0.74% (8.9 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
-| idle cell power | at most 15% of full load | 11.5% (23.1 of 201.8 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 22 outside, worst ratio 1.170; `desman_lmu`: 60 outside, worst 1.388 (o4: 17 and 336) | check-correlation |
+| idle cell power | at most 15% of full load | 11.4% (23.0 of 201.8 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 22 outside, worst ratio 1.170; `desman_lmu`: 43 outside, worst 1.191 (f1: 22 and 60) | check-correlation |
 | routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 12 endpoints at 0.09 ns | check-margin-endpoints |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,029-1,030 and chain 16 of 75 | check-scan |
 | clock balance across partitions | within 0.1 ns | passes at both corners | check-clock-tree |
@@ -44,48 +44,57 @@ because checks fail. The runs are listed in `runs/index.rst`, and f1 has its own
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes |
 | outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
 | electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,198 a partition; top 52,436 placed (32,652 logic cells in sign-off's count); 109,228 placed in all | sign-off |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,198 a partition; top 52,392 placed (32,652 logic cells in sign-off's count); 109,184 placed in all | sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
 
 ## Status
 
-**Not signed off.** The partition `lmu_quad` gives SIGNOFF PASS. The top `desman_lmu` gives SIGNOFF OPEN,
-with slack alone open.
+**Signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run g3, in modes
+`func` and `shift`, with the lock compared.
 
-Closed: DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and the synthesized
-netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat hold, idle power,
-scan shift, clock balance, the four-state reset, partition utilization, channels and throughput.
+Closed: timing at both levels, DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and
+the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat
+timing, idle power, scan shift, clock balance, the four-state reset, partition utilization, channels and
+throughput.
 
-Open, each with a row in `signoff/pending` (the own checks under keys without a colon):
+Open, each with a row in `signoff/pending` (own checks, under keys without a colon):
 
-- `desman_lmu` setup at the slow corner: -0.252 ns on 14 endpoints, all `cmd_pattern` through the pattern
-  table's 32:1 word select into `h_bank`, and `cmd_ready` at -0.070 ns. Three attempts did not close the
-  select path: a fence of its own for the table (p2), the RC rows fitted for each level so that the
-  placement repair sizes the path (f1), and the routed ECO without its select trees (e1).
-- Own checks: flat setup (-0.192 ns), correlation at both levels, and the top's margin endpoints (12).
+- Correlation of placement estimates with extracted delay: 22 of 500 paths outside 5% in `lmu_quad`, 43 in
+  `desman_lmu` (worst `rst_n` into the core reset synchronizer, 1.191, and `cmd_pattern` into `h_bank`,
+  estimated up to 0.3 ns short).
+- Margin endpoints at the top: 12 endpoints met the placement margin of 0.09 ns and fail routed setup before
+  the routed ECO, among them five clock gate enables of the table's words, which placement times with ideal
+  clocks.
+- The north pin field spans the whole spine (design review row 18).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
-The history behind these figures, the runs that were tried and why main builds what it builds are in
-`runs/history.rst`.
+The top closes in the routed ECO, with 0.028 ns to spare. What closed it (g1 to g3, from f1's -0.252 ns):
+the ECO reads its constraints again after each extraction, so that its port budgets count from the same
+mean clock arrival as sign-off's (design review row 25); the inverters of the `cmd_pattern` select move to
+the centre of their trees and hang on the port buffer's net; and `cmd_ready`'s last wire gets a buffer
+halfway. The history behind these figures, the runs that were tried and why main builds what it builds are
+in `runs/history.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit ea432bc (tag `v1.0`). Run f1 is its `make signoff` from a clean checkout, and
-`make handoff` and `make handoff-readback` followed it there. The commits after it change documents, run
-records, `signoff/pending` and `runs/signoff.csv` only. The RTL was frozen at 003b8f2. After the freeze
-the register port and the pattern table changed once, for the register read path (design review row 20),
-and the outline did not change.
+Release 1.1 is commit a261be6 (tag `v1.1`), the commit of run g3. Its flow is that of f8f7557; a261be6 only
+takes the top's slack row out of `signoff/pending`. Release 1.0 (tag `v1.0`, ea432bc) did not sign off at the
+top. The RTL was frozen at 003b8f2. After the freeze the register port and the pattern table changed once,
+for the register read path (design review row 20), and the outline did not change.
 
-`signoff run --release` on f1's build, from a checkout beside the locked limits:
+`signoff run --release` on g3's build, from its checkout beside the locked limits:
 
 | level | verdict | what fails |
 |---|---|---|
 | `lmu_quad` | SIGNOFF PASS | nothing (30 passed) |
-| `desman_lmu` | SIGNOFF FAIL | slack alone (30 passed): the open setup and `cmd_ready` misses above, since the release bars admit no pending row |
+| `desman_lmu` | SIGNOFF PASS | nothing (31 passed) |
 
-The release bars of the top therefore fail, with the open items listed above. The top's verdict is from a
-checkout of the commit that holds f1's recorded figures. From a checkout of ea432bc itself the record item
-fails as well, because that commit still holds o4's.
+Both verdicts are from g3's checkout, which holds g3's recorded figures in `runs/signoff.csv`. a261be6 itself
+still holds f1's there, so from a plain checkout of it the record item would compare against f1's figures;
+the commit after it holds g3's. `make handoff` and `make handoff-readback` ran on g3's build and passed
+(`CHECK readback: PASS every view of lmu_quad desman_lmu read`). The read-back's one weak figure: the top's
+views in mode `shift` at the fast corner read `cmd_*` hold at -0.000 ns as rounded, where sign-off reads
++0.037 ns; the cause was not traced (`doc/integration.rst`).
 
 ## Documents
 
@@ -112,7 +121,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` to both runs (1 h 38 min in f1, 2 h 19 min in o4 beside other runs) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` to both runs (1 h 38 min in f1; 1 h 54 min in g3 beside other runs) |
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
