@@ -245,3 +245,23 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        ``cmd_pattern`` moved to the centre of their trees' leaves and hung on their port buffer's net, the
        ECO's estimate on f1's route went from -0.183 ns to +0.172 ns.
      - The ECO trials e2 to e10 on f1's route and the sign-off of runs g1 to g3.
+   * - 26
+     - Placement times the clock gates with ideal clocks, while the built tree clocks each gate's clock pin
+       0.68 ns on average before the top's registers (g3, 177 gates, 0.35 to 0.94 ns). Five of g3's twelve
+       margin endpoints were gate enables. The margin fit also listed a failing endpoint by a lesser
+       passing path and sampled only the 500 worst endpoints, which at g3's placement spanned 0 to 0.095 ns.
+     - serious
+     - The fit now lists each endpoint by its worst path and samples 4,000 endpoints at the top, and
+       placement takes the worst loss. Branch m1 times the gates' clock pins 0.68 ns early until the tree
+       is built and uses the refitted margins (placement 0.74 ns); m2 adds a 1.0 ns slew limit at
+       placement. m2 met the margin target, but neither run's top signed off, so main keeps g3's flow and
+       margins.
+     - ``make check-margin-endpoints`` on runs g3, m1 (4 endpoints) and m2 (none).
+   * - 27
+     - One RC row cannot serve the top's long nets and its short ones. The signal row's resistance (0.80
+       ohm/um) carries the vias of short nets, so long nets on Metal4 and Metal5 are estimated up to 7% slow,
+       while the routed ECO's select trees extract up to 10% heavier than their estimate.
+     - moderate
+     - Not fixed. Scaling the signal resistance on g3's final netlist left at least 36 of 500 paths outside
+       5%. The target stays open, with three attempts listed in the run record of m1 and m2.
+     - ``make check-correlation`` on g3, m1 and m2; the scaling study in the run record.

@@ -154,8 +154,11 @@ desman_lmu   336 of 500, worst 1.319   93 of 500, worst 1.399    pattern-table n
 The rows remove the top's bias. What remains is nets whose neighbours differ from the average, which one
 row a micron cannot follow. On the closing run f1, built with these rows, the partition had 22 of 500 paths
 outside 5% (worst 1.170, its input-port nets into the lane registers) and the top 60 of 500 (worst 1.388,
-``rst_n``, which runs alone on Metal2, then the ``cmd_pattern`` select nets). Neither level meets the
-target, and both stay listed as open.
+``rst_n``, which runs alone on Metal2, then the ``cmd_pattern`` select nets). The signed-off run g3 had 22
+and 43. Neither level meets the target, and both stay listed as open. The signal row's resistance (0.80
+ohm/um) carries the vias of short nets, so long nets on Metal4 and Metal5 come out up to 7% slow, while
+nets that the routed ECO adds extract up to 10% heavier than their estimate. Scaling that resistance on
+g3's final netlist did not bring the top under 36 paths (the run record of m1 and m2).
 
 Stage margins
 -------------
@@ -197,7 +200,17 @@ margins, the partition had none and the top 12: five clock gate enables of the t
 inputs, four bits of the table's read register and one of ``h_bank``. Timed again on o4's top before any
 run had used them, with the new rows and the fitted 0.09 ns, 70 endpoints did: 22 clock gate enables of the table's words and 28 partition inputs,
 whose clocks differ by about 1 ns between placement (ideal) and the routed tree, and 20 registers of the
-cluster and the return port that miss by 5 to 150 ps. The partition has none.
+cluster and the return port that miss by 5 to 150 ps. The partition has none. g3 had 12 as well.
+
+Two faults of the fit showed on g3, and ``make margin-fit-<level>`` now avoids both. It listed each stage's
+500 worst endpoints that meet zero by ``find_timing_paths -slack_min 0``, which lists a failing endpoint by
+a lesser path that passes, and at g3's placement those 500 spanned only 0 to 0.095 ns of slack, while the
+routed misses had up to 0.61 ns there. The fit now takes each endpoint's worst path, samples 4,000
+endpoints at the top, and gives placement the worst loss rather than the 95th percentile, since no endpoint
+that meets the placement margin may fail. On g3 that gives 0.74 ns at placement, 0.16 ns for the clock
+tree and 0.09 ns for the route. The committed rows above predate this rule: runs m1 and m2 used the new
+ones, with the clock gates' clock pins timed 0.68 ns early at placement, and m2 met the margin target, but
+neither top signed off, so the top keeps o4's rows.
 
 What a later block sets and what it keeps
 -----------------------------------------

@@ -40,12 +40,15 @@ rc-fit-%:
 # Fit a level's stage margins on the stage databases of one run, timed with that level's set-up
 # Synthesis and the floorplan keep the margins given here, since their figures measure no margin.
 MARGIN_FIT_THREADS ?= 3
-MARGIN_FIT_COUNT ?= 500
+# At the top, the 500 worst endpoints of g3's placement spanned 0 to 0.095 ns of slack, while its routed
+# misses had up to 0.61 ns there: 4,000 reach 1.5 ns.
+MARGIN_FIT_COUNT_lmu_quad ?= 500
+MARGIN_FIT_COUNT_desman_lmu ?= 4000
 MARGIN_FIT_KEEP ?= synthesis 1.10 floorplan 0.50
 .PHONY: margin-fit-lmu_quad margin-fit-desman_lmu
 margin-fit-lmu_quad margin-fit-desman_lmu: margin-fit-%: tech
 	@test -n "$(MARGIN_FIT_RUN)" -a -n "$(MARGIN_FIT_COMMIT)" || { echo "margin-fit: set MARGIN_FIT_RUN and MARGIN_FIT_COMMIT"; exit 1; }
-	THREADS=$(MARGIN_FIT_THREADS) COUNT=$(MARGIN_FIT_COUNT) KEEP="$(MARGIN_FIT_KEEP)" RUN=$(MARGIN_FIT_RUN) \
+	THREADS=$(MARGIN_FIT_THREADS) COUNT=$(MARGIN_FIT_COUNT_$*) KEEP="$(MARGIN_FIT_KEEP)" RUN=$(MARGIN_FIT_RUN) \
 	  COMMIT=$(MARGIN_FIT_COMMIT) QUAD_LIB=$(QUAD_SLOW_LIB) flow/tech/fit_margins.sh $* $(BUILD)/margin_fit/$*
 
 .PHONY: FORCE

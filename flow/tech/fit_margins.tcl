@@ -10,9 +10,15 @@ switch $::env(FIT_STEP) {
         # List the stage's worst endpoints that meet zero, one path each
         # Failing endpoints are left out, because the stage's repair takes them. The stage databases were
         # repaired with the RC table of their run, so under a new table the worst endpoints are often those.
+        # Each endpoint's worst path decides: with -slack_min, a failing endpoint would enter with a lesser path.
         set count $::env(FIT_COUNT)
-        set found [find_timing_paths -path_delay max -slack_min 0.0 -group_path_count $count \
-            -endpoint_path_count 1 -sort_by_slack]
+        set found {}
+        foreach path [find_timing_paths -path_delay max -group_path_count [expr {$count + 5000}] \
+            -endpoint_path_count 1 -sort_by_slack] {
+            if {[get_property $path slack] >= 0.0} {
+                lappend found $path
+            }
+        }
         set found [lrange $found 0 [expr {$count - 1}]]
         if {[llength $found] < $count} {
             stop margin-fit "only [llength $found] setup paths found, not $count"
@@ -53,11 +59,12 @@ switch $::env(FIT_STEP) {
                 stop margin-fit "$stage: only [llength $losses] endpoints found on the routed layout"
             }
 
-            # Take the 95th percentile loss, or the worst where no repair follows, rounded up to 10 ps
+            # Take the 95th percentile loss, or the worst at placement and where no repair follows, rounded up to 10 ps
+            # An endpoint that meets the placement margin must not fail routed setup ahead of the routed repair.
             set losses [lsort -real $losses]
             set p95 [lindex $losses [expr {int(ceil(0.95 * [llength $losses])) - 1}]]
             set worst [lindex $losses end]
-            set last [expr {$stage eq "route" && !$::env(FIT_ROUTED_REPAIR)}]
+            set last [expr {$stage eq "placement" || ($stage eq "route" && !$::env(FIT_ROUTED_REPAIR))}]
             set basis [expr {$last ? $worst : $p95}]
             set margin [expr {max(0.0, ceil($basis * 100.0 - 1e-6) / 100.0)}]
             puts [format "margin-fit: %s: %d endpoints, %d not found, loss 95th %.3f ns, worst %.3f ns, margin %.2f ns" \
@@ -78,8 +85,9 @@ switch $::env(FIT_STEP) {
             "$::env(FIT_COUNT) worst endpoints of each stage that meet zero there were timed again on the routed" \
             "database before its repair, extracted at the sign-off corner. An endpoint's loss is its slack at the" \
             "stage less its routed slack. Endpoints that fail at the stage are left out, because its repair takes" \
-            "them. A stage's margin is the 95th percentile loss, rounded up to 10 ps, because the later repairs take" \
-            "the rest. [expr {$::env(FIT_ROUTED_REPAIR) ? "A routed repair follows the route stage, so it does too" : "The route stage takes the worst loss, because no repair follows it"}]." \
+            "them. Placement takes the worst loss, since no endpoint that meets its margin may fail routed setup" \
+            "ahead of the routed repair. The clock tree stage takes the 95th percentile loss, rounded up to 10 ps," \
+            "because the later repairs take the rest. [expr {$::env(FIT_ROUTED_REPAIR) ? "A routed repair follows the route stage, so it does too" : "The route stage takes the worst loss, because no repair follows it"}]." \
             "Synthesis and the floorplan keep the margins given to the fit, since their figures measure no margin." \
             "Refit rather than edit."] {
             puts $out "# $line"

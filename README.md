@@ -33,8 +33,8 @@ clean checkout of a261be6 (release 1.1), followed by `make handoff`. It took 1 h
 | `cmd_ready` output budget | 2.5 ns | +0.091 ns, from `h_bank[33]` (f1: -0.070 ns) | sign-off |
 | static IR drop | 1.5% per level | `lmu_quad` 0.10%; `desman_lmu` 0.74% (8.9 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
 | idle cell power | at most 15% of full load | 11.4% (23.0 of 201.8 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 22 outside, worst ratio 1.170; `desman_lmu`: 43 outside, worst 1.191 (f1: 22 and 60) | check-correlation |
-| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 12 endpoints at 0.09 ns | check-margin-endpoints |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 22 outside, worst ratio 1.170; `desman_lmu`: 43 outside, worst 1.191 (f1: 22 and 60; run m1, a44fcb0, whose top did not sign off: 6) | check-correlation |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad`: none; `desman_lmu`: 12 endpoints at 0.09 ns (none in run m2, 9cb77d3, whose top did not sign off) | check-margin-endpoints |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,029-1,030 and chain 16 of 75 | check-scan |
 | clock balance across partitions | within 0.1 ns | passes at both corners | check-clock-tree |
 | four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
@@ -61,10 +61,14 @@ Open, each with a row in `signoff/pending` (own checks, under keys without a col
 
 - Correlation of placement estimates with extracted delay: 22 of 500 paths outside 5% in `lmu_quad`, 43 in
   `desman_lmu` (worst `rst_n` into the core reset synchronizer, 1.191, and `cmd_pattern` into `h_bank`,
-  estimated up to 0.3 ns short).
+  estimated up to 0.3 ns short). Long nets are estimated up to 7% slow and the routed ECO's select trees up
+  to 10% fast, which one RC row cannot both serve. Three attempts missed it (RC rows per level on o4, the
+  signal resistance scaled on g3, and run m1, which had 6 outside at the top but did not sign off).
 - Margin endpoints at the top: 12 endpoints met the placement margin of 0.09 ns and fail routed setup before
   the routed ECO, among them five clock gate enables of the table's words, which placement times with ideal
-  clocks.
+  clocks. Run m2 met this target (none at a margin of 0.74 ns, with the gates' early clock modelled at
+  placement and slews held to 1.0 ns there), but its top failed sign-off on `cmd_ready` (-0.405 ns), and
+  m1 had 4. Main keeps g3's flow, which signs off. Both runs are recorded in `runs/desman_lmu_m1.rst`.
 - The north pin field spans the whole spine (design review row 18).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
