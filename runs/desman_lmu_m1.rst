@@ -4,8 +4,8 @@ desman_lmu, margin endpoints and correlation after g3: runs m1 and m2
 g3 signed off at both levels and failed two own checks at the top: 12 endpoints met the placement margin of
 0.09 ns and failed routed setup before the routed ECO, and 43 of the 500 worst paths had their placement
 estimate more than 5% from the extraction. This record reads both on g3's databases, and then runs ``make
-signoff`` from clean checkouts of two branches that change the placement: m1 (commit a44fcb0, branch
-``m1``) and m2 (commit 9cb77d3, branch ``m2``, m1 with a slew limit at placement). Neither signed off at the
+signoff`` from clean checkouts of two branches that change the placement: m1 (commit a44fcb0, tag
+``run-m1``) and m2 (commit 9cb77d3, tag ``run-m2``, m1 with a slew limit at placement). Neither signed off at the
 top, so main keeps g3's flow. The margin fit's correction below did land on main.
 
 The margin endpoints of g3

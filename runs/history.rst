@@ -118,8 +118,8 @@ g3's twelve margin endpoints came from the clock tree: clock gates clocked 0.68 
 average, skew between gated groups and between the top and the partitions, and weak gates on long nets
 that placement had no reason to repair. The margin fit had sampled only endpoints within 0.095 ns of zero
 and had listed failing endpoints by a lesser path. With the fit corrected (now on main) and the gates'
-early clock modelled at placement, run m1 (branch ``m1``) had 4 margin endpoints at a placement margin of
-0.74 ns and 6 paths outside the correlation target; run m2 (branch ``m2``, with a 1.0 ns slew limit at
+early clock modelled at placement, run m1 (tag ``run-m1``) had 4 margin endpoints at a placement margin of
+0.74 ns and 6 paths outside the correlation target; run m2 (tag ``run-m2``, with a 1.0 ns slew limit at
 placement as well) had no margin endpoint. Neither top signed off: m1 failed on one register's clock slew
 (158 ps against 150) and its flat timing by 0.035 ns, m2 on ``cmd_ready`` (-0.405 ns). Main keeps g3's
 flow, which signs off, and the two own checks stay open (see the run record of m1 and m2).
