@@ -252,7 +252,7 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        passing path and sampled only the 500 worst endpoints, which at g3's placement spanned 0 to 0.095 ns.
      - serious
      - The fit now lists each endpoint by its worst path and samples 4,000 endpoints at the top, and
-       placement takes the worst loss. Branch m1 times the gates' clock pins 0.68 ns early until the tree
+       placement takes the worst loss. Run m1 (tag ``run-m1``) times the gates' clock pins 0.68 ns early until the tree
        is built and uses the refitted margins (placement 0.74 ns); m2 adds a 1.0 ns slew limit at
        placement. m2 met the margin target, but neither run's top signed off, so main keeps g3's flow and
        margins.
