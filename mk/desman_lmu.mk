@@ -51,13 +51,19 @@ desman_lmu-route: desman_lmu-cts
 desman_lmu-final: desman_lmu-route
 	$(TOP_FLOW_ROUTE) finish -o check-klayout
 
-# hand-off views from the final layout, one corner a session
+# hand-off views from the final layout, one corner a session, each from that
+# corner's sign-off extraction, so the top's sign-off must have run
 TOP_VIEWS := $(TOP_WORK)/views
+TOP_SIGNOFF_OUT := $(BUILD)/signoff/desman_lmu
+top_view_spef_fast := fast_1p32V_m40C
+top_view_spef_typ := typ_1p20V_25C
+top_view_spef_slow := slow_1p08V_125C
 .PHONY: desman_lmu-views
 desman_lmu-views: desman_lmu-final
 	mkdir -p $(TOP_VIEWS)
 	$(foreach corner,fast typ slow,$(TOP_FLOW_BACK) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) TOP_VIEWS=$(abspath $(TOP_VIEWS)) &&) true
+		RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
+		TOP_VIEW_SPEF=$(abspath $(TOP_SIGNOFF_OUT)/parasitics/$(top_view_spef_$(corner)).spef) &&) true
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_VIEWS)/
 
 # restart from a stage whose hooks or settings changed

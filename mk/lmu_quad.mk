@@ -17,7 +17,7 @@ QUAD_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(QUAD_CO
 # file as it was must not redo synthesis or the floorplan.
 QUAD_SOURCE := $(QUAD_WORK)/src
 QUAD_RTL := $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("designs/lmu_quad.json"))["files"]))')
-QUAD_MIRRORED = $(QUAD_RTL) $(wildcard flow/constraints/lmu_quad.*.sdc) $(wildcard flow/lmu_quad/*.tcl)
+QUAD_MIRRORED = $(QUAD_RTL) $(wildcard flow/constraints/lmu_quad.*.sdc) $(wildcard flow/lmu_quad/*.tcl) $(wildcard flow/common/*.tcl)
 
 .PHONY: lmu_quad-source
 lmu_quad-source:

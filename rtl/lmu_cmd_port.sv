@@ -70,8 +70,9 @@ module lmu_cmd_port (
     h_thread <= cmd_thread;
     h_tag <= cmd_tag;
     h_bank <= pattern_bank;
-    // A copy for cmd_ready's conflict check alone, so that the check's registers and compare can
-    // stand beside the cmd_ready pin. Synthesis keeps the copy (flow/desman_lmu/synth_keep.tcl).
+    // A copy for cmd_ready's conflict check alone, so that the check drives cmd_ready without the
+    // load of H's other readers. Global placement places it. Synthesis keeps the copy
+    // (flow/desman_lmu/synth_keep.tcl).
     ready_vector <= cmd_op[1];
     ready_write <= cmd_op[0];
     ready_bank <= pattern_bank;

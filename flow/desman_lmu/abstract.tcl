@@ -10,12 +10,23 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Time the routed design with its tree and extracted parasitics
+# Time the routed design with its tree and this corner's own extraction
+# The sign-off run extracts each corner with its own capacitance scale. The
+# flow's extraction at the nominal rules made every corner's view alike.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(TOP_VIEW_SPEF)
+if {![file exists $spef]} {
+  error "abstract: no extraction of 6_final for the $view_corner corner at $spef; run the top's sign-off first"
+}
+set channel [open $spef]
+set head [read $channel 2000]
+close $channel
+if {![regexp {\*DESIGN "([^"]+)"} $head -> spef_design] || $spef_design ne $::env(DESIGN_NAME)} {
+  error "abstract: $spef is not an extraction of $::env(DESIGN_NAME)"
+}
+puts "abstract: reading $spef"
+read_spef $spef
 
 # Drive the clocks ideally, since the timing model would add the port's
 # driving cell to every arc, and leave the source latency to the chip.
