@@ -3,8 +3,10 @@
 # The placement estimate gives every wire one capacitance a micron, while
 # long wires on the upper metals extract lighter. A weak gate on such a wire
 # turns that error into its delay, so every signal net longer than the limit
-# gets a driver of at least the given strength, of the same function.
-proc strong_drivers {length_um strength} {
+# gets a driver of at least the given strength, of the same function. With
+# insert set, a gate whose function has no such strength drives the net
+# through a buffer of that strength beside it. Registers keep their size.
+proc strong_drivers {length_um strength insert} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$length_um * $dbu}]
@@ -33,7 +35,9 @@ proc strong_drivers {length_um strength} {
     }
   }
 
+  set buffer_master [dict get $families sg13g2_buf $strength]
   set resized 0
+  set inserted 0
   set area 0.0
   set counts [dict create]
   foreach net [$block getNets] {
@@ -78,7 +82,7 @@ proc strong_drivers {length_um strength} {
         ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [$master getName] -> family size]} {
       continue
     }
-    if {[regexp {^sg13g2_(dlygate|tie|antenna|fill|decap|s?lgcp|buf_16|inv_16)} [$master getName]] ||
+    if {[regexp {^sg13g2_(dlygate|tie|antenna|fill|decap|s?lgcp|s?df|s?dl[hl]|buf_16|inv_16)} [$master getName]] ||
         $size >= $strength || ![dict exists $families $family]} {
       continue
     }
@@ -87,6 +91,34 @@ proc strong_drivers {length_um strength} {
       if {$candidate > $size && ($target eq {} || $target < $strength)} {
         set target $candidate
       }
+    }
+
+    # buffer a gate that has no size as strong
+    if {$insert && ($target eq {} || $target < $strength)} {
+      set buffer [odb::dbInst_create $block $buffer_master strong_buffer_$inserted]
+      set buffered [odb::dbNet_create $block strong_net_$inserted]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $buffered
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $buffer
+      }
+      set area [expr {$area + [$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]
+      incr inserted
+      dict incr counts "[$master getName] buffered by [$buffer_master getName]"
+      continue
     }
     if {$target eq {}} {
       continue
@@ -99,8 +131,8 @@ proc strong_drivers {length_um strength} {
     incr resized
   }
 
-  puts [format "strong_drivers: %d drivers of nets over %s um resized to strength %s or the family's largest, %.1f um2 added" \
-    $resized $length_um $strength $area]
+  puts [format "strong_drivers: nets over %s um: %d drivers resized to strength %s or their largest, %d buffered, %.1f um2 added" \
+    $length_um $resized $strength $inserted $area]
   dict for {change count} $counts {
     puts "strong_drivers:   $count $change"
   }
