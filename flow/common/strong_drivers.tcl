@@ -3,10 +3,9 @@
 # The placement estimate gives every wire one capacitance a micron, while
 # long wires on the upper metals extract lighter. A weak gate on such a wire
 # turns that error into its delay, so every signal net longer than the limit
-# gets a driver of at least the given strength, of the same function. With
-# insert set, a gate whose function has no such strength drives the net
-# through a buffer of that strength beside it. Registers keep their size.
-proc strong_drivers {length_um strength insert} {
+# gets a driver of at least the given strength, or its function's largest.
+# Registers keep their size.
+proc strong_drivers {length_um strength} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {$length_um * $dbu}]
@@ -35,9 +34,7 @@ proc strong_drivers {length_um strength insert} {
     }
   }
 
-  set buffer_master [dict get $families sg13g2_buf $strength]
   set resized 0
-  set inserted 0
   set area 0.0
   set counts [dict create]
   foreach net [$block getNets] {
@@ -93,33 +90,6 @@ proc strong_drivers {length_um strength insert} {
       }
     }
 
-    # buffer a gate that has no size as strong
-    if {$insert && ($target eq {} || $target < $strength)} {
-      set buffer [odb::dbInst_create $block $buffer_master strong_buffer_$inserted]
-      set buffered [odb::dbNet_create $block strong_net_$inserted]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm disconnect
-          $iterm connect $buffered
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        $bterm disconnect
-        $bterm connect $buffered
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $buffered
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] addInst $buffer
-      }
-      set area [expr {$area + [$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]
-      incr inserted
-      dict incr counts "[$master getName] buffered by [$buffer_master getName]"
-      continue
-    }
     if {$target eq {}} {
       continue
     }
@@ -131,8 +101,8 @@ proc strong_drivers {length_um strength insert} {
     incr resized
   }
 
-  puts [format "strong_drivers: nets over %s um: %d drivers resized to strength %s or their largest, %d buffered, %.1f um2 added" \
-    $length_um $resized $strength $inserted $area]
+  puts [format "strong_drivers: nets over %s um: %d drivers resized to strength %s or their largest, %.1f um2 added" \
+    $length_um $resized $strength $area]
   dict for {change count} $counts {
     puts "strong_drivers:   $count $change"
   }

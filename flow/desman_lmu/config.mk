@@ -136,11 +136,9 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_legalize.tcl
 # cells in the dense parts of the cluster fence (DPL-0017).
 export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/place_repair.tcl
 # Drivers of nets longer than this (pin span in um) are sized to at least
-# this strength ahead of the timing repair, or buffered where the gate has
-# no such size and TOP_STRONG_INSERT is 1 (set-up, weak drivers).
+# this strength ahead of the timing repair (set-up, weak drivers).
 export TOP_STRONG_LENGTH = 400
 export TOP_STRONG_STRENGTH = 8
-export TOP_STRONG_INSERT = 1
 
 # clock tree
 # The kit's Liberty limits every net to a fanout of 8, the clock included.

@@ -14,7 +14,7 @@ puts "place: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
 
 # strengthen weak drivers of long nets
 source $::env(TOP_ROOT)/flow/common/strong_drivers.tcl
-strong_drivers $::env(TOP_STRONG_LENGTH) $::env(TOP_STRONG_STRENGTH) $::env(TOP_STRONG_INSERT)
+strong_drivers $::env(TOP_STRONG_LENGTH) $::env(TOP_STRONG_STRENGTH)
 
 source $::env(TOP_HOOKS)/buffer_chains.tcl
 estimate_parasitics -placement

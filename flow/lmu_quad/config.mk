@@ -85,11 +85,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LMU_HOOKS)/chains.tcl
 export POST_RESIZE_TCL = $(LMU_HOOKS)/place_repair.tcl
 # Drivers of nets longer than this (pin span in um) are sized to at least
-# this strength ahead of the timing repair, or buffered where the gate has
-# no such size and LMU_STRONG_INSERT is 1 (set-up, weak drivers).
+# this strength ahead of the timing repair (set-up, weak drivers).
 export LMU_STRONG_LENGTH = 100
 export LMU_STRONG_STRENGTH = 8
-export LMU_STRONG_INSERT = 0
 
 # Keep a fifth of the slew and capacitance limits in hand at placement and global route, since routed
 # wires come out longer than estimated.

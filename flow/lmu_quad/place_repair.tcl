@@ -6,7 +6,7 @@ puts "place: repairing setup to a margin of $::env(SETUP_SLACK_MARGIN) ns"
 
 # strengthen weak drivers of long nets
 source $::env(LMU_SOURCE)/flow/common/strong_drivers.tcl
-strong_drivers $::env(LMU_STRONG_LENGTH) $::env(LMU_STRONG_STRENGTH) $::env(LMU_STRONG_INSERT)
+strong_drivers $::env(LMU_STRONG_LENGTH) $::env(LMU_STRONG_STRENGTH)
 
 estimate_parasitics -placement
 repair_timing_helper -setup
