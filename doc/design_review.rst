@@ -8,7 +8,8 @@ after the fixes. Rows 16 to 19 come from a review of the wider spine (1,150 um i
 run t16 called for, in which the cases were worked by hand and three geometric figures were read off the
 first placement of the new floorplan. Rows 20 to 24 come from reading the routed top of run o4, and each
 changed the plan, the RTL or the sign-off set-up. Rows 28 to 35 come from reading release 1.1 (run g3) and
-run m2, and went into release 1.2 (run h2).
+run m2, and went into release 1.2 (run h2). Rows 36 to 39 come from reading every path that h2's correlation
+check put outside 5%, and went into release 1.3 (run r3).
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -178,10 +179,13 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - moderate
      - Not made. t17 kept the field across the whole spine, and after its tree 73 of H's
        address-equality registers failed setup. t19 squeezed the field to 830 um in lane order: its placed
-       setup improved (-0.23 ns after repair, against -0.477 ns for the placement that t17 and t18 used), but the legalization after the
-       placement repair found no site for cluster registers under the field (DPL-0017), even with its
-       window widened to 2,000 by 400 um. The field spans the whole spine again.
-     - Placed timing of ``cmd_*`` to H in run t17.
+       setup improved (-0.23 ns after repair, against -0.477 ns for the placement that t17 and t18 used), but
+       the legalization after the placement repair found no site for cluster registers under the field
+       (DPL-0017). That failure came from fence members lying outside their fence (row 30). On h2's flow the
+       830 um field legalized cleanly (trial p830), but placed at -0.43 ns against -0.07 ns, since the outer
+       lanes' data pins move inward and the paths into ``u_quad3`` and the pattern read into H lost more than
+       the compares gained (``h_bank`` -0.30 ns, ``cmd_ready`` -0.22 ns). The field spans the whole spine.
+     - Placed timing of ``cmd_*`` to H in run t17 and trial p830.
    * - 19
      - The plan said that the four clock branches are equal. From ``clk`` at the north edge they are about
        1,040 um to the north partitions and 1,960 um to the south ones.
@@ -269,8 +273,10 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - moderate
      - Not fixed. Scaling the signal resistance on g3's final netlist left at least 36 of 500 paths outside
        5%, and a 500 um wire bound at placement (trial h2e) cost 0.27 ns there. h2 has 22 and 43 paths
-       outside. The target stays open, with four attempts listed in ``signoff/pending``.
-     - ``make check-correlation`` on g3, m1, m2 and h2; the scaling study in the run record of m1 and m2.
+       outside. The fifth attempt removed the weak drivers and the top's lone ``rst_n`` wire (rows 36 and
+       37): r3 has 10 and 35. The rows refitted on r3 leave 10 and 43, so they are not committed. The
+       target stays open, with five attempts listed in ``signoff/pending``.
+     - ``make check-correlation`` on g3, m1, m2, h2 and r3; the scaling study in the run record of m1 and m2.
    * - 28
      - ``cmd_ready`` shared the scheduler's conflict result with the pass choice. In m2 that result passed a
        ``sg13g2_inv_16`` placed 600 um west for its other load, 944 um further than the straight way, on
@@ -329,3 +335,33 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - minor
      - The hold repairs of both levels read their delay cells from it.
      - runs h1 and h2.
+   * - 36
+     - Gates of strength 1 or 2 drove long nets at both levels, so the error of the one estimated
+       capacitance a micron decided their delay: 38 of h2's 65 paths outside 5% (the partition's input
+       buffers, the top's address compares and return reads).
+     - moderate
+     - The placement repair sizes the driver of every signal net longer than 100 um in the partition and
+       400 um at the top to strength 8, or to its function's largest, ahead of the timing repair. The set-up
+       document derives the limits.
+     - ``make check-correlation`` on r3 (10 and 35 outside); the what-if on h2 in the run record of r3.
+   * - 37
+     - The port ``rst_n`` drove 1,120 um of Metal2 alone to its buffer beside the core reset synchronizer,
+       the top's worst estimate (1.246), with 0.489 ns of its port budget to spare in h2.
+     - moderate
+     - The synchronizer and the port buffer are placed beside the pin, and ``core_rst_n`` is repeated to the
+       centre of its loads. Reset behaviour is unchanged.
+     - sign-off of r3 (``rst_n`` recovery +0.949 ns), ``make check-reset``, the bench's ``reset_core``.
+   * - 38
+     - The top's own Liberty views were written from the flow's nominal extraction at every corner, so
+       their clock tree paths (0.36 to 2.36 ns at slow in h2) fell short of sign-off's arrivals.
+     - moderate
+     - Each corner's view reads that corner's sign-off extraction, so the top's sign-off runs first
+       (1.99 to 3.01 ns at slow in r3).
+     - ``make handoff`` and ``make handoff-readback`` on r3.
+   * - 39
+     - The partition's ``rst_n`` recovery paths were estimated fast (0.949): the reset tree's last stages
+       drive fanout-8 nets routed at 1.3 to 1.7 times their pin span, with most of their capacitance
+       from coupling.
+     - minor
+     - The strength-8 drivers of row 36 cover them. None of them is outside 5% in r3.
+     - ``make check-correlation`` on r3.

@@ -6,10 +6,9 @@ placed copies of the lane quad ``lmu_quad``. The chip has one instance. These no
 the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
 the interface description, and the block's floorplan, clocking and budgets in the plan.
 
-Figures below name the run they come from. h2 is the closing run of both levels, ``make signoff`` from a
-clean checkout of release 1.2's flow, which signs off both, and the hand-off views are h2's; g3 was the
-closing run of release 1.1, f1 of release 1.0, and o4 the run before it. The clock arrivals below are
-still g3's and were not measured again on h2. A figure marked *estimate* rests on an abstract view (the
+Figures below name the run they come from. r3 is the closing run of both levels, ``make signoff`` from a
+clean checkout of release 1.3's flow, which signs off both, and the hand-off views are r3's; h2 was the
+closing run of release 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an abstract view (the
 partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
 it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
 corners.
@@ -50,9 +49,10 @@ Note the following before you use the views:
 - The Verilog netlists keep the antenna diodes (``ANTENNA_*`` and the top's ``partition_diode_*``, cell
   ``sg13g2_antennanp``), since the SPEF runs some nets through a diode's pin. ``make handoff`` writes them
   from the final databases (``flow/check/handoff_netlist.tcl``) and leaves out only fillers and decaps.
-- The partition's Liberty models are written from its sign-off extraction of each corner (capacitance 1.12,
-  1.0 and 0.88 times nominal at slow, typical and fast). The top's own models are still written from the
-  flow's nominal extraction at every corner, so the top's arcs are estimates.
+- The Liberty models of both levels are written from their sign-off extraction of each corner (capacitance
+  1.12, 1.0 and 0.88 times nominal at slow, typical and fast), one corner a session, so ``make handoff``
+  must follow ``make signoff``. Up to h2 the top's own models came from the flow's nominal extraction at
+  every corner.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -62,7 +62,7 @@ tool error, a pin count that differs between LEF and Liberty, an unannotated or 
 driver, or a SPEF name outside the netlist that is not an antenna diode. ``make handoff-readback-case``
 shows it failing on a partition LEF cut off halfway, and ``make handoff-readback-diodes-case`` on the top's
 netlist without its antenna diodes. The read of o4's views is recorded in the run record of the hand-off read-back. The
-views of f1, g3 and h2 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
+views of f1, g3, h2 and r3 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
 of lmu_quad desman_lmu read``).
 
 ==============  =========================================================================================
@@ -126,12 +126,20 @@ clocks must run while either reset is asserted or released. The block gates its 
 clock roots and idles without help from the chip, so you need not gate ``clk`` outside. Every input,
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
-The clock arrival at the block's port registers, at the slow corner (g3 sign-off), is 3.02 ns mean on
-``clk`` and 1.18 ns on ``reg_clk``, the arrivals of the registers that sign-off takes as the port
-reference (f1: 3.04 and 1.18 ns). The Liberty model gives
-smaller clock tree paths (*estimate*): 0.947 to 1.559 ns on ``clk`` and 0.355 to 0.371 ns on ``reg_clk`` at
-slow (g3's view). Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs,
-which count from the clock pin.
+The clock arrival at the block's port registers, the arrivals of the registers that sign-off takes as the
+port reference, was measured by sign-off in r3:
+
+===========  ===========  ============  ===========
+clock        slow         typical       fast
+===========  ===========  ============  ===========
+``clk``      2.73 ns      1.73 ns       1.18 ns
+``reg_clk``  0.99 ns      0.62 ns       0.42 ns
+===========  ===========  ============  ===========
+
+The Liberty model's clock tree paths span the block's registers (*estimate*): 1.99 to 3.01 ns on ``clk``
+and 0.92 to 1.00 ns on ``reg_clk`` at slow, 0.81 to 1.30 ns and 0.40 to 0.43 ns at fast (r3's views).
+Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs, which
+count from the clock pin.
 
 Resets
 ------
@@ -162,14 +170,14 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (h2)
+chains   clock        flops (r3)
 =======  ===========  ===============================================================
 0 to 15  ``clk``      1,033 to 1,035 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
 =======  ===========  ===============================================================
 
 A full load of the longest chain takes 1,035 shifts, 41.4 us at 40 ns. Every chain shifted through in the
-scan simulation on the final netlists of both levels (``make check-scan`` on h2).
+scan simulation on the final netlists of both levels (``make check-scan`` on r3).
 
 Power
 -----
@@ -184,12 +192,12 @@ static IR drop was read with the supply fed at those 96 ends alone.
 ==================  ==============================  ===================================  =============
 figure              ``lmu_quad``                    ``desman_lmu``                       run
 ==================  ==============================  ===================================  =============
-static IR drop      0.10% (1.15 mV), the worse      0.73% (8.8 mV), the worse rail,      h2
+static IR drop      0.12% (1.44 mV), the worse      0.75% (9.0 mV), the worse rail,      r3
                     rail                            *estimate*
 share of the 3%     1.5%                            1.5%                                 specification
-power, workload     25.41 mW (typical corner)       192.5 mW with four partitions,       h2
+power, workload     26.16 mW (typical corner)       197.2 mW with four partitions,       r3
                                                     *estimate*
-idle power          counted with the top            12.2% of full load (23.3 of 191.1    h2
+idle power          counted with the top            12.6% of full load (24.6 of 195.1    r3
                                                     mW), final netlists of both levels
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
@@ -198,7 +206,7 @@ The top's IR drop and power take each partition as its abstract (its own drop is
 its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
 rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
 leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As
-measured in h2, the two levels together take 0.83% (9.9 mV), so a chip drop of up to 2.17% (26.0 mV) at the
+measured in r3, the two levels together take 0.87% (10.4 mV), so a chip drop of up to 2.13% (25.6 mV) at the
 strap ends would keep the sum within 3% (*estimate*).
 
 Port budgets as timed
@@ -208,25 +216,25 @@ The port budgets are the specification's, counted from the mean clock arrival at
 registers. Setup slack at the slow corner in mode ``func``:
 
 =====================================  ===========  ===========  ===================  =====================
-ports                                  direction    budget       sign-off (h2)        read-back (h2)
+ports                                  direction    budget       sign-off (r3)        read-back (r3)
 =====================================  ===========  ===========  ===================  =====================
-``cmd_*`` into the held command        in           2.9 ns       +0.132 ns            +0.132 ns
-``rd_ready``                           in           2.9 ns       +0.371 ns            +0.371 ns
-``cmd_ready``                          out          2.5 ns       +0.033 ns            +0.033 ns
-``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.647 ns            +1.647 ns
-``status_busy``, ``status_stall``      out          3.9 ns       +1.071 ns            +1.071 ns
-``reg_*``                              in           20 ns        +16.163 ns           +16.163 ns
-``reg_ack``, ``reg_rdata``             out          20 ns        +18.006 ns           +18.006 ns
-``rst_n``                              in           7.142 ns     +0.489 ns            +0.488 ns
+``cmd_*`` into the held command        in           2.9 ns       +0.197 ns            +0.197 ns
+``rd_ready``                           in           2.9 ns       +0.317 ns            +0.317 ns
+``cmd_ready``                          out          2.5 ns       +0.076 ns            +0.077 ns
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.857 ns            +1.858 ns
+``status_busy``, ``status_stall``      out          3.9 ns       +1.647 ns            +1.647 ns
+``reg_*``                              in           20 ns        +16.097 ns           +16.097 ns
+``reg_ack``, ``reg_rdata``             out          20 ns        +18.575 ns           +18.575 ns
+``rst_n``                              in           7.142 ns     +0.949 ns            +0.949 ns
 =====================================  ===========  ===========  ===================  =====================
 
 The sign-off column gives the worst path that sign-off reports for the group (for ``rst_n``, its recovery
-into the core reset synchronizer). ``cmd_ready`` binds, from the ready check's own copy of the held bank
-indices, with 0.033 ns to spare. The read-back column is OpenSTA on h2's hand-off views, with the kit's cell
-Liberty that sign-off also reads since release 1.0.
-Hold at the fast corner passes at both levels in sign-off (+0.052 ns in the partition and +0.046 ns at the
-top, h2). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
-+0.048 ns, as sign-off does (``cmd_wdata[424]``). g3's
+into the core reset synchronizer, which now stands beside the pin). ``cmd_ready`` binds, from the ready
+check's own copy of the held bank indices, with 0.076 ns to spare. The read-back column is OpenSTA on r3's
+hand-off views, with the kit's cell Liberty that sign-off also reads since release 1.0.
+Hold at the fast corner passes at both levels in sign-off (+0.065 ns in the partition and +0.030 ns at the
+top, r3). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
++0.030 ns. g3's
 read-back gave -0.000 ns there because the hand-off netlist left out the antenna diodes: the timer then cut
 the RC tree of every net that the extraction runs through a diode pin (181 at the top), and
 ``cmd_addr[80]`` lost 0.139 ns of wire delay.

@@ -341,7 +341,10 @@ return port's skid, output and assembly gates and the command port's gates are s
 
 The core reset is synchronized once in the top (``lmu_reset_sync`` on ``clk``) and distributed from one
 register per quad, so all four quads leave reset in the same cycle as the top's command port. It is a timed
-reset, checked for recovery and removal at every flop. ``reg_rst_n`` is synchronized into ``reg_clk`` for
+reset, checked for recovery and removal at every flop. The synchronizer and the ``rst_n`` port buffer are
+placed beside the ``rst_n`` pin at the south edge, so that the port drives no long wire, and
+``core_rst_n`` is repeated from there to the centre of its loads by ``sg13g2_buf_8`` repeaters at most
+500 um apart. ``reg_rst_n`` is synchronized into ``reg_clk`` for
 the register side and into ``clk`` for the core side of the register port.
 
 Scan

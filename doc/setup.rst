@@ -174,6 +174,54 @@ in both levels is weak drivers on long upper-metal wires, which the partition's 
 0.186 fF/um where about 0.10 fF/um extracts; with its input buffers at ``sg13g2_buf_8`` in place of
 ``sg13g2_buf_1``, 1 of its 15 input-port paths outside 5% would remain (an estimate on g3's layout).
 
+Weak drivers on long nets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement estimate gives every net the signal row and one via a pin, while a long net extracts between
+0.10 and 0.26 fF/um with its neighbours. At the partition's row (0.186 fF/um) a net therefore carries a
+capacitance error of up to about 0.08 fF/um, and its driver turns that into delay at its drive resistance.
+From the slow corner's delay tables, that resistance is 4.4 kohm for ``sg13g2_buf_1``, 2.2 kohm for
+``sg13g2_buf_2`` and ``sg13g2_nand2_2``, 1.1 kohm for ``sg13g2_buf_4`` and 0.55 kohm for ``sg13g2_buf_8``.
+A ``sg13g2_buf_1`` on 100 um is then up to 35 ps wrong, a ``sg13g2_buf_8`` on 1,000 um 44 ps.
+
+The error budget of a net follows from the shortest paths among a level's 500 worst. The partition's
+input-port paths take about 0.9 ns from the port, so 5% leaves 45 ps for the whole path, and a net of
+100 um is the longest that a strength-1 gate may drive. At the top the worst paths take 5 to 6 ns from the
+clock edge, and 5% leaves about 250 ps. The top's row is 0.221 fF/um and its long wires extract down to
+0.10 fF/um, so a strength-2 gate is up to 0.26 ps/um wrong and spends that budget on about 950 um, and
+several weak stages in series spend it sooner. The placement repair (``flow/common/strong_drivers.tcl``) therefore sizes the
+driver of every signal net whose pins span more than ``LMU_STRONG_LENGTH`` (100 um) in the partition or
+``TOP_STRONG_LENGTH`` (400 um) at the top to strength 8, or to the largest size of its function, ahead of
+the timing repair. Registers, delay cells and clock gates keep their size.
+
+The limits were chosen on h2's final layouts, with the drivers resized in memory, the placement estimate
+taken again and the same paths timed with h2's extraction:
+
+===========  ========  ===============  ===============  ===============  ==================================
+level        limit     drivers resized  area added       paths outside    extracted setup and hold (slow)
+===========  ========  ===============  ===============  ===============  ==================================
+lmu_quad     none      0                0                22, worst 1.170  +0.145 ns, +0.275 ns
+lmu_quad     200 um    244              3,300 um2        6, worst 1.070   +0.199 ns, +0.162 ns
+lmu_quad     100 um    926              11,824 um2       2, worst 1.071   +0.195 ns, +0.049 ns
+desman_lmu   none      0                0                43, worst 1.246  +0.015 ns, +0.221 ns
+desman_lmu   400 um    664              9,584 um2        14, worst 1.246  +0.015 ns, -0.139 ns
+desman_lmu   200 um    1,312            19,126 um2       16, worst 1.246  +0.008 ns, -0.139 ns
+===========  ========  ===============  ===============  ===============  ==================================
+
+Strength 4 in place of 8 left 14 paths outside in the partition at 150 um. At the top a lower limit draws
+more paths of the remaining kinds into the 500 worst. The hold figures are before any repair: the stronger
+input buffers of ``cmd_wdata`` shorten the paths into H, which the hold repair after the tree restores.
+Run r3, built with these limits, has 10 and 35 paths outside (worst 1.063 and 1.081) where h2 had 22 and
+43, and signs off at both levels.
+
+Some functions have no size of strength 8 in the kit (``sg13g2_o21ai_1`` and ``sg13g2_nand2_2`` are common),
+and such a gate keeps its size. In run r3 the partition's six worst outside paths ran through an
+``sg13g2_o21ai_1`` that drives 78 fF as estimated and 50 fF as extracted, 0.31 ns slow. Buffering those
+gates with a ``sg13g2_buf_8`` beside each was tried at both levels. The partition trial q13 buffered 611
+gates and left 1 of 500 paths outside 5% (ratio 1.050), for 26,000 um2 of cells (9.8% of the partition's
+cell area) and 0.012 ns of global-route setup slack. At the top the same step buffered 1,128 gates and
+placed at -0.54 ns against -0.06 ns with resizing alone (trials r3t and r3u).
+
 Stage margins
 -------------
 

@@ -148,3 +148,17 @@ buffer beside every far register, and e11's routed ECO. Its top signs off with +
 +0.046 ns of hold, and it meets the margin target for the first time in a signed-off run. The trials h2t
 to h2e showed that the ready cone is best left to global placement, and that a 500 um wire bound at
 placement costs more than it gains (see the run record of release 1.2). Correlation stays open.
+
+
+Release 1.3: runs r3 and r4
+---------------------------
+
+Every path that h2's correlation check put outside 5% was read by stage. Most ran through gates of
+strength 1 or 2 on long nets, where the one estimated capacitance a micron decides the delay, and the
+top's worst was ``rst_n``, which drove 1,120 um alone to the core reset synchronizer. Run r3 sizes the
+driver of every long net to strength 8 in the placement repair and places the synchronizer beside its pin.
+It signs off at both levels (setup +0.119 and +0.076 ns) and brings the paths outside from 22 and 43 to 10
+and 35. Buffering the gates that have no strong size took the partition to 1 (trial q13), but run r4, r3
+with that partition, missed ``cmd_ready`` by 0.031 ns after its ECO. The north pin field at 830 um no
+longer breaks the legalization and placed 0.36 ns worse (trial p830), so it spans the spine still.
+Correlation stays open after five attempts (see the run record of release 1.3).

@@ -26,13 +26,15 @@ q9    GDS, partial sign-off   +0.197      0             +0.033       0          
 q10   GDS, sign-off           +0.192      0             +0.023       0           0         14,143  54.9%  73d0b24
 q11   GDS, SIGNOFF PASS       +0.164      0             +0.102       0           0         14,433  55.6%  4c6a952
 q12   GDS, SIGNOFF PASS       +0.189      0             +0.097       0           0         14,189  --     02b294a
+q13   GDS, sign-off           +0.088      0             +0.064       0           0         --      --     b92bc14 (k)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (a) ideal clocks, before hold repair. (b) after the tree, placement parasitics. (c) the flow's own final
 report. q1 to q5 ran at ``REQ_DEPTH`` 4 and q3 and q6 onwards at 6. q11 is the partition built from the
 frozen RTL, with hold repaired to 0.12 ns after the tree. q12 is the same partition rebuilt on a new machine
 with the RC table and stage margins fitted to q11. (h) stopped by the own gate: supply rails beside
-an SRAM unconnected.
+an SRAM unconnected. (k) the partition with its weak gates buffered; sign-off failed only the
+comparison with the recorded figures, which the trial did not write (run record of release 1.3).
 
 Top ``desman_lmu``
 ------------------
@@ -106,9 +108,13 @@ h2c   global route            -0.255 (dd) --            --           not read   
 h2d   global route            -0.459 (dd) --            --           not read    --        --      --     5cea4bd (cc)
 h2e   detailed placement      -0.34       --            --           --          --        --      --     47a71f4 (cc)
 h2    GDS, ECO, SIGNOFF PASS  +0.033      0             +0.046       0           0         55,243  --     5550a12 (x)
+p830  detailed placement      -0.43       --            --           --          --        --      --     1f9f9b4 (ee)
+r3t   detailed placement      -0.54       --            --           --          --        --      --     e9f3f81 (ee)
+r3u   detailed placement      -0.06       --            --           --          --        --      --     e9f3f81 (ee)
+r3    GDS, ECO, SIGNOFF PASS  +0.076      0             +0.030       0           0         55,150  --     bc0c6fa (x)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(x) ``make signoff`` from a clean checkout; f1, g3 and h2 are closing runs, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+(ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -147,6 +153,7 @@ Records:
 - `desman_lmu, margin endpoints and correlation after g3 <desman_lmu_m1.rst>`_ (m1 and m2: make signoff from a clean checkout)
 - `desman_lmu, routed ECO on m2's route <desman_lmu_m3.rst>`_ (e11, e12; m3: make signoff from a clean checkout)
 - `desman_lmu, release 1.2 <desman_lmu_h2.rst>`_ (h1, trials h2t to h2e, h2: make signoff from a clean checkout)
+- `desman_lmu, release 1.3 <desman_lmu_r3.rst>`_ (every outside path of h2 by class, trials p830, r3t, r3u and q13; r3 and r4: make signoff from a clean checkout)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

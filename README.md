@@ -11,50 +11,49 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_h2.png" width="480" alt="desman_lmu routed, run h2">
+<img src="runs/pictures/desman_lmu_routed_r3.png" width="480" alt="desman_lmu routed, run r3">
 
-The top as routed in run h2 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+The top as routed in run r3 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
 between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). Every figure below is from run h2, which is `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of 5550a12, followed by `make handoff` and `make
-handoff-readback` at f352ad8, whose later commits change only the hand-off netlist and the read-back. It
-took 2 h 00 min on this 15-core machine beside other runs, and returned 2, because the correlation check
-fails. The runs are listed in `runs/index.rst`; h1 and h2 and their trials have their record in
-`runs/desman_lmu_h2.rst`.
+project's own checks (`make checks`). Every figure below is from run r3, which is `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of bc0c6fa, followed by `make handoff` and `make
+handoff-readback` on the same build. It took 2 h 03 min on this 15-core machine beside other runs, and
+returned 2, because the correlation check fails. The runs are listed in `runs/index.rst`; r3 and its
+trials have their record in `runs/desman_lmu_r3.rst`.
 
-| target | specification | measured in h2 | from |
+| target | specification | measured in r3 | from |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.104 ns | sign-off |
-| | | `desman_lmu`: +0.033 ns (`ready_bank[29]` to `cmd_ready`), no failing endpoint (g3: +0.028 ns) | sign-off |
-| | | flat across both levels: +0.033 ns | check-flat-timing |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.052 ns; `desman_lmu` +0.046 ns; flat +0.046 ns | sign-off, check-flat-timing |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.96 ns, hold +0.052 ns; `desman_lmu` shift: setup +5.88 ns, hold +0.046 ns | sign-off |
-| `cmd_ready` output budget | 2.5 ns | +0.033 ns, from the ready check's own copy `ready_bank[29]` (g3: +0.091 ns) | sign-off |
-| static IR drop | 1.5% per level | `lmu_quad` 0.10%; `desman_lmu` 0.73% (8.8 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
-| idle cell power | at most 15% of full load | 12.2% (23.3 of 191.1 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 22 outside, worst ratio 1.170; `desman_lmu`: 43 outside, worst 1.246 (g3: 22 and 43) | check-correlation |
-| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 18 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.119 ns (h2: +0.104 ns) | sign-off |
+| | | `desman_lmu`: +0.076 ns (`ready_bank[28]` to `cmd_ready`), no failing endpoint (h2: +0.033 ns) | sign-off |
+| | | flat across both levels: +0.076 ns | check-flat-timing |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.065 ns; `desman_lmu` +0.030 ns (`h_addr[5]` into `h_wdata[330]`); flat +0.030 ns | sign-off, check-flat-timing |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.98 ns, hold +0.065 ns; `desman_lmu` shift: setup +5.91 ns, hold +0.030 ns | sign-off |
+| `cmd_ready` output budget | 2.5 ns | +0.076 ns, from the ready check's own copy `ready_bank[28]` | sign-off |
+| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.75% (9.0 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
+| idle cell power | at most 15% of full load | 12.6% (24.6 of 195.1 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 10 outside, worst ratio 1.063; `desman_lmu`: 35 outside, worst 1.081 (h2: 22 and 43, worst 1.170 and 1.246) | check-correlation |
+| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 113 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,033-1,035 and chain 16 of 75 | check-scan |
-| clock balance across partitions | within 0.1 ns | passes at both corners | check-clock-tree |
+| clock balance across partitions | within 0.1 ns | 0.020 ns at slow, 0.012 ns at fast | check-clock-tree |
 | four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | sign-off bench |
 | DRC, LVS, antennas | clean | both levels clean | sign-off |
-| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 55.12% routed, reported beside it | check-floorplan-sizes |
+| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 56.59% routed, reported beside it | check-floorplan-sizes |
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes |
 | outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
 | electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,198 a partition; top 55,243 placed (34,708 logic cells in sign-off's count); 112,035 placed in all | sign-off |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,260 a partition; top 55,150 placed (34,708 logic cells in sign-off's count); 112,190 placed in all | sign-off, check-floorplan-sizes |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
 
 ## Status
 
-**Signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run h2, in modes
-`func` and `shift`, with the lock compared, and again under `signoff run --release` (release 1.2 below).
-Every own check passes except the correlation of placement estimates with extracted delay.
+**Signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run r3, in modes
+`func` and `shift`, with the lock compared. Every own check passes except the correlation of placement
+estimates with extracted delay.
 
 Closed: timing at both levels, DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and
 the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat
@@ -63,22 +62,21 @@ throughput, and routed setup on the endpoints that met the placement margin.
 
 Open, each with a row in `signoff/pending` (own checks, under keys without a colon):
 
-- Correlation of placement estimates with extracted delay: 22 of 500 paths outside 5% in `lmu_quad` (worst
-  1.170) and 43 in `desman_lmu` (worst `rst_n` into the core reset synchronizer, 1.246). In the partition,
-  `sg13g2_buf_1` input buffers drive wires of 200 to 385 um on Metal4 and Metal5, where the partition's row
-  estimates 0.186 fF/um and the extraction gives about 0.10. At the top, the paths that the check lists
-  run from `cmd_addr[10]` into the address compares and through a return read, estimated 5 to 7% slow,
-  which in g3 came from gates of strength 1 or 2 on long nets, and `rst_n` runs alone on Metal2. Four attempts missed it; the fourth, a 500 um wire bound with the select
-  trees built at placement (trial h2e), ended placement 0.27 ns worse and was not run further.
-- The north pin field spans the whole spine (design review row 18).
+- Correlation of placement estimates with extracted delay: 10 of 500 paths outside 5% in `lmu_quad` (worst
+  1.063) and 35 in `desman_lmu` (worst 1.081). The placement repair now gives every long net a strong
+  driver, and the core reset synchronizer stands beside `rst_n`. What remains in the partition is an
+  `sg13g2_o21ai_1`, which has no stronger size, on a long net into the request queues, and hold delay cells
+  on input ports. At the top it is the return read's `sg13g2_nand2_2` gates on 400 to 820 um of Metal5,
+  the `cmd_pattern` trees (routed at up to 1.9 times their pin span, estimated fast), and the repeated
+  `core_rst_n`, whose first repeater stood 428 um from its gate. This was the fifth attempt.
+- The north pin field spans the whole spine (design review row 18). At 830 um it no longer breaks the
+  legalization, but placed 0.36 ns worse (trial p830).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
-What closed the top in h2 with the partition views now written from each corner's extraction: `cmd_ready`
-has a conflict check of its own (design review row 28), placement times the clock gates' early clock with
-margins refitted on g3, the fences hold through placement, the south partitions' `ctl_clk_en` registers
-stand beside their pins, far register clock pins get a buffer of their own, and the routed ECO may run a
-second round (h2 needed one). Run h1, g3's flow with the new views alone, failed sign-off by 0.086 ns and
-on one clock pin's slew. The history behind these figures is in `runs/history.rst`.
+What changed from release 1.2 (design review rows 36 to 39): the placement repair sizes the driver of every
+signal net longer than 100 um in the partition and 400 um at the top to strength 8, the core reset
+synchronizer stands beside `rst_n` with `core_rst_n` repeated to its loads, and the top's own Liberty views
+come from each corner's sign-off extraction. The history behind these figures is in `runs/history.rst`.
 
 ## Release 1.2
 
@@ -127,7 +125,7 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3 and 2 h 00 min in h2, each beside other runs; a run of 5d3c525 on another 15-core machine took 4 h 41 min |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; a run of 5d3c525 on another 15-core machine took 4 h 41 min |
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF, `make handoff-readback-diodes-case` on a top netlist without its antenna diodes) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
