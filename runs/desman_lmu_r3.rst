@@ -49,6 +49,80 @@ The classes differ in cause:
 - The top's ``cmd_pattern`` trees (10 paths, estimated fast). The drivers are strong already; the nets route
   at 1.3 to 1.9 times their pin span with 57 to 85 cuts, so the wires' resistance is estimated low.
 
+Every path, from the comparison run again on h2's final layouts with each outside path listed, in the
+order of the 500 worst:
+
+lmu_quad, 22 paths (rank among the 500, start, end, ratio, the stage that carries the error, its driver and routed length)::
+
+     18  req_wdata[83] -> lane_wdata[83]$_DFF_P_/D  1.170  net2426 (+179 ps)  buf_1  385 um
+     37  req_wdata[124] -> lane_wdata[124]$_DFF_P_/D  1.065  net2344 (+58 ps)  buf_1  348 um
+     41  req_addr[1] -> lane_addr[1]$_DFF_P_/D  1.066  net2279 (+57 ps)  buf_1  342 um
+     60  req_wdata[79] -> lane_wdata[79]$_DFF_P_/D  1.067  net2421 (+63 ps)  buf_1  315 um
+     62  req_wdata[81] -> lane_wdata[81]$_DFF_P_/D  1.066  net2424 (+91 ps)  buf_1  264 um
+     85  req_wdata[77] -> lane_wdata[77]$_DFF_P_/D  0.949  net2419 (-52 ps)  buf_1  275 um
+    103  req_bank[0] -> lane_bank[0]$_DFF_P_/D  1.051  net7357 (+24 ps)  dlygate4sd3_1  107 um
+    113  req_bank[4] -> lane_bank[4]$_DFF_P_/D  0.944  net2304 (-81 ps)  buf_1  238 um
+    122  req_addr[19] -> lane_addr[19]$_DFF_P_/D  0.937  net2278 (-90 ps)  buf_1  204 um
+    124  req_valid[0] -> lane_valid[0]$_DFF_P_/D  1.070  net7350 (+42 ps)  dlygate4sd3_1  90 um
+    157  req_wdata[9] -> lane_wdata[9]$_DFF_P_/D  1.057  net2444 (+35 ps)  buf_1  122 um
+    159  rst_n -> g_lane[1].u_bank.read_valid$_DFF_PN0_/RESET_B  0.949  net6573 (-27 ps)  buf_2  188 um
+    160  rst_n -> g_lane[0].u_bank.read_valid$_DFF_PN0_/RESET_B  0.949  net6573 (-27 ps)  buf_2  188 um
+    161  rst_n -> g_return[0].u_ret_queue.count[1]$_DFF_PN0_/RESET_B  0.949  net6573 (-27 ps)  buf_2  188 um
+    163  rst_n -> g_return[0].u_ret_queue.count[0]$_DFF_PN0_/RESET_B  0.950  net6573 (-26 ps)  buf_2  188 um
+    164  rst_n -> g_return[0].u_ret_queue.read_pointer$_DFFE_PN0P_/RESET_B  0.950  net6573 (-26 ps)  buf_2  188 um
+    175  rst_n -> g_return[1].u_ret_queue.count[1]$_DFF_PN0_/RESET_B  0.949  net6573 (-27 ps)  buf_2  188 um
+    177  rst_n -> g_return[1].u_ret_queue.count[0]$_DFF_PN0_/RESET_B  0.949  net6573 (-27 ps)  buf_2  188 um
+    219  req_bank[1] -> lane_bank[1]$_DFF_P_/D  1.063  net2301 (+29 ps)  buf_1  121 um
+    267  cfg_wdata[12] -> config_wdata[12]$_DFF_P_/D  1.087  net2252 (+72 ps)  buf_1  210 um
+    320  cfg_wdata[8] -> config_wdata[8]$_DFF_P_/D  0.944  net7286 (-37 ps)  dlygate4sd3_1  91 um
+    363  req_wdata[7] -> lane_wdata[7]$_DFF_P_/D  1.058  net2422 (+42 ps)  buf_1  123 um
+
+desman_lmu, 43 paths (rank among the 500, start, end, ratio, the stage that carries the error, its driver and routed length)::
+
+      1  cmd_addr[10] -> u_cmd_port/h_addr_equal[26]$_DFF_P_/D  1.065  net4497 (+157 ps)  buf_1  492 um
+      4  cmd_addr[10] -> u_cmd_port/h_addr_equal[28]$_DFF_P_/D  1.062  net4497 (+157 ps)  buf_1  492 um
+      5  cmd_addr[10] -> u_cmd_port/h_addr_equal[25]$_DFF_P_/D  1.061  net4497 (+157 ps)  buf_1  492 um
+      6  cmd_addr[10] -> u_cmd_port/h_addr_equal[24]$_DFF_P_/D  1.059  net4497 (+157 ps)  buf_1  492 um
+      7  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[351]$_DFF_P_/D  1.061  u_return_port/net7206 (+139 ps)  buf_2  549 um
+     16  cmd_addr[10] -> u_cmd_port/h_addr_equal[27]$_DFF_P_/D  1.064  net4497 (+157 ps)  buf_1  492 um
+     21  cmd_addr[10] -> u_cmd_port/h_addr_equal[23]$_DFF_P_/D  1.053  net4497 (+157 ps)  buf_1  492 um
+     34  cmd_addr[10] -> u_cmd_port/h_addr_equal[22]$_DFF_P_/D  1.052  net4497 (+157 ps)  buf_1  492 um
+     36  rst_n -> u_core_reset/stage2$_DFF_PN0_/RESET_B  1.246  rst_n (+133 ps)  in  1120 um
+     39  rst_n -> u_core_reset/stage1$_DFF_PN0_/RESET_B  1.245  rst_n (+133 ps)  in  1120 um
+     44  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[425]$_DFF_P_/D  1.068  u_return_port/net7206 (+125 ps)  buf_2  549 um
+     48  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[176]$_DFF_P_/D  1.066  u_return_port/net7206 (+139 ps)  buf_2  549 um
+     49  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[188]$_DFF_P_/D  1.069  u_return_port/net7206 (+125 ps)  buf_2  549 um
+     76  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[426]$_DFF_P_/D  1.065  u_return_port/net7206 (+125 ps)  buf_2  549 um
+     87  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[187]$_DFF_P_/D  1.068  u_return_port/net7206 (+125 ps)  buf_2  549 um
+    133  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[405]$_DFF_P_/D  1.065  u_return_port/net7206 (+125 ps)  buf_2  549 um
+    140  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[172]$_DFF_P_/D  1.066  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    141  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[402]$_DFF_P_/D  1.069  u_return_port/net7206 (+125 ps)  buf_2  549 um
+    142  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[422]$_DFF_P_/D  1.065  u_return_port/net7206 (+125 ps)  buf_2  549 um
+    156  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[414]$_DFF_P_/D  1.069  u_return_port/net7206 (+125 ps)  buf_2  549 um
+    157  cmd_pattern[2] -> u_cmd_port/ready_bank[24]$_DFF_P_/D  0.905  u_pattern_table/fanout_tree_427_net15886 (-62 ps)  buf_16  1361 um
+    170  cmd_addr[80] -> u_cmd_port/h_addr_equal[69]$_DFF_P_/D  1.053  u_cmd_port/net11518 (+84 ps)  buf_2  928 um
+    179  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[185]$_DFF_P_/D  1.066  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    193  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[168]$_DFF_P_/D  1.064  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    207  cmd_addr[66] -> u_cmd_port/h_addr_equal[34]$_DFF_P_/D  1.055  net4576 (+127 ps)  buf_1  543 um
+    227  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[352]$_DFF_P_/D  1.061  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    233  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[181]$_DFF_P_/D  1.067  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    235  cmd_pattern[4] -> u_cmd_port/h_bank[54]$_DFF_P_/D  0.947  net4636 (-59 ps)  buf_4  1516 um
+    242  u_return_port/settings_read[1]$_DFFE_PN0P_/Q -> u_return_port/rd_data[342]$_DFF_P_/D  1.054  u_return_port/low_data[342] (+183 ps)  nand2_2  757 um
+    245  cmd_pattern[4] -> u_cmd_port/ready_bank[54]$_DFF_P_/D  0.947  net4636 (-59 ps)  buf_4  1516 um
+    277  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[179]$_DFF_P_/D  1.066  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    297  cmd_pattern[2] -> u_cmd_port/ready_bank[17]$_DFF_P_/D  0.923  fanout_tree_311_net15770 (-60 ps)  buf_8  984 um
+    305  cmd_pattern[2] -> u_cmd_port/h_bank[17]$_DFF_P_/D  0.923  fanout_tree_311_net15770 (-60 ps)  buf_8  984 um
+    306  cmd_pattern[2] -> u_cmd_port/h_bank[24]$_DFF_P_/D  0.905  u_pattern_table/fanout_tree_427_net15886 (-62 ps)  buf_16  1361 um
+    356  cmd_pattern[4] -> u_cmd_port/ready_bank[18]$_DFF_P_/D  0.943  net4636 (-59 ps)  buf_4  1516 um
+    364  cmd_pattern[4] -> u_cmd_port/h_bank[18]$_DFF_P_/D  0.943  net4636 (-59 ps)  buf_4  1516 um
+    396  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[451]$_DFF_P_/D  1.065  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    421  u_return_port/settings_read[1]$_DFFE_PN0P_/Q -> u_return_port/g_skid[1].value[182]$_DFF_P_/D  1.052  u_return_port/low_data[182] (+119 ps)  nand2_2  821 um
+    447  u_return_port/skid_read[0]$_DFFE_PN0P_/Q -> u_return_port/rd_data[361]$_DFF_P_/D  1.070  u_return_port/net7206 (+139 ps)  buf_2  549 um
+    451  cmd_pattern[1] -> u_cmd_port/ready_bank[0]$_DFF_P_/D  0.902  net4633 (-75 ps)  buf_8  1615 um
+    458  cmd_pattern[1] -> u_cmd_port/h_bank[0]$_DFF_P_/D  0.902  net4633 (-75 ps)  buf_8  1615 um
+    493  u_return_port/settings_read[1]$_DFFE_PN0P_/Q -> u_return_port/rd_data[131]$_DFF_P_/D  1.066  u_return_port/head[20] (+200 ps)  o21ai_1  175 um
+    500  u_return_port/settings_read[1]$_DFFE_PN0P_/Q -> u_return_port/rd_data[312]$_DFF_P_/D  1.081  u_return_port/low_data[312] (+256 ps)  nand2_2  718 um
+
 Judging the fixes on h2
 -----------------------
 
@@ -146,8 +220,9 @@ of o4 stay.
 
 ``make handoff`` and ``make handoff-readback`` on r3's build passed; the top's views now come from its
 sign-off extraction, and their clock tree paths at slow (1.99 to 3.01 ns on ``clk``) lie around the
-measured arrival of 2.73 ns, where h2's (0.36 to 2.36 ns) fell short of it. ``make signoff`` took 2 h 03 min
-(03:41 to 05:44) with trials beside it.
+measured arrival of 2.73 ns, where h2's (0.36 to 2.36 ns) fell short of it. ``signoff run --release`` from
+r3's checkout beside the locked limits gave SIGNOFF PASS at both levels (30 and 31 passed). ``make signoff``
+took 2 h 03 min (03:41 to 05:44) with trials beside it.
 
 Partition trial q13 and run r4
 ------------------------------

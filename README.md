@@ -78,6 +78,21 @@ signal net longer than 100 um in the partition and 400 um at the top to strength
 synchronizer stands beside `rst_n` with `core_rst_n` repeated to its loads, and the top's own Liberty views
 come from each corner's sign-off extraction. The history behind these figures is in `runs/history.rst`.
 
+## Release 1.3
+
+Release 1.3 is the commit tagged `v1.3`: run r3's flow (bc0c6fa) with the documents, `runs/signoff.csv`
+from r3 and a CI entry that takes the installed Verilator first. Its hand-off views are r3's (`make handoff`
+and `make handoff-readback` on r3's build passed, `CHECK readback: PASS every view of lmu_quad desman_lmu
+read`). After the RTL freeze the top's RTL changed in a comment of the command port since release 1.2; the
+outline did not change.
+
+`signoff run --release` on r3's build, from its checkout beside the locked limits:
+
+| level | verdict | what fails |
+|---|---|---|
+| `lmu_quad` | SIGNOFF PASS | nothing (30 passed) |
+| `desman_lmu` | SIGNOFF PASS | nothing (31 passed) |
+
 ## Release 1.2
 
 Release 1.2 is the commit tagged `v1.2`: run h2's flow (5550a12), the hand-off netlist with the antenna
