@@ -36,7 +36,7 @@ desman_lmu  ``cmd_pattern`` into the      10     0.902 to     ``buf_4`` to     9
 The classes differ in cause:
 
 - Weak drivers on long nets (the partition's input ports, the top's address compares and return reads,
-  38 paths). The wire's capacitance error decides the gate's delay. The partition's 15 are two-pin nets
+  46 paths). The wire's capacitance error decides the gate's delay. The partition's 15 are two-pin nets
   routed at their pin span, 11 extract light (0.10 to 0.156 fF/um) and 4 heavy (0.226 to 0.260 fF/um), so
   no row serves them all. In three of them a hold delay cell drives the net.
 - The partition's ``rst_n`` recovery (7 paths, estimated fast). The last two stages of the reset tree
@@ -46,7 +46,7 @@ The classes differ in cause:
 - The top's ``rst_n`` (2 paths, 1.246). The port drove 1,120 um of Metal2 alone to its input buffer, which
   global placement had put beside the synchronizer. Its 0.63 ns is the shortest delay in the list, so its
   error weighs most.
-- The top's ``cmd_pattern`` trees (10 paths, estimated fast). The drivers are strong already; the nets route
+- The top's ``cmd_pattern`` trees (10 paths, estimated fast). The drivers are strong already, but the nets route
   at 1.3 to 1.9 times their pin span with 57 to 85 cuts, so the wires' resistance is estimated low.
 
 Every path, from the comparison run again on h2's final layouts with each outside path listed, in the
