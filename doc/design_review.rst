@@ -275,8 +275,9 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        5%, and a 500 um wire bound at placement (trial h2e) cost 0.27 ns there. h2 has 22 and 43 paths
        outside. The fifth attempt removed the weak drivers and the top's lone ``rst_n`` wire (rows 36 and
        37): r3 has 10 and 35. The rows refitted on r3 leave 10 and 43, so they are not committed. The
-       target stays open, with five attempts listed in ``signoff/pending``.
-     - ``make check-correlation`` on g3, m1, m2, h2 and r3; the scaling study in the run record of m1 and m2.
+       target stays open, with five attempts listed in ``signoff/pending``. r5, which also buffers the
+       partition's weak gates, has 1 and 36, and fails two other own checks.
+     - ``make check-correlation`` on g3, m1, m2, h2, r3 and r5; the scaling study in the run record of m1 and m2.
    * - 28
      - ``cmd_ready`` shared the scheduler's conflict result with the pass choice. In m2 that result passed a
        ``sg13g2_inv_16`` placed 600 um west for its other load, 944 um further than the straight way, on
@@ -342,15 +343,21 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - moderate
      - The placement repair sizes the driver of every signal net longer than 100 um in the partition and
        400 um at the top to strength 8, or to its function's largest, ahead of the timing repair. The set-up
-       document derives the limits.
-     - ``make check-correlation`` on r3 (10 and 35 outside); the what-if on h2 in the run record of r3.
+       document derives the limits. Buffering the gates that have no such size (runs r4 and r5) left 1 path
+       outside in the partition, but grew it beyond its floorplan's growth table, and is not on main.
+     - ``make check-correlation`` on r3 (10 and 35 outside) and r5 (1 and 36); the what-if on h2 in the run
+       record of release 1.3.
    * - 37
      - The port ``rst_n`` drove 1,120 um of Metal2 alone to its buffer beside the core reset synchronizer,
        the top's worst estimate (1.246), with 0.489 ns of its port budget to spare in h2.
      - moderate
-     - The synchronizer and the port buffer are placed beside the pin, and ``core_rst_n`` is repeated to the
-       centre of its loads. Reset behaviour is unchanged.
-     - sign-off of r3 (``rst_n`` recovery +0.949 ns), ``make check-reset``, the bench's ``reset_core``.
+     - The synchronizer and the port buffer are placed beside the pin, and ``core_rst_n`` is repeated from
+       beside the synchronizer to the centre of its loads. In r3 the first repeater stood 428 um from the
+       synchronizer's gate, and nine recovery paths came out 5 to 7% slow as estimated. Run r5, with the
+       first repeater beside the gate, has none of them, but is not on main (row 36). Reset behaviour is
+       unchanged.
+     - sign-off of r3 and r5 (``rst_n`` recovery +0.949 and +0.795 ns), ``make check-reset``, the bench's
+       ``reset_core``.
    * - 38
      - The top's own Liberty views were written from the flow's nominal extraction at every corner, so
        their clock tree paths (0.36 to 2.36 ns at slow in h2) fell short of sign-off's arrivals.

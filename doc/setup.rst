@@ -214,13 +214,15 @@ input buffers of ``cmd_wdata`` shorten the paths into H, which the hold repair a
 Run r3, built with these limits, has 10 and 35 paths outside (worst 1.063 and 1.081) where h2 had 22 and
 43, and signs off at both levels.
 
-Some functions have no size of strength 8 in the kit (``sg13g2_o21ai_1`` and ``sg13g2_nand2_2`` are common),
-and such a gate keeps its size. In run r3 the partition's six worst outside paths ran through an
-``sg13g2_o21ai_1`` that drives 78 fF as estimated and 50 fF as extracted, 0.31 ns slow. Buffering those
-gates with a ``sg13g2_buf_8`` beside each was tried at both levels. The partition trial q13 buffered 611
-gates and left 1 of 500 paths outside 5% (ratio 1.050), for 26,000 um2 of cells (9.8% of the partition's
-cell area) and 0.012 ns of global-route setup slack. At the top the same step buffered 1,128 gates and
-placed at -0.54 ns against -0.06 ns with resizing alone (trials r3t and r3u).
+Some functions have no size of strength 8 in the kit (``sg13g2_o21ai_1`` and ``sg13g2_nand2_2`` are common).
+In run r3, which resized only, the partition's six worst outside paths ran through an ``sg13g2_o21ai_1``
+that drives 78 fF as estimated and 50 fF as extracted, 0.31 ns slow. A ``sg13g2_buf_8`` beside each such
+gate was tried at both levels (branch r4 of the flow, not on main). In the partition it buffered 611 gates
+and left 1 of 500 paths outside 5% (ratio 1.050, trial q13 and runs r4 and r5), for 26,000 um2 of cells
+(9.8% of the partition's cell area) and 0.012 ns of global-route setup slack. That growth is above what the
+floorplan's growth table allows (293,918 against 279,507 um2, ``make check-floorplan-sizes``), so the
+partition would need its floorplan sized again. At the top the same step buffered 1,128 gates and placed
+at -0.54 ns against -0.06 ns with resizing alone (trials r3t and r3u).
 
 Stage margins
 -------------

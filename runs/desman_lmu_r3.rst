@@ -1,9 +1,9 @@
-desman_lmu, release 1.3: correlation by class, runs r3 and r4
-==============================================================
+desman_lmu, release 1.3: correlation by class, runs r3 to r5
+============================================================
 
 Release 1.2 (run h2) signed off at both levels, and its correlation check left 22 of the partition's 500
 worst paths and 43 of the top's outside 5%. This record reads every one of those paths by class, judges
-each fix on h2's layouts before any run, and gives the trials and the two full runs that carry the fixes.
+each fix on h2's layouts before any run, and gives the trials and the three full runs that carry the fixes.
 
 Every path outside 5% in h2
 ---------------------------
@@ -242,3 +242,48 @@ round routed at -0.059 ns, and the second repaired to +0.100 ns as estimated but
     FAIL  slack   fail output_setup/func/slow_1p08V_125C: -0.03108 ns, u_cmd_port/ready_bank[5]$_DFF_P_/Q to cmd_ready
 
 The top of r4 differs from r3's only in its partition views, so the miss is the ECO's, on ``cmd_ready``.
+
+Run r5
+------
+
+r5 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 69105bc: r4 with the first
+``core_rst_n`` repeater beside the synchronizer (five repeaters, the last at the centre of the loads) and
+up to three ECO rounds at the top. The partition repeated q13 and r4 to the digit. At the top the
+placement repair ended at +0.01 ns and read -0.67 ns on the pattern read into H once its rebuffer chains
+were taken out (r3: -0.03 ns), which the tree's repair brought to -0.216 ns; why those chains mattered
+this time was not traced. The global route's repair ended at -0.325 ns, the routed database read -0.807 ns
+before the ECO, and its first round routed at +0.060 ns with fast hold at +0.057 ns, so no second round ran.
+
+Both levels gave SIGNOFF PASS in modes ``func`` and ``shift`` with the lock compared::
+
+    SIGNOFF PASS lmu_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS desman_lmu: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=========================  ========================  ========================
+figure                     r3                        r5
+=========================  ========================  ========================
+``lmu_quad`` setup, hold   +0.119 ns, +0.065 ns      +0.088 ns, +0.064 ns
+``desman_lmu`` setup       +0.076 ns (``cmd_ready``)  +0.058 ns (``cmd_ready``)
+``desman_lmu`` hold        +0.030 ns                 +0.056 ns (``cmd_wdata[84]``)
+``rst_n`` recovery         +0.949 ns                 +0.795 ns
+partition cell area        280,170 um2               293,918 um2
+correlation, partition     10 of 500, worst 1.063    1 of 500, worst 1.050
+correlation, top           35 of 500, worst 1.081    36 of 500, worst 0.916
+=========================  ========================  ========================
+
+The top's ``core_rst_n`` class is gone and the return reads fell from 15 to 6, but 21 ``cmd_pattern``
+reads are now outside, estimated 5 to 8% fast, where r3 had 9. Their trees route at up to 1.9 times their
+pin span in both runs, and which of them enter the 500 worst follows the route. The others are 5
+``cmd_addr`` compares, 2 ``skid_count`` reads and 2 ``rd_ready`` paths into clock gates.
+
+Two own checks that pass on r3 fail on r5::
+
+    CHECK floorplan-sizes: FAIL 611 added cells fit no class, for example strong_buffer_44 (sg13g2_buf_8), ...;
+      the growth table gives 279507 um2 of cells, the routed partition holds 293918 um2
+    CHECK clock-tree-desman_lmu-slow: FAIL partitions spread 0.130 ns, above 0.100 ns (u_quad1 earliest, u_quad0 latest)
+
+The partition's buffers are growth that the floorplan's table does not allow for, so the partition's
+floorplan would have to be sized again with them, and the top's tree, rebuilt on r5's placement, left the
+partitions' clock arrivals 0.130 ns apart at slow (r3: 0.020 ns). Idle power (12.3%), flat timing, margin
+endpoints, scan and reset pass. Main keeps r3's flow, and r4 and r5 stay on branch r4 (tag run-r5).
+``make handoff`` was not run on r5.

@@ -159,6 +159,7 @@ top's worst was ``rst_n``, which drove 1,120 um alone to the core reset synchron
 driver of every long net to strength 8 in the placement repair and places the synchronizer beside its pin.
 It signs off at both levels (setup +0.119 and +0.076 ns) and brings the paths outside from 22 and 43 to 10
 and 35. Buffering the gates that have no strong size took the partition to 1 (trial q13), but run r4, r3
-with that partition, missed ``cmd_ready`` by 0.031 ns after its ECO. The north pin field at 830 um no
+with that partition, missed ``cmd_ready`` by 0.031 ns after its ECO. Run r5 signed off with it and with
+the core reset repeaters mended (1 and 36 outside), but failed the own size and clock balance checks. The north pin field at 830 um no
 longer breaks the legalization and placed 0.36 ns worse (trial p830), so it spans the spine still.
 Correlation stays open after five attempts (see the run record of release 1.3).

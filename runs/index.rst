@@ -112,9 +112,11 @@ p830  detailed placement      -0.43       --            --           --         
 r3t   detailed placement      -0.54       --            --           --          --        --      --     e9f3f81 (ee)
 r3u   detailed placement      -0.06       --            --           --          --        --      --     e9f3f81 (ee)
 r3    GDS, ECO, SIGNOFF PASS  +0.076      0             +0.030       0           0         55,150  --     bc0c6fa (x)
+r4    GDS, ECO, sign-off      -0.031      -0.031        +0.059       0           0         55,288  --     b92bc14 (x)
+r5    GDS, ECO, SIGNOFF PASS  +0.058      0             +0.056       0           0         55,071  --     69105bc (x)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
-(ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+(ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 signed off and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -153,7 +155,7 @@ Records:
 - `desman_lmu, margin endpoints and correlation after g3 <desman_lmu_m1.rst>`_ (m1 and m2: make signoff from a clean checkout)
 - `desman_lmu, routed ECO on m2's route <desman_lmu_m3.rst>`_ (e11, e12; m3: make signoff from a clean checkout)
 - `desman_lmu, release 1.2 <desman_lmu_h2.rst>`_ (h1, trials h2t to h2e, h2: make signoff from a clean checkout)
-- `desman_lmu, release 1.3 <desman_lmu_r3.rst>`_ (every outside path of h2 by class, trials p830, r3t, r3u and q13; r3 and r4: make signoff from a clean checkout)
+- `desman_lmu, release 1.3 <desman_lmu_r3.rst>`_ (every outside path of h2 by class, trials p830, r3t, r3u and q13; r3, r4 and r5: make signoff from a clean checkout)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

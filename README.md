@@ -68,7 +68,10 @@ Open, each with a row in `signoff/pending` (own checks, under keys without a col
   `sg13g2_o21ai_1`, which has no stronger size, on a long net into the request queues, and hold delay cells
   on input ports. At the top it is the return read's `sg13g2_nand2_2` gates on 400 to 820 um of Metal5,
   the `cmd_pattern` trees (routed at up to 1.9 times their pin span, estimated fast), and the repeated
-  `core_rst_n`, whose first repeater stood 428 um from its gate. This was the fifth attempt.
+  `core_rst_n`, whose first repeater stood 428 um from its gate. This was the fifth attempt. Run r5
+  buffered the partition's weak gates and moved that repeater: 1 path outside in the partition and 36 at
+  the top, but it grew the partition beyond its floorplan's growth table and left the partitions' clocks
+  0.130 ns apart, so main keeps r3's flow.
 - The north pin field spans the whole spine (design review row 18). At 830 um it no longer breaks the
   legalization, but placed 0.36 ns worse (trial p830).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
