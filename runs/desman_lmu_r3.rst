@@ -259,17 +259,17 @@ Both levels gave SIGNOFF PASS in modes ``func`` and ``shift`` with the lock comp
     SIGNOFF PASS lmu_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS desman_lmu: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-=========================  ========================  ========================
-figure                     r3                        r5
-=========================  ========================  ========================
-``lmu_quad`` setup, hold   +0.119 ns, +0.065 ns      +0.088 ns, +0.064 ns
-``desman_lmu`` setup       +0.076 ns (``cmd_ready``)  +0.058 ns (``cmd_ready``)
-``desman_lmu`` hold        +0.030 ns                 +0.056 ns (``cmd_wdata[84]``)
-``rst_n`` recovery         +0.949 ns                 +0.795 ns
-partition cell area        280,170 um2               293,918 um2
-correlation, partition     10 of 500, worst 1.063    1 of 500, worst 1.050
-correlation, top           35 of 500, worst 1.081    36 of 500, worst 0.916
-=========================  ========================  ========================
+========================  =========================  =============================
+figure                    r3                         r5
+========================  =========================  =============================
+``lmu_quad`` setup, hold  +0.119 ns, +0.065 ns       +0.088 ns, +0.064 ns
+``desman_lmu`` setup      +0.076 ns (``cmd_ready``)  +0.058 ns (``cmd_ready``)
+``desman_lmu`` hold       +0.030 ns                  +0.056 ns (``cmd_wdata[84]``)
+``rst_n`` recovery        +0.949 ns                  +0.795 ns
+partition cell area       280,170 um2                293,918 um2
+correlation, partition    10 of 500, worst 1.063     1 of 500, worst 1.050
+correlation, top          35 of 500, worst 1.081     36 of 500, worst 0.916
+========================  =========================  =============================
 
 The top's ``core_rst_n`` class is gone and the return reads fell from 15 to 6, but 21 ``cmd_pattern``
 reads are now outside, estimated 5 to 8% fast, where r3 had 9. Their trees route at up to 1.9 times their

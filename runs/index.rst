@@ -104,8 +104,8 @@ m3    GDS, ECO, sign-off      (bb)                                   0          
 h1    GDS, ECO, sign-off      -0.086      -0.115        +0.007       0           0         52,420  --     0a1e9b4 (x)
 h2t   detailed placement      -1.18       --            --           --          --        --      --     e28d26b (cc)
 h2b   detailed placement      -0.94       --            --           --          --        --      --     5d580bb (cc)
-h2c   global route            -0.255 (dd) --            --           not read    --        --      --     e5dff30 (cc)
-h2d   global route            -0.459 (dd) --            --           not read    --        --      --     5cea4bd (cc)
+h2c   global route            -0.255(dd)  --            --           not read    --        --      --     e5dff30 (cc)
+h2d   global route            -0.459(dd)  --            --           not read    --        --      --     5cea4bd (cc)
 h2e   detailed placement      -0.34       --            --           --          --        --      --     47a71f4 (cc)
 h2    GDS, ECO, SIGNOFF PASS  +0.033      0             +0.046       0           0         55,243  --     5550a12 (x)
 p830  detailed placement      -0.43       --            --           --          --        --      --     1f9f9b4 (ee)
