@@ -12,6 +12,7 @@ include mk/lmu_quad.mk
 include mk/desman_lmu.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/eco1.mk
 
 # RTL, bench and mutants through the sign-off command
 function:

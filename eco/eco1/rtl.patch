@@ -1,0 +1,120 @@
+diff -ruN a/rtl/desman_lmu.sv b/rtl/desman_lmu.sv
+--- a/rtl/desman_lmu.sv
++++ b/rtl/desman_lmu.sv
+@@ -245,6 +245,7 @@
+     .h_free          (h_free),
+     .status_busy     (status_busy),
+     .status_stall    (status_stall),
++    .command_accepted (load),
+     .pattern_write   (pattern_write),
+     .pattern_read    (pattern_read),
+     .pattern_start   (pattern_start),
+diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
+--- a/rtl/lmu_reg_port.sv
++++ b/rtl/lmu_reg_port.sv
+@@ -18,6 +18,8 @@
+   input  logic             h_free,
+   input  logic             status_busy,
+   input  logic             status_stall,
++  // ECO 1: a command is accepted at this edge (cmd_valid and cmd_ready both high)
++  input  logic             command_accepted,
+ 
+   // pattern table
+   output logic             pattern_write,
+@@ -295,16 +297,92 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // ECO 1 (release 1.4): conflict counters at 0xC2 and 0xC3, in the core clock and its reset.
++  // Each counts the rising clk edges with its event high and stops at 0xFFFFFFFF. A write of D,
++  // done where a read is done (finish), sets the count to D, and an event at that edge is not
++  // counted. The gates are enabled by an event, a write or the core reset asserted, so that a
++  // reset asserted before the synchronizer's first release still reaches the flops.
++  logic        is_info;
++  logic        count_write;
++  logic        accepted_write;
++  logic        stall_write;
++  logic        accepted_clk;
++  logic        stall_clk;
++  logic [31:0] accepted_count;
++  logic [31:0] stall_count;
++
++  assign is_info = access_addr[7:6] == 2'b11;
++  assign count_write = finish & access_write & is_info;
++  assign accepted_write = count_write & (info_index == 6'h02);
++  assign stall_write = count_write & (info_index == 6'h03);
++
++  lmu_clock_gate u_accepted_gate (
++    .clk         (clk),
++    .enable      (command_accepted | accepted_write | !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (accepted_clk)
++  );
++
++  lmu_clock_gate u_stall_gate (
++    .clk         (clk),
++    .enable      (status_stall | stall_write | !rst_n),
++    .test_enable (scan_en),
++    .gated_clk   (stall_clk)
++  );
++
++  always_ff @(posedge accepted_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      accepted_count <= '0;
++    end else if (accepted_write) begin
++      accepted_count <= access_wdata;
++    end else if (accepted_count != '1) begin
++      accepted_count <= accepted_count + 32'd1;
++    end
++  end
++
++  always_ff @(posedge stall_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      stall_count <= '0;
++    end else if (stall_write) begin
++      stall_count <= access_wdata;
++    end else if (stall_count != '1) begin
++      stall_count <= stall_count + 32'd1;
++    end
++  end
++
++  // The read register's next state is release 1.3's, unchanged and kept as a net of its own, with
++  // the counters' term beside it. Release 1.3 reads 0xC2 and 0xC3 as zero, so the OR of the two
++  // gives the counts there and leaves every other access as released. Keeping both nets confines
++  // the change to the term and one gate a bit, which the layout change copies.
++  (* keep *) logic [31:0] read_hold_release;
++  (* keep *) logic [31:0] read_hold_counters;
++
++  always_comb begin
++    read_hold_release = read_hold;
+     if (finish & !access_write) begin
+       if (is_context) begin
+-        read_hold <= {16'd0, cfg_return_data};
++        read_hold_release = {16'd0, cfg_return_data};
+       end else if (is_pattern) begin
+-        read_hold <= pattern_rdata;
++        read_hold_release = pattern_rdata;
+       end else begin
+-        read_hold <= info_data;
++        read_hold_release = info_data;
++      end
++    end
++  end
++
++  always_comb begin
++    read_hold_counters = 32'd0;
++    if (finish & !access_write & is_info) begin
++      if (info_index == 6'h02) begin
++        read_hold_counters = accepted_count;
++      end else if (info_index == 6'h03) begin
++        read_hold_counters = stall_count;
+       end
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    read_hold <= read_hold_release | read_hold_counters;
++  end
++
+ endmodule
