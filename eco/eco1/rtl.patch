@@ -21,16 +21,18 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
  
    // pattern table
    output logic             pattern_write,
-@@ -295,16 +297,92 @@
+@@ -295,16 +297,94 @@
      end
    end
  
 -  always_ff @(posedge clk) begin
 +  // ECO 1 (release 1.4): conflict counters at 0xC2 and 0xC3, in the core clock and its reset.
-+  // Each counts the rising clk edges with its event high and stops at 0xFFFFFFFF. A write of D,
-+  // done where a read is done (finish), sets the count to D, and an event at that edge is not
-+  // counted. The gates are enabled by an event, a write or the core reset asserted, so that a
-+  // reset asserted before the synchronizer's first release still reaches the flops.
++  // Each counts the rising clk edges with its event high and stops at 0xFFFFFFFF. A write of D
++  // sets the count to D at the edge where the information access is done, and an event at that
++  // edge is not counted. Like a pattern write, a started counter write is done even when the
++  // register side's reset overtakes it, unacknowledged. The gates are enabled by an event, a write
++  // or the core reset asserted, so that a reset asserted before the synchronizer's first release
++  // still reaches the flops.
 +  logic        is_info;
 +  logic        count_write;
 +  logic        accepted_write;
@@ -41,7 +43,7 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
 +  logic [31:0] stall_count;
 +
 +  assign is_info = access_addr[7:6] == 2'b11;
-+  assign count_write = finish & access_write & is_info;
++  assign count_write = (state == READ) & access_write & is_info;
 +  assign accepted_write = count_write & (info_index == 6'h02);
 +  assign stall_write = count_write & (info_index == 6'h03);
 +
