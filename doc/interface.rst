@@ -321,10 +321,13 @@ Register map
 0x80 to 0xBF      R/W     pattern table: pattern ``reg_addr[5:1]``, half ``reg_addr[0]``
 0xC0              R       identification, 0x4C4D5531
 0xC1              R       status: bit 0 ``status_busy``, bit 1 ``status_stall``
-0xC2 to 0xFF      R       zero
+0xC2              R/W     commands accepted (release 1.4)
+0xC3              R/W     stall cycles (release 1.4)
+0xC4 to 0xFF      R       zero
 ================  ======  ==================================================================
 
-Writes to 0xC0 to 0xFF are acknowledged and have no effect.
+Writes to 0xC0, 0xC1 and 0xC4 to 0xFF are acknowledged and have no effect. Release 1.3 reads 0xC2 and
+0xC3 as zero and ignores writes to them, as it does for 0xC4 to 0xFF.
 
 =========  =====  =====================================================================
 register   bits   field
@@ -340,6 +343,33 @@ reads 0xFEDCBA98).
 
 The status register shows the values of ``status_busy`` and ``status_stall`` in the ``clk`` cycle where the
 access is done.
+
+Conflict counters
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds two counters, so that the sequencer can see how often commands wait. Both are 32-bit
+unsigned counts in the ``clk`` domain.
+
+==========  =========================================================================================
+register    counts the rising edges of ``clk`` at which
+==========  =========================================================================================
+0xC2        ``cmd_valid`` and ``cmd_ready`` are both high (a command is accepted)
+0xC3        ``status_stall`` is high
+==========  =========================================================================================
+
+A count stops at 0xFFFFFFFF and stays there until it is written or reset. A read returns the count in the
+``clk`` cycle where the access is done, as for the status register. A write of D sets the count to D at
+the edge where the access is done. An event at that same edge is not counted, so the count after the edge
+is exactly D. A write of 0 therefore clears a count, and a write near 0xFFFFFFFF lets you test the stop.
+
+The two counts take two accesses, so they form a matched pair only while no command is in the unit
+(``status_busy`` low) between the two reads. A command of P passes adds 1 to 0xC2 and P - 1 to 0xC3
+when nothing else holds it, and every cycle that a hold, a drain or full request queues keep it waiting
+adds 1 more to 0xC3.
+
+``rst_n`` clears both counts, and they read 0 in the first access after a core reset. ``reg_rst_n`` alone
+leaves them. It acts on a counter write as on any other access that the core has started: the write is
+done once, with its own data, and is not acknowledged (see ``reg_rst_n`` alone).
 
 Status outputs
 --------------
@@ -470,8 +500,12 @@ the order is free, either outcome may occur and the testbench must accept both.
      - no interaction, the read returns the last value written
    * - two register accesses
      - never overlap, because the handshake completes one before the next starts
-   * - writes to 0xC0 to 0xFF
+   * - writes to 0xC0, 0xC1 and 0xC4 to 0xFF
      - acknowledged, no effect
+   * - a counter write and a counted event at the same ``clk`` edge
+     - the write wins: the count after the edge is the written value, and the event is not counted
+   * - a counter read and a counted event at the same ``clk`` edge
+     - the read returns the count before the edge
    * - ``rst_n`` and a register access
      - see the table under ``rst_n`` alone
    * - ``reg_rst_n`` and a register access

@@ -45,6 +45,23 @@ lef = "build/lmu_quad/views/lmu_quad.lef"
 gds = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.gds"
 lib = { slow = "build/lmu_quad/views/lmu_quad_slow.lib", typical = "build/lmu_quad/views/lmu_quad_typ.lib", fast = "build/lmu_quad/views/lmu_quad_fast.lib" }
 
+# Release 1.3's routed top is the start. The ECO keeps its ports, pins,
+# outline, placement and clock tree; the exceptions are named below.
+[frozen]
+start = "build/desman_lmu/results/ihp-sg13g2/desman_lmu/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "fill is removed ahead of the new cells' placement and put back after the routing"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# twice the patch's 583 synthesized cells (the plan, ECO 1)
+[[goal]]
+figure = "cells_added"
+max = 1166
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
