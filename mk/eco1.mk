@@ -17,7 +17,7 @@ eco1-source:
 	@rm -rf $(ECO1)/src.new && mkdir -p $(ECO1)/src.new
 	@cp -r rtl tb model design.json $(ECO1)/src.new/
 	@set -e; for p in $(ECO1_PATCHES); do patch --quiet -p1 -d $(ECO1)/src.new < $$p; done
-	@$(PYTHON_EXE) eco/eco1/design.py design.json $(ECO1_SOURCE) $(ECO1)/src.new/design.json
+	@$(PYTHON_EXE) eco/eco1/design.py $(ECO1)/src.new/design.json $(ECO1_SOURCE) $(ECO1)/src.new/design.json
 	@cp $(ECO1)/src.new/design.json $(ECO1)/design.json.new && { cmp -s $(ECO1)/design.json.new $(ECO1)/design.json || mv $(ECO1)/design.json.new $(ECO1)/design.json; } && rm -f $(ECO1)/design.json.new
 	@mkdir -p $(ECO1_SOURCE)
 	@rsync --recursive --checksum --delete --out-format='mirror: updated %n' $(ECO1)/src.new/ $(ECO1_SOURCE)/
