@@ -22,3 +22,8 @@ eco1-source:
 	@mkdir -p $(ECO1_SOURCE)
 	@rsync --recursive --checksum --delete --out-format='mirror: updated %n' $(ECO1)/src.new/ $(ECO1_SOURCE)/
 	@rm -rf $(ECO1)/src.new
+
+# RTL, bench, coverage and mutants of the patched copy through the sign-off command
+.PHONY: eco1-function
+eco1-function: eco1-source
+	signoff run signoff/desman_lmu_eco1.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-eco1-function
