@@ -657,17 +657,92 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-estimate_parasitics -placement
-proc report_new {title} {
+global_connect
+
+proc report_whole {title} {
   note "$title"
   foreach corner {slow fast} {
-    note [format "  %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    note [format "  whole top, %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner \
       [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::worst_slack_scene $corner min] * 1e9}]]
   }
 }
-report_new "placed, before repair (placement estimate, whole top)"
-repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(TOP_ECO1_SETUP_MARGIN) -skip_pin_swap
+
+# the pins that end the new and changed paths: every input of a new cell,
+# the read register's inputs and the scan entry after the counters
+proc new_endpoints {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_masters [$inst getName]] ||
+        [regexp {^u_reg_port/read_hold} [$inst getName]] || $inst eq $::entry} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return [get_pins $pins]
+}
+
+proc report_new {title} {
+  set setup inf
+  set hold inf
+  foreach pin [new_endpoints] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value]} {
+      set setup [expr {min($setup, $value)}]
+    }
+    set value [get_property $pin slack_min]
+    if {[string is double -strict $value]} {
+      set hold [expr {min($hold, $value)}]
+    }
+  }
+  note [format "%s: new paths setup %.3f ns, hold %.3f ns (worst corner); cmd_ready %.3f ns" $title $setup $hold \
+    [get_property [get_ports cmd_ready] slack_max]]
+  set arrivals {}
+  foreach inst $::registers {
+    lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  note [format "%s: counter clock arrivals %.3f to %.3f ns, mean %.3f ns (slow); the register port's mean %.3f ns" \
+    $title [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $::port_mean]
+  return [expr {min($setup, $hold)}]
+}
+
+# Extract the routed database in a session of its own and read the result
+# for both corners at sign-off's capacitance scale, as the release's routed
+# ECO does (eco.tcl).
+proc extract {} {
+  set odb $::env(RESULTS_DIR)/5_eco1_extract.odb
+  set spef $::env(RESULTS_DIR)/5_eco1.spef
+  write_db $odb
+  exec env TOP_ECO_EXTRACT_ODB=$odb TOP_ECO_EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit $::env(TOP_HOOKS)/eco_extract.tcl >@ stdout 2>@ stderr
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "eco1: $spef has no capacitance unit of 1 PF"
+  }
+  foreach {corner scale} $::env(TOP_ECO_C_SCALE) {
+    set scaled $::env(RESULTS_DIR)/5_eco1_$corner.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
+  file delete $odb
+}
+
+proc net_pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
 set hold_cells {}
 foreach line [split [read [open $::env(TOP_TECH)/hold_cells.txt]] \n] {
   if {[string trim $line] ne "" && ![string match #* $line]} {
@@ -675,55 +750,81 @@ foreach line [split [read [open $::env(TOP_TECH)/hold_cells.txt]] \n] {
   }
 }
 set buffers [get_lib_cells -quiet */sg13g2_buf_*]
-set_dont_use $buffers
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-read_sdc $::env(TOP_SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-read_sdc $::env(TOP_FUNC_SDC)
-unset_dont_use $buffers
-set_dont_use [get_lib_cells $hold_cells]
-report_new "repaired (placement estimate, whole top)"
+set round_pins $start_pins
+set rerouted [dict create]
+estimate_parasitics -placement
+report_whole "placed, before repair (placement estimate)"
+for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
+  if {$round > 1} {
+    global_route -start_incremental
+    set round_pins [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set round_pins [$net getName] [net_pin_list $net]
+      }
+    }
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before $inst 1
+  }
+  if {$round == 1} {
+    repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_CAP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $::env(TOP_ECO1_SETUP_MARGIN) -skip_pin_swap
+  set_dont_use $buffers
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  read_sdc $::env(TOP_SHIFT_SDC)
+  repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+  read_sdc $::env(TOP_FUNC_SDC)
+  unset_dont_use $buffers
+  set_dont_use [get_lib_cells $hold_cells]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  note "round $round: $added cells added by the repair"
 
-set added {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_masters [$inst getName]]} {
-    lappend added $inst
+  # route the nets whose pins changed
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {![dict exists $round_pins $name] || [dict get $round_pins $name] ne [net_pin_list $net]} {
+      dict set rerouted $name 1
+      incr changed
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental -allow_congestion
+  note "round $round: nets with changed pins routed again: $changed"
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
+  extract
+  set worst [report_new "round $round, routed and extracted"]
+  report_whole "round $round, routed and extracted"
+  if {$worst >= 0} {
+    break
   }
 }
-detailed_placement
-check_placement -verbose
 foreach inst [$block getInsts] {
   if {[dict exists $start_status $inst]} {
     $inst setPlacementStatus [dict get $start_status $inst]
+  } else {
+    $inst setPlacementStatus PLACED
   }
 }
-note "cells added in all: [llength $added]"
-
-# Route the touched nets again
-set rerouted [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [lsort $pins]} {
-    dict set rerouted $name $net
-  }
-}
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_connect
-global_route -end_incremental -allow_congestion
-note "nets with changed pins routed again: [dict size $rerouted]"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
 
 # Repair antennas on the new wires
 for {set round 1} {$round <= $::env(TOP_ANTENNA_ECO_ROUNDS)} {incr round} {
@@ -769,14 +870,14 @@ foreach {name master} $start_masters {
   }
 }
 set untouched {}
-dict for {name net} $rerouted {
+foreach name [dict keys $rerouted] {
   if {[dict exists $start_pins $name] && ![dict exists $new_nets $name]} {
     lappend untouched $name
   }
 }
-note "start cells removed $removed, resized $resized; start nets routed again [llength $untouched]"
+note "start cells removed $removed, resized $resized; start nets with changed pins [llength $untouched]"
 foreach name [lsort $untouched] {
-  puts $report "rerouted start net $name"
+  puts $report "start net with changed pins $name"
 }
 close $report
 
