@@ -8,12 +8,13 @@ work=${2:?work folder}
 name=idle-power
 top_out=${TOP_OUT:-build/signoff/desman_lmu}
 quad_out=${QUAD_OUT:-build/signoff/lmu_quad}
-top_base=build/desman_lmu/results/ihp-sg13g2/desman_lmu/base
+top_base=${TOP_RESULTS:-build/desman_lmu/results/ihp-sg13g2/desman_lmu/base}
 quad_base=build/lmu_quad/results/ihp-sg13g2/lmu_quad/base
 limit_pct=${LIMIT_PCT:-15}
 coverage_pct=${COVERAGE_PCT:-95}
 threads=${THREADS:-3}
 timeout=${TIMEOUT:-3600}
+design=${DESIGN:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
@@ -86,10 +87,22 @@ echo "power: cell models from Liberty"
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
   write_verilog -noattr $work/cells.v" >"$work/cells.log" 2>&1 || fail "yosys could not model the cells"
 
+# Find the bench and the package in the design description, which may name a patched copy
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") ||
+  fail "$design cannot be read"
+package=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.endswith("/lmu_pkg.sv")))' "$design")
+bench=""
+for file in $bench_files; do
+  [ "$(basename "$file")" = desman_lmu_tb.sv ] && bench=$file
+done
+[ -n "$bench" ] || fail "$design names no desman_lmu_tb.sv"
+[ -n "$package" ] && [ -f "$package" ] || fail "$design names no lmu_pkg.sv that exists"
+echo "power: bench $bench, design description $design"
+
 # Copy the bench with its clock generators outside the fork, because Verilator's tracing stops with an
 # internal error on the fork.
 rm -rf "$work/bench" && mkdir -p "$work/bench/tb"
-cp tb/desman_lmu_tb.sv "$work/bench/tb/" || fail "missing tb/desman_lmu_tb.sv"
+cp "$bench" "$work/bench/tb/desman_lmu_tb.sv" || fail "missing $bench"
 patch -s -d "$work/bench" -p1 <tests/power_bench_clocks.patch >"$work/patch.log" 2>&1 ||
   fail "the bench's clock generators changed and tests/power_bench_clocks.patch no longer applies"
 
@@ -101,10 +114,13 @@ for level in top quad; do
   echo "power: $level netlist: $(sed 's|^// ||' "$work/${level}_rename.log")"
 done
 
-# Build the bench on the netlists
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') ||
-  fail "design.json cannot be read"
-bench_files=${bench_files/tb\/desman_lmu_tb.sv/$work/bench/tb/desman_lmu_tb.sv}
+# Build the bench on the netlists, with the clock-patched copy in place of the bench
+bench_sources=""
+for file in $bench_files; do
+  [ "$file" = "$bench" ] && file=$work/bench/tb/desman_lmu_tb.sv
+  [ -f "$file" ] || fail "missing $file"
+  bench_sources="$bench_sources $file"
+done
 echo "power: building the bench on the netlists"
 rm -rf "$work/obj"
 timeout "$timeout" verilator --binary --timing --trace-vcd --trace-underscore -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
@@ -112,7 +128,7 @@ timeout "$timeout" verilator --binary --timing --trace-vcd --trace-underscore -W
   "$work/cells.v" tests/cells/sg13g2_slgcp_1.v \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$work/quad_sim.v" "$work/top_sim.v" rtl/lmu_pkg.sv $bench_files tests/power_dump.sv >"$work/build.log" 2>&1
+  "$work/quad_sim.v" "$work/top_sim.v" "$package" $bench_sources tests/power_dump.sv >"$work/build.log" 2>&1
 [ -x "$work/obj/sim" ] || fail "Verilator could not build the bench, see $work/build.log"
 
 # Run the idle and workload tests twice: once for the window, once to dump it
@@ -121,9 +137,9 @@ for test in idle workload; do
     idle) start=idle_start_ns; end=idle_end_ns ;;
     workload) start=steady_start_ns; end=steady_end_ns ;;
   esac
-  plusargs=$(python3 -c "import json; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if '+test=$test' in p.split()))") ||
-    fail "design.json has no +test=$test run"
-  period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+  plusargs=$(python3 -c "import json; print(next(p for p in json.load(open('$design'))['bench']['plusargs'] if '+test=$test' in p.split()))") ||
+    fail "$design has no +test=$test run"
+  period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
   echo "power: running $plusargs on the netlists"
   timeout "$timeout" "$work/obj/sim" $plusargs +period_ns=$period >"$work/$test.log" 2>&1
   status=$?

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state reset simulation in Icarus Verilog
-# usage: tests/reset_sim.sh rtl|quad|top|gates WORK   (netlists: TOP_NETLIST, QUAD_NETLIST; RTL copy: RTL_DIR)
+# usage: tests/reset_sim.sh rtl|quad|top|gates WORK
+#   (netlists: TOP_NETLIST, QUAD_NETLIST; RTL copy: RTL_DIR; design description: DESIGN; bench options: PLUSARGS)
 
 set -u
 sources=${1:?sources: rtl, quad, top or gates}
@@ -8,6 +9,7 @@ work=${2:?work folder}
 name="reset-$sources"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rtl_dir=${RTL_DIR:-rtl}
+design=${DESIGN:-design.json}
 top_netlist=${TOP_NETLIST:-build/desman_lmu/results/ihp-sg13g2/desman_lmu/base/1_2_yosys.v}
 quad_netlist=${QUAD_NETLIST:-build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/1_2_yosys.v}
 timeout=${TIMEOUT:-1800}
@@ -33,17 +35,21 @@ for file in $netlists; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-# Take design.json's files, less each module that a netlist defines
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "design.json cannot be read"
+# Take the design description's files, less each module that a netlist defines
+# A file under rtl/ is read from RTL_DIR; a patched copy's description names its own files.
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "$design cannot be read"
 files=""
 for file in $rtl_files; do
   module=$(basename "$file" .sv)
   if [ -n "$netlists" ] && grep -q "^module $module *(" $netlists; then
     continue
   fi
-  files="$files $rtl_dir/${file#rtl/}"
-  [ -f "$rtl_dir/${file#rtl/}" ] || fail "missing $rtl_dir/${file#rtl/}"
+  case $file in
+    rtl/*) file=$rtl_dir/${file#rtl/} ;;
+  esac
+  files="$files $file"
+  [ -f "$file" ] || fail "missing $file"
 done
 
 # Rename cells that share a net's name in copies of the netlists, as the simulators refuse them
@@ -55,7 +61,7 @@ for netlist in $netlists; do
   echo "reset: $copy is $netlist"
   files="$files $copy"
 done
-echo "reset: sources $sources"
+echo "reset: sources $sources, design description $design"
 for file in $files; do echo "reset:   $file"; done
 
 # Delay flop outputs in a copy of the kit's cell models
@@ -75,8 +81,8 @@ grep -v 'sorry: ifnone with an edge-sensitive path\|cannot be synthesized in an 
 [ $status -eq 0 ] || fail "iverilog stopped with status $status, see $work/compile.log"
 
 # Simulate and keep the verdict line
-echo "reset: simulating (time limit ${timeout} s)"
-timeout "$timeout" vvp -n "$work/reset.vvp" >"$work/sim.log" 2>&1
+echo "reset: simulating (time limit ${timeout} s) ${PLUSARGS:-}"
+timeout "$timeout" vvp -n "$work/reset.vvp" ${PLUSARGS:-} >"$work/sim.log" 2>&1
 status=$?
 grep -v '^CHECK ' "$work/sim.log" | tail -40
 [ $status -eq 124 ] && fail "time-out after $timeout s"

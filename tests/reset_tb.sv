@@ -104,6 +104,8 @@ module reset_tb;
     end
     $display("reset: register %0s of 0x%02h acknowledged, reg_rdata %h", write ? "write" : "read", address,
              reg_rdata);
+    if (!write && $isunknown(reg_rdata))
+      finish_fail($sformatf("reg_rdata of 0x%02h is %h", address, reg_rdata));
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0) begin
@@ -187,6 +189,13 @@ module reset_tb;
     phase = "idle";
     cycles(IDLE_CYCLES);
     $display("reset: %0d idle cycles sampled, %0d unknown values", samples, unknown_total());
+
+    // Read the conflict counters of release 1.4 first when asked, as their flops sit behind clock gates.
+    if ($test$plusargs("read_counters")) begin
+      phase = "counter reads";
+      reg_access(1'b0, 8'hC2, 32'h0);
+      reg_access(1'b0, 8'hC3, 32'h0);
+    end
 
     phase = "register access";
     reg_access(1'b1, 8'h2A, 32'h0000_2010);
