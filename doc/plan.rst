@@ -491,3 +491,154 @@ corner (g3).
 
 The Murphi models run outside CI. Their counterexamples are written up as directed bench cases, and the
 runs are recorded with the other runs.
+
+Design after ECO 1
+------------------
+
+Release 1.4 adds two conflict counters to the register port, so that the sequencer can see how often
+commands wait on bank conflicts, splits and full queues. Register 0xC2 counts accepted commands and 0xC3
+stall cycles, as the interface description specifies in its section Conflict counters. Both are added by a
+functional ECO on release 1.3's routed top (run r3). The partition, the top's ports, pins and outline, and
+every other function stay as released.
+
+Counters
+~~~~~~~~
+
+Both counters sit on the core side of ``lmu_reg_port``, in the ``clk`` domain and its core reset, beside
+the identification and status registers.
+
+==================  =====  ===================  ==============================================  =========
+register            flops  clock gate           counts                                          write
+==================  =====  ===================  ==============================================  =========
+``accepted_count``  32     ``u_accepted_gate``  ``command_accepted``, H's load signal           0xC2
+``stall_count``     32     ``u_stall_gate``     ``status_stall``, the scheduler's register      0xC3
+==================  =====  ===================  ==============================================  =========
+
+``command_accepted`` is a new input of ``lmu_reg_port``, driven by H's load signal ``load``, which is high
+when ``cmd_valid`` is high and the scheduler takes the command. ``status_stall`` already reached the
+register port for the status register. A counter write takes effect at the edge at which the engine
+finishes the information access, in its ``READ`` state. As for a pattern write, a counter write that the
+engine has started is done even when the register side's reset overtakes it, and is then not acknowledged.
+
+The read keeps release 1.3's read path and adds one gate to it. The patched RTL keeps release 1.3's next
+state of the read register ``read_hold`` as a net of its own (``read_hold_release``) and ORs a second kept
+net (``read_hold_counters``) into it. Release 1.3 reads 0xC2 and 0xC3 as zero, so the OR gives the counts
+there and leaves every other access as released. The layout therefore keeps the release's whole read
+multiplexer and adds one OR gate a bit at the D pin of ``read_hold``.
+
+Clocking, scan and reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counter is clocked through an ``lmu_clock_gate`` of its own, enabled by its event, by a write to it,
+or while the core reset is asserted. The reset term is the rule for every gate in front of reset
+registers (see Clocking), so that a core reset asserted before its synchronizer has ever released still
+clears the counts in simulation. Between pings neither gate opens, so the counters take no clock power
+then. ``scan_en`` is the gates' test enable.
+
+A single gate for all 64 flops would drive about 250 fF with about 1.0 ns of slew, and the release splits
+every gate above 48 registers. In the layout each gate drives four ``sg13g2_buf_4`` leaf buffers, each
+placed at the centre of its 8 flops. Clock leaves near the register port are often gated, as those behind
+``u_access_gate`` are, which run only during an access. Each new gate therefore joins an ungated net of the
+``clk`` tree with fanout to spare, the one whose arrival is nearest the register port's mean register
+arrival less the advance of a gate and its leaf buffers. The advance is that of the port's own access
+gate. In trial e0 the port's registers arrive at 2.832 ns on average at the slow corner (r3's sign-off
+extraction) and the access gate's advance is 0.668 ns, so both gates aim at 2.164 ns and the counters land
+at the register port's insertion delay.
+
+The acceptance is the one new input with a short window. Its path starts at the ``cmd_valid`` pin and
+ends at a new gate's enable, which sees the clock early by the gate's leaf buffers, as at the command
+port's own gates. The layout therefore takes it from the leaf of H's load tree nearest the register port,
+the net on the ``GATE`` pin of one of the ``u_cmd_port/u_command_gate/u_cell`` clones (about 227 um away
+in trial e0). It never takes it from ``cmd_ready``'s cone, whose slack (+0.076 ns in r3) must not fall.
+
+The 64 flops become scan flops (``sg13g2_sdfrbpq_1``) as the layout copies them, as the floorplan's scan
+replacement does for every register of the base. They join one ``clk`` chain of the top at the link into
+the ``read_hold`` flop nearest their mean position, in nearest-neighbour order from that link's source,
+and a new buffer beside the register port gives them ``scan_en``. No port is added, and the chain that
+they join grows by 64 flops.
+
+``core_rst_n`` clears both counts asynchronously, as it clears the engine's state. ``reg_rst_n`` does not
+reach them.
+
+Structure of the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's RTL, bench, model and flow scripts stay as tagged, so that ``make`` still builds its routed
+top and its sign-off configurations still run. The ECO is a chain of make targets on top of them, and
+``make signoff`` runs it after the base.
+
+=================  ======================================================================================
+target             what it does
+=================  ======================================================================================
+``eco1-source``    applies the RTL, bench and model patches of ``eco/eco1`` to a copy under
+                   ``build/eco1/src`` and writes the copy's design description
+``eco1-function``  bench, coverage and mutants of the copy through the sign-off command, in CI
+``eco1-synth``     synthesizes the patched top with the release's own script (hierarchical, ABC area
+                   script) in the flow variant ``eco1``, so the base's results stay as they are
+``eco1-patch``     lists the patch's cells, their connections and its boundary nets
+                   (``flow/desman_lmu/eco1_cones.py``)
+``eco1-layout``    changes release 1.3's routed top (``flow/desman_lmu/eco1.tcl``)
+``eco1-final``     final report and GDS of the variant
+``eco1-views``     the top's hand-off views, from the ECO's sign-off extraction of each corner
+=================  ======================================================================================
+
+The patch is taken from the synthesized register port alone. Its cones start at every input of the 64
+counter registers and the two gates and at the D pins of the 32 ``read_hold`` flops. They are followed back
+through every gate, each of which is new, until they meet one of these boundaries:
+
+* an existing register of the register port: ``state``, ``access_addr``, ``access_write``,
+  ``access_wdata``, ``abandon``, ``cfg_returned`` and ``reg_side_ready`` (the register side's reset as
+  delivered into ``clk``),
+* an input of the register port: ``clk``, ``rst_n`` (the core reset), ``scan_en``, ``status_stall`` and
+  ``command_accepted``,
+* the kept net ``read_hold_release``.
+
+The layout change runs in this order:
+
+#. Time the start with its sign-off extraction.
+#. Remove the fill (about 101,900 cells in trial e0), so that the new cells find free sites.
+#. Build the patch's cells and nets, and move the D pins of ``read_hold`` to the new OR gates. Each port
+   input is taken from a net beside the register port: the core reset and ``scan_en`` as the port's state
+   register and access gate take them, ``status_stall`` from its register, and the acceptance as above. A
+   start net keeps at most 8 loads, the kit's fanout limit, and loads past it hang on a new buffer.
+#. Start every new cell at the mean position of the cells that it connects to, lock every start cell and
+   legalize. Gates of the register port left without a load are removed (none in trial e0, since each of
+   the read register's old inputs now feeds an OR gate).
+#. Join the clock gates to the tree and add their leaf buffers, then restitch the chain.
+#. Repair design rules, setup and hold in both modes on the new cells and nets only, with every start cell
+   and net kept as it is.
+#. Route globally and incrementally, route in detail every net whose pins changed, and extract. Up to two
+   rounds of repair and routing are run until the new paths meet timing.
+#. Repair antennas on the new wires and put the fill back.
+
+You can read the ECO's whole RTL, bench and model change in ``eco/eco1``. The layout change writes a
+report (``eco1.rpt`` among the variant's reports) that lists every start cell removed or resized and every
+start net whose pins changed. The ECO's sign-off configuration includes the top's locked limits with the same modes,
+corners, macros and crossings. Its ``[frozen]`` table starts from release 1.3's routed database and keeps
+the ports, pins, pin order, outline, placement and clock tree, with the fill excepted. Its own goals are no
+start cell moved and at most twice the patch's cells added.
+
+Size of the patch
+~~~~~~~~~~~~~~~~~
+
+The patch's cells are counted in the synthesized register port. The figures below are trial e0's, on the
+ECO's first RTL patch. The final figure comes from the final synthesis.
+
+==================================  =========  ====================================================
+part                                cells      content
+==================================  =========  ====================================================
+counter registers                   64         ``sg13g2_dfrbpq_1``, scan flops in the layout
+clock gates                         2          ``sg13g2_slgcp_1`` in ``lmu_clock_gate``
+read term                           about 126  32 OR gates beside release 1.3's read register input,
+                                               32 ``sg13g2_a22oi_1``, 34 ``sg13g2_nor2_1`` and the
+                                               address decode
+increment, stop and load logic      about 405  of which about 14 shared with the read term
+patch                               583        64 + 2 + 126 + 405 - 14
+==================================  =========  ====================================================
+
+The layout adds to the patch what the flow adds to any netlist: buffers on start nets past the fanout
+limit, eight clock leaf buffers, a scan enable buffer, and the cells of the design, setup and hold
+repair. In release 1.3 these took the top from about 36,000 synthesized cells to about 53,000 placed, a
+growth of about 47%, which would bring the patch to about 860 cells. The goal ``cells_added`` is twice
+the patch's synthesized cells (1,166 for trial e0's 583), fill and antenna diodes not counted, which
+leaves the repair room for as many cells again as the patch holds.
