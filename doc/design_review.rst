@@ -9,7 +9,9 @@ run t16 called for, in which the cases were worked by hand and three geometric f
 first placement of the new floorplan. Rows 20 to 24 come from reading the routed top of run o4, and each
 changed the plan, the RTL or the sign-off set-up. Rows 28 to 35 come from reading release 1.1 (run g3) and
 run m2, and went into release 1.2 (run h2). Rows 36 to 39 come from reading every path that h2's correlation
-check put outside 5%, and went into release 1.3 (run r3).
+check put outside 5%, and went into release 1.3 (run r3). Rows E1 to E4 come from a review of ECO 1
+(release 1.4) before its RTL, in which cases were worked by reading the ECO's plan, release 1.3's
+interface description and the RTL of the register port and the scheduler.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -372,3 +374,43 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - minor
      - The strength-8 drivers of row 36 cover them. None of them is outside 5% in r3.
      - ``make check-correlation`` on r3.
+   * - E1
+     - A count cannot reach its stop in a bench. 0xFFFFFFFF takes 4.29e9 events, 30.7 s at 140 MHz. If a
+       write could only clear a count, the stop branch and the top bits would never toggle, so coverage would
+       miss them and a mutant that lets a count wrap would survive.
+     - serious
+     - A write of D sets the count to D, so a test can start a count near its stop.
+     - ``test=counters``: carries from 0x00FFFFFE and 0x7FFFFFFD, then both counts written to 0xFFFFFFF0,
+       24 events of each kind, both read 0xFFFFFFFF and stay there after three more commands, and a write of
+       0 clears them. Coverage and mutants in the ECO's sign-off (``make eco1-function`` before the final
+       run: 30 of 30 and 20 of 20 control mutants caught, one of the 50 in a counter).
+   * - E2
+     - Locked fill leaves no site. Release 1.3's final top is filled (about 21,000 um² of fill in the
+       register port's column). With every start cell locked the new cells find no site, and removing fill
+       would count as removing start cells. A wire of an untouched net that blocks a new pin cannot move
+       (DRT-1231 seen before).
+     - serious
+     - The ECO removes the fill before the new cells are placed and puts it back after the routing. Fill is
+       excepted from the lock, and fill and antenna diodes are not counted in the cells added. An untouched
+       net whose wire blocks a new pin may be rerouted and is listed by name.
+     - The ECO's run: the ``[frozen]`` check of its sign-off with the fill excepted, and ``cells_moved`` 0.
+       Figures and every start net routed again in the run record of ECO 1.
+   * - E3
+     - The nearest clock leaf is often gated, and one gate cannot drive 64 flops. A leaf behind
+       ``u_access_gate`` clocks only during a register access, a ``sg13g2_slgcp_1`` into about 250 fF gives
+       about 1.0 ns of slew, and the release splits every gate above 48 registers.
+     - moderate
+     - Two gates of 32 flops, each with four ``sg13g2_buf_4`` leaf buffers of 8 flops, each joined to an
+       ungated net of the ``clk`` tree whose arrival is early by a gate and its buffers. Hold is repaired on
+       the new paths only.
+     - ``signoff`` clocks and electrical on the ECO's top, and the own clock-tree check's arrivals of the new
+       flops. Figures and the tree nets joined in the run record of ECO 1.
+   * - E4
+     - The counters' gates are closed during a core reset. With an enable of event or write, a core reset
+       asserted before its synchronizer has ever released gives the 64 flops no reset edge in simulation, so
+       reads of 0xC2 and 0xC3 return X.
+     - moderate
+     - The enable also holds while the core reset is asserted, as for every other gate in front of reset
+       registers.
+     - Four-state reset simulation on the patched RTL and the ECO's netlist. ``test=reset_core`` and
+       ``test=counters`` read both counts in the first access after each core reset.
