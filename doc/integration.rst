@@ -4,10 +4,13 @@ desman-lmu integration notes
 desman-lmu is delivered as one hard block, ``desman_lmu``, 3,083.52 x 1,848.42 um, that contains four
 placed copies of the lane quad ``lmu_quad``. The chip has one instance. These notes give the chip's view of
 the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
-the interface description, and the block's floorplan, clocking and budgets in the plan.
+the interface description, and the block's floorplan, clocking and budgets in the plan. Release 1.4 adds
+two conflict counters to the register map by an ECO on release 1.3's top, and what that changes for you
+is given under Release 1.4.
 
-Figures below name the run they come from. r3 is the closing run of both levels, ``make signoff`` from a
-clean checkout of release 1.3's flow, which signs off both, and the hand-off views are r3's; h2 was the
+Figures below name the run they come from. r3 is the closing run of release 1.3, ``make signoff`` from a
+clean checkout of its flow, which signs off both levels. Release 1.4 keeps r3's partition and changes its
+top by ECO 1, so a figure of the top that names r3 is one of release 1.3's top. h2 was the
 closing run of release 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an abstract view (the
 partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
 it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
@@ -17,7 +20,8 @@ Hand-off views
 --------------
 
 ``make handoff`` follows ``make signoff`` and copies the views of both levels into ``build/handoff/lmu_quad``
-and ``build/handoff/desman_lmu``. None is kept in the repository.
+and ``build/handoff/desman_lmu``. None is kept in the repository. From release 1.4 the top's views are
+those of ECO 1's top, written from its own sign-off extraction.
 
 =====================================  ================================================================
 file                                   content
@@ -127,7 +131,7 @@ clock roots and idles without help from the chip, so you need not gate ``clk`` o
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
 The clock arrival at the block's port registers, the arrivals of the registers that sign-off takes as the
-port reference, was measured by sign-off in r3:
+port reference, was measured by sign-off in r3 on release 1.3's top:
 
 ===========  ===========  ============  ===========
 clock        slow         typical       fast
@@ -140,6 +144,10 @@ The Liberty model's clock tree paths span the block's registers (*estimate*): 1.
 and 0.92 to 1.00 ns on ``reg_clk`` at slow, 0.81 to 1.30 ns and 0.40 to 0.43 ns at fast (r3's views).
 Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs, which
 count from the clock pin.
+
+ECO 1 keeps the clock tree and the port registers. Its 64 counter flops join the top registers whose mean
+arrival sets the port reference, however, so take release 1.4's arrivals and port arcs from its own
+sign-off and views and not from the tables above.
 
 Resets
 ------
@@ -170,7 +178,7 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (r3)
+chains   clock        flops (r3, release 1.3)
 =======  ===========  ===============================================================
 0 to 15  ``clk``      1,033 to 1,035 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
@@ -178,6 +186,11 @@ chains   clock        flops (r3)
 
 A full load of the longest chain takes 1,035 shifts, 41.4 us at 40 ns. Every chain shifted through in the
 scan simulation on the final netlists of both levels (``make check-scan`` on r3).
+
+In release 1.4 one ``clk`` chain of the top also holds the 64 counter flops of ECO 1, just ahead of the
+read register flop of the register port nearest them. The ECO chooses that flop, and with it the chain, by
+the counters' position, so the counts of flops per chain in release 1.4's hand-off views differ from the
+table above in that one chain. Its full load takes at most 1,099 shifts (1,035 + 64), 43.96 us at 40 ns.
 
 Power
 -----
@@ -190,7 +203,7 @@ die edge. Connect the chip grid to both ends of every strap at the east and west
 static IR drop was read with the supply fed at those 96 ends alone.
 
 ==================  ==============================  ===================================  =============
-figure              ``lmu_quad``                    ``desman_lmu``                       run
+figure              ``lmu_quad``                    ``desman_lmu`` (release 1.3)         run
 ==================  ==============================  ===================================  =============
 static IR drop      0.12% (1.44 mV), the worse      0.75% (9.0 mV), the worse rail,      r3
                     rail                            *estimate*
@@ -238,3 +251,45 @@ top, r3). The read-back of the top's views in mode ``shift`` at the fast corner 
 read-back gave -0.000 ns there because the hand-off netlist left out the antenna diodes: the timer then cut
 the RC tree of every net that the extraction runs through a diode pin (181 at the top), and
 ``cmd_addr[80]`` lost 0.139 ns of wire delay.
+
+Every figure in this section is one of release 1.3's top. ECO 1 takes its counters' acceptance from the
+held command's load tree and leaves the ``cmd_ready`` cone alone, and ``cmd_ready``'s slack must not fall
+in release 1.4.
+
+Release 1.4
+-----------
+
+Release 1.4 adds two 32-bit counters to the register port, at 0xC2 (commands accepted) and 0xC3 (stall
+cycles). The interface description specifies them in its section Conflict counters. Release 1.3 read both
+addresses as zero and ignored writes to them, so any software that wrote them, or relied on reading zero
+there, must change. The other addresses are as before.
+
+The counters are added by ECO 1 on release 1.3's routed top. The partition is release 1.3's, and the top
+keeps its ports, pins, pin order and outline, which the ECO's sign-off holds against release 1.3's
+database. The top's views change as follows.
+
+=========================================  ====================================================================
+view of ``desman_lmu``                     in release 1.4
+=========================================  ====================================================================
+``desman_lmu.lef``                         written again from ECO 1's top, with release 1.3's outline and pins
+Liberty models of the three corners        new, from ECO 1's sign-off extraction
+``6_final.v``                              new, with the counters, their two clock gates and logic in
+                                           ``u_reg_port``, and the chain that they join
+SPEF of the three corners                  new, ECO 1's sign-off extraction
+``6_final.gds``                            new
+``desman_lmu.func.sdc``, ``.shift.sdc``    unchanged
+``6_final.sdc``                            release 1.3's, copied from its routed top, so the port reference
+                                           written out in it is release 1.3's register
+=========================================  ====================================================================
+
+The partition and its views are built as in release 1.3. Since the pins and the outline stay, you need not change the
+chip floorplan, the routing to the block, the grid connection, the clocks or the resets. Redo the
+following with release 1.4's views:
+
+- the chip's timing with the top's new Liberty models, netlist and SPEF,
+- netlist-level simulation, with the top's new netlist and the partition's netlist as before,
+- scan pattern generation, since one chain is longer (see Scan),
+- the register-map software and headers, for 0xC2 and 0xC3.
+
+The figures of the top on this page are release 1.3's (run r3) where they are marked so. Those of
+release 1.4's top are in the run record of ECO 1.
