@@ -607,16 +607,16 @@ The layout change runs in this order:
 #. Join the clock gates to the tree and add their leaf buffers, then restitch the chain.
 #. Repair design rules, setup and hold in both modes on the new cells and nets only, with every start cell
    and net kept as it is.
-#. Route globally and incrementally, route in detail every net whose pins changed, and extract. Up to two
-   rounds of repair and routing are run until the new paths meet timing.
+#. Route globally and incrementally, route in detail every net whose pins changed, and extract. Repair and
+   routing run in up to two rounds and stop once the new paths meet timing.
 #. Repair antennas on the new wires and put the fill back.
 
 You can read the ECO's whole RTL, bench and model change in ``eco/eco1``. The layout change writes a
 report (``eco1.rpt`` among the variant's reports) that lists every start cell removed or resized and every
-start net whose pins changed. The ECO's sign-off configuration includes the top's locked limits with the same modes,
-corners, macros and crossings. Its ``[frozen]`` table starts from release 1.3's routed database and keeps
-the ports, pins, pin order, outline, placement and clock tree, with the fill excepted. Its own goals are no
-start cell moved and at most twice the patch's cells added.
+start net whose pins changed. The ECO's sign-off configuration includes the top's locked limits with the
+same modes, corners, macros and crossings. Its ``[frozen]`` table starts from release 1.3's routed
+database and keeps the ports, pins, pin order, outline, placement and clock tree, with the fill excepted.
+Its own goals are no start cell moved and at most twice the patch's cells added.
 
 Size of the patch
 ~~~~~~~~~~~~~~~~~
