@@ -9,9 +9,9 @@ run t16 called for, in which the cases were worked by hand and three geometric f
 first placement of the new floorplan. Rows 20 to 24 come from reading the routed top of run o4, and each
 changed the plan, the RTL or the sign-off set-up. Rows 28 to 35 come from reading release 1.1 (run g3) and
 run m2, and went into release 1.2 (run h2). Rows 36 to 39 come from reading every path that h2's correlation
-check put outside 5%, and went into release 1.3 (run r3). Rows E1 to E4 come from a review of ECO 1
-(release 1.4) before its RTL, in which cases were worked by reading the ECO's plan, release 1.3's
-interface description and the RTL of the register port and the scheduler.
+check put outside 5%, and went into release 1.3 (run r3). Rows E1 to E4 come from a review of the plan
+of ECO 1 (release 1.4), in which cases were worked by reading that plan, release 1.3's interface
+description and release 1.3's RTL of the register port and the scheduler.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
