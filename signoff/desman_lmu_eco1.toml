@@ -57,10 +57,10 @@ reason = "fill is removed ahead of the new cells' placement and put back after t
 figure = "cells_moved"
 max = 0
 
-# twice the patch's 583 synthesized cells (the plan, ECO 1)
+# twice the patch's 580 synthesized cells (the plan, section Design after ECO 1)
 [[goal]]
 figure = "cells_added"
-max = 1166
+max = 1160
 
 [[inserted]]
 hold = { scan_en = 0 }

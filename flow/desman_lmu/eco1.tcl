@@ -89,7 +89,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
     }
     dict set start_pins [$net getName] [lsort $pins]
   }
@@ -399,7 +400,9 @@ note "new cells legalized: [llength $new_insts]"
 # The register port's own access gate gives the advance of a gate and its
 # leaf buffers: its flops' mean arrival less its clock pin's. Each new gate
 # takes the ungated net of the clk tree with fanout to spare whose arrival is
-# nearest the port's mean arrival less that advance, nearer nets first.
+# nearest the port's mean arrival less that advance. Each um of wire to the
+# gate counts as TOP_ECO1_CLOCK_WIRE ps of arrival error, for the wire's own
+# delay and its load on the tree.
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -500,7 +503,7 @@ foreach gate $gates {
     }
     lassign [centre [$driver getInst]] x y
     set distance [expr {double(abs($x - $gx) + abs($y - $gy)) / $dbu}]
-    set score [expr {abs($value - $target) * 1000.0 + $distance}]
+    set score [expr {abs($value - $target) * 1000.0 + $::env(TOP_ECO1_CLOCK_WIRE) * $distance}]
     lappend candidates [list $score [$net getName] $value $distance]
     if {$score < $best_score} {
       set best_score $score
@@ -735,10 +738,12 @@ proc extract {} {
   file delete $odb
 }
 
+# a net's pins with their cells' places, so that a moved cell's nets count as changed
 proc net_pin_list {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
   }
   return [lsort $pins]
 }
@@ -784,10 +789,9 @@ for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
   foreach inst [$block getInsts] {
     if {![dict exists $before $inst]} {
       incr added
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
     }
   }
+  # the start cells stay locked; new cells, resized ones among them, may move
   detailed_placement
   check_placement -verbose
   note "round $round: $added cells added by the repair"
