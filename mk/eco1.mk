@@ -57,7 +57,7 @@ ECO1_SIGNOFF_SPEF := $(BUILD)/signoff/desman_lmu/parasitics
 ECO1_SETTINGS := TOP_ECO1_START=$(abspath $(BUILD)/desman_lmu/results/ihp-sg13g2/desman_lmu/base/6_final.odb) \
 	TOP_ECO1_PATCH=$(abspath $(ECO1_PATCH)) \
 	TOP_ECO1_SPEF="slow $(abspath $(ECO1_SIGNOFF_SPEF))/slow_1p08V_125C.spef fast $(abspath $(ECO1_SIGNOFF_SPEF))/fast_1p32V_m40C.spef" \
-	TOP_ECO1_FANOUT=8 TOP_ECO1_CLOCK_LEAF=sg13g2_buf_4 TOP_ECO1_CLOCK_GROUP=8 TOP_ECO1_SETUP_MARGIN=0.3 TOP_ECO1_ROUNDS=2 TOP_ECO1_CLOCK_WIRE=0.25
+	TOP_ECO1_FANOUT=8 TOP_ECO1_CLOCK_LEAF=sg13g2_buf_4 TOP_ECO1_CLOCK_GROUP=8 TOP_ECO1_SETUP_MARGIN=0.3 TOP_ECO1_ROUNDS=2 TOP_ECO1_CLOCK_WIRE=0.25 TOP_ECO1_PADDING=2
 .PHONY: eco1-layout eco1-final
 eco1-layout: eco1-patch
 	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/eco1.tcl RUN_LOG_NAME_STEM=eco1 $(ECO1_SETTINGS)

@@ -46,12 +46,16 @@ gds = "build/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.gds"
 lib = { slow = "build/lmu_quad/views/lmu_quad_slow.lib", typical = "build/lmu_quad/views/lmu_quad_typ.lib", fast = "build/lmu_quad/views/lmu_quad_fast.lib" }
 
 # Release 1.3's routed top is the start. The ECO keeps its ports, pins,
-# outline, placement and clock tree; the exceptions are named below.
+# outline, placement and clock tree. The exceptions: the fill, which is
+# removed ahead of the new cells' placement and put back after the routing;
+# the new clock subtree, that is the two counter gates, their leaf buffers
+# and the 64 counter registers they clock.
 [frozen]
 start = "build/desman_lmu/results/ihp-sg13g2/desman_lmu/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill is removed ahead of the new cells' placement and put back after the routing"
+except = ["FILLER_*", "u_reg_port/u_accepted_gate/*", "u_reg_port/u_stall_gate/*", "u_reg_port/accepted_count*",
+  "u_reg_port/stall_count*"]
+reason = "fill is taken out for the new cells' placement and put back; the counters' gates, leaf buffers and registers form the new clock subtree"
 
 [[goal]]
 figure = "cells_moved"

@@ -382,6 +382,21 @@ foreach inst [$block getInsts] {
 }
 note "dead gates removed from the register port: $swept"
 
+# Keep free sites beside each new cell
+# Legalized at the seeds alone, the patch formed a solid block at the spine's
+# west edge, whose Metal2 pin access the router could not finish, and its
+# detours crossed u_quad0 (trial c2: about 9,700 violations after four
+# passes). Padding spreads the new cells over the port's free sites.
+proc pad_new_cells {sites} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_masters [$inst getName]]} {
+      lappend cells [get_cells [$inst getName]]
+    }
+  }
+  set_placement_padding -instances $cells -left $sites -right $sites
+}
+
 # Lock the start cells
 set start_status [dict create]
 foreach inst [$block getInsts] {
@@ -392,9 +407,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+pad_new_cells $::env(TOP_ECO1_PADDING)
 detailed_placement
 check_placement -verbose
-note "new cells legalized: [llength $new_insts]"
+note "new cells legalized: [llength $new_insts], $::env(TOP_ECO1_PADDING) free sites kept at each side"
 
 # Clock the counters
 # The register port's own access gate gives the advance of a gate and its
@@ -644,6 +660,7 @@ lappend new_insts $scan_buffer
 dict set new_nets [$scan_branch getName] $scan_branch
 
 # Legalize the clock and scan buffers
+pad_new_cells $::env(TOP_ECO1_PADDING)
 detailed_placement
 check_placement -verbose
 
@@ -792,6 +809,7 @@ for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
     }
   }
   # the start cells stay locked; new cells, resized ones among them, may move
+  pad_new_cells $::env(TOP_ECO1_PADDING)
   detailed_placement
   check_placement -verbose
   note "round $round: $added cells added by the repair"
@@ -814,7 +832,9 @@ for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
   global_connect
   global_route -end_incremental -allow_congestion
   note "round $round: nets with changed pins routed again: $changed"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
+  write_db $::env(RESULTS_DIR)/5_eco1_round${round}_groute.odb
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) \
+    -drc_report_iter_step 1 -verbose 1
   extract
   set worst [report_new "round $round, routed and extracted"]
   report_whole "round $round, routed and extracted"
@@ -845,6 +865,7 @@ for {set round 1} {$round <= $::env(TOP_ANTENNA_ECO_ROUNDS)} {incr round} {
 note "nets breaking an antenna rule after the repair: [check_antennas -report_file $::env(REPORTS_DIR)/5_eco1_antennas.log]"
 
 # Put the fill back
+pad_new_cells 0
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
