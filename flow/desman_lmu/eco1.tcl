@@ -96,7 +96,6 @@ foreach net [$block getNets] {
   }
 }
 source $::env(TOP_HOOKS)/fastroute.tcl
-global_route -start_incremental
 
 # Map the patch's boundaries to the start's nets
 # The register port's inputs come from nets beside the port: the core reset
@@ -772,13 +771,34 @@ foreach line [split [read [open $::env(TOP_TECH)/hold_cells.txt]] \n] {
   }
 }
 set buffers [get_lib_cells -quiet */sg13g2_buf_*]
+set window_nets [dict create]
+
+# the box of every cell that the start lacks, widened by a margin in um
+proc new_cells_box {margin} {
+  set box {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_masters [$inst getName]]} {
+      continue
+    }
+    set rect [$inst getBBox]
+    if {$box eq {}} {
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    } else {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+        [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+    }
+  }
+  set pad [expr {int($margin * $::dbu)}]
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $pad}] [expr {$y0 - $pad}] [expr {$x1 + $pad}] [expr {$y1 + $pad}]]
+}
 set round_pins $start_pins
 set rerouted [dict create]
 estimate_parasitics -placement
 report_whole "placed, before repair (placement estimate)"
 for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
   if {$round > 1} {
-    global_route -start_incremental
     set round_pins [dict create]
     foreach net [$block getNets] {
       if {[$net getSigType] in {SIGNAL CLOCK}} {
@@ -829,9 +849,35 @@ for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
       }
     }
   }
+  # Route again every net whose global route crosses the patch's box
+  # With the start's wires held, the new nets did not fit beside the
+  # register port (trial c2: global overflow of 7,073 on Metal2 to Metal5,
+  # with detours over u_quad0, and about 7,800 violations left after three
+  # passes of detailed routing). The nets in a box around the patch are
+  # routed again with it, and listed.
+  set box [new_cells_box $::env(TOP_ECO1_REROUTE_MARGIN)]
+  set window 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $rerouted $name] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {[$rect xMax] >= [lindex $box 0] && [$rect xMin] <= [lindex $box 2] &&
+          [$rect yMax] >= [lindex $box 1] && [$rect yMin] <= [lindex $box 3]} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted $name 1
+        dict set window_nets $name 1
+        incr window
+        break
+      }
+    }
+  }
   global_connect
-  global_route -end_incremental -allow_congestion
-  note "round $round: nets with changed pins routed again: $changed"
+  global_route -allow_congestion -verbose
+  note [format "round %d: nets with changed pins routed again: %d; other nets in the box %.0f %.0f %.0f %.0f um: %d" \
+    $round $changed {*}[lmap value $box {expr {$value / double($dbu)}}] $window]
   write_db $::env(RESULTS_DIR)/5_eco1_round${round}_groute.odb
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) \
     -drc_report_iter_step 1 -verbose 1
@@ -896,10 +942,16 @@ foreach {name master} $start_masters {
 }
 set untouched {}
 foreach name [dict keys $rerouted] {
-  if {[dict exists $start_pins $name] && ![dict exists $new_nets $name]} {
+  if {[dict exists $start_pins $name] && ![dict exists $new_nets $name] && ![dict exists $window_nets $name]} {
     lappend untouched $name
   }
 }
+set channel [open $::env(REPORTS_DIR)/eco1_rerouted_nets.txt w]
+foreach name [lsort [dict keys $window_nets]] {
+  puts $channel $name
+}
+close $channel
+note "start nets routed again for room in the patch's box: [dict size $window_nets] (eco1_rerouted_nets.txt)"
 note "start cells removed $removed, resized $resized; start nets with changed pins [llength $untouched]"
 foreach name [lsort $untouched] {
   puts $report "start net with changed pins $name"
