@@ -61,10 +61,11 @@ reason = "fill is taken out for the new cells' placement and put back; the count
 figure = "cells_moved"
 max = 0
 
-# twice the patch's 580 synthesized cells (the plan, section Design after ECO 1)
+# twice the patch's 611 cells: 579 from the synthesized register port and one OR gate for each of
+# the 32 read register inputs (the plan, section Design after ECO 1)
 [[goal]]
 figure = "cells_added"
-max = 1160
+max = 1222
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -21,7 +21,7 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
  
    // pattern table
    output logic             pattern_write,
-@@ -295,16 +297,94 @@
+@@ -295,16 +297,127 @@
      end
    end
  
@@ -41,6 +41,39 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
 +  logic        stall_clk;
 +  logic [31:0] accepted_count;
 +  logic [31:0] stall_count;
++
++  // Form each step from kept all-ones terms of 4-bit groups and of the groups below each one.
++  // The plain increment synthesized as a 32-stage ripple, which the layout's timing repair could
++  // not close at 140 MHz.
++  (* keep *) logic [7:0] accepted_groups;
++  (* keep *) logic [7:0] accepted_below;
++  (* keep *) logic [7:0] stall_groups;
++  (* keep *) logic [7:0] stall_below;
++  logic [31:0] accepted_step;
++  logic [31:0] stall_step;
++
++  for (genvar group = 0; group < 8; group++) begin : g_count_group
++    assign accepted_groups[group] = &accepted_count[4*group +: 4];
++    assign stall_groups[group] = &stall_count[4*group +: 4];
++    if (group == 0) begin : g_first
++      assign accepted_below[group] = 1'b1;
++      assign stall_below[group] = 1'b1;
++    end else begin : g_next
++      assign accepted_below[group] = &accepted_groups[group-1:0];
++      assign stall_below[group] = &stall_groups[group-1:0];
++    end
++    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_bit
++      localparam int INDEX = 4 * group + bit_index;
++      if (bit_index == 0) begin : g_low
++        assign accepted_step[INDEX] = accepted_count[INDEX] ^ accepted_below[group];
++        assign stall_step[INDEX] = stall_count[INDEX] ^ stall_below[group];
++      end else begin : g_high
++        assign accepted_step[INDEX] = accepted_count[INDEX] ^
++          (accepted_below[group] & (&accepted_count[4*group +: bit_index]));
++        assign stall_step[INDEX] = stall_count[INDEX] ^ (stall_below[group] & (&stall_count[4*group +: bit_index]));
++      end
++    end
++  end
 +
 +  assign is_info = access_addr[7:6] == 2'b11;
 +  assign count_write = (state == READ) & access_write & is_info;
@@ -66,8 +99,8 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
 +      accepted_count <= '0;
 +    end else if (accepted_write) begin
 +      accepted_count <= access_wdata;
-+    end else if (accepted_count != '1) begin
-+      accepted_count <= accepted_count + 32'd1;
++    end else if (!(&accepted_groups)) begin
++      accepted_count <= accepted_step;
 +    end
 +  end
 +
@@ -76,8 +109,8 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
 +      stall_count <= '0;
 +    end else if (stall_write) begin
 +      stall_count <= access_wdata;
-+    end else if (stall_count != '1) begin
-+      stall_count <= stall_count + 32'd1;
++    end else if (!(&stall_groups)) begin
++      stall_count <= stall_step;
 +    end
 +  end
 +
@@ -100,10 +133,10 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
        end else begin
 -        read_hold <= info_data;
 +        read_hold_release = info_data;
-+      end
-+    end
-+  end
-+
+       end
+     end
+   end
+ 
 +  always_comb begin
 +    read_hold_counters = 32'd0;
 +    if (finish & !access_write & is_info) begin
@@ -111,10 +144,10 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
 +        read_hold_counters = accepted_count;
 +      end else if (info_index == 6'h03) begin
 +        read_hold_counters = stall_count;
-       end
-     end
-   end
- 
++      end
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    read_hold <= read_hold_release | read_hold_counters;
 +  end

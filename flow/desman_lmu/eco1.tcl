@@ -221,13 +221,25 @@ foreach row $rows {
 note "cells added from the patch: [llength $new_insts], [llength $registers] of them counter registers made scan registers; nets: [dict size $new_nets]"
 
 # Change the read register's input
+# Each input becomes release 1.3's input ORed with the counters' term, one
+# gate a bit beside the register.
+set or_master [[ord::get_db] findMaster sg13g2_or2_1]
 foreach sink $sinks {
   lassign $sink register pin key
   set iterm [$register findITerm $pin]
+  set release [$iterm getNet]
+  set index [regsub {.*\\\[([0-9]+)\\\].*} [$register getName] {\1}]
+  set gate [odb::dbInst_create $block $or_master "u_reg_port/eco1_read_or_$index"]
+  set output [odb::dbNet_create $block "u_reg_port/eco1_read_or_${index}_net"]
   $iterm disconnect
-  $iterm connect [dict get $new_nets [db_name [string range $key 4 end]]]
+  [$gate findITerm A] connect $release
+  [$gate findITerm B] connect [dict get $new_nets [db_name [string range $key 4 end]]]
+  [$gate findITerm X] connect $output
+  $iterm connect $output
+  lappend new_insts $gate
+  dict set new_nets [$output getName] $output
 }
-note "read register inputs moved to the new term: [llength $sinks]"
+note "read register inputs given the counters' term through an OR gate each: [llength $sinks]"
 
 # The net of a signal's buffer tree with room for one more load, nearest the
 # register port: up through buffers to the tree's root, then down every
@@ -381,11 +393,11 @@ foreach inst [$block getInsts] {
 }
 note "dead gates removed from the register port: $swept"
 
-# Keep free sites beside each new cell
-# Legalized at the seeds alone, the patch formed a solid block at the spine's
-# west edge, whose Metal2 pin access the router could not finish, and its
-# detours crossed u_quad0 (trial c2: about 9,700 violations after four
-# passes). Padding spreads the new cells over the port's free sites.
+# Keep free sites beside each new cell (TOP_ECO1_PADDING)
+# Two sites spread the patch over the port's free sites (trial c3), but the
+# counters' carry terms then ran over longer wires and missed setup after
+# the repair (-1.2 ns estimated, against -0.5 ns unpadded in trial c2), and
+# the routing was not helped: none is kept.
 proc pad_new_cells {sites} {
   set cells {}
   foreach inst [$::block getInsts] {
@@ -631,9 +643,19 @@ while {[llength $left]} {
   lassign [centre $inst] x y
   set left [lreplace $left $best_index $best_index]
 }
+# The chain enters the counters through a buffer of its own, so that hold
+# repair can delay the first hop without touching the start's net.
 set entry_scan [$entry findITerm SCD]
 $entry_scan disconnect
-set net $scan_net
+set scan_entry [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "u_reg_port/eco1_scan_entry"]
+set net [odb::dbNet_create $block "u_reg_port/eco1_scan_entry_net"]
+[$scan_entry findITerm A] connect $scan_net
+[$scan_entry findITerm X] connect $net
+lassign [centre [$source getInst]] x y
+$scan_entry setLocation $x $y
+$scan_entry setPlacementStatus PLACED
+lappend new_insts $scan_entry
+dict set new_nets [$net getName] $net
 foreach inst $order {
   [$inst findITerm SCD] connect $net
   set net [[$inst findITerm Q] getNet]
@@ -851,7 +873,7 @@ for {set round 1} {$round <= $::env(TOP_ECO1_ROUNDS)} {incr round} {
   }
   # Route again every net whose global route crosses the patch's box
   # With the start's wires held, the new nets did not fit beside the
-  # register port (trial c2: global overflow of 7,073 on Metal2 to Metal5,
+  # register port (trial c3: global overflow of 7,073 on Metal2 to Metal5,
   # with detours over u_quad0, and about 7,800 violations left after three
   # passes of detailed routing). The nets in a box around the patch are
   # routed again with it, and listed.

@@ -3,9 +3,9 @@
 Usage: eco1_cones.py NETLIST_JSON OUT_TSV
 
 NETLIST_JSON is the patched top's synthesized netlist written by Yosys's write_json. The cones of the
-counters' registers and clock gates, and of the information read register's input, are followed back
-from the register port's new and changed registers to existing registers, the port's inputs and the
-kept net of release 1.3's read register input. Every gate on the way is new. OUT_TSV lists the gates,
+counters' registers and clock gates, and of the kept read term of the counters, are followed back to
+existing registers and the port's inputs. Every gate on the way is new. Each read register input is
+then release 1.3's input ORed with the kept term, one OR gate a bit, as the patched RTL writes it. OUT_TSV lists the gates,
 their connections and each boundary net, which flow/desman_lmu/eco1.tcl builds into the routed top.
 """
 import json
@@ -32,6 +32,11 @@ def main():
 
     # net names and drivers by bit
     names = {}
+    every_name = {}
+    for name, entry in module["netnames"].items():
+        for index, bit in enumerate(entry["bits"]):
+            label = f"{name}[{index}]" if len(entry["bits"]) > 1 else name
+            every_name.setdefault(bit, []).append(label)
     for name, entry in module["netnames"].items():
         for index, bit in enumerate(entry["bits"]):
             width = len(entry["bits"])
@@ -78,7 +83,11 @@ def main():
             new_cells[name] = cell
         match = CHANGED_REGISTERS.match(name)
         if match:
-            sinks.append((name, "D", cell["connections"]["D"][0]))
+            term = f"read_hold_counters[{match.group(1)}]"
+            bit = next((b for b, labels in every_name.items() if term in labels), None)
+            if bit is None:
+                raise SystemExit(f"eco1_cones: no kept net {term}")
+            sinks.append((name, "D", bit))
     if sum(1 for n in new_cells if NEW_REGISTERS.match(n)) != 64 or not all(g in new_cells for g in NEW_GATES):
         raise SystemExit("eco1_cones: expected 64 counter registers and two clock gates")
     if len(sinks) != 32:
@@ -100,8 +109,8 @@ def main():
         if bit in ("0", "1"):
             boundaries[bit] = ("constant", bit)
             continue
-        label = net_label(bit)
-        match = RELEASE_NET.match(label)
+        # a bit may carry several names: the kept release net is found under any of them
+        match = next((m for m in (RELEASE_NET.match(n) for n in every_name.get(bit, [])) if m), None)
         if match:
             boundaries[bit] = ("release", match.group(1))
             continue
@@ -155,6 +164,8 @@ def main():
         lines.append(f"cell\t{layout_name(name)}\t{cell['type']}\t{name}")
         for pin, bits in cell["connections"].items():
             lines.append(f"pin\t{layout_name(name)}\t{pin}\t{net_key(bits[0])}")
+    # each read register input becomes release 1.3's input ORed with the counters' kept term, one
+    # OR gate a bit, which the layout change adds beside the register
     for name, pin, bit in sorted(sinks):
         lines.append(f"sink\t{INSTANCE}/{name}\t{pin}\t{net_key(bit)}\t{INSTANCE}/{net_label(module['cells'][name]['connections']['Q'][0])}")
 
@@ -163,10 +174,10 @@ def main():
         f.write(f"# written by flow/desman_lmu/eco1_cones.py from {source}\n")
         for master, count in sorted(counts.items()):
             f.write(f"# {count:5d} {master}\n")
-        f.write(f"# {len(new_cells):5d} cells in all, {len(sinks)} changed register inputs\n")
+        f.write(f"# {len(new_cells):5d} cells in all, and {len(sinks)} OR gates at the changed register inputs\n")
         f.write("\n".join(lines) + "\n")
     kinds = Counter(b[0] for b in boundaries.values())
-    print(f"eco1_cones: {len(new_cells)} cells, {len(sinks)} changed register inputs, boundaries "
+    print(f"eco1_cones: {len(new_cells)} cells and {len(sinks)} OR gates at the read register inputs, boundaries "
           + ", ".join(f"{k} {v}" for k, v in sorted(kinds.items())))
     for bit, boundary in sorted(boundaries.items(), key=lambda x: x[1]):
         if boundary[0] != "release":
