@@ -394,10 +394,11 @@ foreach inst [$block getInsts] {
 note "dead gates removed from the register port: $swept"
 
 # Keep free sites beside each new cell (TOP_ECO1_PADDING)
-# Two sites spread the patch over the port's free sites (trial c3), but the
-# counters' carry terms then ran over longer wires and missed setup after
-# the repair (-1.2 ns estimated, against -0.5 ns unpadded in trial c2), and
-# the routing was not helped: none is kept.
+# Unpadded, the patch filled every free site beside the register port, and
+# the detailed route of the box still had 415 violations after twelve
+# passes (trial c5). Two sites at each side spread it into the emptier
+# bins around, and the same route fell to 245 after four (trial c6). The
+# counters' group terms keep setup met over the longer wires.
 proc pad_new_cells {sites} {
   set cells {}
   foreach inst [$::block getInsts] {
