@@ -412,5 +412,8 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - moderate
      - The enable also holds while the core reset is asserted, as for every other gate in front of reset
        registers.
-     - Four-state reset simulation on the patched RTL and the ECO's netlist. ``test=reset_core`` and
-       ``test=counters`` read both counts in the first access after each core reset.
+     - Four-state reset simulation on the patched RTL and the ECO's netlist, whose bench reads both
+       counts after the reset (``make checks-eco1``). ``test=reset_core`` and ``test=counters`` read both
+       counts in the first access after each core reset. Not shown: a copy without the reset term in the
+       enable still passes the RTL simulation, because the counters' reset is asynchronous, so the term
+       rests on the release's rule and not on a failing case.

@@ -520,11 +520,20 @@ register port for the status register. A counter write takes effect at the edge 
 finishes the information access, in its ``READ`` state. As for a pattern write, a counter write that the
 engine has started is done even when the register side's reset overtakes it, and is then not acknowledged.
 
+Each count steps through carry terms built from kept nets: the all-ones term of each 4-bit group
+(``accepted_groups``, ``stall_groups``) and of the groups below each group (``accepted_below``,
+``stall_below``). A plain ``+ 1`` was synthesized by the release's script as a ripple of about 30 stages,
+which the layout's repair could not bring within the period (trials c2 and c3). The group terms leave
+about a dozen gate levels. The stop at 0xFFFFFFFF is the AND of the eight group terms.
+
 The read keeps release 1.3's read path and adds one gate to it. The patched RTL keeps release 1.3's next
 state of the read register ``read_hold`` as a net of its own (``read_hold_release``) and ORs a second kept
 net (``read_hold_counters``) into it. Release 1.3 reads 0xC2 and 0xC3 as zero, so the OR gives the counts
 there and leaves every other access as released. The layout therefore keeps the release's whole read
-multiplexer and adds one OR gate a bit at the D pin of ``read_hold``.
+multiplexer and adds one OR gate a bit at the D pin of ``read_hold``, fed by the release's own input and
+by the counters' kept term. Synthesis does not always read a kept net where it can: in one synthesis it
+rebuilt bit 1 of the read from the release's sources, so the layout takes the OR from the RTL's structure
+rather than from the synthesized gate.
 
 Clocking, scan and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,15 +550,14 @@ placed at the centre of its 8 flops. Clock leaves near the register port are oft
 ``u_access_gate`` are, which run only during an access. Each new gate therefore joins an ungated net of the
 ``clk`` tree with fanout to spare, the one whose arrival is nearest the register port's mean register
 arrival less the advance of a gate and its leaf buffers. The advance is that of the port's own access
-gate. In trial e0 the port's registers arrive at 2.832 ns on average at the slow corner (r3's sign-off
+gate. The port's registers arrive at 2.832 ns on average at the slow corner (r3's sign-off
 extraction) and the access gate's advance is 0.668 ns, so both gates aim at 2.164 ns and the counters land
 at the register port's insertion delay.
 
 The acceptance is the one new input with a short window. Its path starts at the ``cmd_valid`` pin and
 ends at a new gate's enable, which sees the clock early by the gate's leaf buffers, as at the command
 port's own gates. The layout therefore takes it from the leaf of H's load tree nearest the register port,
-the net on the ``GATE`` pin of one of the ``u_cmd_port/u_command_gate/u_cell`` clones (about 227 um away
-in trial e0). It never takes it from ``cmd_ready``'s cone, whose slack (+0.076 ns in r3) must not fall.
+the net on the ``GATE`` pin of one of the ``u_cmd_port/u_command_gate/u_cell`` clones (227 um away). It never takes it from ``cmd_ready``'s cone, whose slack (+0.076 ns in r3) must not fall.
 
 The 64 flops become scan flops (``sg13g2_sdfrbpq_1``) as the layout copies them, as the floorplan's scan
 replacement does for every register of the base. They join one ``clk`` chain of the top at the link into
@@ -596,49 +604,56 @@ through every gate, each of which is new, until they meet one of these boundarie
 The layout change runs in this order:
 
 #. Time the start with its sign-off extraction.
-#. Remove the fill (about 101,900 cells in trial e0), so that the new cells find free sites.
+#. Remove the fill (101,935 cells), so that the new cells find free sites.
 #. Build the patch's cells and nets, and move the D pins of ``read_hold`` to the new OR gates. Each port
    input is taken from a net beside the register port: the core reset and ``scan_en`` as the port's state
    register and access gate take them, ``status_stall`` from its register, and the acceptance as above. A
    start net keeps at most 8 loads, the kit's fanout limit, and loads past it hang on a new buffer.
 #. Start every new cell at the mean position of the cells that it connects to, lock every start cell and
-   legalize. Gates of the register port left without a load are removed (none in trial e0, since each of
-   the read register's old inputs now feeds an OR gate).
+   legalize. Gates of the register port left without a load are removed (none, since each of the read
+   register's old inputs now feeds an OR gate).
 #. Join the clock gates to the tree and add their leaf buffers, then restitch the chain.
 #. Repair design rules, setup and hold in both modes on the new cells and nets only, with every start cell
-   and net kept as it is.
-#. Route globally and incrementally, route in detail every net whose pins changed, and extract. Repair and
-   routing run in up to two rounds and stop once the new paths meet timing.
+   and net kept as it is. The chain enters the counters through a buffer of its own, so that hold repair
+   can delay the first hop without touching the start's net.
+#. Free the wires of every net whose pins changed and of every start net whose global route crosses the
+   patch's box widened by 50 um, route those nets globally and in detail around the held wires of all
+   others, and extract. With every start wire held, the new nets did not fit beside the register port
+   (trial c3: a global overflow of 7,073, with detours over ``u_quad0``). Repair and routing run in up to
+   two rounds and stop once the new paths meet timing.
 #. Repair antennas on the new wires and put the fill back.
 
 You can read the ECO's whole RTL, bench and model change in ``eco/eco1``. The layout change writes a
 report (``eco1.rpt`` among the variant's reports) that lists every start cell removed or resized and every
-start net whose pins changed. The ECO's sign-off configuration includes the top's locked limits with the
+start net whose pins changed, and a list of the start nets routed again in the box
+(``eco1_rerouted_nets.txt``). The ECO's sign-off configuration includes the top's locked limits with the
 same modes, corners, macros and crossings. Its ``[frozen]`` table starts from release 1.3's routed
-database and keeps the ports, pins, pin order, outline, placement and clock tree, with the fill excepted.
-Its own goals are no start cell moved and at most twice the patch's cells added.
+database and keeps the ports, pins, pin order, outline, placement and clock tree, with the fill and the new
+clock subtree excepted. Its own goals are no start cell moved and at most twice the patch's cells added.
 
 Size of the patch
 ~~~~~~~~~~~~~~~~~
 
-The patch's cells are counted in the synthesized register port. The figures below are trial e0's, on the
-ECO's first RTL patch. The final figure comes from the final synthesis.
+The patch's cells are counted in the synthesized register port of the final RTL patch (its cones by
+``eco1_cones.py``), with the OR gate that the layout adds at each read register input.
 
-==================================  =========  ====================================================
-part                                cells      content
-==================================  =========  ====================================================
-counter registers                   64         ``sg13g2_dfrbpq_1``, scan flops in the layout
-clock gates                         2          ``sg13g2_slgcp_1`` in ``lmu_clock_gate``
-read term                           about 126  32 OR gates beside release 1.3's read register input,
-                                               32 ``sg13g2_a22oi_1``, 34 ``sg13g2_nor2_1`` and the
-                                               address decode
-increment, stop and load logic      about 405  of which about 14 shared with the read term
-patch                               583        64 + 2 + 126 + 405 - 14
-==================================  =========  ====================================================
+==================================  =====  ========================================================
+part                                cells  content
+==================================  =====  ========================================================
+counter registers                   64     ``sg13g2_dfrbpq_1``, scan flops in the layout
+clock gates                         2      ``sg13g2_slgcp_1`` in ``lmu_clock_gate``
+read term                           94     32 ``sg13g2_a22oi_1``, 33 ``sg13g2_nor2_1``, buffers and
+                                           the address decode, up to ``read_hold_counters``
+step, stop and load logic           430    the group terms, the steps and the write multiplexers
+shared by the two                   -11    address and state decode
+OR gates at ``read_hold``           32     ``sg13g2_or2_1``, added by the layout change
+patch                               611    64 + 2 + 94 + 430 - 11 + 32
+==================================  =====  ========================================================
 
-The layout adds to the patch what the flow adds to any netlist: buffers on start nets past the fanout
-limit, eight clock leaf buffers, a scan enable buffer, and the cells of the design, setup and hold
-repair. In release 1.3 these took the top from about 36,000 synthesized cells to about 53,000 placed, a
-growth of about 47%, which would bring the patch to about 860 cells. The goal ``cells_added`` is twice
-the patch's synthesized cells (1,166 for trial e0's 583), fill and antenna diodes not counted, which
-leaves the repair room for as many cells again as the patch holds.
+The change at the information read is thus 126 cells, four a bit, and release 1.3's read multiplexer is
+kept whole. The layout adds to the patch what the flow adds to any netlist: buffers on start nets past the
+fanout limit, eight clock leaf buffers, the scan enable and scan entry buffers, and the cells of the design,
+setup and hold repair. In release 1.3 these took the top from about 36,000 synthesized cells to about
+53,000 placed, a growth of about 47%, which would bring the patch to about 900 cells. The goal
+``cells_added`` is twice the patch (1,222), which leaves the repair room for as many cells again as the
+patch holds.
