@@ -52,12 +52,16 @@ eco1-patch: eco1-synth
 	$(PYTHON_EXE) flow/desman_lmu/eco1_cones.py $(ECO1)/netlist.json $(ECO1_PATCH) | tee $(ECO1)/patch.log
 
 # The layout change on release 1.3's routed top, timed at the start with the
-# top's sign-off extraction, then the final report and GDS of the variant
+# top's sign-off extraction, then the final report and GDS of the variant.
+# One round of repair and routing: after the first round's extraction the
+# change's own timing read -24.4 ns on the whole top (trial c6), which no
+# probe of the same database repeated, and a second round spent 135 cells
+# and 20 routing passes on that reading and ended with violations.
 ECO1_SIGNOFF_SPEF := $(BUILD)/signoff/desman_lmu/parasitics
 ECO1_SETTINGS := TOP_ECO1_START=$(abspath $(BUILD)/desman_lmu/results/ihp-sg13g2/desman_lmu/base/6_final.odb) \
 	TOP_ECO1_PATCH=$(abspath $(ECO1_PATCH)) \
 	TOP_ECO1_SPEF="slow $(abspath $(ECO1_SIGNOFF_SPEF))/slow_1p08V_125C.spef fast $(abspath $(ECO1_SIGNOFF_SPEF))/fast_1p32V_m40C.spef" \
-	TOP_ECO1_FANOUT=8 TOP_ECO1_CLOCK_LEAF=sg13g2_buf_4 TOP_ECO1_CLOCK_GROUP=8 TOP_ECO1_SETUP_MARGIN=0.3 TOP_ECO1_ROUNDS=2 TOP_ECO1_CLOCK_WIRE=0.25 TOP_ECO1_PADDING=2 TOP_ECO1_REROUTE_MARGIN=50
+	TOP_ECO1_FANOUT=8 TOP_ECO1_CLOCK_LEAF=sg13g2_buf_4 TOP_ECO1_CLOCK_GROUP=8 TOP_ECO1_SETUP_MARGIN=0.3 TOP_ECO1_ROUNDS=1 TOP_ECO1_CLOCK_WIRE=0.25 TOP_ECO1_PADDING=2 TOP_ECO1_REROUTE_MARGIN=50
 .PHONY: eco1-layout eco1-final
 eco1-layout: eco1-patch
 	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/eco1.tcl RUN_LOG_NAME_STEM=eco1 $(ECO1_SETTINGS)
@@ -159,3 +163,12 @@ check-margin-endpoints-eco1:
 
 checks-eco1: check-reset-eco1 check-flat-timing-eco1 check-scan-eco1 check-idle-power-eco1 \
 	check-clock-tree-eco1 check-correlation-eco1 check-floorplan-sizes-eco1 check-margin-endpoints-eco1
+
+# layout picture of the register port's neighbourhood, the patch highlighted
+ECO1_PICTURE_AREA ?= 900 1100 1300 1700
+.PHONY: eco1-picture
+eco1-picture:
+	mkdir -p $(BUILD)/desman_lmu/pictures
+	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/eco1_picture.tcl RUN_LOG_NAME_STEM=picture_eco1 \
+		ECO1_PICTURE_ODB=$(abspath $(ECO1_RESULTS)/6_final.odb) ECO1_PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
+		ECO1_PICTURE=$(abspath $(BUILD)/desman_lmu/pictures/desman_lmu_eco1_regport.png)

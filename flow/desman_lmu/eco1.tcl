@@ -395,10 +395,10 @@ note "dead gates removed from the register port: $swept"
 
 # Keep free sites beside each new cell (TOP_ECO1_PADDING)
 # Unpadded, the patch filled every free site beside the register port, and
-# the detailed route of the box still had 415 violations after twelve
-# passes (trial c5). Two sites at each side spread it into the emptier
-# bins around, and the same route fell to 245 after four (trial c6). The
-# counters' group terms keep setup met over the longer wires.
+# the detailed route of the box still had 415 violations after ten passes
+# (trial c5). Two sites at each side spread it into the emptier bins
+# around, and the same route fell to 245 after five and none after sixteen
+# (trial c6). The counters' group terms keep setup met over the longer wires.
 proc pad_new_cells {sites} {
   set cells {}
   foreach inst [$::block getInsts] {
@@ -718,12 +718,13 @@ proc new_endpoints {} {
         [regexp {^u_reg_port/read_hold} [$inst getName]] || $inst eq $::entry} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+          # one name at a time, so that the escaped brackets reach the timer as they are
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
       }
     }
   }
-  return [get_pins $pins]
+  return $pins
 }
 
 proc report_new {title} {
