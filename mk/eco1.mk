@@ -172,3 +172,14 @@ eco1-picture:
 	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/desman_lmu/eco1_picture.tcl RUN_LOG_NAME_STEM=picture_eco1 \
 		ECO1_PICTURE_ODB=$(abspath $(ECO1_RESULTS)/6_final.odb) ECO1_PICTURE_AREA="$(ECO1_PICTURE_AREA)" \
 		ECO1_PICTURE=$(abspath $(BUILD)/desman_lmu/pictures/desman_lmu_eco1_regport.png)
+
+# The ECO's part of make signoff alone, on a build whose base stages and
+# sign-off are done: the layout change, its sign-off and the own checks on
+# its top
+.PHONY: signoff-eco1
+signoff-eco1:
+	@status=0; \
+	$(MAKE) eco1-final || status=1; \
+	signoff run signoff/desman_lmu_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/desman_lmu_eco1 || status=1; \
+	$(MAKE) -k checks-eco1 || status=1; \
+	exit $$status
