@@ -920,6 +920,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Free every cell and net again ahead of the antenna repair, which puts its
+# diodes on any net of the box that it routed again (run u2 stopped with
+# ODB-0373 on a diode for a start net still kept untouched).
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 # Repair antennas on the new wires
 for {set round 1} {$round <= $::env(TOP_ANTENNA_ECO_ROUNDS)} {incr round} {
   set count [check_antennas]
@@ -939,12 +949,6 @@ pad_new_cells 0
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 
 # List what changed against the start
 set moved 0
