@@ -382,8 +382,8 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - A write of D sets the count to D, so a test can start a count near its stop.
      - ``test=counters``: carries from 0x00FFFFFE and 0x7FFFFFFD, then both counts written to 0xFFFFFFF0,
        24 events of each kind, both read 0xFFFFFFFF and stay there after three more commands, and a write of
-       0 clears them. Coverage and mutants in the ECO's sign-off (``make eco1-function`` before the final
-       run: 30 of 30 and 20 of 20 control mutants caught, one of the 50 in a counter).
+       0 clears them. Coverage and mutants in the ECO's function run (``make eco1-function`` on the final RTL
+       patch: 30 of 30 and 20 of 20 control mutants caught).
    * - E2
      - Locked fill leaves no site. Release 1.3's final top is filled (about 21,000 um² of fill in the
        register port's column). With every start cell locked the new cells find no site, and removing fill
@@ -394,7 +394,8 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        excepted from the lock, and fill and antenna diodes are not counted in the cells added. An untouched
        net whose wire blocks a new pin may be rerouted and is listed by name.
      - The ECO's run: the ``[frozen]`` check of its sign-off with the fill excepted, and ``cells_moved`` 0.
-       Figures and every start net routed again in the run record of ECO 1.
+       Not yet run on a layout: runs u1 and u2 stopped before the ECO's GDS (run record of ECO 1), so the
+       row stays open. The box reroute moves 5,752 start nets, listed by the layout change.
    * - E3
      - The nearest clock leaf is often gated, and one gate cannot drive 64 flops. A leaf behind
        ``u_access_gate`` clocks only during a register access, a ``sg13g2_slgcp_1`` into about 250 fF gives
@@ -404,7 +405,8 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        ungated net of the ``clk`` tree whose arrival is early by a gate and its buffers. Hold is repaired on
        the new paths only.
      - ``signoff`` clocks and electrical on the ECO's top, and the own clock-tree check's arrivals of the new
-       flops. Figures and the tree nets joined in the run record of ECO 1.
+       flops. Not yet run on a layout (runs u1 and u2), so the row stays open. In u2 both gates joined
+       ``delaynet_43_clk`` (2.178 ns against a target of 2.164 ns at slow).
    * - E4
      - The counters' gates are closed during a core reset. With an enable of event or write, a core reset
        asserted before its synchronizer has ever released gives the 64 flops no reset edge in simulation, so

@@ -610,8 +610,8 @@ The layout change runs in this order:
    register and access gate take them, ``status_stall`` from its register, and the acceptance as above. A
    start net keeps at most 8 loads, the kit's fanout limit, and loads past it hang on a new buffer.
 #. Start every new cell at the mean position of the cells that it connects to, lock every start cell and
-   legalize. Gates of the register port left without a load are removed (none, since each of the read
-   register's old inputs now feeds an OR gate).
+   legalize with two free sites at each side of every new cell. Gates of the register port left without
+   a load are removed (none, since each of the read register's old inputs now feeds an OR gate).
 #. Join the clock gates to the tree and add their leaf buffers, then restitch the chain.
 #. Repair design rules, setup and hold in both modes on the new cells and nets only, with every start cell
    and net kept as it is. The chain enters the counters through a buffer of its own, so that hold repair
@@ -619,9 +619,9 @@ The layout change runs in this order:
 #. Free the wires of every net whose pins changed and of every start net whose global route crosses the
    patch's box widened by 50 um, route those nets globally and in detail around the held wires of all
    others, and extract. With every start wire held, the new nets did not fit beside the register port
-   (trial c3: a global overflow of 7,073, with detours over ``u_quad0``). Repair and routing run in up to
-   two rounds and stop once the new paths meet timing.
-#. Repair antennas on the new wires and put the fill back.
+   (trial c3: a global overflow of 7,073, with detours over ``u_quad0``). Repair and routing run once. A
+   second round acted on the change's own extracted timing, which misread the whole top (trial c6).
+#. Free every cell and net again, repair antennas on the new wires and put the fill back.
 
 You can read the ECO's whole RTL, bench and model change in ``eco/eco1``. The layout change writes a
 report (``eco1.rpt`` among the variant's reports) that lists every start cell removed or resized and every

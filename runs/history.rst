@@ -163,3 +163,16 @@ with that partition, missed ``cmd_ready`` by 0.031 ns after its ECO. Run r5 sign
 the core reset repeaters mended (1 and 36 outside), but failed the own size and clock balance checks. The north pin field at 830 um no
 longer breaks the legalization and placed 0.36 ns worse (trial p830), so it spans the spine still.
 Correlation stays open after five attempts (see the run record of release 1.3).
+
+Release 1.4: ECO 1, runs u1 and u2
+----------------------------------
+
+Release 1.4 adds two conflict counters to the register port by a functional ECO on r3's routed top, with
+release 1.3's RTL and flow scripts left as tagged. Six trials shaped the layout change (run record of
+ECO 1). The increment first synthesized as a 30-stage ripple that the repair could not close, and the new
+nets found no room beside the register port while every start wire was held. Kept 4-bit group terms in the
+RTL, a reroute of the start nets in the patch's box, and two free sites beside every new cell took the
+route to no violation. Run u1 rebuilt and signed off release 1.3's top as r3 did, and its ECO was stopped
+in a second round that acted on a misreading of the extracted timing. Run u2, the ECO's part alone with one
+round, routed the patch clean and then stopped in the antenna repair on a net that was still kept
+untouched. The fix is committed and has not run, so the ECO has no sign-off verdict yet.

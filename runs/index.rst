@@ -133,6 +133,32 @@ the design repair and the second setup repair, t13 with a hold margin of 0.12 ns
 in the design repair and no second setup repair. t1 to t8 used flow settings between the
 commits named; the scripts of each run are described in its record.
 
+ECO 1 on the top
+----------------
+
+Trials of the layout change on r3's routed top (run record of ECO 1) and the run of release 1.4. Setup and
+hold are those of the new and changed paths; DRC is the detailed router's count, or sign-off's where the
+run reached it.
+
+====  =====================================  ==============  ==============  ========  ======  ========
+run   stage reached                          setup (ns)      hold (ns)       DRC       added   commit
+====  =====================================  ==============  ==============  ========  ======  ========
+c1    detailed route, stopped                --              --              15,818    814     11ebf49
+c2    detailed route, stopped                -0.51 (t)       --              9,711     --      b753bec
+c3    detailed route, stopped                -1.22 (t)       -0.11 (t)       7,790     --      c284fec
+c5    detailed route, stopped                met (t)         met (t)         415       --      4d46a8c
+c6    detailed route, two rounds             (u)             (u)             0         --      2efb934
+u1    base SIGNOFF PASS; ECO stopped        (u)             (u)             0 (v)     --      4d46a8c (w)
+u2    ECO stopped in its antenna repair     (u)             -0.018 (u)      0 (v)     714     f2e63eb (w)
+====  =====================================  ==============  ==============  ========  ======  ========
+
+(t) after the repair, with placement estimates. (u) the layout change's own reading after extraction,
+which no probe repeated (run record of ECO 1). (v) the router's count after the first round, before the
+antenna repair. (w) u1 is ``make signoff`` from a clean checkout, moved to 2efb934 (the ECO's padding only)
+before its ECO stage; its base signs off as r3 does, and its ECO was stopped in the second round. u2 is
+``make signoff-eco1`` on u1's build; it stopped with ODB-0373 in the antenna repair, so the ECO's sign-off
+had no layout. c4 was a probe of the global and detailed route on c3's database, not a run.
+
 The closure history behind the README's status is in `desman-lmu closure history <history.rst>`_.
 
 Records:
@@ -156,6 +182,7 @@ Records:
 - `desman_lmu, routed ECO on m2's route <desman_lmu_m3.rst>`_ (e11, e12; m3: make signoff from a clean checkout)
 - `desman_lmu, release 1.2 <desman_lmu_h2.rst>`_ (h1, trials h2t to h2e, h2: make signoff from a clean checkout)
 - `desman_lmu, release 1.3 <desman_lmu_r3.rst>`_ (every outside path of h2 by class, trials p830, r3t, r3u and q13; r3, r4 and r5: make signoff from a clean checkout)
+- `desman_lmu, release 1.4: ECO 1 <desman_lmu_eco1.rst>`_ (trials c1 to c6 of the layout change on r3's top; u1: make signoff)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

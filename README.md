@@ -14,7 +14,8 @@ stages, return port and register port.
 <img src="runs/pictures/desman_lmu_routed_r3.png" width="480" alt="desman_lmu routed, run r3">
 
 The top as routed in run r3 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
-between them.
+between them. Release 1.4 adds two conflict counters to the register port by a functional ECO on this
+routed top (ECO 1, below).
 
 ## Results
 
@@ -51,9 +52,10 @@ trials have their record in `runs/desman_lmu_r3.rst`.
 
 ## Status
 
-**Signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run r3, in modes
-`func` and `shift`, with the lock compared. Every own check passes except the correlation of placement
-estimates with extracted delay.
+**Release 1.3 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run r3,
+and again in run u1, in modes `func` and `shift`, with the lock compared. Every own check passes except the
+correlation of placement estimates with extracted delay. ECO 1 (release 1.4) has its RTL, bench, model and
+layout change, but its layout has not yet been carried to GDS and sign-off (see ECO 1 below).
 
 Closed: timing at both levels, DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and
 the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat
@@ -80,6 +82,62 @@ What changed from release 1.2 (design review rows 36 to 39): the placement repai
 signal net longer than 100 um in the partition and 400 um at the top to strength 8, the core reset
 synchronizer stands beside `rst_n` with `core_rst_n` repeated to its loads, and the top's own Liberty views
 come from each corner's sign-off extraction. The history behind these figures is in `runs/history.rst`.
+
+## ECO 1 (release 1.4)
+
+Release 1.4 adds two 32-bit counters to the register port's information registers: commands accepted at
+0xC2 and stall cycles at 0xC3, both readable and writable, stopping at 0xFFFFFFFF and cleared by `rst_n`
+(interface specification, section Conflict counters). They are added by a functional ECO on release 1.3's
+routed top. Release 1.3's RTL, bench, model and flow scripts stay as tagged, and `make` still builds its
+routed top. The ECO's RTL, bench and model are patches in `eco/eco1`, which `make eco1-source` applies to a
+copy under `build/eco1/src`. The patched RTL is synthesized with the release's own script in the flow
+variant `eco1`, the cones of the new registers are copied into r3's routed database, and the layout change
+(`flow/desman_lmu/eco1.tcl`) places, clocks, stitches, repairs and routes them with every start cell locked.
+The plan (section Design after ECO 1) gives the structure and the patch's size, and the run record
+`runs/desman_lmu_eco1.rst` the trials and the run.
+
+**Not signed off yet.** No run has yet produced the ECO's layout to the end, so `desman_lmu_eco1` has no
+sign-off verdict on a layout, and the own checks on its top have not run on one. Release 1.3 (below)
+remains the signed-off state, and v1.4 is not tagged.
+
+- Run u1 was `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4d46a8c. Its checkout moved to
+  2efb934 before the ECO stage began. That commit changes only the ECO's padding and a comment.
+  - The base gave SIGNOFF PASS for `lmu_quad` (setup +0.119 ns, hold +0.065 ns) and for `desman_lmu`,
+    release 1.3's top rebuilt (+0.076 ns at `cmd_ready`, +0.030 ns). Every base figure and own check
+    equals r3's.
+  - `signoff run --release` on `lmu_quad` from the same checkout gave SIGNOFF PASS (30 passed).
+  - The ECO's first round routed with no violation. Its own extracted timing then read -24.4 ns on the
+    whole top, which no probe of the same database repeated, and that started a second round. In the
+    identical trial c6 that round ended with routing violations, so u1's ECO was stopped.
+- Run u2 was `make signoff-eco1` on u1's build, from the checkout moved to f2e63eb (one round only).
+  - The layout change routed the patch with no violation: 714 cells added before antenna diodes, none
+    removed or resized, and 6,551 nets routed again (799 with changed pins and 5,752 start nets in the
+    patch's box).
+  - It took 52 minutes to that point, against 67 for the whole top's flow.
+  - It then stopped in the antenna repair (ODB-0373: a diode for a start net that the repair still kept
+    untouched). The ECO's sign-off failed on the missing layout, and its lock, design, size, bench,
+    coverage and mutants checks passed.
+- Commit 2e9fd96 frees every cell and net before the antenna repair. It has not run yet. The next step is
+  `make signoff-eco1` on u1's build, or `make signoff` from a clean checkout.
+
+Before and after, as far as measured:
+
+| figure | release 1.3 (r3, u1) | ECO 1 (u2, the layout change's own timing unless marked) |
+|---|---|---|
+| cells of the top (placed) | 55,150 | 55,864 before antenna diodes (+714: 611 patch, 12 clock, scan and boundary buffers, 91 repair) |
+| start cells moved, removed, resized | -- | none moved apart from fill (start cells locked), none removed by the sweep, none resized |
+| nets routed again | -- | 799 with changed pins, 5,752 start nets in the patch's box |
+| `cmd_ready` setup | +0.076 ns (sign-off) | +0.002 ns against +0.008 ns at the start, in the change's own timing (not sign-off's) |
+| new paths | -- | setup met and hold met after the repair with placement estimates; hold -0.018 ns in the change's extracted reading |
+| counters' clock | register port's registers at 2.832 ns mean (slow, r3 sign-off) | gates on `delaynet_43_clk` at 2.178 ns against a target of 2.164 ns; arrivals from sign-off not measured |
+| routing violations | 0 | 0 after sixteen passes, before the antenna repair |
+| run time | 67 min for the top's flow (u1) | 52 min to the stop |
+
+Open for ECO 1: the layout to GDS with the antenna fix, the ECO's sign-off with its `[frozen]` table and
+goals, the own checks on its top (`make -k checks-eco1`), `make handoff` and `make handoff-readback` of
+release 1.4, `signoff run --release` on `desman_lmu_eco1`, the layout picture around the register port
+(`make eco1-picture`), and the tag v1.4. The layout change's own timing after extraction reads -24.4 ns,
+which no probe repeated, and its cause was not traced.
 
 ## Release 1.3
 
@@ -143,10 +201,15 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; a run of 5d3c525 on another 15-core machine took 4 h 41 min |
-| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks, then ECO 1 (`eco1-final`, its sign-off and `checks-eco1`); `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; a run of 5d3c525 on another 15-core machine took 4 h 41 min |
+| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff`; the top's views are ECO 1's top's (release 1.4), so the ECO's layout and sign-off must exist |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF, `make handoff-readback-diodes-case` on a top netlist without its antenna diodes) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
+| `make eco1-source` | applies the ECO 1 patches in `eco/eco1` to a copy in `build/eco1/src` with its design description |
+| `make eco1-function` | the ECO's RTL and bench through `signoff run --only lock,design,bench,coverage,mutants` (in CI) |
+| `make eco1-final` | the ECO's synthesis, patch, layout change on the base's routed top, final report and GDS (flow variant `eco1`) |
+| `make signoff-eco1` | the ECO's part of `make signoff` alone on a build whose base is signed off: `eco1-final`, the ECO's sign-off and `make -k checks-eco1` |
+| `make -k checks-eco1` | the own checks on the ECO's top |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench; the partition's
 flow through global placement with the project's gate (unconstrained endpoints, constraints that match
