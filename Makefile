@@ -24,32 +24,23 @@ function:
 # from the placed partition first.
 ci: function eco1-function lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract desman_lmu-quad-views desman_lmu-early
 
-# Every level to GDS, the sign-off command at each level and the own checks,
-# then ECO 1 on release 1.3's routed top, its sign-off and the own checks on
-# its top. The partition's sign-off comes first: its extraction at each
-# corner gives the partition's timing views, which the top is built and
-# timed with, and the top's levels check reads its result. The ECO starts
-# from the top's sign-off extraction. The base's own checks run beside the
-# ECO's layout, and their log is printed when both are done.
-# SIGNOFF_ARGS passes options such as --record or -j to every sign-off run.
+# Every level to GDS, the sign-off command at each level and the own checks.
+# The partition's sign-off comes first: its extraction at each corner gives
+# the partition's timing views, which the top is built and timed with, and
+# the top's levels check reads its result. ECO 1's layout (mk/eco1.mk) is not
+# part of it.
+# SIGNOFF_ARGS passes options such as --record or -j to both sign-off runs.
 SIGNOFF_ARGS ?=
 signoff: lmu_quad-final
 	@status=0; \
 	signoff run signoff/lmu_quad.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lmu_quad || status=1; \
 	$(MAKE) lmu_quad-views desman_lmu-quad-views desman_lmu-final || exit 1; \
 	signoff run signoff/desman_lmu.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/desman_lmu || status=1; \
-	mkdir -p $(BUILD)/checks; \
-	$(MAKE) -k checks > $(BUILD)/checks/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco1-final || status=1; \
-	signoff run signoff/desman_lmu_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/desman_lmu_eco1 || status=1; \
-	wait $$checks || status=1; \
-	cat $(BUILD)/checks/checks.log; \
-	$(MAKE) -k checks-eco1 || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF
-# of the sign-off extraction per corner, and SDC by mode. The top's views are
-# those of ECO 1's top (release 1.4). The netlist is
+# of the sign-off extraction per corner, and SDC by mode. The netlist is
 # written again from the final database with the antenna diodes kept
 # (flow/check/handoff_netlist.tcl). The SPEF comes from
 # the sign-off runs of make signoff, which must have run on the same layouts.
@@ -59,20 +50,14 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 handoff_views = $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib 6_final.gds 6_final.v 6_final.sdc
 .PHONY: handoff
-handoff_from_lmu_quad := $(BUILD)/lmu_quad/views
-handoff_from_desman_lmu := $(BUILD)/desman_lmu/eco1_views
-handoff_signoff_lmu_quad := $(SIGNOFF_OUT)/lmu_quad
-handoff_signoff_desman_lmu := $(SIGNOFF_OUT)/desman_lmu_eco1
-handoff_odb_lmu_quad := $(BUILD)/lmu_quad/results/ihp-sg13g2/lmu_quad/base/6_final.odb
-handoff_odb_desman_lmu := $(BUILD)/desman_lmu/results/ihp-sg13g2/desman_lmu/eco1/6_final.odb
-handoff: lmu_quad-views eco1-views
+handoff: lmu_quad-views desman_lmu-views
 	rm -rf $(HANDOFF)/lmu_quad $(HANDOFF)/desman_lmu
 	mkdir -p $(HANDOFF)/lmu_quad $(HANDOFF)/desman_lmu
 	$(foreach level,lmu_quad desman_lmu,\
-	  cp $(addprefix $(handoff_from_$(level))/,$(call handoff_views,$(level))) $(HANDOFF)/$(level)/ && \
+	  cp $(addprefix $(BUILD)/$(level)/views/,$(call handoff_views,$(level))) $(HANDOFF)/$(level)/ && \
 	  cp flow/constraints/$(level).func.sdc flow/constraints/$(level).shift.sdc $(HANDOFF)/$(level)/ && \
-	  cp $(HANDOFF_CORNERS:%=$(handoff_signoff_$(level))/parasitics/%.spef) $(HANDOFF)/$(level)/ && \
-	  NETLIST_ODB=$(handoff_odb_$(level)) NETLIST_OUT=$(HANDOFF)/$(level)/6_final.v \
+	  cp $(HANDOFF_CORNERS:%=$(SIGNOFF_OUT)/$(level)/parasitics/%.spef) $(HANDOFF)/$(level)/ && \
+	  NETLIST_ODB=$(BUILD)/$(level)/results/ihp-sg13g2/$(level)/base/6_final.odb NETLIST_OUT=$(HANDOFF)/$(level)/6_final.v \
 	  NETLIST_LIBS="$(if $(filter desman_lmu,$(level)),$(BUILD)/lmu_quad/views/lmu_quad_typ.lib)" \
 	  openroad -no_init -exit -threads 2 flow/check/handoff_netlist.tcl > $(HANDOFF)/$(level)_netlist.log 2>&1 && \
 	  grep '^netlist: ' $(HANDOFF)/$(level)_netlist.log &&) true
@@ -103,7 +88,7 @@ handoff-readback-diodes-case:
 	ln -s $(abspath $(READBACK_FOLDER)/lmu_quad) $(READBACK_DIODE_CASE)/views/lmu_quad
 	ln -s $(abspath $(wildcard $(READBACK_FOLDER)/desman_lmu/*)) $(READBACK_DIODE_CASE)/views/desman_lmu/
 	rm $(READBACK_DIODE_CASE)/views/desman_lmu/6_final.v
-	cp $(BUILD)/desman_lmu/results/ihp-sg13g2/desman_lmu/eco1/6_final.v $(READBACK_DIODE_CASE)/views/desman_lmu/6_final.v
+	cp $(TOP_RESULTS)/6_final.v $(READBACK_DIODE_CASE)/views/desman_lmu/6_final.v
 	LEVELS=desman_lmu THREADS=2 tests/expect_failure.sh handoff-readback-diodes-case "reads failed" \
 	  $(READBACK_DIODE_CASE)/check.log tests/handoff_readback.sh $(READBACK_DIODE_CASE)/views $(READBACK_DIODE_CASE)/work
 	grep -q "partially unannotated by" $(READBACK_DIODE_CASE)/check.log || \

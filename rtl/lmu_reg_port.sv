@@ -130,11 +130,12 @@ module lmu_reg_port (
   );
 
   // access engine
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ACCESS,
     READ,
-    WAIT
+    WAIT,
+    DONE
   } engine_t;
 
   engine_t     state;
@@ -211,12 +212,21 @@ module lmu_reg_port (
         end
       end
       READ: begin
-        state_next = IDLE;
-      end
-      default: begin
-        if (cfg_returned) begin
+        if (finish) begin
+          state_next = DONE;
+        end else begin
           state_next = IDLE;
         end
+      end
+      WAIT: begin
+        if (finish) begin
+          state_next = DONE;
+        end else if (cfg_returned) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
       end
     endcase
   end
@@ -287,8 +297,13 @@ module lmu_reg_port (
   assign finish = reg_side_ready & !abandon & ((state == READ) | ((state == WAIT) & cfg_returned));
 
   // The acknowledge level belongs to the register side's reset domain, so a core reset leaves it.
+  // It rises from state DONE, one edge after the done edge loads read_hold. rst_n clears the engine,
+  // and the status, counter, pattern and context answers, asynchronously, so a core reset that falls
+  // inside the done edge's window can leave read_hold a mix of two words. The same reset clears DONE
+  // before the next edge, and the access is then performed again after the reset. ack_level and
+  // read_hold therefore never load from a value that the reset is changing at that edge.
   always_ff @(posedge clk) begin
-    if (finish) begin
+    if ((state == DONE) & reg_side_ready) begin
       ack_level <= 1'b1;
     end else if (!request_seen | !reg_side_ready) begin
       ack_level <= 1'b0;

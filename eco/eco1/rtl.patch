@@ -21,7 +21,7 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
  
    // pattern table
    output logic             pattern_write,
-@@ -295,16 +297,127 @@
+@@ -310,16 +312,127 @@
      end
    end
  
