@@ -297,11 +297,11 @@ module lmu_reg_port (
   assign finish = reg_side_ready & !abandon & ((state == READ) | ((state == WAIT) & cfg_returned));
 
   // The acknowledge level belongs to the register side's reset domain, so a core reset leaves it.
-  // It rises from state DONE, one edge after the done edge loads read_hold. rst_n clears the engine,
-  // and the status, counter, pattern and context answers, asynchronously, so a core reset that falls
+  // It rises from state DONE, one edge after the done edge loads read_hold. rst_n clears the engine
+  // and the status, counter, pattern and context answers asynchronously, so a core reset that falls
   // inside the done edge's window can leave read_hold a mix of two words. The same reset clears DONE
-  // before the next edge, and the access is then performed again after the reset. ack_level and
-  // read_hold therefore never load from a value that the reset is changing at that edge.
+  // before the next edge, and the access is then performed again after the reset. A reset at the
+  // DONE edge can leave only this one flop undecided, with read_hold already whole.
   always_ff @(posedge clk) begin
     if ((state == DONE) & reg_side_ready) begin
       ack_level <= 1'b1;
