@@ -24,6 +24,41 @@ check-reset-case:
 	RTL_DIR=$(CHECKS)/cases/reset/rtl tests/expect_failure.sh reset-case "status_stall in" \
 	  $(CHECKS)/cases/reset/check.log tests/reset_sim.sh rtl $(CHECKS)/cases/reset/work
 
+# A core reset that changes read_hold at the register port's done edge must clear the engine before
+# the acknowledge samples it, at each corner on the routed top; the case times release 1.3's port,
+# whose acknowledge sampled the done edge itself.
+DONE_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+DONE_ACK_EDGES ?= 1
+.PHONY: check-reset-done check-reset-done-case
+check-reset-done:
+	@mkdir -p $(CHECKS)/reset_done; status=0; for pair in $(DONE_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  DONE_CORNER=$$corner DONE_ODB=$(TOP_BASE)/6_final.odb DONE_SPEF=$(SIGNOFF_OUT)/desman_lmu/parasitics/$${pair#*:}.spef \
+	  DONE_QUAD_LIB=$(BUILD)/lmu_quad/views/lmu_quad_$$corner.lib DONE_SDC=flow/constraints/desman_lmu.func.sdc \
+	  DONE_ACK_EDGES=$(DONE_ACK_EDGES) openroad -no_init -exit -threads $(CHECK_THREADS) tests/reset_done.tcl \
+	    > $(CHECKS)/reset_done/$$corner.log 2>&1; \
+	  grep '^reset-done: \|^CHECK ' $(CHECKS)/reset_done/$$corner.log || echo "CHECK reset-done-$$corner: FAIL no verdict, see $(CHECKS)/reset_done/$$corner.log"; \
+	  grep -q "^CHECK reset-done-$$corner: PASS" $(CHECKS)/reset_done/$$corner.log || status=1; \
+	done; exit $$status
+
+check-reset-done-case:
+	tests/expect_failure.sh reset-done-case "can change read_hold" $(CHECKS)/cases/reset_done/check.log \
+	  $(MAKE) --no-print-directory check-reset-done DONE_ACK_EDGES=0 CHECKS=$(CHECKS)/cases/reset_done/work
+
+# the register port alone, synthesized, under a core reset inside the done edge's window; the case puts
+# the acknowledge back on the done edge
+RACE_CASE := $(CHECKS)/cases/reset_race
+.PHONY: check-reset-race check-reset-race-case
+check-reset-race:
+	RTL_DIR=rtl tests/reset_race.sh $(CHECKS)/reset_race
+
+check-reset-race-case:
+	rm -rf $(RACE_CASE) && mkdir -p $(RACE_CASE)
+	cp -r rtl $(RACE_CASE)/rtl
+	patch -d $(RACE_CASE) -p1 < tests/cases/reset_race_ack_at_finish.patch
+	RTL_DIR=$(RACE_CASE)/rtl tests/expect_failure.sh reset-race-case "pattern-done (reg_ack is x" \
+	  $(RACE_CASE)/check.log tests/reset_race.sh $(RACE_CASE)/work
+
 # flat timing across both levels; check-flat-timing-dry runs on the placed databases
 FLAT_CASE := $(CHECKS)/cases/flat
 SLOW_SPEF := parasitics/slow_1p08V_125C.spef
@@ -195,8 +230,8 @@ check-clock-tree-case:
 	  tests/clock_tree.sh dry $(CLOCK_CASE)/work
 
 # every check on the final layouts, and every check's failure on its bad input
-checks: check-reset check-flat-timing check-idle-power check-correlation check-margin-endpoints \
+checks: check-reset check-reset-race check-reset-done check-flat-timing check-idle-power check-correlation check-margin-endpoints \
 	check-floorplan-sizes check-scan check-clock-tree
 
-check-cases: check-reset-case check-flat-timing-case check-idle-power-case check-correlation-case \
+check-cases: check-reset-case check-reset-race-case check-reset-done-case check-flat-timing-case check-idle-power-case check-correlation-case \
 	check-margin-endpoints-case check-slow-spef-case check-floorplan-sizes-case check-scan-case check-clock-tree-case

@@ -118,6 +118,11 @@ check-reset-eco1-case:
 	RTL_DIR=$(ECO1_RESET_CASE)/rtl PLUSARGS=+read_counters tests/expect_failure.sh reset-eco1-case \
 	  "reg_rdata of 0xc2" $(ECO1_RESET_CASE)/check.log tests/reset_sim.sh rtl $(ECO1_RESET_CASE)/work
 
+# the patched register port under a core reset inside the done edge's window, 0xC2 included
+.PHONY: check-reset-race-eco1
+check-reset-race-eco1: eco1-source
+	RTL_DIR=$(ECO1_SOURCE)/rtl tests/reset_race.sh $(CHECKS)/reset_race_eco1
+
 # flat timing of the ECO's top with four partitions
 check-flat-timing-eco1:
 	@$(call eco1_extraction,flat-timing,slow_1p08V_125C fast_1p32V_m40C)
@@ -161,7 +166,7 @@ check-margin-endpoints-eco1:
 	  "1.3's routed top, so it has no placed database and no routed database before repair of its own;" \
 	  "release 1.3's own result for its top stands" | tee $(ECO1_CHECKS)/margin/check.log
 
-checks-eco1: check-reset-eco1 check-flat-timing-eco1 check-scan-eco1 check-idle-power-eco1 \
+checks-eco1: check-reset-eco1 check-reset-race-eco1 check-flat-timing-eco1 check-scan-eco1 check-idle-power-eco1 \
 	check-clock-tree-eco1 check-correlation-eco1 check-floorplan-sizes-eco1 check-margin-endpoints-eco1
 
 # layout picture of the register port's neighbourhood, the patch highlighted

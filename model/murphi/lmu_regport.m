@@ -7,18 +7,20 @@ const
 type
   id_t : 0..IDS - 1;
   master_t : enum { MASTER_IDLE, MASTER_WAIT, MASTER_DROP };
-  engine_t : enum { ENGINE_IDLE, ENGINE_ACCESS, ENGINE_READ, ENGINE_WAIT };
+  engine_t : enum { ENGINE_IDLE, ENGINE_ACCESS, ENGINE_READ, ENGINE_WAIT, ENGINE_DONE };
 
 var
   -- register master, in the register reset domain
   master : master_t;
   request_id : id_t;
   request_context : boolean;
+  request_write : boolean;
 
   -- register side front end (reg_clk)
   request_level : boolean;
   hold_id : id_t;
   hold_context : boolean;
+  hold_write : boolean;
   reg_ack : boolean;
   reg_pin : boolean;
   reg_side_reset : boolean;
@@ -32,9 +34,11 @@ var
   engine : engine_t;
   engine_id : id_t;
   engine_context : boolean;
+  engine_write : boolean;
   abandon : boolean;
   core_pin : boolean;
   running : boolean;
+  read_hold_whole : boolean;
 
   -- checker
   performed : array [id_t] of 0..2;
@@ -47,14 +51,58 @@ begin
   performed[id] := performed[id] + 1;
 end;
 
+procedure stop_engine();
+begin
+  engine := ENGINE_IDLE;
+  undefine engine_id;
+  undefine engine_context;
+  undefine engine_write;
+  abandon := false;
+end;
+
+-- end an access at its done edge
+procedure finish_access();
+begin
+  if reg_side_ready & !abandon then
+    engine := ENGINE_DONE;
+  else
+    stop_engine();
+  endif;
+end;
+
+-- Raise the acknowledge from DONE. Here abandon stands for a register reset that reached clk in DONE,
+-- because the model can release reg_side_ready again before the next edge.
+procedure acknowledge();
+begin
+  if reg_side_ready & !abandon then
+    ack_level := true;
+  endif;
+  stop_engine();
+end;
+
+-- A core reset in DONE restores what the access wrote, and the access is performed again after the
+-- reset, so it no longer counts.
+procedure reset_core();
+begin
+  core_resets_left := core_resets_left - 1;
+  core_pin := true;
+  running := false;
+  if engine = ENGINE_DONE then
+    performed[engine_id] := 0;
+  endif;
+  stop_engine();
+end;
+
 startstate
 begin
   master := MASTER_IDLE;
   request_id := 0;
   request_context := false;
+  request_write := false;
   request_level := false;
   undefine hold_id;
   undefine hold_context;
+  undefine hold_write;
   reg_ack := false;
   reg_pin := false;
   reg_side_reset := false;
@@ -66,9 +114,11 @@ begin
   engine := ENGINE_IDLE;
   undefine engine_id;
   undefine engine_context;
+  undefine engine_write;
   abandon := false;
   core_pin := false;
   running := true;
+  read_hold_whole := false;
   for i : id_t do
     performed[i] := 0;
   endfor;
@@ -78,13 +128,14 @@ end;
 
 -- register master
 
-ruleset context : boolean do
+ruleset context : boolean; write : boolean do
 rule "master raises reg_req"
   master = MASTER_IDLE & !reg_pin & !reg_side_reset & !reg_ack
 ==>
 begin
   request_id := (request_id + 1) % IDS;
   request_context := context;
+  request_write := write;
   performed[request_id] := 0;
   master := MASTER_WAIT;
 end;
@@ -113,6 +164,7 @@ begin
   request_level := true;
   hold_id := request_id;
   hold_context := request_context;
+  hold_write := request_write;
 end;
 
 rule "front end drops the request"
@@ -128,6 +180,7 @@ rule "acknowledge reaches reg_clk"
 begin
   if ack_level then
     assert master = MASTER_WAIT "acknowledge without a request";
+    assert request_write | read_hold_whole "read acknowledged with a mixed read_hold";
     assert performed[request_id] = 1 "acknowledge before the access";
   else
     assert master = MASTER_DROP "acknowledge dropped while the request is up";
@@ -176,6 +229,8 @@ begin
   engine := ENGINE_ACCESS;
   engine_id := hold_id;
   engine_context := hold_context;
+  engine_write := hold_write;
+  read_hold_whole := false;
 end;
 
 -- pattern and identification accesses take the two cycles after the capture
@@ -193,13 +248,8 @@ rule "engine performs a pattern access"
 ==>
 begin
   perform(engine_id);
-  if reg_side_ready & !abandon then
-    ack_level := true;
-  endif;
-  engine := ENGINE_IDLE;
-  undefine engine_id;
-  undefine engine_context;
-  abandon := false;
+  read_hold_whole := !engine_write;
+  finish_access();
 end;
 
 -- A context write leaves ACCESS only once the command register has been free.
@@ -215,13 +265,16 @@ rule "context access returns"
 ==>
 begin
   perform(engine_id);
-  if reg_side_ready & !abandon then
-    ack_level := true;
-  endif;
-  engine := ENGINE_IDLE;
-  undefine engine_id;
-  undefine engine_context;
-  abandon := false;
+  read_hold_whole := !engine_write;
+  finish_access();
+end;
+
+-- ack_level rises one edge after the done edge loads read_hold
+rule "engine acknowledges"
+  engine = ENGINE_DONE & running
+==>
+begin
+  acknowledge();
 end;
 
 rule "acknowledge falls"
@@ -237,13 +290,29 @@ rule "rst_n asserted"
   !core_pin & core_resets_left > 0
 ==>
 begin
-  core_resets_left := core_resets_left - 1;
-  core_pin := true;
-  running := false;
-  engine := ENGINE_IDLE;
-  undefine engine_id;
-  undefine engine_context;
-  abandon := false;
+  reset_core();
+end;
+
+-- rst_n clears the engine and the status, counter, pattern and context answers asynchronously, so a
+-- reset that falls inside the done edge's window can leave read_hold a mix of two words. The reset then
+-- clears DONE, and the access is performed again after it, so the edge is not counted here.
+rule "rst_n falls inside the done edge"
+  (engine = ENGINE_READ | engine = ENGINE_WAIT) & running & core_resets_left > 0
+==>
+begin
+  read_hold_whole := false;
+  finish_access();
+  reset_core();
+end;
+
+-- A reset that falls inside the next edge may still let ack_level rise. read_hold is whole by then, and
+-- the access keeps its count.
+rule "rst_n falls inside the acknowledge edge"
+  engine = ENGINE_DONE & running & core_resets_left > 0
+==>
+begin
+  acknowledge();
+  reset_core();
 end;
 
 rule "rst_n released"

@@ -1,0 +1,100 @@
+# Core reset against the register port's done edge
+
+set check reset-done-$::env(DONE_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+proc stop {message} {
+    puts "CHECK $::check: FAIL $message"
+    exit 1
+}
+
+# load one corner
+set libs [dict create \
+    slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+if {![dict exists $libs $::env(DONE_CORNER)]} {
+    stop "unknown corner $::env(DONE_CORNER)"
+}
+foreach lib [concat [dict get $libs $::env(DONE_CORNER)] $::env(DONE_QUAD_LIB)] {
+    if {![file exists $lib]} {
+        stop "missing $lib"
+    }
+    read_liberty $lib
+}
+foreach file [list $::env(DONE_ODB) $::env(DONE_SPEF) $::env(DONE_SDC)] {
+    if {![file exists $file]} {
+        stop "missing $file"
+    }
+}
+puts "reset-done: $::env(DONE_ODB) with $::env(DONE_SPEF)"
+read_db $::env(DONE_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(DONE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(DONE_SPEF)
+
+# find the acknowledge level and the read register
+proc register_cells {pattern} {
+    set cells {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {[get_pins -quiet [get_full_name $cell]/CLK] ne "" && [get_pins -quiet [get_full_name $cell]/D] ne ""} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+set ack [register_cells u_reg_port*ack_level*]
+set hold [register_cells u_reg_port*read_hold*]
+if {[llength $ack] != 1} {
+    stop "found [llength $ack] acknowledge level registers, expected 1"
+}
+if {[llength $hold] != 32} {
+    stop "found [llength $hold] read_hold registers, expected 32"
+}
+set ack_d [get_pins [get_full_name [lindex $ack 0]]/D]
+set hold_d {}
+foreach cell $hold {
+    lappend hold_d [get_pins [get_full_name $cell]/D]
+}
+puts "reset-done: acknowledge [get_full_name [lindex $ack 0]], read register [llength $hold] bits"
+
+# Time rst_n's assertion through the clear pins, with its exceptions taken off. The acknowledge
+# samples the engine DONE_ACK_EDGES edges after the done edge that loads read_hold.
+# Both ends are launched at the same instant, so rst_n's own input delay is set to zero.
+sta::set_preset_clr_arcs_enabled 1
+reset_path -from [get_ports rst_n]
+set_input_delay 0 -clock clk [get_ports rst_n]
+set ack_edges $::env(DONE_ACK_EDGES)
+if {$ack_edges != 1} {
+    set_multicycle_path $ack_edges -setup -from [get_ports rst_n] -to $ack_d
+}
+
+# latest change at the acknowledge's input
+set late [find_timing_paths -from [get_ports rst_n] -to $ack_d -path_delay max -group_path_count 1]
+if {[llength $late] != 1} {
+    stop "no timed path from rst_n to [get_full_name $ack_d]"
+}
+set late_slack [[lindex $late 0] slack]
+puts [format "reset-done: rst_n to the acknowledge, %d edges after the done edge: arrival %.3f ns, setup slack %.3f ns" \
+          $ack_edges [[lindex $late 0] data_arrival_time] $late_slack]
+
+# earliest change at the read register's inputs
+set early [find_timing_paths -from [get_ports rst_n] -to $hold_d -path_delay min -group_path_count 1 \
+               -endpoint_path_count 1]
+if {[llength $early] == 0} {
+    stop "no timed path from rst_n to read_hold"
+}
+set early_slack [[lindex $early 0] slack]
+puts [format "reset-done: rst_n to read_hold: earliest arrival %.3f ns at %s, hold slack %.3f ns" \
+          [[lindex $early 0] data_arrival_time] [get_full_name [[lindex $early 0] pin]] $early_slack]
+
+# A reset that changes read_hold inside the done edge's window must also reach the acknowledge
+# before it samples.
+set margin [expr {$late_slack + $early_slack}]
+puts [format "reset-done: margin %.3f ns" $margin]
+if {$margin <= 0} {
+    stop [format "a core reset can change read_hold at the done edge and still leave the acknowledge set, margin %.3f ns" $margin]
+}
+puts "CHECK $check: PASS"
