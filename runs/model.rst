@@ -17,7 +17,7 @@ model                 configuration                 states      rules fired  tim
 ``lmu_pipeline``      ``REQ_DEPTH`` 3, 4 kinds      512,830     4,693,376    18 s    no error
 ``lmu_pipeline``      ``REQ_DEPTH`` 4, 4 kinds      1,074,454   9,751,736    32 s    no error
 ``lmu_pipeline``      ``REQ_DEPTH`` 6, 4 kinds      4,890,078   43,668,216   150 s   no error
-``lmu_regport``       2 pulses of each reset        18,831      56,373       1 s     no error
+``lmu_regport``       2 pulses of each reset        86,193      302,105      1 s     no error
 ====================  ============================  ==========  ===========  ======  ========
 
 The pipeline model checks that no request queue, return queue or skid overflows, that the scheduler's count
@@ -36,15 +36,18 @@ cut-down runs at 3, 4 and 6 (the depth of the design) check flow control and the
 fewer data patterns.
 
 The register port model checks that every acknowledged request was performed exactly once, that an
-acknowledge never reaches the register side without an open, performed request, that no request or
-acknowledge level arrives in a state that does not expect it, that ``reg_ack`` is low in register reset,
-and that the master can always return to idle. Each reset pulses at most twice, at any point.
+acknowledge never reaches the register side without an open, performed request, that an acknowledged
+read's ``read_hold`` holds one whole word, that no request or acknowledge level arrives in a state that does
+not expect it, that ``reg_ack`` is low in register reset, and that the master can always return to idle.
+Each reset pulses at most twice, at any point, and a core reset may also fall inside the done edge (leaving
+``read_hold`` mixed) or inside the edge that ends ``DONE``.
 
 Counterexamples
 ---------------
 
 Each variant below is the model with one choice changed, run to show that the checks catch the failure and
-to size what was kept. Each trace is written up as a bench case.
+to size what was kept. Each trace is written up as a bench case, the acknowledge at the done edge as the
+netlist simulation of the register port under a core reset (``make check-reset-race``).
 
 ===================================  ===========================  ===========================================
 variant                              check that fails             trace
@@ -63,6 +66,8 @@ core side takes the reset                                         high
 context write takes its fields       access performed twice       context write waiting for the command
 when sent (RTL as first written)                                  register, ``reg_rst_n``, then a pattern
                                                                   write in the first cycle after
+acknowledge at the done edge         read acknowledged with a     pattern read, ``rst_n`` inside the done
+(release 1.3)                        mixed read_hold              edge, acknowledge
 ===================================  ===========================  ===========================================
 
 The last row was a disagreement with the RTL as first written. Its access engine read the holding
@@ -84,12 +89,29 @@ lines, with the fields taken when sent and then with the capture at the start::
             No error found.
             18831 states, 56373 rules fired in 1s.
 
+The acknowledge at the done edge, as in release 1.3, against the model with the state ``DONE``::
+
+    Assertion failed: ack_at_done_edge.m:182.5-85: read acknowledged with a mixed read_hold
+    Rule "master raises reg_req", context: false, write: false fired.
+    Rule "front end takes the request" fired.
+    Rule "request reaches clk" fired.
+    Rule "engine starts an access" fired.
+    Rule "engine reads the pattern table" fired.
+    Rule "rst_n falls inside the done edge" fired.
+    Rule "acknowledge reaches reg_clk" fired.
+            1 error(s) found.
+            438 states, 844 rules fired in 0s.
+
+    Status:
+            No error found.
+            86193 states, 302105 rules fired in 1s.
+
 What the models leave out
 -------------------------
 
 The pipeline model has two lanes instead of sixteen, so the butterfly is reduced to the conflict and merge
 outcomes of one pair. It has no core reset, no register port and no clock gating. The register port model
-has no data values. It treats the two synchronizers and the reset synchronizers as messages with
+has no data values, only whether ``read_hold`` holds one whole word. It treats the two synchronizers and the reset synchronizers as messages with
 unbounded delay, and encodes two timing facts as orderings: the core side takes a register reset, and the
 request level that the reset cuts, before the register side leaves reset (four ``clk`` edges against two
 ``reg_clk`` edges), and the core side leaves the register reset only after the cut request level has
