@@ -144,7 +144,7 @@ module desman_lmu_tb;
   bit           prev_reg_req;
   bit           prev_reg_ack;
   int           reg_release_wait;
-  int           core_reset_reg_cycles;
+  int           core_reset_reg_edges;
   int           reg_resets;
   int           reg_resets_seen;
   bit           ready_since_sample;
@@ -718,16 +718,20 @@ module desman_lmu_tb;
   always @(negedge reg_rst_n)
     reg_resets++;
 
+  // count the reg_clk edges since rst_n fell
+  always @(posedge reg_clk) begin
+    if (!rst_n)
+      core_reset_reg_edges++;
+    else
+      core_reset_reg_edges = 0;
+  end
+
   function automatic void monitor_reg();
     if (cycle >= trace_from && cycle <= trace_to)
       $display("trace reg %0d (cycle %0d): reg_rst_n %0d req %0d write %0d addr %02h wdata %08h | ack %0d rdata %08h",
                reg_cycle, cycle, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata);
     if (!armed)
       return;
-    if (!rst_n)
-      core_reset_reg_cycles++;
-    else
-      core_reset_reg_cycles = 0;
     if (!reg_rst_n || reg_resets != reg_resets_seen) begin
       reg_resets_seen = reg_resets;
       if (!reg_rst_n && reg_ack)
@@ -750,8 +754,8 @@ module desman_lmu_tb;
     if (reg_ack && !prev_reg_ack) begin
       if (!reg_req || !reg_open || reg_acked)
         fail("reg_ack rose without a request waiting for it");
-      if (core_reset_reg_cycles >= 3)
-        fail("reg_ack rose while the core was in reset");
+      if (core_reset_reg_edges > 3)
+        fail("reg_ack rose after the third reg_clk edge of a core reset");
       reg_acked = 1'b1;
       if (reg_is_read) begin
         rdata_last = reg_rdata;
@@ -1358,10 +1362,16 @@ module desman_lmu_tb;
 
   // one register access with rst_n falling in a chosen phase
   // The request reaches the core side at the reg_clk edge after it rises, E, and the core starts the
-  // access at the third clk edge after E, once the request has passed the two synchronizer stages.
-  // Phases 1 and 2 reset the core before the start. Phase 3 resets it in the middle of the cycle after
-  // the start. Phase 4 resets it in the middle of the second cycle of a pattern access, or of the cycle
-  // in which the quad answers a context access, two cycles after the engine sends it.
+  // access at the third clk edge after E, once the request has passed the two synchronizer stages. A
+  // pattern access is done at the fifth clk edge after E and a context access at the eighth, and the
+  // acknowledge level rises one edge after that. Phases 0 to 2 reset the core before the start, with the
+  // request raised in reset or the reset falling 0.3 or 1.5 clk periods after E. Phases 3 to 5 reset it
+  // while the access is in progress: in the middle of the cycle after the start, of the second cycle of a
+  // pattern access or the cycle in which the quad answers a context access, and of the cycle after the
+  // done edge. The access is then performed once after the reset. Phase 6 resets the core once the
+  // acknowledge level is up, before reg_ack rises, so reg_ack must rise within three reg_clk edges while
+  // the reset is held, and a write is lost to the reset. Phase 7 resets it while reg_ack and reg_req are
+  // high, and phase 8 after reg_req has fallen.
   task automatic register_phase_case(int phase, bit write, bit pattern_access);
     logic [7:0]  address;
     logic [31:0] value;
@@ -1395,8 +1405,8 @@ module desman_lmu_tb;
           end
         join
       end
-      // reset before the start, or in a chosen cycle of the access
-      1, 2, 3, 4: begin
+      // reset before the start, in a chosen cycle of the access, or after it
+      1, 2, 3, 4, 5, 6: begin
         case (phase)
           1: delay = 0.3 * period_ns;
           2: delay = 1.5 * period_ns;
@@ -1405,6 +1415,8 @@ module desman_lmu_tb;
         case (phase)
           3: edges = 3;
           4: edges = pattern_access ? 4 : 6;
+          5: edges = pattern_access ? 5 : 8;
+          6: edges = pattern_access ? 6 : 9;
           default: edges = 0;
         endcase
         fork
@@ -1415,14 +1427,23 @@ module desman_lmu_tb;
             repeat (edges) @(posedge clk);
             #(delay);
             rst_n = 1'b0;
-            wait_cycles($urandom_range(4, 1));
+            if (phase == 6) begin
+              repeat (3) @(posedge reg_clk);
+              #(0.1 * reg_period_ns);
+              if (!reg_ack)
+                fail($sformatf("reg_ack for 0x%02h not high by the third reg_clk edge of the core reset",
+                               address));
+              repeat (2) @(reg_sample);
+            end else begin
+              wait_cycles($urandom_range(4, 1));
+            end
             @(core_drive);
             rst_n = 1'b1;
           end
         join
       end
       // acknowledge up, request still up
-      5: begin
+      7: begin
         reg_request(write, address, value, result);
         @(core_drive);
         rst_n = 1'b0;
@@ -1441,12 +1462,12 @@ module desman_lmu_tb;
       end
     endcase
 
-    // phases 0 to 4 are done after the reset and see reset values, phases 5 and 6 were done before it
-    if (phase < 5)
+    // phases 0 to 5 are done after the reset and see reset values, phases 6 to 8 were done before it
+    if (phase < 6)
       expected = model.reg_read(address);
     if (!result.done)
       fail($sformatf("access to 0x%02h in phase %0d not acknowledged", address, phase));
-    else if (write && phase < 5)
+    else if (write && phase < 6)
       model.reg_write(address, value);
     else if (!write && result.data !== expected)
       fail($sformatf("phase %0d read of 0x%02h gave 0x%08h, expected 0x%08h", phase, address,
@@ -1454,14 +1475,14 @@ module desman_lmu_tb;
     else if (!write)
       reg_checked++;
 
-    if (phase == 5) begin
+    if (phase == 7) begin
       repeat (2) @(reg_sample);
       if (!reg_ack)
         fail("reg_ack fell during a core reset while reg_req was high");
       @(core_drive);
       rst_n = 1'b1;
     end
-    if (phase != 6)
+    if (phase != 8)
       reg_release();
     else
       while (reg_ack)
@@ -1503,7 +1524,7 @@ module desman_lmu_tb;
     ready_mode = READY_HIGH;
 
     // core reset in each phase of a register access
-    for (int phase = 0; phase < 7; phase++) begin
+    for (int phase = 0; phase < 9; phase++) begin
       register_phase_case(phase, 1'b1, 1'b0);
       register_phase_case(phase, 1'b0, 1'b0);
       register_phase_case(phase, 1'b1, 1'b1);

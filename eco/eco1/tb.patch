@@ -77,7 +77,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      // registered status from the previous cycle
      if (busy_known && status_busy != busy_expect)
        fail($sformatf("status_busy %0d, expected %0d", status_busy, busy_expect));
-@@ -715,13 +760,19 @@
+@@ -715,8 +760,10 @@
  
    // register port
  
@@ -87,7 +87,9 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +    timed_open = 1'b0;
 +  end
  
-   function automatic void monitor_reg();
+   // count the reg_clk edges since rst_n fell
+   always @(posedge reg_clk) begin
+@@ -730,6 +777,10 @@
      if (cycle >= trace_from && cycle <= trace_to)
        $display("trace reg %0d (cycle %0d): reg_rst_n %0d req %0d write %0d addr %02h wdata %08h | ack %0d rdata %08h",
                 reg_cycle, cycle, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata);
@@ -97,8 +99,8 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +      reg_settled = 0;
      if (!armed)
        return;
-     if (!rst_n)
-@@ -780,18 +831,42 @@
+     if (!reg_rst_n || reg_resets != reg_resets_seen) begin
+@@ -784,18 +835,42 @@
      return rst_n && ready_seen;
    endfunction
  
@@ -141,7 +143,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      waits_for_command = write && address < 8'h80;
      @(reg_drive);
      resets = reg_resets;
-@@ -801,6 +876,22 @@
+@@ -805,6 +880,22 @@
      reg_wdata = data;
      reg_req = 1'b1;
      waited = 0;
@@ -164,7 +166,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      forever begin
        @(reg_sample);
        if (!reg_rst_n || reg_resets != resets)
-@@ -817,6 +908,13 @@
+@@ -821,6 +912,13 @@
      end
      result.done = 1'b1;
      result.data = reg_rdata;
@@ -178,7 +180,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    endtask
  
    // lower the request and wait for the acknowledge to fall
-@@ -839,29 +937,60 @@
+@@ -843,29 +941,60 @@
        reg_release();
    endtask
  
@@ -242,7 +244,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      reg_release();
    endtask
  
-@@ -1494,6 +1623,8 @@
+@@ -1515,6 +1644,8 @@
        start_traffic(50, 35);
        wait_cycles($urandom_range(300, 100));
        core_reset_pulse(r == 3 ? 0 : $urandom_range(5, 1));
@@ -251,7 +253,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
        hold_traffic();
        check_after_core_reset();
        fill_banks();
-@@ -1781,6 +1912,380 @@
+@@ -1802,6 +1933,386 @@
      wait_quiet();
    endtask
  
@@ -351,12 +353,14 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +  endtask
 +
 +  // a counter write with rst_n falling in a chosen phase
-+  // Phase 0 raises the request during the reset, and phase 1 resets the core in the cycle after it
-+  // starts the access, so the write is done once after the reset. Phase 2 resets the core in the
-+  // cycle after the write is done, and phase 3 while reg_ack is high, so the reset clears the count.
++  // Phase 0 raises the request during the reset, phase 1 resets the core in the cycle after it starts
++  // the access, and phase 2 in the cycle after the write is done, before the acknowledge level rises.
++  // The write is then done once more after the reset. Phase 3 resets the core in the cycle after the
++  // acknowledge level rises, and phase 4 while reg_ack is high, so the reset clears the count.
 +  task automatic counter_write_core_reset(logic [7:0] address, int phase);
 +    reg_result_t result;
 +    logic [31:0] value;
++    int          edges;
 +    value = $urandom() | 32'h1;
 +    wait_idle();
 +    case (phase)
@@ -372,13 +376,18 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +          end
 +        join
 +      end
-+      1, 2: begin
++      1, 2, 3: begin
++        case (phase)
++          1: edges = 3;
++          2: edges = 5;
++          default: edges = 6;
++        endcase
 +        fork
 +          reg_request(1'b1, address, value, result);
 +          begin
 +            @(reg_drive);
 +            @(posedge reg_clk);
-+            repeat (phase == 1 ? 3 : 5) @(posedge clk);
++            repeat (edges) @(posedge clk);
 +            #(0.5 * period_ns);
 +            rst_n = 1'b0;
 +            wait_cycles($urandom_range(4, 1));
@@ -398,16 +407,16 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +    endcase
 +    if (!result.done)
 +      fail($sformatf("write of 0x%02h with a core reset in phase %0d not acknowledged", address, phase));
-+    else if (phase < 2)
++    else if (phase < 3)
 +      model.count_edge(1'b0, 1'b0, 1'b1, address, value);
 +    reg_release();
 +    while (!ready_seen)
 +      @(core_sample);
 +    reg_read_checked(address);
-+    if (phase < 2 && read_result !== value)
++    if (phase < 3 && read_result !== value)
 +      fail($sformatf("0x%02h reads 0x%08h after a write cut by rst_n in phase %0d, expected 0x%08h",
 +                     address, read_result, phase, value));
-+    if (phase >= 2 && read_result !== 32'd0)
++    if (phase >= 3 && read_result !== 32'd0)
 +      fail($sformatf("0x%02h reads 0x%08h after rst_n in phase %0d, expected zero", address, read_result,
 +                     phase));
 +  endtask
@@ -617,7 +626,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +    $display("counters: 12 writes cut by reg_rst_n, %0d of them done", performed_cuts);
 +
 +    // counter writes with rst_n in each phase
-+    for (int phase = 0; phase < 4; phase++) begin
++    for (int phase = 0; phase < 5; phase++) begin
 +      counter_write_core_reset(8'hC2, phase);
 +      counter_write_core_reset(8'hC3, phase);
 +    end
@@ -628,11 +637,10 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +                     write_event_cases[0], write_event_cases[1]));
 +  endtask
 +
-+
    // run
  
    initial begin
-@@ -1818,6 +2323,7 @@
+@@ -1839,6 +2350,7 @@
        "reset_reg":    test_reset_reg();
        "idle":         test_idle();
        "mixed":        test_mixed();
