@@ -11,7 +11,8 @@ changed the plan, the RTL or the sign-off set-up. Rows 28 to 35 come from readin
 run m2, and went into release 1.2 (run h2). Rows 36 to 39 come from reading every path that h2's correlation
 check put outside 5%, and went into release 1.3 (run r3). Rows E1 to E4 come from a review of the plan
 of ECO 1 (release 1.4), in which cases were worked by reading that plan, release 1.3's interface
-description and release 1.3's RTL of the register port and the scheduler.
+description and release 1.3's RTL of the register port and the scheduler. Row 40 comes from working a core
+reset through release 1.3's register port edge by edge, against the reset rules of the interface description.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -142,9 +143,12 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - serious
      - The assertion is caught by a reset synchronizer in ``clk`` and delivered synchronously. A started
        access finishes, with the address and data it captured at its start, without an acknowledge, and
-       the core side clears before the register side leaves reset.
+       the core side clears before the register side leaves reset. A context access that has not yet been
+       sent to its quad when the reset reaches the core, such as a context write waiting for the command
+       register, is dropped instead.
      - ``test=reset_reg`` during a context access and a pattern write, with a request in the first cycle
-       after. Murphi model ``lmu_regport``.
+       after, and with a context write waiting behind a hold (the bench accepts the old or the written
+       value of that context). Murphi model ``lmu_regport``.
    * - 15
      - A core reset in mid-traffic can disturb SRAM words. An asynchronous reset can cut an SRAM cycle, so
        the word being written, and possibly others, may change.
@@ -419,3 +423,26 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        counts in the first access after each core reset. Not shown: a copy without the reset term in the
        enable still passes the RTL simulation, because the counters' reset is asynchronous, so the term
        rests on the release's rule and not on a failing case.
+   * - 40
+     - A register read done as the core reset falls can be acknowledged with a word made of two values. Write
+       0x89ABCDEF to 0x80 and read 0xC0, which leaves 0x4C4D5531 in ``read_hold``, then read 0x80 and let
+       ``rst_n`` fall just before the edge that ends the engine's ``READ`` cycle. The acknowledge level and
+       ``read_hold`` have no reset and load at that edge from the engine's state, which the reset is
+       clearing, so the acknowledge can settle high while some bits of ``read_hold`` keep 0x4C4D5531 and the
+       others take 0x89ABCDEF. For 0xC1 to 0xC3 the answer itself is cleared at the same instant. RTL
+       simulation orders the reset and the edge one way or the other, and the sign-off crossing check does
+       not judge reset-domain crossings.
+     - serious
+     - The done edge loads ``read_hold`` and enters a state ``DONE``, and the acknowledge level rises from
+       ``DONE`` one edge later. A reset that can mix ``read_hold`` at the done edge has cleared ``DONE`` by
+       then, so the access is performed again after the reset and refills ``read_hold`` before any
+       acknowledge. The plan's section Register port and reset domains gives the condition on the reset's
+       spread.
+       ECO 1's patch carries the same engine.
+     - ``make check-reset-race``: the register port's netlist with ``rst_n`` unknown around the done edge
+       of a pattern, a status and a context read, and around each earlier edge of the engine, on ECO 1's
+       copy also a counter read (``make check-reset-race-eco1``). It fails with the acknowledge at the done
+       edge (``make check-reset-race-case``). The edge that ends ``DONE`` is run but not judged, because a
+       four-state simulation cannot settle the one flop that can take an unknown there. Murphi model
+       ``lmu_regport`` (a reset inside the done edge). ``make check-reset-done`` for the reset's spread on
+       the routed top, not yet run.

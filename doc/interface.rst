@@ -234,13 +234,14 @@ pass issued in this cycle is the last of the held command and may issue. A comma
 keeps ``cmd_ready`` low for P - 1 cycles, and you can transfer one command every P cycles.
 
 A read accepted at edge N returns with ``rd_valid`` high after edge N + 6 + (P - 1). That is 6 for a private
-read, 6 for a one-pass vector read and 9 for bit reversal and the corner turn. These figures are exact, not
-bounds, for a command that is accepted with no hold up and the request queues empty and that meets no hold
-before it returns. You can see this at the ports as follows. Let s be the last cycle before acceptance in
-which ``rd_valid`` was high and ``rd_ready`` low. The latency is exact for a command accepted at edge N when N
->= s + ``REQ_DEPTH`` + 1 and ``rd_ready`` is high in every cycle between N and the return in which
-``rd_valid`` is high. ``REQ_DEPTH`` is the depth of the request queues, 6 in this design. From reset, with
-``rd_ready`` always high, every read has the exact latency.
+read, 6 for a one-pass vector read and 9 for bit reversal and the corner turn. A vector read of at most five
+passes, which covers every named pattern, returns within 10 cycles. These figures are exact, not bounds, for
+a command that is accepted with no hold up and the request queues empty and that meets no hold before it
+returns. You can see this at the ports as follows. Let s be the last cycle before acceptance in which
+``rd_valid`` was high and ``rd_ready`` low. The latency is exact for a command accepted at edge N when N >=
+s + ``REQ_DEPTH`` + 1 and no cycle from N to the return is a stall. ``REQ_DEPTH`` is the depth of the
+request queues, 6 in this design. From reset, with ``rd_ready`` always high, every read has the exact
+latency.
 
 Without conflicts and with ``rd_ready`` high, the unit accepts one command a cycle, 512 bits at 140 MHz or
 71.68 Gb/s. The throughput figure is the number of commands accepted per cycle over a steady window that
@@ -260,11 +261,14 @@ hold is set (edges c + 2 and c + 3), and the read return register has a skid of 
 behind the return on the port. The hold is cleared at the first edge after a cycle without a stall.
 
 While the hold is up the command register goes on issuing passes, and the unit goes on accepting commands,
-until the request queues are full (``REQ_DEPTH`` passes each). ``cmd_ready`` then stays low. Once the hold
-has fallen, the command register issues again only when its next pass will find the request queues empty.
-The queued passes drain first, so that the queues are bypassed again and the exact latency comes back. You
-see this drain as ``cmd_ready`` low while a command waits in the command register. After a last stall in
-cycle s, a waiting command issues its next pass in cycle s + ``REQ_DEPTH`` + 1 at the latest.
+until the request queues are full (``REQ_DEPTH`` passes each). With one-pass commands offered in every cycle
+and a first stall in cycle c, that is ``REQ_DEPTH`` commands, accepted at edges c + 1 to c + ``REQ_DEPTH``,
+or fewer when the stall comes before the drain after an earlier hold has ended. ``cmd_ready`` then stays
+low. Once the hold has fallen, the command register issues again only when its next pass will find the
+request queues empty. The queued passes drain first, so that the queues are bypassed again and the exact
+latency comes back. You see this drain as ``cmd_ready`` low while a command waits in the command register.
+After a last stall in cycle s, a waiting command issues its next pass in cycle s + ``REQ_DEPTH`` + 1 at the
+latest.
 
 The quads hold the read data of the two passes that their banks took before the hold arrived in a return
 queue of two entries, and deliver it when the hold falls. Both queues and the skid are sized for the worst
@@ -297,19 +301,23 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The unit lowers ``reg_ack``. You may raise the next request in the cycle after ``reg_ack`` is seen low.
 
 The request crosses into ``clk`` through a two-stage synchronizer, and the acknowledge crosses back the same
-way. A pattern or identification access is done in the second ``clk`` cycle after the core starts it. A context
-access is done in the addressed quad over its registered configuration bus and takes about five ``clk``
-cycles. With ``clk`` at 140 MHz and ``reg_clk`` at 25 MHz, ``reg_ack`` is high by the sixth rising edge of
-``reg_clk`` after the edge that samples ``reg_req`` high, and low by the fourth edge after the edge that
-samples it low.
+way. The core starts an access at the third rising edge of ``clk`` after the ``reg_clk`` edge that takes the
+request (allow one edge more). A pattern or information access (0x80 to 0xFF) is done in the second ``clk``
+cycle after the start. A context access is done in the addressed quad over its registered configuration
+bus, in the fifth ``clk`` cycle after the start. The core raises its acknowledge at the end of the cycle
+that follows the one in which the access is done. With ``clk`` at four or more times the frequency of
+``reg_clk``, ``reg_ack`` is high by the fifth rising edge of ``reg_clk`` after the edge that takes the
+request, and low by the fourth edge after the edge that samples ``reg_req`` low.
 
 A context write is the one exception. It waits in the core until the command register is free, or issues
 the last pass of its command, so that every command accepted before ``reg_req`` rose uses the old context.
-While a hold keeps a command in the command register, ``reg_ack`` for a context write is delayed by as
-long. Other register accesses and the commands run side by side and do not delay each other.
+``reg_ack`` for a context write is later than the bound above by the ``clk`` cycles from the core's start of
+the access to the first cycle in which ``cmd_ready`` is high. No register access delays a command, and only a
+context write waits for one.
 
 ``reg_rdata`` comes from a holding register without reset. It is unknown until the first read after
-power-up, and a write leaves the data of the last read.
+power-up, and a write leaves the data of the last read. After a read abandoned by ``reg_rst_n``, a write may
+leave the data of that read instead, until the next read.
 
 Register map
 ~~~~~~~~~~~~
@@ -386,6 +394,10 @@ with no hold, this gives:
 * a write of P passes: ``status_busy`` high from edge N + 1 and low from edge N + 4 + (P - 1), one edge
   after the banks take the last pass at N + 3 + (P - 1).
 
+A write that a hold keeps in a request queue reaches its bank by edge s + ``REQ_DEPTH`` + 3 after the last
+stall s, and a one-pass write waiting in the command register by edge s + ``REQ_DEPTH`` + 4. With nothing
+else in flight, ``status_busy`` is therefore low from edge s + ``REQ_DEPTH`` + 5 at the latest.
+
 ``status_stall`` is high in cycle t + 1 exactly when a command was held in cycle t and did not leave the
 command register at edge t + 1. Outside reset ``cmd_ready`` is low exactly in such a cycle, so
 ``status_stall`` in cycle t + 1 equals the inverse of ``cmd_ready`` in cycle t, except that it stays low until
@@ -398,7 +410,8 @@ Resets
 The two resets are independent. Each may be asserted at any time, for any length, while the other domain
 keeps running. Both clocks must run while either reset is asserted or released, and ``clk`` must run at four
 times the frequency of ``reg_clk`` or more, because the core side must take a register reset before the
-register side leaves it.
+register side leaves it. Outside reset you may stop ``reg_clk`` while no register access is open, and both
+clocks while ``status_busy`` is also low.
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
@@ -415,27 +428,36 @@ writing are undefined as well, and so are words that no command touched, because
 cycle. Read only words that you have written since the last core reset.
 
 The register port handshake belongs to the ``reg_rst_n`` domain, and ``rst_n`` never clears it. A core
-reset only stops the core from starting a register access. For each phase of an access, a core reset gives:
+reset only stops the core from starting a register access. An access is in progress in the core from the
+edge at which the core starts it to the edge at which the core raises its acknowledge, which ends the cycle
+after the one in which the access is done (see Register port). For each phase of an access, a core reset
+gives:
 
 ===================================================  =================================================
 phase when ``rst_n`` falls                           outcome
 ===================================================  =================================================
 ``reg_req`` high, access not started in the core     performed once, after the core reset
-context access waiting for the command register, or  abandoned and started again after the reset,
-in progress over the quad's bus                      performed once, after the reset
-pattern or identification access in progress         abandoned and performed once, after the reset
-finished in the core, ``reg_ack`` not yet high       ``reg_ack`` rises within three ``reg_clk`` edges,
-                                                     also during the reset, and a write is lost to the
+context access in progress: waiting for the          abandoned and started again after the reset,
+command register, over the quad's bus, or done       performed once, after the reset
+and not yet acknowledged in the core
+pattern or information access in progress            abandoned and performed once, after the reset
+acknowledge raised in the core, ``reg_ack`` not yet  ``reg_ack`` rises within three ``reg_clk`` edges,
+high                                                 also during the reset, and a write is lost to the
                                                      reset, which restores patterns and contexts
 ``reg_ack`` high, ``reg_req`` still high             not performed again, ``reg_ack`` stays high
 ``reg_req`` low, ``reg_ack`` still high              ``reg_ack`` falls as usual
 idle                                                 nothing
 ===================================================  =================================================
 
-A read performed after a core reset returns the reset value, 0 for a context and the identity for a
-pattern half. Apart from an acknowledge already on its way (the table above), ``reg_ack`` does not rise
-while the core is in reset, so a request open across a long core reset waits for it. The next request after
-such an access, raised in the first ``reg_clk`` cycle after ``reg_ack`` falls, completes normally.
+A core reset that falls at the edge at which the core raises its acknowledge gives either the outcome of an
+access in progress or that of an acknowledge raised in the core. In every phase a read returns one whole
+word, read either before the reset or after it.
+
+A read performed after a core reset returns the reset value, 0 for a context and the identity for a pattern
+half. Apart from an acknowledge already on its way (the table above), ``reg_ack`` does not rise while the
+core is in reset, so a request open across a long core reset waits for it, and is then done as one taken at
+the first ``reg_clk`` edge after ``rst_n`` rises. The next request after such an access, raised in the first
+``reg_clk`` cycle after ``reg_ack`` falls, completes normally.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
@@ -449,8 +471,9 @@ domain. A request that is still high when the register side leaves reset is take
 The assertion reaches the core-side handshake only through a synchronizer into ``clk``, which catches a
 pulse of any length. The core captures a request's address and data when it starts the access. An access
 that the core has started when the reset arrives finishes with what it captured, so no quad is left with
-half an access, but it is not acknowledged. This includes a context write that still waits for the command
-register, which is sent once the command register is free. An access that the core has not started is
+half an access, but it is not acknowledged. It finishes before the core starts the next access. A context
+access that the core has not yet sent to its quad when the reset reaches the core is dropped, for example a
+context write that still waits for the command register. An access that the core has not started is
 dropped. An access open when ``reg_rst_n`` falls is therefore performed at most once, with its own address
 and data, and never acknowledged. You must repeat it after the reset if you need it. The core side
 clears its acknowledge before the register side leaves reset, so no acknowledge from before the reset can

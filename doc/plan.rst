@@ -129,8 +129,8 @@ buffer drove about 1 pF to a select tree that reached from the partitions' ``cfg
 that the specification states. A context access goes over the registered ``cfg_`` bus of the
 addressed quad. The top loads ``cfg_valid`` at edge a, the quad captures it at a + 1 and answers at a + 2, and
 the top captures the answer at a + 3. The engine keeps that quad's clock enabled from a until the answer is
-back. A context write first waits until H is free once, so that a command accepted before the request uses the
-old context.
+back, takes it in the next cycle and raises the acknowledge level at a + 5 (see below). A context write first
+waits until H is free once, so that a command accepted before the request uses the old context.
 
 All handshake state, the core-side request synchronizer and acknowledge level included, belongs to the
 register port's reset domain. ``rst_n`` only stops the engine from starting and returns an access in
@@ -142,12 +142,31 @@ side clears its acknowledge level within four ``clk`` edges, before the register
 ``reg_clk`` edges after the release. This ordering requires ``clk`` at four times the frequency of
 ``reg_clk`` or more (5.6 times in operation).
 
+The acknowledge level and the read holding register ``read_hold`` have no reset and outlive a core reset,
+so neither may load from a value that the reset is changing at that edge. The done edge, which ends the cycle
+in which the engine takes the answer, loads ``read_hold`` and enters a state ``DONE``, and the acknowledge
+level rises from ``DONE`` at the next edge. ``rst_n`` clears the engine asynchronously, as it clears the
+status register that an information read takes (and ECO 1's counters), so a core reset inside the done edge's
+window can leave ``read_hold`` with bits of two words. The same reset has then cleared ``DONE`` before the
+next edge, because ``rst_n`` reaches the engine's flops and every answer's within less than one ``clk``
+cycle of each other, less the paths into the acknowledge level (FIGURE-RESET-SPREAD on the routed top,
+``make check-reset-done``). The access is performed again after the reset and refills ``read_hold``, and
+no acknowledge of the first attempt rises. The acknowledge level samples only ``DONE``, so a reset at the
+edge that ends ``DONE`` can at worst leave that one bit undecided for a moment, which the acknowledge
+synchronizer takes as any crossing. A synchronous assertion of ``rst_n`` at the engine and the answers was
+not chosen, because ``status_busy`` and ``status_stall`` must go low at once, the pattern table and the
+quads are cleared by the same asynchronous reset, and the quad partition would change.
+``make check-reset-race`` simulates the register port's netlist with ``rst_n`` unknown in the done edge's
+window, and fails when the acknowledge level rises at the done edge. The register port model has ``DONE``
+and a core reset inside the done edge.
+
 The engine captures the request's address and data in ``clk`` registers when it starts. The register port
 model was run with each reset pulsed at any point. It confirms that a core reset must not clear the
 acknowledge level and that an abandoned access must not be acknowledged. It also shows why the capture is
-needed: a context write abandoned while it waits for H, if it read the holding registers only when sent,
-would take its address and data from the next request, which the front end loads into the same holding
-registers after the reset.
+needed: the front end loads the next request into the same holding registers once the register side leaves
+reset, and an access that ``reg_rst_n`` overtook must not take its address or data from it. A context access
+that has not yet been sent to its quad when the reset reaches the core is dropped, and every other
+overtaken access finishes with what the engine captured.
 
 Floorplan
 ---------
