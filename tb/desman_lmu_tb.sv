@@ -10,13 +10,15 @@ module desman_lmu_tb;
   localparam int RELEASE_FIRST = 4;
   localparam int RELEASE_LAST = 5;
   localparam int DEPTH_MAX = 6;
-  localparam int REG_ACK_EDGES = 6;
+  localparam int REG_ACK_EDGES = 5;
+  localparam int REG_TAKE_EDGE = 3;
   localparam int REG_RELEASE_EDGES = 4;
 
   // bounds of the bench's own
   localparam int RETURN_GAP_LIMIT = 64;
   localparam int STALL_ACCEPT_LIMIT = 14;
   localparam int SETTLE_CYCLES = 40;
+  localparam int READY_HISTORY = 256;
 
   // run settings
   string       test_name;
@@ -145,9 +147,15 @@ module desman_lmu_tb;
   bit           prev_reg_ack;
   int           reg_release_wait;
   int           core_reset_reg_edges;
+  int           core_high_edges;
+  int           reg_high_edges;
+  int           reg_edge_clk;
   int           reg_resets;
   int           reg_resets_seen;
-  bit           ready_since_sample;
+  int           clk_edges;
+  int           ready_edges;
+  int           ready_count;
+  bit           ready_history [READY_HISTORY];
   bit           rdata_known;
   logic [31:0]  rdata_last;
 
@@ -588,9 +596,6 @@ module desman_lmu_tb;
       end
     end
 
-    if (cmd_ready)
-      ready_since_sample = 1'b1;
-
     // a waiting command issues by REQ_DEPTH + 1 cycles after the last stall
     if (!cmd_ready && cycle >= ready_deadline)
       fail($sformatf("cmd_ready still low in cycle %0d, last stall in cycle %0d, held command of %0d passes",
@@ -718,12 +723,33 @@ module desman_lmu_tb;
   always @(negedge reg_rst_n)
     reg_resets++;
 
-  // count the reg_clk edges since rst_n fell
+  // count the reg_clk edges since rst_n fell, and the edges that sampled each reset high since it fell
   always @(posedge reg_clk) begin
     if (!rst_n)
       core_reset_reg_edges++;
     else
       core_reset_reg_edges = 0;
+    core_high_edges = rst_n ? core_high_edges + 1 : 0;
+    reg_high_edges = reg_rst_n ? reg_high_edges + 1 : 0;
+    reg_edge_clk = clk_edges;
+  end
+
+  // restart the counts on a pulse between two edges
+  always @(negedge rst_n)
+    core_high_edges = 0;
+
+  always @(negedge reg_rst_n)
+    reg_high_edges = 0;
+
+  // number the clk edges and keep cmd_ready of recent cycles, each under the edge that starts it
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(core_sample) begin
+    ready_history[clk_edges % READY_HISTORY] = cmd_ready;
+    ready_edges = clk_edges;
+    if (cmd_ready)
+      ready_count++;
   end
 
   function automatic void monitor_reg();
@@ -779,45 +805,97 @@ module desman_lmu_tb;
     prev_reg_ack = reg_ack;
   endfunction
 
-  // register accesses that a core reset may hold up do not count waiting cycles
-  function automatic bit core_serving();
-    return rst_n && ready_seen;
-  endfunction
-
   typedef struct {
     bit          done;
     logic [31:0] data;
   } reg_result_t;
 
   // raise a request and wait for its acknowledge
+  // The request is taken at the first reg_clk edge that finds reg_ack low, and no earlier than the third
+  // edge that samples reg_rst_n high. reg_ack must be high by the fifth edge after that one, or after the
+  // first edge once rst_n rises again. A context write may be later by the clk cycles from the core's
+  // start, at the third or fourth clk edge after that edge, to the first cycle with cmd_ready high. Those
+  // cycles are rounded up to reg_clk edges, since the acknowledge crosses back on its own edges.
   task automatic reg_request(bit write, logic [7:0] address, logic [31:0] data, output reg_result_t result);
-    int waited;
     int resets;
     bit waits_for_command;
+    bit taking;
+    int taken_edges;
+    int stale_edges;
+    int edges;
+    int start_edge;
+    int ready_scan [2];
+    bit ready_found [2];
+    int command_wait;
+    int allowed;
+    bit late;
     result.done = 1'b0;
     result.data = '0;
     waits_for_command = write && address < 8'h80;
     @(reg_drive);
     resets = reg_resets;
-    ready_since_sample = 1'b0;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
-    waited = 0;
+    taking = 1'b0;
+    taken_edges = -1;
+    stale_edges = 0;
+    command_wait = 0;
+    late = 1'b0;
     forever begin
       @(reg_sample);
       if (!reg_rst_n || reg_resets != resets)
         return;
-      if (reg_ack)
+
+      // count the edges after the one that took the request, or after the first once rst_n rose
+      if (taken_edges >= 0)
+        taken_edges++;
+      else if (taking)
+        taken_edges = 0;
+      edges = core_high_edges - 1 < taken_edges ? core_high_edges - 1 : taken_edges;
+      if (reg_ack && taken_edges >= 0)
         break;
-      if (core_serving() && (!waits_for_command || ready_since_sample)) begin
-        waited++;
-        if (waited == REG_ACK_EDGES + 2)
-          fail($sformatf("no reg_ack by the %0dth reg_clk edge after the request for %0s of 0x%02h",
-                         REG_ACK_EDGES, write ? "write" : "read", address));
+
+      // An acknowledge left from the last access must fall before this request can be taken.
+      if (reg_ack) begin
+        stale_edges++;
+        if (stale_edges == REG_RELEASE_EDGES + 2) begin
+          fail($sformatf("reg_ack stayed high after the request for %0s of 0x%02h rose",
+                         write ? "write" : "read", address));
+          break;
+        end
       end
-      ready_since_sample = 1'b0;
+      taking = taken_edges < 0 && !reg_ack && reg_high_edges >= REG_TAKE_EDGE - 1;
+
+      // find the first cycle with cmd_ready high from each possible start
+      if (edges == 0) begin
+        start_edge = reg_edge_clk + 3;
+        ready_scan = '{start_edge, start_edge + 1};
+        ready_found = '{1'b0, 1'b0};
+        command_wait = 0;
+      end
+      if (edges >= 0 && waits_for_command) begin
+        for (int s = 0; s < 2; s++) begin
+          while (!ready_found[s] && ready_scan[s] <= ready_edges) begin
+            ready_found[s] = ready_history[ready_scan[s] % READY_HISTORY];
+            if (!ready_found[s])
+              ready_scan[s]++;
+          end
+          if (ready_scan[s] - start_edge - s > command_wait)
+            command_wait = ready_scan[s] - start_edge - s;
+        end
+      end
+
+      // check the bound
+      allowed = REG_ACK_EDGES;
+      if (waits_for_command)
+        allowed += int'($ceil(real'(command_wait) * period_ns / reg_period_ns - 1.0e-6));
+      if (edges >= allowed && !late) begin
+        late = 1'b1;
+        fail($sformatf("no reg_ack by reg_clk edge %0d after the one that took the %0s of 0x%02h",
+                       allowed, waits_for_command ? "context write" : write ? "write" : "read", address));
+      end
     end
     result.done = 1'b1;
     result.data = reg_rdata;
@@ -841,6 +919,13 @@ module desman_lmu_tb;
     reg_request(write, address, data, result);
     if (result.done)
       reg_release();
+  endtask
+
+  // change the reg_clk period between accesses
+  // The change is made after a sample, so the edge already scheduled keeps the old period.
+  task automatic set_reg_period(real value);
+    @(reg_sample);
+    reg_period_ns = value;
   endtask
 
   // write a register and record it in the model
@@ -1297,7 +1382,8 @@ module desman_lmu_tb;
   endtask
 
   task automatic test_regport();
-    bit done;
+    bit  done;
+    real normal_period;
     reset_all();
     fill_banks();
     wait_quiet();
@@ -1335,6 +1421,20 @@ module desman_lmu_tb;
       reg_read_checked(8'(8'h80 + $urandom_range(31)));
     end
     $display("regport: patterns 16 to 31 loaded, %0d returns checked", returns_checked);
+
+    // the same accesses with clk at exactly four times reg_clk, where the acknowledge bound is tightest
+    normal_period = reg_period_ns;
+    set_reg_period(4.0 * period_ns);
+    for (int n = 0; n < 16; n++) begin
+      logic [7:0] address;
+      address = 8'(8 * $urandom_range(15) + $urandom_range(7, 4));
+      reg_write_checked(address, $urandom());
+      reg_read_checked(address);
+      reg_read_checked(8'(8'h80 + $urandom_range(63)));
+    end
+    set_reg_period(normal_period);
+    $display("regport: accesses with reg_clk at %0.3f ns done, %0d register reads checked", 4.0 * period_ns,
+             reg_checked);
 
     // traffic on everything just written
     traffic_contexts = 8'hFF;
@@ -1658,9 +1758,14 @@ module desman_lmu_tb;
 
   // a context write waiting for the command register behind a hold, cut by reg_rst_n, then a pattern
   // write whose address bits 6:0 name the same context
+  // cmd_ready stays low until the register reset is over, so the reset reaches the core before the
+  // context write can be sent, and the write must be dropped.
   task automatic abandoned_context_write_case();
     reg_result_t result;
     logic [31:0] old_value;
+    int          ready_before;
+    bit          freed;
+    bit          written;
     hold_traffic();
     set_ready(1'b0);
     for (int k = 0; k < 16; k++)
@@ -1669,6 +1774,7 @@ module desman_lmu_tb;
     if (cmd_ready)
       fail("command register empty after 40 stalled cycles with commands offered");
     old_value = model.reg_read(8'h1A);
+    ready_before = ready_count;
     $display("reset_reg: context write 0x1a waits behind a hold from cycle %0d", cycle);
     fork
       reg_request(1'b1, 8'h1A, 32'h0000_0A5A, result);
@@ -1682,17 +1788,33 @@ module desman_lmu_tb;
         reg_rst_n = 1'b1;
       end
     join
+    freed = ready_count != ready_before;
+    if (freed)
+      fail("cmd_ready rose behind the hold before the register reset was over");
     if (result.done)
       fail("context write acknowledged while the command register could not become free");
-    reg_write_checked(8'h9A, 32'h0000_3C3C);
-    ready_mode = READY_HIGH;
+
+    // Free the command register after the pattern write, or earlier if the write is held up, so that
+    // a context write still waiting in the core ends the case instead of blocking it.
+    written = 1'b0;
+    fork
+      begin
+        reg_write_checked(8'h9A, 32'h0000_3C3C);
+        written = 1'b1;
+      end
+      begin
+        for (int k = 0; k < 4 * REG_ACK_EDGES && !written; k++)
+          @(reg_sample);
+        ready_mode = READY_HIGH;
+      end
+    join
     wait_quiet();
     reg_read_checked(8'h9A);
     reg_request(1'b0, 8'h1A, $urandom(), result);
     if (!result.done)
       fail("read of 0x1a not acknowledged");
-    else if (result.data !== old_value && result.data !== 32'h0000_0A5A)
-      fail($sformatf("context 0x1a reads 0x%08h after its write was cut, neither 0x%08h nor 0x00000a5a",
+    else if (result.data !== old_value && !(freed && result.data === 32'h0000_0A5A))
+      fail($sformatf("context 0x1a reads 0x%08h after its write was cut before it was sent, expected 0x%08h",
                      result.data, old_value));
     else
       model.reg_write(8'h1A, result.data);

@@ -1,7 +1,7 @@
 diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 --- a/tb/desman_lmu_tb.sv
 +++ b/tb/desman_lmu_tb.sv
-@@ -151,6 +151,23 @@
+@@ -159,6 +159,23 @@
    bit           rdata_known;
    logic [31:0]  rdata_last;
  
@@ -25,7 +25,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    // outputs are judged only once a reset has been asserted
    bit           armed;
  
-@@ -482,8 +499,10 @@
+@@ -490,8 +507,10 @@
  
    // core scoreboard
  
@@ -37,7 +37,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
  
    function automatic command_t sampled_command();
      command_t command;
-@@ -530,6 +549,30 @@
+@@ -538,6 +557,30 @@
      prev_rd_ready = 1'b0;
      accepted_now = 1'b0;
      refused_now = 1'b0;
@@ -68,7 +68,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    endfunction
  
    function automatic void monitor_core();
-@@ -560,6 +603,8 @@
+@@ -568,6 +611,8 @@
        return;
      end
  
@@ -77,7 +77,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      // registered status from the previous cycle
      if (busy_known && status_busy != busy_expect)
        fail($sformatf("status_busy %0d, expected %0d", status_busy, busy_expect));
-@@ -715,8 +760,10 @@
+@@ -720,8 +765,10 @@
  
    // register port
  
@@ -87,9 +87,9 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +    timed_open = 1'b0;
 +  end
  
-   // count the reg_clk edges since rst_n fell
+   // count the reg_clk edges since rst_n fell, and the edges that sampled each reset high since it fell
    always @(posedge reg_clk) begin
-@@ -730,6 +777,10 @@
+@@ -756,6 +803,10 @@
      if (cycle >= trace_from && cycle <= trace_to)
        $display("trace reg %0d (cycle %0d): reg_rst_n %0d req %0d write %0d addr %02h wdata %08h | ack %0d rdata %08h",
                 reg_cycle, cycle, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata);
@@ -100,8 +100,8 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      if (!armed)
        return;
      if (!reg_rst_n || reg_resets != reg_resets_seen) begin
-@@ -784,18 +835,42 @@
-     return rst_n && ready_seen;
+@@ -805,11 +856,30 @@
+     prev_reg_ack = reg_ack;
    endfunction
  
 +  // timed: the done cycle of an access to 0xC0 to 0xFF was known and reached, and count holds the
@@ -129,12 +129,19 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +  endtask
 +
    // raise a request and wait for its acknowledge
+   // The request is taken at the first reg_clk edge that finds reg_ack low, and no earlier than the third
+   // edge that samples reg_rst_n high. reg_ack must be high by the fifth edge after that one, or after the
+@@ -818,6 +888,8 @@
+   // cycles are rounded up to reg_clk edges, since the acknowledge crosses back on its own edges.
    task automatic reg_request(bit write, logic [7:0] address, logic [31:0] data, output reg_result_t result);
-     int waited;
      int resets;
 +    int events;
 +    int core_resets_before;
      bit waits_for_command;
+     bit taking;
+     int taken_edges;
+@@ -831,6 +903,9 @@
+     bit late;
      result.done = 1'b0;
      result.data = '0;
 +    result.timed = 1'b0;
@@ -143,17 +150,17 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      waits_for_command = write && address < 8'h80;
      @(reg_drive);
      resets = reg_resets;
-@@ -805,6 +880,22 @@
-     reg_wdata = data;
-     reg_req = 1'b1;
-     waited = 0;
+@@ -843,6 +918,22 @@
+     stale_edges = 0;
+     command_wait = 0;
+     late = 1'b0;
 +
 +    // note the counters' state and time the access in the core
 +    events = counter_events;
 +    core_resets_before = core_resets;
 +    result.low = (rst_n && !core_reset_seen) ? model.reg_read(address) : '0;
 +    timed_serial++;
-+    timed_open = core_serving() && !core_reset_seen && reg_settled >= 4 && address >= 8'hC0;
++    timed_open = rst_n && ready_seen && !core_reset_seen && reg_settled >= 4 && address >= 8'hC0;
 +    timed_taken = 1'b0;
 +    timed_done = -1;
 +    timed_write = write;
@@ -166,7 +173,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      forever begin
        @(reg_sample);
        if (!reg_rst_n || reg_resets != resets)
-@@ -821,6 +912,13 @@
+@@ -899,6 +990,13 @@
      end
      result.done = 1'b1;
      result.data = reg_rdata;
@@ -180,8 +187,8 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    endtask
  
    // lower the request and wait for the acknowledge to fall
-@@ -843,29 +941,60 @@
-       reg_release();
+@@ -928,29 +1026,60 @@
+     reg_period_ns = value;
    endtask
  
 +  function automatic bit is_counter(logic [7:0] address);
@@ -244,7 +251,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      reg_release();
    endtask
  
-@@ -1515,6 +1644,8 @@
+@@ -1615,6 +1744,8 @@
        start_traffic(50, 35);
        wait_cycles($urandom_range(300, 100));
        core_reset_pulse(r == 3 ? 0 : $urandom_range(5, 1));
@@ -253,7 +260,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
        hold_traffic();
        check_after_core_reset();
        fill_banks();
-@@ -1802,6 +1933,386 @@
+@@ -1924,6 +2055,386 @@
      wait_quiet();
    endtask
  
@@ -640,7 +647,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    // run
  
    initial begin
-@@ -1839,6 +2350,7 @@
+@@ -1961,6 +2472,7 @@
        "reset_reg":    test_reset_reg();
        "idle":         test_idle();
        "mixed":        test_mixed();
