@@ -309,11 +309,11 @@ that follows the one in which the access is done. With ``clk`` at four or more t
 ``reg_clk``, ``reg_ack`` is high by the fifth rising edge of ``reg_clk`` after the edge that takes the
 request, and low by the fourth edge after the edge that samples ``reg_req`` low.
 
-A context write is the one exception. It waits in the core until the command register is free, or issues
-the last pass of its command, so that every command accepted before ``reg_req`` rose uses the old context.
+A context write is the one exception. It waits in the core until the command register is free, or issues the
+last pass of its command, so that every command accepted before ``reg_req`` rose uses the old context.
 ``reg_ack`` for a context write is later than the bound above by the ``clk`` cycles from the core's start of
-the access to the first cycle in which ``cmd_ready`` is high, rounded up to whole ``reg_clk`` cycles. No register access delays a command, and only a
-context write waits for one.
+the access to the first cycle in which ``cmd_ready`` is high, rounded up to whole ``reg_clk`` cycles. No
+register access delays a command, and only a context write waits for one.
 
 ``reg_rdata`` comes from a holding register without reset. It is unknown until the first read after
 power-up, and a write leaves the data of the last read. After a read abandoned by ``reg_rst_n``, a write may
