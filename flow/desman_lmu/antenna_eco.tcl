@@ -27,6 +27,11 @@ for {set round 1} {$round <= $::env(TOP_ANTENNA_ECO_ROUNDS)} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_antenna_drc.rpt \
     -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS) -verbose 1
 }
+
+# cut pairs that sign-off's extraction would merge
+source $::env(TOP_HOOKS)/cut_pairs.tcl
+repair_cut_pairs {Via1 Via2 Via3 Via4} 0.22 $::env(TOP_ECO_ROUTE_ITERATIONS)
+
 set after [check_antennas -report_file $::env(REPORTS_DIR)/5_antenna_eco.log]
 puts "antenna_eco: $after nets break an antenna rule after the repair"
 filler_placement $::env(FILL_CELLS)
