@@ -313,7 +313,17 @@ hold repair margin               0.12 ns after the tree           0.08 ns after 
                                                                   in the routed ECO
 global route hold margin         0.05 ns                          0.05 ns                          set
 routed ECO                       none                             ``eco.tcl`` before the fillers   set
+cuts of different nets within    none found                       rerouted after the antenna       kept
+0.22 um                                                           repair (``cut_pairs.tcl``)
 ===============================  ===============================  ===============================  ============
+
+Sign-off's LVS reads the GDS with Magic, whose reading of the kit closes gaps of up to 0.22 um between the
+cuts of one via layer, so that a via array becomes one contact. Two cuts of different nets at the kit's
+minimum spacing of 0.22 um, which the router and the DRC deck accept, then extract as one node and LVS
+reports a short. The router places such a pair where two adjacent input pins of a cell are both reached by
+Via1 at the same height (``sg13g2_nor3_1``, pins B and C). The top reroutes one net of each pair after its
+antenna repair, with that cut site blocked, and stops if a pair remains. Take the step over to any level that
+is signed off this way.
 
 Kept means that your block takes it from the set-up or the kit as it is. Set means that it follows from
 your block's size, floorplan and timing, and each level of desman-lmu gives its reason beside the setting

@@ -77,8 +77,9 @@ proc close_cut_pairs {block layer limit} {
 # Magic reads each via layer of the kit by closing gaps of up to 0.22 um between cuts, which merges a
 # via array into one contact, so two nets whose cuts stand at the rule's minimum of 0.22 um extract
 # as one and sign-off's LVS reports a short. Reroute one net of each such pair with its cut site
-# blocked, then route once more without the blockages. The router keeps a new cut on a pin beside
-# the blockage as its last violation, so the blocked pass stops after five iterations.
+# blocked, then route once more without the blockages. A new cut on a pin beside a blockage can stay
+# the router's last violation until the blockage is gone, so the blocked pass stops after five
+# iterations.
 proc repair_cut_pairs {layers limit_um iterations} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
