@@ -34,10 +34,12 @@ check-reset-done:
 	@mkdir -p $(CHECKS)/reset_done; status=0; for pair in $(DONE_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  DONE_CORNER=$$corner DONE_ODB=$(TOP_BASE)/6_final.odb DONE_SPEF=$(SIGNOFF_OUT)/desman_lmu/parasitics/$${pair#*:}.spef \
-	  DONE_QUAD_LIB=$(BUILD)/lmu_quad/views/lmu_quad_$$corner.lib DONE_SDC=flow/constraints/desman_lmu.func.sdc \
+	  DONE_QUAD_LIB=$(BUILD)/lmu_quad/views/lmu_quad_$$corner.lib DONE_PERIOD=7.142 \
 	  DONE_ACK_EDGES=$(DONE_ACK_EDGES) openroad -no_init -exit -threads $(CHECK_THREADS) tests/reset_done.tcl \
 	    > $(CHECKS)/reset_done/$$corner.log 2>&1; \
-	  grep '^reset-done: \|^CHECK ' $(CHECKS)/reset_done/$$corner.log || echo "CHECK reset-done-$$corner: FAIL no verdict, see $(CHECKS)/reset_done/$$corner.log"; \
+	  grep '^reset-done: \|^CHECK \|^Error' $(CHECKS)/reset_done/$$corner.log; \
+	  grep -q '^CHECK reset-done-' $(CHECKS)/reset_done/$$corner.log || \
+	    echo "CHECK reset-done-$$corner: FAIL no verdict, see $(CHECKS)/reset_done/$$corner.log"; \
 	  grep -q "^CHECK reset-done-$$corner: PASS" $(CHECKS)/reset_done/$$corner.log || status=1; \
 	done; exit $$status
 

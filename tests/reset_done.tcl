@@ -23,17 +23,26 @@ foreach lib [concat [dict get $libs $::env(DONE_CORNER)] $::env(DONE_QUAD_LIB)] 
     }
     read_liberty $lib
 }
-foreach file [list $::env(DONE_ODB) $::env(DONE_SPEF) $::env(DONE_SDC)] {
+foreach file [list $::env(DONE_ODB) $::env(DONE_SPEF)] {
     if {![file exists $file]} {
         stop "missing $file"
     }
 }
 puts "reset-done: $::env(DONE_ODB) with $::env(DONE_SPEF)"
 read_db $::env(DONE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(DONE_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(DONE_SPEF)
+
+# Constrain clk as sign-off does, with rst_n's assertion launched at the clock edge. The block's own
+# constraints bound rst_n and drop its hold check, which this check must not inherit.
+create_clock -name clk -period $::env(DONE_PERIOD) [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_case_analysis 0 [get_ports scan_en]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports rst_n]
+set_input_delay 0 -clock clk [get_ports rst_n]
 
 # find the acknowledge level and the read register
 proc register_cells {pattern} {
@@ -62,10 +71,7 @@ puts "reset-done: acknowledge [get_full_name [lindex $ack 0]], read register [ll
 
 # Time rst_n's assertion through the clear pins, with its exceptions taken off. The acknowledge
 # samples the engine DONE_ACK_EDGES edges after the done edge that loads read_hold.
-# Both ends are launched at the same instant, so rst_n's own input delay is set to zero.
 sta::set_preset_clr_arcs_enabled 1
-reset_path -from [get_ports rst_n]
-set_input_delay 0 -clock clk [get_ports rst_n]
 set ack_edges $::env(DONE_ACK_EDGES)
 if {$ack_edges != 1} {
     set_multicycle_path $ack_edges -setup -from [get_ports rst_n] -to $ack_d
@@ -76,9 +82,9 @@ set late [find_timing_paths -from [get_ports rst_n] -to $ack_d -path_delay max -
 if {[llength $late] != 1} {
     stop "no timed path from rst_n to [get_full_name $ack_d]"
 }
-set late_slack [[lindex $late 0] slack]
+set late_slack [sta::time_sta_ui [[lindex $late 0] slack]]
 puts [format "reset-done: rst_n to the acknowledge, %d edges after the done edge: arrival %.3f ns, setup slack %.3f ns" \
-          $ack_edges [[lindex $late 0] data_arrival_time] $late_slack]
+          $ack_edges [sta::time_sta_ui [[lindex $late 0] data_arrival_time]] $late_slack]
 
 # earliest change at the read register's inputs
 set early [find_timing_paths -from [get_ports rst_n] -to $hold_d -path_delay min -group_path_count 1 \
@@ -86,9 +92,9 @@ set early [find_timing_paths -from [get_ports rst_n] -to $hold_d -path_delay min
 if {[llength $early] == 0} {
     stop "no timed path from rst_n to read_hold"
 }
-set early_slack [[lindex $early 0] slack]
+set early_slack [sta::time_sta_ui [[lindex $early 0] slack]]
 puts [format "reset-done: rst_n to read_hold: earliest arrival %.3f ns at %s, hold slack %.3f ns" \
-          [[lindex $early 0] data_arrival_time] [get_full_name [[lindex $early 0] pin]] $early_slack]
+          [sta::time_sta_ui [[lindex $early 0] data_arrival_time]] [get_full_name [[lindex $early 0] pin]] $early_slack]
 
 # A reset that changes read_hold inside the done edge's window must also reach the acknowledge
 # before it samples.
