@@ -142,23 +142,25 @@ side clears its acknowledge level within four ``clk`` edges, before the register
 ``reg_clk`` edges after the release. This ordering requires ``clk`` at four times the frequency of
 ``reg_clk`` or more (5.6 times in operation).
 
-The acknowledge level and the read holding register ``read_hold`` have no reset and outlive a core reset,
-so neither may load from a value that the reset is changing at that edge. The done edge, which ends the cycle
-in which the engine takes the answer, loads ``read_hold`` and enters a state ``DONE``, and the acknowledge
-level rises from ``DONE`` at the next edge. ``rst_n`` clears the engine asynchronously, as it clears the
-status register that an information read takes (and ECO 1's counters), so a core reset inside the done edge's
-window can leave ``read_hold`` with bits of two words. The same reset has then cleared ``DONE`` before the
-next edge, because ``rst_n`` reaches the engine's flops and every answer's within less than one ``clk``
-cycle of each other, less the paths into the acknowledge level (FIGURE-RESET-SPREAD on the routed top,
-``make check-reset-done``). The access is performed again after the reset and refills ``read_hold``, and
-no acknowledge of the first attempt rises. The acknowledge level samples only ``DONE``, so a reset at the
-edge that ends ``DONE`` can at worst leave that one bit undecided for a moment, which the acknowledge
-synchronizer takes as any crossing. A synchronous assertion of ``rst_n`` at the engine and the answers was
-not chosen, because ``status_busy`` and ``status_stall`` must go low at once, the pattern table and the
-quads are cleared by the same asynchronous reset, and the quad partition would change.
-``make check-reset-race`` simulates the register port's netlist with ``rst_n`` unknown in the done edge's
-window, and fails when the acknowledge level rises at the done edge. The register port model has ``DONE``
-and a core reset inside the done edge.
+The acknowledge level and the read holding register ``read_hold`` have no reset and outlive a core reset, so
+neither may load from a value that the reset is changing at that edge. The done edge, which ends the cycle in
+which the engine takes the answer, loads ``read_hold`` and enters a state ``DONE``, and the acknowledge level
+rises from ``DONE`` at the next edge. ``rst_n`` clears the engine asynchronously, as it clears the status
+register that an information read takes (and ECO 1's counters), so a core reset inside the done edge's window
+can leave ``read_hold`` with bits of two words. The same reset has then cleared ``DONE`` before the next edge,
+provided that its latest change at the acknowledge level's input comes less than one ``clk`` period after its
+earliest change at ``read_hold``'s inputs, with setup, hold, uncertainty and derates counted. ``make
+check-reset-done`` times both through the clear pins of the routed top. Run w1 leaves 6.873 ns of that period
+at the slow corner and 6.830 ns at the fast corner, and the same check with the acknowledge at the done edge,
+as in release 1.3, misses by 0.269 and 0.312 ns. The access is performed again after the reset and refills
+``read_hold``, and no acknowledge of the first attempt rises. The acknowledge level samples only ``DONE``, so
+a reset at the edge that ends ``DONE`` can at worst leave that one bit undecided for a moment, which the
+acknowledge synchronizer takes as any crossing. A synchronous assertion of ``rst_n`` at the engine and the
+answers was not chosen, because ``status_busy`` and ``status_stall`` must go low at once, the pattern table
+and the quads are cleared by the same asynchronous reset, and the quad partition would change. ``make
+check-reset-race`` simulates the register port's netlist with ``rst_n`` unknown in the done edge's window, and
+fails when the acknowledge level rises at the done edge. The register port model has ``DONE`` and a core reset
+inside the done edge.
 
 The engine captures the request's address and data in ``clk`` registers when it starts. The register port
 model was run with each reset pulsed at any point. It confirms that a core reset must not clear the
