@@ -445,5 +445,5 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        edge (``make check-reset-race-case``). The edge that ends ``DONE`` is run but not judged, because a
        four-state simulation cannot settle the one flop that can take an unknown there. Murphi model
        ``lmu_regport`` (a reset inside the done edge). ``make check-reset-done`` on the routed top: +6.873 ns
-       at slow and +6.830 ns at fast in run w1, and -0.269 and -0.312 ns with the acknowledge at the done
+       at slow and +6.830 ns at fast in run k1, and -0.269 and -0.312 ns with the acknowledge at the done
        edge (``make check-reset-done-case``).

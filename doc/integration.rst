@@ -4,14 +4,14 @@ desman-lmu integration notes
 desman-lmu is delivered as one hard block, ``desman_lmu``, 3,083.52 x 1,848.42 um, that contains four
 placed copies of the lane quad ``lmu_quad``. The chip has one instance. These notes give the chip's view of
 the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
-the interface description, and the block's floorplan, clocking and budgets in the plan. Release 1.4 adds
-two conflict counters to the register map by an ECO on release 1.3's top, and what that changes for you
-is given under Release 1.4.
+the interface description, and the block's floorplan, clocking and budgets in the plan. Release 1.3.1
+changes the register port's acknowledge and gives the top a new layout of the same floorplan. What that
+changes for you is given under Release 1.3.1.
 
-Figures below name the run they come from. r3 is the closing run of release 1.3, ``make signoff`` from a
-clean checkout of its flow, which signs off both levels. Release 1.4 keeps r3's partition and changes its
-top by ECO 1, so a figure of the top that names r3 is one of release 1.3's top. h2 was the
-closing run of release 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an abstract view (the
+Figures below name the run they come from. w1 is the closing run of release 1.3.1, ``make signoff`` on its
+flow, which signs off both levels. Its partition is built from release 1.3's RTL and scripts and repeats
+r3's timing exactly (setup +0.119 ns, hold +0.065 ns). r3 was the closing run of release 1.3, h2 of
+release 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an abstract view (the
 partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
 it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
 corners.
@@ -20,8 +20,8 @@ Hand-off views
 --------------
 
 ``make handoff`` follows ``make signoff`` and copies the views of both levels into ``build/handoff/lmu_quad``
-and ``build/handoff/desman_lmu``. None is kept in the repository. From release 1.4 the top's views are
-those of ECO 1's top, written from its own sign-off extraction.
+and ``build/handoff/desman_lmu``. None is kept in the repository. The views of release 1.3.1 are w1's (see
+Release 1.3.1 for what is new in them).
 
 =====================================  ================================================================
 file                                   content
@@ -131,23 +131,19 @@ clock roots and idles without help from the chip, so you need not gate ``clk`` o
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
 The clock arrival at the block's port registers, the arrivals of the registers that sign-off takes as the
-port reference, was measured by sign-off in r3 on release 1.3's top:
+port reference, was measured by sign-off in w1:
 
 ===========  ===========  ============  ===========
 clock        slow         typical       fast
 ===========  ===========  ============  ===========
-``clk``      2.73 ns      1.73 ns       1.18 ns
-``reg_clk``  0.99 ns      0.62 ns       0.42 ns
+``clk``      2.79 ns      1.76 ns       1.19 ns
+``reg_clk``  1.16 ns      0.73 ns       0.49 ns
 ===========  ===========  ============  ===========
 
 The Liberty model's clock tree paths span the block's registers (*estimate*): 1.99 to 3.01 ns on ``clk``
 and 0.92 to 1.00 ns on ``reg_clk`` at slow, 0.81 to 1.30 ns and 0.40 to 0.43 ns at fast (r3's views).
 Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs, which
 count from the clock pin.
-
-ECO 1 keeps the clock tree and the port registers. Its 64 counter flops join the top registers whose mean
-arrival sets the port reference, however, so take release 1.4's arrivals and port arcs from its own
-sign-off and views and not from the tables above.
 
 Resets
 ------
@@ -178,19 +174,14 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (r3, release 1.3)
+chains   clock        flops (w1)
 =======  ===========  ===============================================================
 0 to 15  ``clk``      1,033 to 1,035 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
 =======  ===========  ===============================================================
 
 A full load of the longest chain takes 1,035 shifts, 41.4 us at 40 ns. Every chain shifted through in the
-scan simulation on the final netlists of both levels (``make check-scan`` on r3).
-
-In release 1.4 one ``clk`` chain of the top also holds the 64 counter flops of ECO 1, just ahead of the
-read register flop of the register port nearest them. The ECO chooses that flop, and with it the chain, by
-the counters' position, so the counts of flops per chain in release 1.4's hand-off views differ from the
-table above in that one chain. Its full load takes at most 1,099 shifts (1,035 + 64), 43.96 us at 40 ns.
+scan simulation on the final netlists of both levels (``make check-scan`` on w1).
 
 Power
 -----
@@ -203,14 +194,14 @@ die edge. Connect the chip grid to both ends of every strap at the east and west
 static IR drop was read with the supply fed at those 96 ends alone.
 
 ==================  ==============================  ===================================  =============
-figure              ``lmu_quad``                    ``desman_lmu`` (release 1.3)         run
+figure              ``lmu_quad``                    ``desman_lmu``                       run
 ==================  ==============================  ===================================  =============
-static IR drop      0.12% (1.44 mV), the worse      0.75% (9.0 mV), the worse rail,      r3
+static IR drop      0.12% (1.44 mV), the worse      0.73% (8.8 mV), the worse rail,      w1
                     rail                            *estimate*
 share of the 3%     1.5%                            1.5%                                 specification
-power, workload     26.16 mW (typical corner)       197.2 mW with four partitions,       r3
+power, workload     26.18 mW (typical corner)       197.1 mW with four partitions,       w1
                                                     *estimate*
-idle power          counted with the top            12.6% of full load (24.6 of 195.1    r3
+idle power          counted with the top            12.4% of full load (24.5 of 196.9    w1
                                                     mW), final netlists of both levels
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
@@ -219,7 +210,7 @@ The top's IR drop and power take each partition as its abstract (its own drop is
 its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
 rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
 leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As
-measured in r3, the two levels together take 0.87% (10.4 mV), so a chip drop of up to 2.13% (25.6 mV) at the
+measured in w1, the two levels together take 0.85% (10.2 mV), so a chip drop of up to 2.15% (25.8 mV) at the
 strap ends would keep the sum within 3% (*estimate*).
 
 Port budgets as timed
@@ -229,67 +220,61 @@ The port budgets are the specification's, counted from the mean clock arrival at
 registers. Setup slack at the slow corner in mode ``func``:
 
 =====================================  ===========  ===========  ===================  =====================
-ports                                  direction    budget       sign-off (r3)        read-back (r3)
+ports                                  direction    budget       sign-off (w1)        read-back (w1)
 =====================================  ===========  ===========  ===================  =====================
-``cmd_*`` into the held command        in           2.9 ns       +0.197 ns            +0.197 ns
-``rd_ready``                           in           2.9 ns       +0.317 ns            +0.317 ns
-``cmd_ready``                          out          2.5 ns       +0.076 ns            +0.077 ns
-``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.857 ns            +1.858 ns
-``status_busy``, ``status_stall``      out          3.9 ns       +1.647 ns            +1.647 ns
-``reg_*``                              in           20 ns        +16.097 ns           +16.097 ns
-``reg_ack``, ``reg_rdata``             out          20 ns        +18.575 ns           +18.575 ns
-``rst_n``                              in           7.142 ns     +0.949 ns            +0.949 ns
+``cmd_*`` into the held command        in           2.9 ns       +0.121 ns            @RB_cmd_in
+``rd_ready``                           in           2.9 ns       +0.356 ns            @RB_rd_in
+``cmd_ready``                          out          2.5 ns       +0.073 ns            @RB_cmd_out
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.721 ns            @RB_rd_out
+``status_busy``, ``status_stall``      out          3.9 ns       +1.566 ns            @RB_status_out
+``reg_*``                              in           20 ns        +16.453 ns           @RB_reg_in
+``reg_ack``, ``reg_rdata``             out          20 ns        +18.597 ns           @RB_reg_out
+``rst_n``                              in           7.142 ns     +0.888 ns            @RB_rst_in
 =====================================  ===========  ===========  ===================  =====================
 
 The sign-off column gives the worst path that sign-off reports for the group (for ``rst_n``, its recovery
 into the core reset synchronizer, which now stands beside the pin). ``cmd_ready`` binds, from the ready
-check's own copy of the held bank indices, with 0.076 ns to spare. The read-back column is OpenSTA on r3's
+check's own copy of the held bank indices, with 0.073 ns to spare. The read-back column is OpenSTA on w1's
 hand-off views, with the kit's cell Liberty that sign-off also reads since release 1.0.
-Hold at the fast corner passes at both levels in sign-off (+0.065 ns in the partition and +0.030 ns at the
-top, r3). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
-+0.030 ns. g3's
+Hold at the fast corner passes at both levels in sign-off (+0.065 ns in the partition and +0.049 ns at the
+top, w1). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
+@RB_cmd_hold. g3's
 read-back gave -0.000 ns there because the hand-off netlist left out the antenna diodes: the timer then cut
 the RC tree of every net that the extraction runs through a diode pin (181 at the top), and
 ``cmd_addr[80]`` lost 0.139 ns of wire delay.
 
-Every figure in this section is one of release 1.3's top. ECO 1 takes its counters' acceptance from the
-held command's load tree and leaves the ``cmd_ready`` cone alone, and ``cmd_ready``'s slack must not fall
-in release 1.4.
+Release 1.3.1
+-------------
 
-Release 1.4
------------
+Release 1.3.1 changes the register port's acknowledge and nothing else in the function. The core now
+raises its acknowledge one ``clk`` edge after the edge at which the access is done, so that a core reset
+that falls as an access ends can no longer leave ``reg_rdata`` with bits of two words. For you this means:
 
-Release 1.4 adds two 32-bit counters to the register port, at 0xC2 (commands accepted) and 0xC3 (stall
-cycles). The interface description specifies them in its section Conflict counters. Release 1.3 read both
-addresses as zero and ignored writes to them, so any software that wrote them, or relied on reading zero
-there, must change. The other addresses are as before.
+- ``reg_ack`` rises one ``clk`` cycle later than in release 1.3. The interface description bounds it for
+  every ratio of ``clk`` to ``reg_clk`` of four or more: ``reg_ack`` is high by the fifth rising edge of
+  ``reg_clk`` after the edge that takes the request.
+- A core reset abandons an access up to the edge at which the core raises its acknowledge, one cycle
+  later than before. An access that is done but not yet acknowledged in the core when ``rst_n`` falls is
+  performed again after the reset, so such a write is no longer lost to the reset, and such a read returns
+  the value after the reset. The interface description's section on ``rst_n`` alone gives every phase.
 
-The counters are added by ECO 1 on release 1.3's routed top. The partition is release 1.3's, and the top
-keeps its ports, pins, pin order and outline, which the ECO's sign-off holds against release 1.3's
-database. The top's views change as follows.
+The ports, the register map and the partition are as in release 1.3. The interface description also
+specifies two conflict counters at 0xC2 and 0xC3. They are not in release 1.3.1, which reads both
+addresses as zero and ignores writes to them, as release 1.3 does.
 
-=========================================  ====================================================================
-view of ``desman_lmu``                     in release 1.4
-=========================================  ====================================================================
-``desman_lmu.lef``                         written again from ECO 1's top, with release 1.3's outline and pins
-Liberty models of the three corners        new, from ECO 1's sign-off extraction
-``6_final.v``                              new, with the counters, their two clock gates and logic in
-                                           ``u_reg_port``, and the chain that they join
-SPEF of the three corners                  new, ECO 1's sign-off extraction
-``6_final.gds``                            new
-``desman_lmu.func.sdc``, ``.shift.sdc``    unchanged
-``6_final.sdc``                            release 1.3's, copied from its routed top, so the port reference
-                                           written out in it is release 1.3's register
-=========================================  ====================================================================
+The top was laid out again from the same floorplan, pin and grid scripts, so every view of ``desman_lmu``
+written from its layout is new: the LEF, the Liberty models, the netlist, the SPEF of the three corners,
+the GDS and ``6_final.sdc``, which writes out w1's port reference registers. The outline, the pins and the
+pin order are release 1.3's. Sign-off's goals held w1's die area to the specification's limit, and its
+report gives the outline as 3,083.52 x 1,848.42 um. @LEF_SENTENCE The mode SDC files are unchanged, and the
+partition's views are built from the same inputs as release 1.3's.
 
-The partition and its views are built as in release 1.3. Since the pins and the outline stay, you need not change the
-chip floorplan, the routing to the block, the grid connection, the clocks or the resets. Redo the
-following with release 1.4's views:
+You need not change the chip floorplan, the routing to the block, the grid connection, the clocks or the
+resets. Redo the following with release 1.3.1's views:
 
-- the chip's timing with the top's new Liberty models, netlist and SPEF,
-- netlist-level simulation, with the top's new netlist and the partition's netlist as before,
-- scan pattern generation, since one chain is longer (see Scan),
-- the register-map software and headers, for 0xC2 and 0xC3.
-
-The figures of the top on this page are release 1.3's (run r3) where they are marked so. Those of
-release 1.4's top are in the run record of ECO 1.
+- the chip's timing, with the top's new Liberty models, netlist and SPEF and the clock arrivals under
+  Clocks,
+- netlist-level simulation, with the top's new netlist and the partition's netlist as before, and any
+  model or check of the register port that counts ``reg_clk`` edges to ``reg_ack``,
+- scan pattern generation, since the top's segments of the chains were stitched again in the new
+  placement. The chain lengths lie in release 1.3's range (see Scan).

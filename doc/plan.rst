@@ -150,7 +150,7 @@ register that an information read takes (and ECO 1's counters), so a core reset 
 can leave ``read_hold`` with bits of two words. The same reset has then cleared ``DONE`` before the next edge,
 provided that its latest change at the acknowledge level's input comes less than one ``clk`` period after its
 earliest change at ``read_hold``'s inputs, with setup, hold, uncertainty and derates counted. ``make
-check-reset-done`` times both through the clear pins of the routed top. Run w1 leaves 6.873 ns of that period
+check-reset-done`` times both through the clear pins of the routed top. Run k1 leaves 6.873 ns of that period
 at the slow corner and 6.830 ns at the fast corner, and the same check with the acknowledge at the done edge,
 as in release 1.3, misses by 0.269 and 0.312 ns. The access is performed again after the reset and refills
 ``read_hold``, and no acknowledge of the first attempt rises. The acknowledge level samples only ``DONE``, so

@@ -1,11 +1,11 @@
-desman_lmu, release 1.3.1: the register port at a core reset, run w1
+desman_lmu, release 1.3.1: the register port at a core reset, run k1
 ===================================================================
 
 Release 1.3's register port let a core reset that falls inside the done edge's window leave ``read_hold`` a
 mix of two words while the acknowledge level rose at the same edge (design review row 40). The mend gives the
 access engine a state ``DONE`` between the done edge and the acknowledge, so that the same reset clears the
 engine before the acknowledge samples it. This record gives the tests that show the defect and the mend, and
-run w1, which lays the top out again with the mended port.
+run k1, which lays the top out again with the mended port.
 
 Cause and mend
 --------------
@@ -37,7 +37,7 @@ Murphi model ``lmu_regport``        read acknowledged with a mixed            no
 bench, core reset inside ``DONE``   FAIL: the written context is lost, a      PASS
 and after the acknowledge rose      read returns the old word
 ``make check-reset-done`` on the    -0.269 ns (slow), -0.312 ns (fast), the   +6.873 ns, +6.830 ns
-routed top (w1)                     acknowledge sampled at the done edge
+routed top (k1)                     acknowledge sampled at the done edge
 ==================================  ========================================  ==============================
 
 The netlist check synthesizes the port alone with Yosys to the kit's cells and simulates it in Icarus with
@@ -48,10 +48,11 @@ acknowledge back on the done edge and must fail. ``make check-reset-done`` times
 ``ack_level``'s input against its earliest at ``read_hold``'s inputs through the clear pins, with sign-off's
 uncertainty and derates, and the margin must stay positive.
 
-Run w1
+Run k1
 ------
 
-The build folder began empty. ``make lmu_quad-final`` ran at f501fbe, and ``make signoff SIGNOFF_ARGS=--record``
+Two commit messages of this work (c24b99e and the check's fix after it) call this run w1, a name that an
+earlier run of the top already has in the run index. It is k1 everywhere else. The build folder began empty. ``make lmu_quad-final`` ran at f501fbe, and ``make signoff SIGNOFF_ARGS=--record``
 at 4259306, moved to 17b9a94 (a comment of the register port only) before the top's first stage. None of the
 partition's inputs differ between these commits. The partition repeated r3 to the digit::
 
@@ -85,7 +86,7 @@ The two cuts then stood 0.29 um apart, and the top's sign-off and the own checks
     TOP_SIGNOFF_LINE
 
 ==============================  ==========================  ==========================
-figure                          r3 (release 1.3)            w1 (release 1.3.1)
+figure                          r3 (release 1.3)            k1 (release 1.3.1)
 ==============================  ==========================  ==========================
 TOP_TABLE
 ==============================  ==========================  ==========================
