@@ -176,3 +176,18 @@ route to no violation. Run u1 rebuilt and signed off release 1.3's top as r3 did
 in a second round that acted on a misreading of the extracted timing. Run u2, the ECO's part alone with one
 round, routed the patch clean and then stopped in the antenna repair on a net that was still kept
 untouched. The fix is committed and has not run, so the ECO has no sign-off verdict yet.
+ECO 1 is deferred. Its layout change fits r3's top and was not carried to release 1.3.1's.
+
+Release 1.3.1: run k1
+---------------------
+
+Working a core reset through release 1.3's register port edge by edge showed that a read done as the reset
+falls could be acknowledged with a word made of two values, because the acknowledge level and the read
+register, which have no reset, loaded at the done edge from flops that the reset clears asynchronously
+(design review row 40). The engine now raises the acknowledge from a state ``DONE`` one edge later. A
+netlist simulation of the port with ``rst_n`` unknown at that edge fails on release 1.3's port and passes on
+the mended one, and on the routed top the timing check of the reset's arrival at the acknowledge and at the
+read register leaves 6.8 ns of the period. Run k1 laid the top out again with the mended port. Its first
+layout failed sign-off's LVS on two cuts of different nets 0.22 um apart, the kit's minimum, which Magic
+merges, so the route now reroutes such pairs, and the rebuilt top signed off (+0.073 ns setup, +0.049 ns
+hold) with 19 paths outside 5% in the correlation check (r3: 35).

@@ -11,133 +11,108 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_r3.png" width="480" alt="desman_lmu routed, run r3">
+<img src="runs/pictures/desman_lmu_routed_k1.png" width="480" alt="desman_lmu routed, run k1">
 
-The top as routed in run r3 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
-between them. Release 1.4 adds two conflict counters to the register port by a functional ECO on this
-routed top (ECO 1, below).
+The top as routed in run k1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). Every figure below is from run r3, which is `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of bc0c6fa, followed by `make handoff` and `make
-handoff-readback` on the same build. It took 2 h 03 min on this 15-core machine beside other runs, and
-returned 2, because the correlation check fails. The runs are listed in `runs/index.rst`; r3 and its
-trials have their record in `runs/desman_lmu_r3.rst`.
+project's own checks (`make checks`). Every figure below is from run k1 (release 1.3.1), whose record is
+`runs/desman_lmu_k1.rst`. Its build began empty: `make lmu_quad-final` at f501fbe, then `make signoff
+SIGNOFF_ARGS=--record` at 4259306, moved to 17b9a94 (a register port comment) before the top's first stage.
+That top failed sign-off's LVS on one pair of cuts, so the route gained a step (bf545fb), and the top was
+built again from its fill-cell stage with `make desman_lmu-final`, signed off with `signoff run
+signoff/desman_lmu.toml --record`, and checked with `make -k checks`, followed by `make handoff` and `make
+handoff-readback`, all on the same build at bf545fb. None of the partition's inputs changed between these
+commits, and it repeated release 1.3's run r3 to the digit. The runs are listed in `runs/index.rst`.
 
-| target | specification | measured in r3 | from |
+| target | specification | measured in k1 | from |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.119 ns (h2: +0.104 ns) | sign-off |
-| | | `desman_lmu`: +0.076 ns (`ready_bank[28]` to `cmd_ready`), no failing endpoint (h2: +0.033 ns) | sign-off |
-| | | flat across both levels: +0.076 ns | check-flat-timing |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.065 ns; `desman_lmu` +0.030 ns (`h_addr[5]` into `h_wdata[330]`); flat +0.030 ns | sign-off, check-flat-timing |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.98 ns, hold +0.065 ns; `desman_lmu` shift: setup +5.91 ns, hold +0.030 ns | sign-off |
-| `cmd_ready` output budget | 2.5 ns | +0.076 ns, from the ready check's own copy `ready_bank[28]` | sign-off |
-| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.75% (9.0 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
-| idle cell power | at most 15% of full load | 12.6% (24.6 of 195.1 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 10 outside, worst ratio 1.063; `desman_lmu`: 35 outside, worst 1.081 (h2: 22 and 43, worst 1.170 and 1.246) | check-correlation |
-| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 113 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.119 ns | sign-off |
+| | | `desman_lmu`: +0.073 ns (`ready_bank[31]` to `cmd_ready`), no failing endpoint (r3: +0.076 ns) | sign-off |
+| | | flat across both levels: +0.073 ns | check-flat-timing |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.065 ns; `desman_lmu` +0.049 ns (`h_wdata[124]` into `fwd_wdata[72]`); flat +0.049 ns | sign-off, check-flat-timing |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.98 ns, hold +0.065 ns; `desman_lmu` shift: setup +5.87 ns, hold +0.049 ns | sign-off |
+| `cmd_ready` output budget | 2.5 ns | +0.073 ns, from the ready check's own copy `ready_bank[31]` | sign-off |
+| private load latency | 6 cycles | 6 cycles in every timed return (the bench fails on any other) | sign-off bench |
+| vector load latency | 6 + P - 1 cycles for P passes: 6 to 9 for the named patterns, within 10 up to five passes | 6 + P - 1 in every timed return | sign-off bench |
+| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.73% (8.8 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
+| idle cell power | at most 15% of full load | 12.4% (24.5 of 196.9 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 10 outside, worst ratio 1.063; `desman_lmu`: 19 outside, worst 1.081 (r3: 10 and 35) | check-correlation |
+| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 80 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,033-1,035 and chain 16 of 75 | check-scan |
-| clock balance across partitions | within 0.1 ns | 0.020 ns at slow, 0.012 ns at fast | check-clock-tree |
+| clock balance across partitions | within 0.1 ns | 0.062 ns at slow, 0.034 ns at fast | check-clock-tree |
 | four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
+| core reset at the register port's done edge | an acknowledged read returns one whole word (interface, `rst_n` alone) | netlist of the port: 12 of 12 cases; margin of the reset's arrival on the routed top +6.873 ns at slow, +6.830 ns at fast | check-reset-race, check-reset-done |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | sign-off bench |
 | DRC, LVS, antennas | clean | both levels clean | sign-off |
 | partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 56.59% routed, reported beside it | check-floorplan-sizes |
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes |
 | outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
 | electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,260 a partition; top 55,150 placed (34,708 logic cells in sign-off's count); 112,190 placed in all | sign-off, check-floorplan-sizes |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,260 a partition; top 55,477 placed (34,733 logic cells in sign-off's count); 112,517 placed in all | sign-off, check-floorplan-sizes |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
 
 ## Status
 
-**Release 1.3 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run r3,
-and again in run u1, in modes `func` and `shift`, with the lock compared. Every own check passes except the
-correlation of placement estimates with extracted delay. ECO 1 (release 1.4) has its RTL, bench, model and
-layout change, but its layout has not yet been carried to GDS and sign-off (see ECO 1 below).
+**Release 1.3.1 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run k1,
+in modes `func` and `shift`, with the lock compared. Every own check passes except the correlation of
+placement estimates with extracted delay. `signoff run --release` on both levels: RELEASE_LINE
+
+Release 1.3.1 is release 1.3 with the register port mended for a core reset that falls as an access is done
+(design review row 40). Release 1.3 could acknowledge such a read with a word made of bits of two values. The
+access engine now has a state `DONE` between the done edge, which loads the read register, and the
+acknowledge, so that the reset clears the engine before the acknowledge samples it and the access is
+performed again after the reset. The acknowledge comes one `clk` cycle later, and the interface
+description's bound is now the fifth `reg_clk` edge after the edge that takes the request. The partition is
+unchanged, and the top was laid out again from synthesis with the same floorplan and flow, plus a last route
+step for cuts of different nets at the minimum spacing, which sign-off's LVS reads as shorts (the set-up
+guide, section What a later block sets and what it keeps).
 
 Closed: timing at both levels, DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and
 the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat
-timing, idle power, scan shift, clock balance, the four-state reset, partition utilization, channels,
-throughput, and routed setup on the endpoints that met the placement margin.
+timing, idle power, scan shift, clock balance, the four-state reset, the core reset at the register port's
+done edge, partition utilization, channels, throughput, and routed setup on the endpoints that met the
+placement margin.
 
 Open, each with a row in `signoff/pending` (own checks, under keys without a colon):
 
 - Correlation of placement estimates with extracted delay: 10 of 500 paths outside 5% in `lmu_quad` (worst
-  1.063) and 35 in `desman_lmu` (worst 1.081). The placement repair now gives every long net a strong
-  driver, and the core reset synchronizer stands beside `rst_n`. What remains in the partition is an
-  `sg13g2_o21ai_1`, which has no stronger size, on a long net into the request queues, and hold delay cells
-  on input ports. At the top it is the return read's `sg13g2_nand2_2` gates on 400 to 820 um of Metal5,
-  the `cmd_pattern` trees (routed at up to 1.9 times their pin span, estimated fast), and the repeated
-  `core_rst_n`, whose first repeater stood 428 um from its gate. This was the fifth attempt. Run r5
-  buffered the partition's weak gates and moved that repeater: 1 path outside in the partition and 36 at
-  the top, but it grew the partition beyond its floorplan's growth table and left the partitions' clocks
-  0.130 ns apart, so main keeps r3's flow.
+  1.063) and 19 in `desman_lmu` (worst 1.081). The partition's figure is release 1.3's, since the partition
+  did not change. What remains in the partition is an `sg13g2_o21ai_1`, which has no stronger size, on a long
+  net into the request queues, and hold delay cells on input ports. At the top, r3's classes were the return
+  read's `sg13g2_nand2_2` gates on 400 to 820 um of Metal5, the `cmd_pattern` trees and the repeated
+  `core_rst_n`; k1's 19 paths were not classed again. Five attempts are recorded in `signoff/pending`.
 - The north pin field spans the whole spine (design review row 18). At 830 um it no longer breaks the
   legalization, but placed 0.36 ns worse (trial p830).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
-What changed from release 1.2 (design review rows 36 to 39): the placement repair sizes the driver of every
-signal net longer than 100 um in the partition and 400 um at the top to strength 8, the core reset
-synchronizer stands beside `rst_n` with `core_rst_n` repeated to its loads, and the top's own Liberty views
-come from each corner's sign-off extraction. The history behind these figures is in `runs/history.rst`.
+The history behind these figures is in `runs/history.rst`.
 
-## ECO 1 (release 1.4)
+## ECO 1 (conflict counters, deferred)
 
-Release 1.4 adds two 32-bit counters to the register port's information registers: commands accepted at
-0xC2 and stall cycles at 0xC3, both readable and writable, stopping at 0xFFFFFFFF and cleared by `rst_n`
-(interface specification, section Conflict counters). They are added by a functional ECO on release 1.3's
-routed top. Release 1.3's RTL, bench, model and flow scripts stay as tagged, and `make` still builds its
-routed top. The ECO's RTL, bench and model are patches in `eco/eco1`, which `make eco1-source` applies to a
-copy under `build/eco1/src`. The patched RTL is synthesized with the release's own script in the flow
-variant `eco1`, the cones of the new registers are copied into r3's routed database, and the layout change
-(`flow/desman_lmu/eco1.tcl`) places, clocks, stitches, repairs and routes them with every start cell locked.
-The plan (section Design after ECO 1) gives the structure and the patch's size, and the run record
-`runs/desman_lmu_eco1.rst` the trials and the run.
+The interface description specifies two 32-bit counters at 0xC2 and 0xC3 (section Conflict counters), to be
+added by a functional ECO as release 1.4. ECO 1 is deferred, so release 1.3.1 reads both addresses as zero.
+Its RTL, bench and model changes are patches in `eco/eco1`, which `make eco1-source` applies to a copy under
+`build/eco1/src`. They carry the register port's `DONE` state, and `make ci` runs the patched copy's bench,
+coverage and mutants (`make eco1-function`) and the netlist check of its port under a core reset
+(`make check-reset-race-eco1`).
 
-**Not signed off yet.** No run has yet produced the ECO's layout to the end, so `desman_lmu_eco1` has no
-sign-off verdict on a layout, and the own checks on its top have not run on one. Release 1.3 (below)
-remains the signed-off state, and v1.4 is not tagged.
+The ECO's layout change (`flow/desman_lmu/eco1.tcl`, `make eco1-final`, `make signoff-eco1`) was written
+for release 1.3's routed top and is not part of `make signoff`. It runs at f501fbe, after `make signoff` at
+that commit, and there it routed the patch without violations but stopped in its antenna repair (run u2);
+the fix at 2e9fd96 has not run. Its trials and runs are in `runs/desman_lmu_eco1.rst`. A layout of ECO 1 on
+release 1.3.1's top has not been tried.
 
-- Run u1 was `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 4d46a8c. Its checkout moved to
-  2efb934 before the ECO stage began. That commit changes only the ECO's padding and a comment.
-  - The base gave SIGNOFF PASS for `lmu_quad` (setup +0.119 ns, hold +0.065 ns) and for `desman_lmu`,
-    release 1.3's top rebuilt (+0.076 ns at `cmd_ready`, +0.030 ns). Every base figure and own check
-    equals r3's.
-  - `signoff run --release` on `lmu_quad` from the same checkout gave SIGNOFF PASS (30 passed).
-  - The ECO's first round routed with no violation. Its own extracted timing then read -24.4 ns on the
-    whole top, which no probe of the same database repeated, and that started a second round. In the
-    identical trial c6 that round ended with routing violations, so u1's ECO was stopped.
-- Run u2 was `make signoff-eco1` on u1's build, from the checkout moved to f2e63eb (one round only).
-  - The layout change routed the patch with no violation: 714 cells added before antenna diodes, none
-    removed or resized, and 6,551 nets routed again (799 with changed pins and 5,752 start nets in the
-    patch's box).
-  - It took 52 minutes to that point, against 67 for the whole top's flow.
-  - It then stopped in the antenna repair (ODB-0373: a diode for a start net that the repair still kept
-    untouched). The ECO's sign-off failed on the missing layout, and its lock, design, size, bench,
-    coverage and mutants checks passed.
-- Commit 2e9fd96 frees every cell and net before the antenna repair. It has not run yet. The next step is
-  `make signoff-eco1` on u1's build, or `make signoff` from a clean checkout.
+## Release 1.3.1
 
-Before and after, as far as measured:
-
-| figure | release 1.3 (r3, u1) | ECO 1 (u2, the layout change's own timing unless marked) |
-|---|---|---|
-| cells of the top (placed) | 55,150 | 55,864 before antenna diodes (+714: 611 patch, 12 clock, scan and boundary buffers, 91 repair) |
-| start cells moved, removed, resized | -- | none moved apart from fill (start cells locked), none removed by the sweep, none resized |
-| nets routed again | -- | 799 with changed pins, 5,752 start nets in the patch's box |
-| `cmd_ready` setup | +0.076 ns (sign-off) | +0.002 ns against +0.008 ns at the start, in the change's own timing (not sign-off's) |
-| new paths | -- | setup met and hold met after the repair with placement estimates; hold -0.018 ns in the change's extracted reading |
-| counters' clock | register port's registers at 2.832 ns mean (slow, r3 sign-off) | gates on `delaynet_43_clk` at 2.178 ns against a target of 2.164 ns; arrivals from sign-off not measured |
-| routing violations | 0 | 0 after sixteen passes, before the antenna repair |
-| run time | 67 min for the top's flow (u1) | 52 min to the stop |
-
-Open for ECO 1: the layout to GDS with the antenna fix, the ECO's sign-off with its `[frozen]` table and
-goals, the own checks on its top (`make -k checks-eco1`), `make handoff` and `make handoff-readback` of
-release 1.4, `signoff run --release` on `desman_lmu_eco1`, the layout picture around the register port
-(`make eco1-picture`), and the tag v1.4. The layout change's own timing after extraction reads -24.4 ns,
-which no probe repeated, and its cause was not traced.
+Release 1.3.1 is run k1's build: the commit tagged `v1.3.1`, whose flow is bf545fb's, with `runs/signoff.csv`
+from k1 and the documents. Its hand-off views are k1's (`make handoff` and `make handoff-readback` on k1's
+build passed, `CHECK readback: PASS every view of lmu_quad desman_lmu read`). The partition's views equal
+release 1.3's. Every view of the top is new, with the same outline and pins. What an integrator must redo
+is in `doc/integration.rst`.
 
 ## Release 1.3
 
@@ -201,17 +176,19 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks, then ECO 1 (`eco1-final`, its sign-off and `checks-eco1`); `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; a run of 5d3c525 on another 15-core machine took 4 h 41 min |
-| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff`; the top's views are ECO 1's top's (release 1.4), so the ECO's layout and sign-off must exist |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; in k1 the partition's flow took 8 min and the top's 85 min (the flow's stage times), the top's sign-off 26 min and the own checks 20 min |
+| `make check-reset-race` | the register port alone, synthesized to the kit's cells, in a four-state simulation with a core reset inside the done edge's window (in CI) |
+| `make check-reset-done` | on the routed top, the margin between `rst_n`'s latest change at the register port's acknowledge and its earliest at the read register (part of `make checks`) |
+| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF, `make handoff-readback-diodes-case` on a top netlist without its antenna diodes) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make eco1-source` | applies the ECO 1 patches in `eco/eco1` to a copy in `build/eco1/src` with its design description |
 | `make eco1-function` | the ECO's RTL and bench through `signoff run --only lock,design,bench,coverage,mutants` (in CI) |
-| `make eco1-final` | the ECO's synthesis, patch, layout change on the base's routed top, final report and GDS (flow variant `eco1`) |
-| `make signoff-eco1` | the ECO's part of `make signoff` alone on a build whose base is signed off: `eco1-final`, the ECO's sign-off and `make -k checks-eco1` |
-| `make -k checks-eco1` | the own checks on the ECO's top |
+| `make check-reset-race-eco1` | `make check-reset-race` on the patched copy (in CI) |
+| `make eco1-final`, `make signoff-eco1`, `make -k checks-eco1` | ECO 1's layout change on release 1.3's routed top, its sign-off and the own checks on its top; outside `make signoff` and CI, and run at f501fbe (see ECO 1 above) |
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench; the partition's
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench, and on ECO 1's
+patched copy; the register port's netlist under a core reset, on both; the partition's
 flow through global placement with the project's gate (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies); the floorplan and scan target check on the placed
 partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist.
