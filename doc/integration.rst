@@ -8,19 +8,19 @@ the interface description, and the block's floorplan, clocking and budgets in th
 changes the register port's acknowledge and gives the top a new layout of the same floorplan. What that
 changes for you is given under Release 1.3.1.
 
-Figures below name the run they come from. w1 is the closing run of release 1.3.1, ``make signoff`` on its
+Figures below name the run they come from. k1 is the closing run of release 1.3.1, ``make signoff`` on its
 flow, which signs off both levels. Its partition is built from release 1.3's RTL and scripts and repeats
-r3's timing exactly (setup +0.119 ns, hold +0.065 ns). r3 was the closing run of release 1.3, h2 of
-release 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an abstract view (the
-partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and not on the layout
-it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM Liberty has all three
-corners.
+r3's timing exactly (setup +0.119 ns, hold +0.065 ns). r3 was the closing run of release 1.3, h2 of release
+1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an
+abstract view (the partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and
+not on the layout it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM
+Liberty has all three corners.
 
 Hand-off views
 --------------
 
 ``make handoff`` follows ``make signoff`` and copies the views of both levels into ``build/handoff/lmu_quad``
-and ``build/handoff/desman_lmu``. None is kept in the repository. The views of release 1.3.1 are w1's (see
+and ``build/handoff/desman_lmu``. None is kept in the repository. The views of release 1.3.1 are k1's (see
 Release 1.3.1 for what is new in them).
 
 =====================================  ================================================================
@@ -66,7 +66,7 @@ tool error, a pin count that differs between LEF and Liberty, an unannotated or 
 driver, or a SPEF name outside the netlist that is not an antenna diode. ``make handoff-readback-case``
 shows it failing on a partition LEF cut off halfway, and ``make handoff-readback-diodes-case`` on the top's
 netlist without its antenna diodes. The read of o4's views is recorded in the run record of the hand-off read-back. The
-views of f1, g3, h2 and r3 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
+views of f1, g3, h2, r3 and k1 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
 of lmu_quad desman_lmu read``).
 
 ==============  =========================================================================================
@@ -131,7 +131,7 @@ clock roots and idles without help from the chip, so you need not gate ``clk`` o
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
 The clock arrival at the block's port registers, the arrivals of the registers that sign-off takes as the
-port reference, was measured by sign-off in w1:
+port reference, was measured by sign-off in k1:
 
 ===========  ===========  ============  ===========
 clock        slow         typical       fast
@@ -140,8 +140,8 @@ clock        slow         typical       fast
 ``reg_clk``  1.16 ns      0.73 ns       0.49 ns
 ===========  ===========  ============  ===========
 
-The Liberty model's clock tree paths span the block's registers (*estimate*): 1.99 to 3.01 ns on ``clk``
-and 0.92 to 1.00 ns on ``reg_clk`` at slow, 0.81 to 1.30 ns and 0.40 to 0.43 ns at fast (r3's views).
+The Liberty model's clock tree paths span the block's registers (*estimate*): 1.92 to 3.03 ns on ``clk``
+and 1.15 to 1.17 ns on ``reg_clk`` at slow, 0.79 to 1.32 ns and 0.48 to 0.50 ns at fast (k1's views).
 Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs, which
 count from the clock pin.
 
@@ -174,14 +174,14 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (w1)
+chains   clock        flops (k1)
 =======  ===========  ===============================================================
 0 to 15  ``clk``      1,033 to 1,035 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
 =======  ===========  ===============================================================
 
 A full load of the longest chain takes 1,035 shifts, 41.4 us at 40 ns. Every chain shifted through in the
-scan simulation on the final netlists of both levels (``make check-scan`` on w1).
+scan simulation on the final netlists of both levels (``make check-scan`` on k1).
 
 Power
 -----
@@ -196,12 +196,12 @@ static IR drop was read with the supply fed at those 96 ends alone.
 ==================  ==============================  ===================================  =============
 figure              ``lmu_quad``                    ``desman_lmu``                       run
 ==================  ==============================  ===================================  =============
-static IR drop      0.12% (1.44 mV), the worse      0.73% (8.8 mV), the worse rail,      w1
+static IR drop      0.12% (1.44 mV), the worse      0.73% (8.8 mV), the worse rail,      k1
                     rail                            *estimate*
 share of the 3%     1.5%                            1.5%                                 specification
-power, workload     26.18 mW (typical corner)       197.1 mW with four partitions,       w1
+power, workload     26.18 mW (typical corner)       197.1 mW with four partitions,       k1
                                                     *estimate*
-idle power          counted with the top            12.4% of full load (24.5 of 196.9    w1
+idle power          counted with the top            12.4% of full load (24.5 of 196.9    k1
                                                     mW), final netlists of both levels
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
@@ -210,7 +210,7 @@ The top's IR drop and power take each partition as its abstract (its own drop is
 its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
 rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
 leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As
-measured in w1, the two levels together take 0.85% (10.2 mV), so a chip drop of up to 2.15% (25.8 mV) at the
+measured in k1, the two levels together take 0.85% (10.2 mV), so a chip drop of up to 2.15% (25.8 mV) at the
 strap ends would keep the sum within 3% (*estimate*).
 
 Port budgets as timed
@@ -220,25 +220,25 @@ The port budgets are the specification's, counted from the mean clock arrival at
 registers. Setup slack at the slow corner in mode ``func``:
 
 =====================================  ===========  ===========  ===================  =====================
-ports                                  direction    budget       sign-off (w1)        read-back (w1)
+ports                                  direction    budget       sign-off (k1)        read-back (k1)
 =====================================  ===========  ===========  ===================  =====================
-``cmd_*`` into the held command        in           2.9 ns       +0.121 ns            @RB_cmd_in
-``rd_ready``                           in           2.9 ns       +0.356 ns            @RB_rd_in
-``cmd_ready``                          out          2.5 ns       +0.073 ns            @RB_cmd_out
-``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.721 ns            @RB_rd_out
-``status_busy``, ``status_stall``      out          3.9 ns       +1.566 ns            @RB_status_out
-``reg_*``                              in           20 ns        +16.453 ns           @RB_reg_in
-``reg_ack``, ``reg_rdata``             out          20 ns        +18.597 ns           @RB_reg_out
-``rst_n``                              in           7.142 ns     +0.888 ns            @RB_rst_in
+``cmd_*`` into the held command        in           2.9 ns       +0.121 ns            +0.121 ns
+``rd_ready``                           in           2.9 ns       +0.356 ns            +0.357 ns
+``cmd_ready``                          out          2.5 ns       +0.073 ns            +0.072 ns
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.721 ns            +1.720 ns
+``status_busy``, ``status_stall``      out          3.9 ns       +1.566 ns            +1.565 ns
+``reg_*``                              in           20 ns        +16.453 ns           +16.453 ns
+``reg_ack``, ``reg_rdata``             out          20 ns        +18.597 ns           +18.597 ns
+``rst_n``                              in           7.142 ns     +0.888 ns            +0.889 ns
 =====================================  ===========  ===========  ===================  =====================
 
 The sign-off column gives the worst path that sign-off reports for the group (for ``rst_n``, its recovery
 into the core reset synchronizer, which now stands beside the pin). ``cmd_ready`` binds, from the ready
-check's own copy of the held bank indices, with 0.073 ns to spare. The read-back column is OpenSTA on w1's
+check's own copy of the held bank indices, with 0.073 ns to spare. The read-back column is OpenSTA on k1's
 hand-off views, with the kit's cell Liberty that sign-off also reads since release 1.0.
 Hold at the fast corner passes at both levels in sign-off (+0.065 ns in the partition and +0.049 ns at the
-top, w1). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
-@RB_cmd_hold. g3's
+top, k1). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
++0.056 ns, as sign-off does (``cmd_wdata[156]``). g3's
 read-back gave -0.000 ns there because the hand-off netlist left out the antenna diodes: the timer then cut
 the RC tree of every net that the extraction runs through a diode pin (181 at the top), and
 ``cmd_addr[80]`` lost 0.139 ns of wire delay.
@@ -264,9 +264,10 @@ addresses as zero and ignores writes to them, as release 1.3 does.
 
 The top was laid out again from the same floorplan, pin and grid scripts, so every view of ``desman_lmu``
 written from its layout is new: the LEF, the Liberty models, the netlist, the SPEF of the three corners,
-the GDS and ``6_final.sdc``, which writes out w1's port reference registers. The outline, the pins and the
-pin order are release 1.3's. Sign-off's goals held w1's die area to the specification's limit, and its
-report gives the outline as 3,083.52 x 1,848.42 um. @LEF_SENTENCE The mode SDC files are unchanged, and the
+the GDS and ``6_final.sdc``, whose written-out reference registers are those of the new layout. The
+outline, the pins and the pin order are release 1.3's. Sign-off's goals held k1's die area to the
+specification's limit, and its report gives the outline as 3,083.52 x 1,848.42 um. k1's LEF gives exactly
+the pins, layers and spans under Pins and the straps under Power. The mode SDC files are unchanged, and the
 partition's views are built from the same inputs as release 1.3's.
 
 You need not change the chip floorplan, the routing to the block, the grid connection, the clocks or the
