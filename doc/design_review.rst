@@ -12,7 +12,8 @@ run m2, and went into release 1.2 (run h2). Rows 36 to 39 come from reading ever
 check put outside 5%, and went into release 1.3 (run r3). Rows E1 to E4 come from a review of the plan
 of ECO 1 (release 1.4), in which cases were worked by reading that plan, release 1.3's interface
 description and release 1.3's RTL of the register port and the scheduler. Row 40 comes from working a core
-reset through release 1.3's register port edge by edge, against the reset rules of the interface description.
+reset through release 1.3's register port edge by edge, against the reset rules of the interface description,
+and row 41 from tracing, after the mend, every register that the core reset does not clear.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -447,3 +448,18 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        ``lmu_regport`` (a reset inside the done edge). ``make check-reset-done`` on the routed top: +6.873 ns
        at slow and +6.830 ns at fast in run k1, and -0.269 and -0.312 ns with the acknowledge at the done
        edge (``make check-reset-done-case``).
+   * - 41
+     - Open. After the mend of row 40 the acknowledge level still samples ``DONE``, which the core reset
+       clears asynchronously, so a reset that falls at the edge that ends ``DONE`` can leave it metastable.
+       If it resolves to 0 after the acknowledge synchronizer's first stage has taken a runt as 1,
+       ``reg_ack`` rises for one ``reg_clk`` cycle with the first attempt's whole word and falls while
+       ``reg_req`` is still high, so the request level is not cleared. The access is then performed again
+       and acknowledged a second time, and a request raised in between takes the repeat's acknowledge. It
+       needs the reset inside one edge's resolution window and a ``reg_clk`` edge inside that flop's
+       settling time, so it is far rarer than row 40, but nothing excludes it.
+     - moderate
+     - Not mended in release 1.3.1. Removing it needs the engine's state reset asserted synchronously, or an
+       acknowledge that samples only signals the core reset changes at clock edges, and either changes the
+       top's layout.
+     - Found by tracing every register that the core reset does not clear with Yosys on the flattened RTL.
+       No check decides it: the netlist check prints the window at that edge without judging it.

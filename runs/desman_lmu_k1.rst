@@ -91,6 +91,14 @@ figure                          r3 (release 1.3)            k1 (release 1.3.1)
 TOP_TABLE
 ==============================  ==========================  ==========================
 
-What was not run or not judged: the reset at the edge that ends ``DONE`` (one flop, printed only), a
-reset-domain check of the whole design by a tool (sign-off has none, and the netlist check covers the
-register port alone), and ECO 1's layout, which is deferred and whose scripts fit release 1.3's routed top.
+Every register of the core clock that the core reset does not clear was traced with Yosys on the
+flattened RTL (917 flop cells, 64 groups without that reset). Apart from ``ack_level`` and ``read_hold``,
+each is either reloaded before use after the reset or read only under a valid bit or state that the reset
+clears. The trace left one weakness of the mend open (design review row 41): ``ack_level`` still samples
+``DONE``, so a reset at the edge that ends ``DONE`` can leave it metastable, and a runt taken by the
+acknowledge synchronizer would give a one-cycle ``reg_ack`` and a second acknowledge of the same access.
+
+What was not run or not judged: the reset at the edge that ends ``DONE`` (one flop, printed only, row 41),
+a reset-domain check of the whole design by a tool (sign-off has none, the netlist check covers the register
+port alone, and the trace above reads structure, not timing), and ECO 1's layout, which is deferred and
+whose scripts fit release 1.3's routed top.
