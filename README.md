@@ -89,6 +89,12 @@ Open, each with a row in `signoff/pending` (own checks, under keys without a col
   legalization, but placed 0.36 ns worse (trial p830).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
+Open without a check (design review row 41): the acknowledge level still samples the engine's `DONE`, which
+the core reset clears asynchronously. A reset at the edge that ends `DONE` can leave that one flop
+metastable, and if the acknowledge synchronizer takes a runt, `reg_ack` can rise for one `reg_clk` cycle and
+the access is acknowledged twice. It needs two coincidences and is far rarer than the defect mended here,
+but no check excludes it, and removing it changes the top's layout again.
+
 The history behind these figures is in `runs/history.rst`.
 
 ## ECO 1 (conflict counters, deferred)
