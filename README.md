@@ -59,7 +59,8 @@ commits, and it repeated release 1.3's run r3 to the digit. The runs are listed 
 
 **Release 1.3.1 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run k1,
 in modes `func` and `shift`, with the lock compared. Every own check passes except the correlation of
-placement estimates with extracted delay. `signoff run --release` on both levels: RELEASE_LINE
+placement estimates with extracted delay. `signoff run --release` on k1's build, from its checkout beside the locked limits, gives SIGNOFF PASS at both
+levels (`lmu_quad` 30 passed, `desman_lmu` 31 passed).
 
 Release 1.3.1 is release 1.3 with the register port mended for a core reset that falls as an access is done
 (design review row 40). Release 1.3 could acknowledge such a read with a word made of bits of two values. The
@@ -116,9 +117,17 @@ release 1.3.1's top has not been tried.
 
 Release 1.3.1 is run k1's build: the commit tagged `v1.3.1`, whose flow is bf545fb's, with `runs/signoff.csv`
 from k1 and the documents. Its hand-off views are k1's (`make handoff` and `make handoff-readback` on k1's
-build passed, `CHECK readback: PASS every view of lmu_quad desman_lmu read`). The partition's views equal
-release 1.3's. Every view of the top is new, with the same outline and pins. What an integrator must redo
-is in `doc/integration.rst`.
+build passed, `CHECK readback: PASS every view of lmu_quad desman_lmu read`). The partition's views come from
+the same inputs as release 1.3's. Every view of the top is new, with the same outline and pins. What an
+integrator must redo is in `doc/integration.rst`.
+
+`signoff run --release` on k1's build, from a checkout of 4b669ce (bf545fb's flow and RTL) beside the locked
+limits:
+
+| level | verdict | what fails |
+|---|---|---|
+| `lmu_quad` | SIGNOFF PASS | nothing (30 passed) |
+| `desman_lmu` | SIGNOFF PASS | nothing (31 passed) |
 
 ## Release 1.3
 
