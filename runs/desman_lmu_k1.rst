@@ -83,12 +83,25 @@ that commit, which repeats the ECO round to the digit, and rerouted ``_06643_`` 
 
 The two cuts then stood 0.29 um apart, and the top's sign-off and the own checks followed::
 
-    TOP_SIGNOFF_LINE
+    PASS  lvs          10 of 10 items passed, 509 s
+    SIGNOFF PASS desman_lmu: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 ==============================  ==========================  ==========================
 figure                          r3 (release 1.3)            k1 (release 1.3.1)
 ==============================  ==========================  ==========================
-TOP_TABLE
+top setup, slow (sign-off)      +0.076 ns                   +0.073 ns (``ready_bank[31]``
+                                                            to ``cmd_ready``)
+top hold, fast (sign-off)       +0.030 ns                   +0.049 ns
+top shift setup                 +5.91 ns                    +5.87 ns
+top cells placed                55,150                      55,477
+IR drop, top                    0.75%                       0.73%
+idle power                      12.6%                       12.4%
+clock balance, slow and fast    0.020 and 0.012 ns          0.062 and 0.034 ns
+paths outside 5% (correlation)  10 and 35                   10 and 19
+margin endpoints                none (113 fail before the   none (80 fail before the
+                                ECO)                        ECO)
+hand-off read-back              PASS                        PASS
+``signoff run --release``       PASS, PASS                  PASS (30), PASS (31)
 ==============================  ==========================  ==========================
 
 Every register of the core clock that the core reset does not clear was traced with Yosys on the
