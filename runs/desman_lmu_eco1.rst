@@ -114,9 +114,10 @@ The layout change ran 52 minutes to that stop (its global route 10 and detailed 
 failed on the missing files, and so did the own checks on the ECO's top. Of the sign-off checks that need
 no layout, lock, design, size, bench, coverage and mutants passed.
 
-Commit 2e9fd96 frees every cell and net ahead of the antenna repair. It has not run. With it, the
-layout change is expected to reach its fill and GDS in about 55 minutes on u1's build, and then the ECO's
-sign-off, its ``[frozen]`` table and goals, and the own checks can be read for the first time.
+Commit 2e9fd96 frees every cell and net ahead of the antenna repair. It has not run. ECO 1 was then
+deferred, and release 1.3.1 laid the top out again with the register port's ``DONE`` state (run record of
+release 1.3.1). The layout change fits release 1.3's routed top, which ``make signoff`` at f501fbe builds,
+and is no longer part of ``make signoff``. ECO 1's patches carry the ``DONE`` state.
 
 Not run in this release cycle: the ECO's sign-off on a layout, ``make checks-eco1`` on a layout,
 ``make handoff`` and ``make handoff-readback`` of release 1.4, ``signoff run --release`` on
