@@ -148,7 +148,9 @@ module lmu_reg_port (
   logic [15:0] cfg_return_data;
   logic        finish;
 
-  assign start = running & reg_side_ready & request_seen & !ack_level & (state == IDLE);
+  logic        ack_taken;
+
+  assign start = running & reg_side_ready & request_seen & !ack_taken & !ack_level & (state == IDLE);
 
   // Capture the held request once the synchronized request shows it is stable, so that every
   // later step works on registers of this clock.
@@ -296,18 +298,23 @@ module lmu_reg_port (
 
   assign finish = reg_side_ready & !abandon & ((state == READ) | ((state == WAIT) & cfg_returned));
 
-  // The acknowledge level belongs to the register side's reset domain, so a core reset leaves it.
-  // It rises from state DONE, one edge after the done edge loads read_hold. rst_n clears the engine
-  // and the status, counter, pattern and context answers asynchronously, so a core reset that falls
-  // inside the done edge's window can leave read_hold a mix of two words. The same reset clears DONE
-  // before the next edge, and the access is then performed again after the reset. A reset at the
-  // DONE edge can leave only this one flop undecided, with read_hold already whole.
+  // The acknowledge belongs to the register side's reset domain, so a core reset leaves it. rst_n
+  // clears the engine and the status, counter, pattern and context answers asynchronously, so a core
+  // reset that falls inside the done edge's window can leave read_hold a mix of two words. ack_taken
+  // samples DONE one edge after the done edge, and the same reset has cleared DONE by then, so the
+  // access is performed again after the reset. A reset at the edge that ends DONE can leave ack_taken
+  // undecided. It then has one full clk cycle to settle before ack_level, the one flop that reg_clk
+  // samples, takes it. ack_level's input depends on no register that rst_n clears.
   always_ff @(posedge clk) begin
     if ((state == DONE) & reg_side_ready) begin
-      ack_level <= 1'b1;
+      ack_taken <= 1'b1;
     end else if (!request_seen | !reg_side_ready) begin
-      ack_level <= 1'b0;
+      ack_taken <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ack_level <= ack_taken & request_seen & reg_side_ready;
   end
 
   always_ff @(posedge clk) begin

@@ -44,7 +44,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports rst_n]
 set_input_delay 0 -clock clk [get_ports rst_n]
 
-# find the acknowledge level and the read register
+# find the acknowledge flops and the read register
 proc register_cells {pattern} {
     set cells {}
     foreach cell [get_cells -quiet $pattern] {
@@ -54,10 +54,26 @@ proc register_cells {pattern} {
     }
     return $cells
 }
-set ack [register_cells u_reg_port*ack_level*]
+set level [register_cells u_reg_port*ack_level*]
+set ack [register_cells u_reg_port*ack_taken*]
 set hold [register_cells u_reg_port*read_hold*]
+if {[llength $level] != 1} {
+    stop "found [llength $level] acknowledge level registers, expected 1"
+}
+set level_d [get_pins [get_full_name [lindex $level 0]]/D]
+
+# The acknowledge level crosses to reg_clk, so no clear pin may reach its input.
+sta::set_preset_clr_arcs_enabled 1
+set cleared [find_timing_paths -from [get_ports rst_n] -to $level_d -path_delay max -group_path_count 1]
+if {[llength $cleared] != 0} {
+    stop [format "rst_n reaches the acknowledge level's input %s through %s, arrival %.3f ns" \
+              [get_full_name $level_d] [get_full_name [[lindex [[lindex $cleared 0] path] 0] pin]] \
+              [sta::time_sta_ui [[lindex $cleared 0] data_arrival_time]]]
+}
+puts "reset-done: no path from rst_n to [get_full_name $level_d]"
+
 if {[llength $ack] != 1} {
-    stop "found [llength $ack] acknowledge level registers, expected 1"
+    stop "found [llength $ack] acknowledge flops that sample DONE, expected 1"
 }
 if {[llength $hold] != 32} {
     stop "found [llength $hold] read_hold registers, expected 32"
@@ -67,11 +83,10 @@ set hold_d {}
 foreach cell $hold {
     lappend hold_d [get_pins [get_full_name $cell]/D]
 }
-puts "reset-done: acknowledge [get_full_name [lindex $ack 0]], read register [llength $hold] bits"
+puts "reset-done: acknowledge taken by [get_full_name [lindex $ack 0]], read register [llength $hold] bits"
 
-# Time rst_n's assertion through the clear pins, with its exceptions taken off. The acknowledge
-# samples the engine DONE_ACK_EDGES edges after the done edge that loads read_hold.
-sta::set_preset_clr_arcs_enabled 1
+# Time rst_n's assertion through the clear pins, with its exceptions taken off. The acknowledge is
+# taken from the engine DONE_ACK_EDGES edges after the done edge that loads read_hold.
 set ack_edges $::env(DONE_ACK_EDGES)
 if {$ack_edges != 1} {
     set_multicycle_path $ack_edges -setup -from [get_ports rst_n] -to $ack_d

@@ -21,8 +21,8 @@ diff -ruN a/rtl/lmu_reg_port.sv b/rtl/lmu_reg_port.sv
  
    // pattern table
    output logic             pattern_write,
-@@ -310,16 +312,127 @@
-     end
+@@ -317,16 +319,127 @@
+     ack_level <= ack_taken & request_seen & reg_side_ready;
    end
  
 -  always_ff @(posedge clk) begin
