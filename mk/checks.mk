@@ -61,6 +61,34 @@ check-reset-race-case:
 	RTL_DIR=$(RACE_CASE)/rtl tests/expect_failure.sh reset-race-case "pattern-done (reg_ack is x" \
 	  $(RACE_CASE)/check.log tests/reset_race.sh $(RACE_CASE)/work
 
+# the register port alone, synthesized, with flops that settle late, under a core reset inside the window of
+# the edge that ends DONE; the case takes the acknowledge level from DONE again
+SETTLE_CASE := $(CHECKS)/cases/reset_settle
+.PHONY: check-reset-settle check-reset-settle-case
+check-reset-settle:
+	RTL_DIR=rtl tests/reset_settle.sh $(CHECKS)/reset_settle
+
+check-reset-settle-case:
+	rm -rf $(SETTLE_CASE) && mkdir -p $(SETTLE_CASE)
+	cp -r rtl $(SETTLE_CASE)/rtl
+	patch -d $(SETTLE_CASE) -p1 < tests/cases/reset_settle_ack_from_done.patch
+	RTL_DIR=$(SETTLE_CASE)/rtl tests/expect_failure.sh reset-settle-case "double acknowledge" \
+	  $(SETTLE_CASE)/check.log tests/reset_settle.sh $(SETTLE_CASE)/work
+
+# registers of clk without the core reset that load from it, on the flattened RTL of the whole design; the
+# case loads the acknowledge level straight from the engine's DONE state
+CROSSING_CASE := $(CHECKS)/cases/reset_crossing
+.PHONY: check-reset-crossing check-reset-crossing-case
+check-reset-crossing:
+	RTL_DIR=rtl tests/reset_crossing.sh $(CHECKS)/reset_crossing
+
+check-reset-crossing-case:
+	rm -rf $(CROSSING_CASE) && mkdir -p $(CROSSING_CASE)
+	cp -r rtl $(CROSSING_CASE)/rtl
+	patch -d $(CROSSING_CASE) -p1 < tests/cases/reset_crossing_ack_from_done.patch
+	RTL_DIR=$(CROSSING_CASE)/rtl tests/expect_failure.sh reset-crossing-case "u_reg_port.ack_level (reg_clk register" \
+	  $(CROSSING_CASE)/check.log tests/reset_crossing.sh $(CROSSING_CASE)/work
+
 # flat timing across both levels; check-flat-timing-dry runs on the placed databases
 FLAT_CASE := $(CHECKS)/cases/flat
 SLOW_SPEF := parasitics/slow_1p08V_125C.spef
@@ -232,8 +260,8 @@ check-clock-tree-case:
 	  tests/clock_tree.sh dry $(CLOCK_CASE)/work
 
 # every check on the final layouts, and every check's failure on its bad input
-checks: check-reset check-reset-race check-reset-done check-flat-timing check-idle-power check-correlation check-margin-endpoints \
+checks: check-reset check-reset-race check-reset-settle check-reset-crossing check-reset-done check-flat-timing check-idle-power check-correlation check-margin-endpoints \
 	check-floorplan-sizes check-scan check-clock-tree
 
-check-cases: check-reset-case check-reset-race-case check-reset-done-case check-flat-timing-case check-idle-power-case check-correlation-case \
+check-cases: check-reset-case check-reset-race-case check-reset-settle-case check-reset-crossing-case check-reset-done-case check-flat-timing-case check-idle-power-case check-correlation-case \
 	check-margin-endpoints-case check-slow-spef-case check-floorplan-sizes-case check-scan-case check-clock-tree-case

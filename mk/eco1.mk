@@ -123,6 +123,16 @@ check-reset-eco1-case:
 check-reset-race-eco1: eco1-source
 	RTL_DIR=$(ECO1_SOURCE)/rtl tests/reset_race.sh $(CHECKS)/reset_race_eco1
 
+# the patched register port with flops that settle late, under a core reset at the edge that ends DONE
+.PHONY: check-reset-settle-eco1
+check-reset-settle-eco1: eco1-source
+	RTL_DIR=$(ECO1_SOURCE)/rtl tests/reset_settle.sh $(CHECKS)/reset_settle_eco1
+
+# registers of the patched copy without the core reset that load from it, the counters included
+.PHONY: check-reset-crossing-eco1
+check-reset-crossing-eco1: eco1-source
+	DESIGN=$(ECO1)/design.json tests/reset_crossing.sh $(CHECKS)/reset_crossing_eco1
+
 # flat timing of the ECO's top with four partitions
 check-flat-timing-eco1:
 	@$(call eco1_extraction,flat-timing,slow_1p08V_125C fast_1p32V_m40C)
@@ -166,7 +176,7 @@ check-margin-endpoints-eco1:
 	  "1.3's routed top, so it has no placed database and no routed database before repair of its own;" \
 	  "release 1.3's own result for its top stands" | tee $(ECO1_CHECKS)/margin/check.log
 
-checks-eco1: check-reset-eco1 check-reset-race-eco1 check-flat-timing-eco1 check-scan-eco1 check-idle-power-eco1 \
+checks-eco1: check-reset-eco1 check-reset-race-eco1 check-reset-settle-eco1 check-reset-crossing-eco1 check-flat-timing-eco1 check-scan-eco1 check-idle-power-eco1 \
 	check-clock-tree-eco1 check-correlation-eco1 check-floorplan-sizes-eco1 check-margin-endpoints-eco1
 
 # layout picture of the register port's neighbourhood, the patch highlighted
