@@ -17,7 +17,7 @@ model                 configuration                 states      rules fired  tim
 ``lmu_pipeline``      ``REQ_DEPTH`` 3, 4 kinds      512,830     4,693,376    18 s    no error
 ``lmu_pipeline``      ``REQ_DEPTH`` 4, 4 kinds      1,074,454   9,751,736    32 s    no error
 ``lmu_pipeline``      ``REQ_DEPTH`` 6, 4 kinds      4,890,078   43,668,216   150 s   no error
-``lmu_regport``       2 pulses of each reset        86,193      302,105      1 s     no error
+``lmu_regport``       2 pulses of each reset        88,033      317,473      1 s     no error
 ====================  ============================  ==========  ===========  ======  ========
 
 The pipeline model checks that no request queue, return queue or skid overflows, that the scheduler's count
@@ -37,10 +37,13 @@ fewer data patterns.
 
 The register port model checks that every acknowledged request was performed exactly once, that an
 acknowledge never reaches the register side without an open, performed request, that an acknowledged
-read's ``read_hold`` holds one whole word, that no request or acknowledge level arrives in a state that does
-not expect it, that ``reg_ack`` is low in register reset, and that the master can always return to idle.
-Each reset pulses at most twice, at any point, and a core reset may also fall inside the done edge (leaving
-``read_hold`` mixed) or inside the edge that ends ``DONE``.
+read's ``read_hold`` holds one whole word, that every acknowledge reaching the register side belongs to the
+request that is open (each access carries an identifier, three in all), that no request or acknowledge level
+arrives in a state that does not expect it, that ``reg_ack`` is low in register reset, and that the master
+can always return to idle. Each reset pulses at most twice, at any point, and a core reset may also fall
+inside the done edge (leaving ``read_hold`` mixed) or inside the edge that ends ``DONE``. In the latter,
+``ack_taken`` settles at 0 or at 1 in one step, before the acknowledge level can sample it, which is the
+model's form of the full ``clk`` cycle that the flop has to settle.
 
 Counterexamples
 ---------------
@@ -68,6 +71,11 @@ when sent (RTL as first written)                                  register, ``re
                                                                   write in the first cycle after
 acknowledge at the done edge         read acknowledged with a     pattern read, ``rst_n`` inside the done
 (release 1.3)                        mixed read_hold              edge, acknowledge
+acknowledge level set from           request completed on an      pattern read, ``rst_n`` at the edge that
+``DONE`` (release 1.3.1), with a     earlier access's             ends ``DONE``, the runt reaches
+runt that ``reg_clk`` can take       acknowledge                  ``reg_clk``, the level settles at 0, the
+before the level settles                                          next request, the read performed again
+                                                                  and acknowledged
 ===================================  ===========================  ===========================================
 
 The last row was a disagreement with the RTL as first written. Its access engine read the holding
@@ -104,7 +112,34 @@ The acknowledge at the done edge, as in release 1.3, against the model with the 
 
     Status:
             No error found.
-            86193 states, 302105 rules fired in 1s.
+            88033 states, 317473 rules fired in 1s.
+
+Release 1.3.1's acknowledge level, set from ``DONE``, with a runt rule: after a core reset at the edge that
+ends ``DONE`` the register side may take a 1 before the level settles. The master here sees every level of
+``reg_ack`` for a ``reg_clk`` cycle, as in the netlist check ``make check-reset-settle``, and only the
+identifier check is left among the handshake checks, because the others fire earlier on the same path::
+
+    Assertion failed: runt_clocked_master_id_check.m:197.5-85: request completed on an earlier access's acknowledge
+    Rule "rst_n falls at the edge that ends DONE" fired.
+    Rule "acknowledge reaches reg_clk" fired.
+    Rule "master lowers reg_req" fired.
+    Rule "ack_level settles", settled: false fired.
+    Rule "acknowledge reaches reg_clk" fired.
+    Rule "master sees reg_ack low" fired.
+    Rule "master raises reg_req", context: false, write: false fired.
+    Rule "rst_n released" fired.
+    Rule "engine starts an access" fired.
+    Rule "engine reads the pattern table" fired.
+    Rule "engine performs a pattern access" fired.
+    Rule "engine acknowledges" fired.
+    Rule "acknowledge reaches reg_clk" fired.
+            1 error(s) found.
+            18423 states, 55358 rules fired in 0s.
+
+With all checks on and a master of any reaction time, the same variant fails at once with "acknowledge
+dropped while the request is up" (1,646 states). With the undecided level settling before ``reg_clk`` can
+take it, it passes (90,977 states), so the failure comes from the runt alone. The variant is not kept in the
+repository.
 
 What the models leave out
 -------------------------

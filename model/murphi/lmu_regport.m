@@ -30,6 +30,7 @@ var
   request_seen : boolean;
   reg_side_ready : boolean;
   core_reg_pending : boolean;
+  ack_taken : boolean;
   ack_level : boolean;
   engine : engine_t;
   engine_id : id_t;
@@ -42,6 +43,7 @@ var
 
   -- checker
   performed : array [id_t] of 0..2;
+  ack_id : id_t;
   core_resets_left : 0..RESETS;
   reg_resets_left : 0..RESETS;
 
@@ -70,14 +72,22 @@ begin
   endif;
 end;
 
--- Raise the acknowledge from DONE. Here abandon stands for a register reset that reached clk in DONE,
+-- Take the acknowledge from DONE. Here abandon stands for a register reset that reached clk in DONE,
 -- because the model can release reg_side_ready again before the next edge.
 procedure acknowledge();
 begin
   if reg_side_ready & !abandon then
-    ack_level := true;
+    ack_taken := true;
+    ack_id := engine_id;
   endif;
   stop_engine();
+end;
+
+procedure drop_acknowledge();
+begin
+  ack_taken := false;
+  ack_level := false;
+  undefine ack_id;
 end;
 
 -- A core reset in DONE restores what the access wrote, and the access is performed again after the
@@ -110,6 +120,7 @@ begin
   request_seen := false;
   reg_side_ready := true;
   core_reg_pending := false;
+  ack_taken := false;
   ack_level := false;
   engine := ENGINE_IDLE;
   undefine engine_id;
@@ -122,6 +133,7 @@ begin
   for i : id_t do
     performed[i] := 0;
   endfor;
+  undefine ack_id;
   core_resets_left := RESETS;
   reg_resets_left := RESETS;
 end;
@@ -180,6 +192,7 @@ rule "acknowledge reaches reg_clk"
 begin
   if ack_level then
     assert master = MASTER_WAIT "acknowledge without a request";
+    assert ack_id = request_id "request completed on an earlier access's acknowledge";
     assert request_write | read_hold_whole "read acknowledged with a mixed read_hold";
     assert performed[request_id] = 1 "acknowledge before the access";
   else
@@ -195,8 +208,8 @@ rule "request reaches clk"
 ==>
 begin
   if request_level then
-    assert (engine = ENGINE_IDLE & !ack_level) | abandon | !reg_side_ready | core_reg_pending
-      "request while the engine is busy";
+    assert (engine = ENGINE_IDLE & !ack_taken & !ack_level) | abandon | !reg_side_ready
+      | core_reg_pending "request while the engine is busy";
   else
     assert ack_level | request_cut "request dropped before the acknowledge";
     request_cut := false;
@@ -209,8 +222,8 @@ rule "synchronizer catches a cut request"
   request_cut & !request_seen & !request_level
 ==>
 begin
-  assert (engine = ENGINE_IDLE & !ack_level) | abandon | !reg_side_ready | core_reg_pending
-    "request while the engine is busy";
+  assert (engine = ENGINE_IDLE & !ack_taken & !ack_level) | abandon | !reg_side_ready
+    | core_reg_pending "request while the engine is busy";
   request_seen := true;
 end;
 
@@ -223,7 +236,7 @@ end;
 
 -- The engine captures the held request when it starts, since the request level shows it stable.
 rule "engine starts an access"
-  engine = ENGINE_IDLE & running & reg_side_ready & request_seen & !ack_level
+  engine = ENGINE_IDLE & running & reg_side_ready & request_seen & !ack_taken & !ack_level
 ==>
 begin
   engine := ENGINE_ACCESS;
@@ -269,7 +282,7 @@ begin
   finish_access();
 end;
 
--- ack_level rises one edge after the done edge loads read_hold
+-- ack_taken rises one edge after the done edge loads read_hold
 rule "engine acknowledges"
   engine = ENGINE_DONE & running
 ==>
@@ -277,11 +290,20 @@ begin
   acknowledge();
 end;
 
-rule "acknowledge falls"
-  ack_level & (!request_seen | !reg_side_ready)
+-- take ack_taken into ack_level one edge later
+rule "acknowledge level rises"
+  ack_taken & !ack_level & request_seen & reg_side_ready
 ==>
 begin
-  ack_level := false;
+  ack_level := true;
+end;
+
+-- clear both acknowledge flops at one edge
+rule "acknowledge falls"
+  (ack_taken | ack_level) & (!request_seen | !reg_side_ready)
+==>
+begin
+  drop_acknowledge();
 end;
 
 -- core reset alone, which stops the engine and never the handshake
@@ -305,15 +327,20 @@ begin
   reset_core();
 end;
 
--- A reset that falls inside the next edge may still let ack_level rise. read_hold is whole by then, and
--- the access keeps its count.
-rule "rst_n falls inside the acknowledge edge"
+-- A reset at the edge that ends DONE leaves ack_taken undecided. It settles within the clk cycle, before
+-- ack_level samples it, so the model takes the settled value here. At 1 the access keeps its count, and
+-- at 0 it is performed again after the reset.
+ruleset settled : boolean do
+rule "rst_n falls at the edge that ends DONE"
   engine = ENGINE_DONE & running & core_resets_left > 0
 ==>
 begin
-  acknowledge();
+  if settled then
+    acknowledge();
+  endif;
   reset_core();
 end;
+endruleset;
 
 rule "rst_n released"
   core_pin
@@ -347,7 +374,7 @@ rule "reg_rst_n reaches clk"
 begin
   core_reg_pending := false;
   reg_side_ready := false;
-  ack_level := false;
+  drop_acknowledge();
   if engine != ENGINE_IDLE then
     abandon := true;
   endif;
