@@ -13,6 +13,7 @@ module desman_lmu_tb;
   localparam int REG_ACK_EDGES = 5;
   localparam int REG_TAKE_EDGE = 3;
   localparam int REG_RELEASE_EDGES = 4;
+  localparam int CORE_RESET_ACK_EDGES = 4;
 
   // bounds of the bench's own
   localparam int RETURN_GAP_LIMIT = 64;
@@ -780,16 +781,24 @@ module desman_lmu_tb;
     if (reg_ack && !prev_reg_ack) begin
       if (!reg_req || !reg_open || reg_acked)
         fail("reg_ack rose without a request waiting for it");
-      if (core_reset_reg_edges > 3)
-        fail("reg_ack rose after the third reg_clk edge of a core reset");
+      if (core_reset_reg_edges > CORE_RESET_ACK_EDGES)
+        fail($sformatf("reg_ack rose after reg_clk edge %0d of a core reset", CORE_RESET_ACK_EDGES));
       reg_acked = 1'b1;
       if (reg_is_read) begin
         rdata_last = reg_rdata;
         rdata_known = 1'b1;
       end
     end
-    if (!reg_ack && prev_reg_ack && reg_req)
-      fail("reg_ack fell while reg_req was high");
+
+    // The fall of reg_req crosses to clk and the acknowledge's fall crosses back, so reg_ack cannot fall
+    // before the second edge after the one that samples reg_req low, which follows the third sample that
+    // finds reg_req low. An earlier fall means an acknowledge that did not last.
+    if (!reg_ack && prev_reg_ack) begin
+      if (reg_req)
+        fail("reg_ack fell while reg_req was high");
+      else if (reg_release_wait < 3)
+        fail("reg_ack fell before the second reg_clk edge after the one that sampled reg_req low");
+    end
 
     // reg_rdata keeps the last read's data, through writes and between accesses
     if (rdata_known && !(reg_open && reg_is_read && !reg_acked) && reg_rdata != rdata_last)
@@ -824,6 +833,8 @@ module desman_lmu_tb;
     int stale_edges;
     int edges;
     int start_edge;
+    int passed_edge;
+    int previous_edge_clk;
     int ready_scan [2];
     bit ready_found [2];
     int command_wait;
@@ -854,8 +865,19 @@ module desman_lmu_tb;
       else if (taking)
         taken_edges = 0;
       edges = core_high_edges - 1 < taken_edges ? core_high_edges - 1 : taken_edges;
-      if (reg_ack && taken_edges >= 0)
+
+      // The core passes its acknowledge on at the seventh clk edge after the taking edge at the earliest,
+      // and reg_ack rises no earlier than the second reg_clk edge after that. An earlier reg_ack is
+      // another access's.
+      if (taken_edges == 0)
+        passed_edge = reg_edge_clk + 7;
+      if (reg_ack && taken_edges >= 0) begin
+        if (previous_edge_clk < passed_edge)
+          fail($sformatf("reg_ack for the %0s of 0x%02h rose at reg_clk edge %0d after the taking edge",
+                         write ? "write" : "read", address, taken_edges));
         break;
+      end
+      previous_edge_clk = reg_edge_clk;
 
       // An acknowledge left from the last access must fall before this request can be taken.
       if (reg_ack) begin
@@ -1463,20 +1485,23 @@ module desman_lmu_tb;
   // one register access with rst_n falling in a chosen phase
   // The request reaches the core side at the reg_clk edge after it rises, E, and the core starts the
   // access at the third clk edge after E, once the request has passed the two synchronizer stages. A
-  // pattern access is done at the fifth clk edge after E and a context access at the eighth, and the
-  // acknowledge level rises one edge after that. Phases 0 to 2 reset the core before the start, with the
-  // request raised in reset or the reset falling 0.3 or 1.5 clk periods after E. Phases 3 to 5 reset it
-  // while the access is in progress: in the middle of the cycle after the start, of the second cycle of a
-  // pattern access or the cycle in which the quad answers a context access, and of the cycle after the
-  // done edge. The access is then performed once after the reset. Phase 6 resets the core once the
-  // acknowledge level is up, before reg_ack rises, so reg_ack must rise within three reg_clk edges while
-  // the reset is held, and a write is lost to the reset. Phase 7 resets it while reg_ack and reg_req are
-  // high, and phase 8 after reg_req has fallen.
+  // pattern access is done at the fifth clk edge after E and a context access at the eighth. The core
+  // takes its acknowledge at the next edge and passes it to the synchronizer one edge later. Phases 0 to
+  // 2 reset the core before the start, with the request raised in reset or the reset falling 0.3 or 1.5
+  // clk periods after E. Phases 3 to 5 reset it while the access is in progress: in the middle of the
+  // cycle after the start, of the second cycle of a pattern access or the cycle in which the quad answers
+  // a context access, and of the cycle after the done edge. The access is then performed once after the
+  // reset. Phase 6 resets the core in the middle of the cycle after it takes its acknowledge, and phase 7
+  // of the cycle after it passes it on. reg_ack must then rise within four reg_clk edges while the reset
+  // is held, and a write is lost to the reset. Phase 8 resets the core while reg_ack and reg_req are
+  // high, and phase 9 after reg_req has fallen. The next request is a write, so that a second
+  // acknowledge of the access would complete it and lose it.
   task automatic register_phase_case(int phase, bit write, bit pattern_access);
     logic [7:0]  address;
     logic [31:0] value;
     reg_result_t result;
     logic [31:0] expected;
+    logic [7:0]  other;
     real         delay;
     int          edges;
 
@@ -1506,7 +1531,7 @@ module desman_lmu_tb;
         join
       end
       // reset before the start, in a chosen cycle of the access, or after it
-      1, 2, 3, 4, 5, 6: begin
+      1, 2, 3, 4, 5, 6, 7: begin
         case (phase)
           1: delay = 0.3 * period_ns;
           2: delay = 1.5 * period_ns;
@@ -1517,6 +1542,7 @@ module desman_lmu_tb;
           4: edges = pattern_access ? 4 : 6;
           5: edges = pattern_access ? 5 : 8;
           6: edges = pattern_access ? 6 : 9;
+          7: edges = pattern_access ? 7 : 10;
           default: edges = 0;
         endcase
         fork
@@ -1527,12 +1553,12 @@ module desman_lmu_tb;
             repeat (edges) @(posedge clk);
             #(delay);
             rst_n = 1'b0;
-            if (phase == 6) begin
-              repeat (3) @(posedge reg_clk);
+            if (phase >= 6) begin
+              repeat (CORE_RESET_ACK_EDGES) @(posedge reg_clk);
               #(0.1 * reg_period_ns);
               if (!reg_ack)
-                fail($sformatf("reg_ack for 0x%02h not high by the third reg_clk edge of the core reset",
-                               address));
+                fail($sformatf("reg_ack for 0x%02h in phase %0d not high by reg_clk edge %0d of the core reset",
+                               address, phase, CORE_RESET_ACK_EDGES));
               repeat (2) @(reg_sample);
             end else begin
               wait_cycles($urandom_range(4, 1));
@@ -1543,7 +1569,7 @@ module desman_lmu_tb;
         join
       end
       // acknowledge up, request still up
-      7: begin
+      8: begin
         reg_request(write, address, value, result);
         @(core_drive);
         rst_n = 1'b0;
@@ -1562,7 +1588,7 @@ module desman_lmu_tb;
       end
     endcase
 
-    // phases 0 to 5 are done after the reset and see reset values, phases 6 to 8 were done before it
+    // phases 0 to 5 are done after the reset and see reset values, phases 6 to 9 were done before it
     if (phase < 6)
       expected = model.reg_read(address);
     if (!result.done)
@@ -1575,14 +1601,14 @@ module desman_lmu_tb;
     else if (!write)
       reg_checked++;
 
-    if (phase == 7) begin
+    if (phase == 8) begin
       repeat (2) @(reg_sample);
       if (!reg_ack)
         fail("reg_ack fell during a core reset while reg_req was high");
       @(core_drive);
       rst_n = 1'b1;
     end
-    if (phase != 8)
+    if (phase != 9)
       reg_release();
     else
       while (reg_ack)
@@ -1591,9 +1617,10 @@ module desman_lmu_tb;
       @(core_sample);
 
     // requests in the first reg_clk cycle after the acknowledge falls
+    other = address == 8'h82 ? 8'h83 : 8'h82;
+    reg_write_checked(other, $urandom());
+    reg_read_checked(other);
     reg_read_checked(address);
-    reg_write_checked(8'h82, {$urandom()});
-    reg_read_checked(8'h82);
   endtask
 
   task automatic test_reset_core();
@@ -1624,7 +1651,7 @@ module desman_lmu_tb;
     ready_mode = READY_HIGH;
 
     // core reset in each phase of a register access
-    for (int phase = 0; phase < 9; phase++) begin
+    for (int phase = 0; phase < 10; phase++) begin
       register_phase_case(phase, 1'b1, 1'b0);
       register_phase_case(phase, 1'b0, 1'b0);
       register_phase_case(phase, 1'b1, 1'b1);

@@ -1,7 +1,7 @@
 diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 --- a/tb/desman_lmu_tb.sv
 +++ b/tb/desman_lmu_tb.sv
-@@ -159,6 +159,23 @@
+@@ -160,6 +160,23 @@
    bit           rdata_known;
    logic [31:0]  rdata_last;
  
@@ -25,7 +25,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    // outputs are judged only once a reset has been asserted
    bit           armed;
  
-@@ -490,8 +507,10 @@
+@@ -491,8 +508,10 @@
  
    // core scoreboard
  
@@ -37,7 +37,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
  
    function automatic command_t sampled_command();
      command_t command;
-@@ -538,6 +557,30 @@
+@@ -539,6 +558,30 @@
      prev_rd_ready = 1'b0;
      accepted_now = 1'b0;
      refused_now = 1'b0;
@@ -68,7 +68,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    endfunction
  
    function automatic void monitor_core();
-@@ -568,6 +611,8 @@
+@@ -569,6 +612,8 @@
        return;
      end
  
@@ -77,7 +77,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      // registered status from the previous cycle
      if (busy_known && status_busy != busy_expect)
        fail($sformatf("status_busy %0d, expected %0d", status_busy, busy_expect));
-@@ -720,8 +765,10 @@
+@@ -721,8 +766,10 @@
  
    // register port
  
@@ -89,7 +89,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
  
    // count the reg_clk edges since rst_n fell, and the edges that sampled each reset high since it fell
    always @(posedge reg_clk) begin
-@@ -756,6 +803,10 @@
+@@ -757,6 +804,10 @@
      if (cycle >= trace_from && cycle <= trace_to)
        $display("trace reg %0d (cycle %0d): reg_rst_n %0d req %0d write %0d addr %02h wdata %08h | ack %0d rdata %08h",
                 reg_cycle, cycle, reg_rst_n, reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata);
@@ -100,7 +100,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      if (!armed)
        return;
      if (!reg_rst_n || reg_resets != reg_resets_seen) begin
-@@ -805,11 +856,30 @@
+@@ -814,11 +865,30 @@
      prev_reg_ack = reg_ack;
    endfunction
  
@@ -131,7 +131,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    // raise a request and wait for its acknowledge
    // The request is taken at the first reg_clk edge that finds reg_ack low, and no earlier than the third
    // edge that samples reg_rst_n high. reg_ack must be high by the fifth edge after that one, or after the
-@@ -818,6 +888,8 @@
+@@ -827,6 +897,8 @@
    // cycles are rounded up to reg_clk edges, since the acknowledge crosses back on its own edges.
    task automatic reg_request(bit write, logic [7:0] address, logic [31:0] data, output reg_result_t result);
      int resets;
@@ -140,7 +140,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      bit waits_for_command;
      bit taking;
      int taken_edges;
-@@ -831,6 +903,9 @@
+@@ -842,6 +914,9 @@
      bit late;
      result.done = 1'b0;
      result.data = '0;
@@ -150,7 +150,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      waits_for_command = write && address < 8'h80;
      @(reg_drive);
      resets = reg_resets;
-@@ -843,6 +918,22 @@
+@@ -854,6 +929,22 @@
      stale_edges = 0;
      command_wait = 0;
      late = 1'b0;
@@ -173,7 +173,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      forever begin
        @(reg_sample);
        if (!reg_rst_n || reg_resets != resets)
-@@ -899,6 +990,13 @@
+@@ -921,6 +1012,13 @@
      end
      result.done = 1'b1;
      result.data = reg_rdata;
@@ -187,7 +187,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    endtask
  
    // lower the request and wait for the acknowledge to fall
-@@ -928,29 +1026,60 @@
+@@ -950,29 +1048,60 @@
      reg_period_ns = value;
    endtask
  
@@ -251,7 +251,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
      reg_release();
    endtask
  
-@@ -1615,6 +1744,8 @@
+@@ -1642,6 +1771,8 @@
        start_traffic(50, 35);
        wait_cycles($urandom_range(300, 100));
        core_reset_pulse(r == 3 ? 0 : $urandom_range(5, 1));
@@ -260,7 +260,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
        hold_traffic();
        check_after_core_reset();
        fill_banks();
-@@ -1924,6 +2055,386 @@
+@@ -1951,6 +2082,386 @@
      wait_quiet();
    endtask
  
@@ -361,9 +361,9 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
 +
 +  // a counter write with rst_n falling in a chosen phase
 +  // Phase 0 raises the request during the reset, phase 1 resets the core in the cycle after it starts
-+  // the access, and phase 2 in the cycle after the write is done, before the acknowledge level rises.
-+  // The write is then done once more after the reset. Phase 3 resets the core in the cycle after the
-+  // acknowledge level rises, and phase 4 while reg_ack is high, so the reset clears the count.
++  // the access, and phase 2 in the cycle after the write is done, before the core takes its
++  // acknowledge. The write is then done once more after the reset. Phase 3 resets the core in the cycle
++  // after it takes its acknowledge, and phase 4 while reg_ack is high, so the reset clears the count.
 +  task automatic counter_write_core_reset(logic [7:0] address, int phase);
 +    reg_result_t result;
 +    logic [31:0] value;
@@ -647,7 +647,7 @@ diff -ruN a/tb/desman_lmu_tb.sv b/tb/desman_lmu_tb.sv
    // run
  
    initial begin
-@@ -1961,6 +2472,7 @@
+@@ -1988,6 +2499,7 @@
        "reset_reg":    test_reset_reg();
        "idle":         test_idle();
        "mixed":        test_mixed();
