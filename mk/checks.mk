@@ -25,8 +25,8 @@ check-reset-case:
 	  $(CHECKS)/cases/reset/check.log tests/reset_sim.sh rtl $(CHECKS)/cases/reset/work
 
 # A core reset that changes read_hold at the register port's done edge must clear the engine before
-# the acknowledge samples it, at each corner on the routed top; the case times release 1.3's port,
-# whose acknowledge sampled the done edge itself.
+# ack_taken samples it, and no clear pin may reach the acknowledge level's input, at each corner on the
+# routed top; the case times release 1.3's port, whose acknowledge sampled the done edge itself.
 DONE_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 DONE_ACK_EDGES ?= 1
 .PHONY: check-reset-done check-reset-done-case

@@ -66,9 +66,15 @@ set level_d [get_pins [get_full_name [lindex $level 0]]/D]
 sta::set_preset_clr_arcs_enabled 1
 set cleared [find_timing_paths -from [get_ports rst_n] -to $level_d -path_delay max -group_path_count 1]
 if {[llength $cleared] != 0} {
+    set through "no clear pin"
+    foreach pin [[[lindex $cleared 0] path] pins] {
+        if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+            set through [get_full_name $pin]
+            break
+        }
+    }
     stop [format "rst_n reaches the acknowledge level's input %s through %s, arrival %.3f ns" \
-              [get_full_name $level_d] [get_full_name [[lindex [[lindex $cleared 0] path] 0] pin]] \
-              [sta::time_sta_ui [[lindex $cleared 0] data_arrival_time]]]
+              [get_full_name $level_d] $through [sta::time_sta_ui [[lindex $cleared 0] data_arrival_time]]]
 }
 puts "reset-done: no path from rst_n to [get_full_name $level_d]"
 

@@ -113,8 +113,9 @@ for case_name in $cases; do
   esac
 done
 
-# The window at the edge after the done edge reaches only ack_level, which a four-state simulation
-# leaves unknown where a flop settles to 0 or 1, so that case is reported and never counted.
+# The window at the edge after the done edge reaches only ack_taken, which a four-state simulation
+# leaves unknown where a flop settles to 0 or 1, so that case is reported and never counted here.
+# check-reset-settle judges that edge with flops that settle.
 echo "race: case $informational, informational: its outcome is neither a pass nor a failure"
 if ! run_case $informational; then
   echo "race: case $informational did not run: $verdict"

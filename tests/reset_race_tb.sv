@@ -407,9 +407,9 @@ module reset_race_tb;
   endtask
 
   // Read with the reset's window at clk edge E<count>. An abandoned access is performed again after
-  // the release edge L: running at L + 1, ACCESS at L + 2, done by L + 7 and ack_level by L + 8
-  // (57.1 ns), and reg_ack at the third reg_clk edge after that, 177.1 ns after L at most. The bound is
-  // the sixth reg_clk edge after L, the interface's bound for a new request.
+  // the release edge L: running at L + 1, ACCESS at L + 2, done by L + 7, ack_taken by L + 8 and
+  // ack_level by L + 9 (64.3 ns), and reg_ack at the third reg_clk edge after that, 184.3 ns after L at
+  // most. The bound is the sixth reg_clk edge after L, the interface's bound for a new request.
   task automatic race_read(input logic [7:0] address, input int count, input logic [31:0] old_value,
                            input logic [31:0] reset_value, input bit either);
     logic [31:0] value;
