@@ -13,7 +13,8 @@ check put outside 5%, and went into release 1.3 (run r3). Rows E1 to E4 come fro
 of ECO 1 (release 1.4), in which cases were worked by reading that plan, release 1.3's interface
 description and release 1.3's RTL of the register port and the scheduler. Row 40 comes from working a core
 reset through release 1.3's register port edge by edge, against the reset rules of the interface description,
-and row 41 from tracing, after the mend, every register that the core reset does not clear.
+and row 41 from tracing, after the mend, every register that the core reset does not clear. Row 41 went
+into release 1.3.2 (run n1).
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -443,23 +444,33 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - ``make check-reset-race``: the register port's netlist with ``rst_n`` unknown around the done edge
        of a pattern, a status and a context read, and around each earlier edge of the engine, on ECO 1's
        copy also a counter read (``make check-reset-race-eco1``). It fails with the acknowledge at the done
-       edge (``make check-reset-race-case``). The edge that ends ``DONE`` is run but not judged, because a
-       four-state simulation cannot settle the one flop that can take an unknown there. Murphi model
-       ``lmu_regport`` (a reset inside the done edge). ``make check-reset-done`` on the routed top: +6.873 ns
-       at slow and +6.830 ns at fast in run k1, and -0.269 and -0.312 ns with the acknowledge at the done
-       edge (``make check-reset-done-case``).
+       edge (``make check-reset-race-case``). The edge that ends ``DONE`` is run but not judged there,
+       because a four-state simulation cannot settle a flop (row 41 covers that edge). Murphi model
+       ``lmu_regport`` (a reset inside the done edge). ``make check-reset-done`` on the routed top: +6.569 ns
+       at slow and +6.674 ns at fast in run n1, and -0.573 and -0.468 ns with the acknowledge taken at the
+       done edge (``make check-reset-done-case``).
    * - 41
-     - Open. After the mend of row 40 the acknowledge level still samples ``DONE``, which the core reset
+     - After the mend of row 40, release 1.3.1's acknowledge level samples ``DONE``, which the core reset
        clears asynchronously, so a reset that falls at the edge that ends ``DONE`` can leave it metastable.
-       If it resolves to 0 after the acknowledge synchronizer's first stage has taken a runt as 1,
-       ``reg_ack`` rises for one ``reg_clk`` cycle with the first attempt's whole word and falls while
-       ``reg_req`` is still high, so the request level is not cleared. The access is then performed again
-       and acknowledged a second time, and a request raised in between takes the repeat's acknowledge. It
-       needs the reset inside one edge's resolution window and a ``reg_clk`` edge inside that flop's
-       settling time, so it is far rarer than row 40, but nothing excludes it.
+       If it settles at 0 after the acknowledge synchronizer's first stage has taken it as 1, ``reg_ack``
+       rises for one ``reg_clk`` cycle with the first attempt's whole word and falls while ``reg_req`` is
+       still high, so the request level is not cleared. The access is then performed again after the reset,
+       and its acknowledge completes the next request, whose write is lost.
      - moderate
-     - Not mended in release 1.3.1. Removing it needs the engine's state reset asserted synchronously, or an
-       acknowledge that samples only signals the core reset changes at clock edges, and either changes the
-       top's layout.
-     - Found by tracing every register that the core reset does not clear with Yosys on the flattened RTL.
-       No check decides it: the netlist check prints the window at that edge without judging it.
+     - ``ack_taken`` samples ``DONE``, and the acknowledge level takes ``ack_taken`` one edge later, so only
+       ``ack_taken`` can be undecided and it has a full ``clk`` cycle to settle before the flop that
+       ``reg_clk`` samples. The acknowledge level's input depends on no register that the core reset
+       clears. The acknowledge comes one ``clk`` cycle later, still within the bound of the fifth
+       ``reg_clk`` edge, and a core reset after the core has taken its acknowledge now gives ``reg_ack``
+       within four ``reg_clk`` edges (interface description, ``rst_n`` alone). ECO 1's patch carries the same
+       change. Tracing the whole design found ``rd_data`` as the only other register without the core reset
+       that loads from it and leaves the clock, and it is read only with ``rd_valid``, which the reset clears
+       at once.
+     - ``make check-reset-settle``: the port's netlist with flops that settle late, a core reset at the edge
+       that ends ``DONE`` and a ``reg_clk`` edge in the settling time. It fails on release 1.3.1's port and
+       with ``make check-reset-settle-case`` (one-cycle ``reg_ack``, second acknowledge, write lost), and
+       passes on the mended port and on ECO 1's copy. ``make check-reset-crossing`` on the flattened RTL
+       (case: the level loaded from ``DONE``). ``make check-reset-done`` fails if a path through a clear pin
+       reaches the acknowledge level's input. It failed so on run k1's top and passes on run n1's. Murphi
+       model ``lmu_regport`` with an identifier for each access. Bench phases 6 and 7 of ``test=reset_core``
+       (a reset in each of the two cycles after the core takes its acknowledge).

@@ -4,13 +4,14 @@ desman-lmu integration notes
 desman-lmu is delivered as one hard block, ``desman_lmu``, 3,083.52 x 1,848.42 um, that contains four
 placed copies of the lane quad ``lmu_quad``. The chip has one instance. These notes give the chip's view of
 the block: its views, pins, clocks, resets, scan, power and port timing. The port behaviour is specified in
-the interface description, and the block's floorplan, clocking and budgets in the plan. Release 1.3.1
-changes the register port's acknowledge and gives the top a new layout of the same floorplan. What that
-changes for you is given under Release 1.3.1.
+the interface description, and the block's floorplan, clocking and budgets in the plan. Releases 1.3.1 and
+1.3.2 change the register port's acknowledge and give the top a new layout of the same floorplan. What that
+changes for you is given under Release 1.3.2 and Release 1.3.1.
 
-Figures below name the run they come from. k1 is the closing run of release 1.3.1, ``make signoff`` on its
-flow, which signs off both levels. Its partition is built from release 1.3's RTL and scripts and repeats
-r3's timing exactly (setup +0.119 ns, hold +0.065 ns). r3 was the closing run of release 1.3, h2 of release
+Figures below name the run they come from. n1 is the closing run of release 1.3.2, ``make signoff`` on its
+flow, which signs off both levels. Its partition is k1's, built from release 1.3's RTL and scripts, and
+repeats r3's timing exactly (setup +0.119 ns, hold +0.065 ns). k1 was the closing run of release 1.3.1, r3
+of release 1.3, h2 of release
 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an
 abstract view (the partition's Liberty or LEF inside the top, or the block's own Liberty at chip level) and
 not on the layout it stands for. No figure rests on a typical-only SRAM model, because the kit's SRAM
@@ -20,8 +21,8 @@ Hand-off views
 --------------
 
 ``make handoff`` follows ``make signoff`` and copies the views of both levels into ``build/handoff/lmu_quad``
-and ``build/handoff/desman_lmu``. None is kept in the repository. The views of release 1.3.1 are k1's (see
-Release 1.3.1 for what is new in them).
+and ``build/handoff/desman_lmu``. None is kept in the repository. The views of release 1.3.2 are n1's (see
+Release 1.3.2 for what is new in them).
 
 =====================================  ================================================================
 file                                   content
@@ -66,7 +67,7 @@ tool error, a pin count that differs between LEF and Liberty, an unannotated or 
 driver, or a SPEF name outside the netlist that is not an antenna diode. ``make handoff-readback-case``
 shows it failing on a partition LEF cut off halfway, and ``make handoff-readback-diodes-case`` on the top's
 netlist without its antenna diodes. The read of o4's views is recorded in the run record of the hand-off read-back. The
-views of f1, g3, h2, r3 and k1 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
+views of f1, g3, h2, r3, k1 and n1 were read the same way after ``make handoff`` and passed (\ ``CHECK readback: PASS every view
 of lmu_quad desman_lmu read``).
 
 ==============  =========================================================================================
@@ -131,17 +132,17 @@ clock roots and idles without help from the chip, so you need not gate ``clk`` o
 clocks included, was timed with an ``sg13g2_buf_4`` driver, and every output with a 10 fF load.
 
 The clock arrival at the block's port registers, the arrivals of the registers that sign-off takes as the
-port reference, was measured by sign-off in k1:
+port reference, was measured by sign-off in n1:
 
 ===========  ===========  ============  ===========
 clock        slow         typical       fast
 ===========  ===========  ============  ===========
-``clk``      2.79 ns      1.76 ns       1.19 ns
-``reg_clk``  1.16 ns      0.73 ns       0.49 ns
+``clk``      2.73 ns      1.72 ns       1.17 ns
+``reg_clk``  1.03 ns      0.65 ns       0.44 ns
 ===========  ===========  ============  ===========
 
-The Liberty model's clock tree paths span the block's registers (*estimate*): 1.92 to 3.03 ns on ``clk``
-and 1.15 to 1.17 ns on ``reg_clk`` at slow, 0.79 to 1.32 ns and 0.48 to 0.50 ns at fast (k1's views).
+The Liberty model's clock tree paths span the block's registers (*estimate*): 2.07 to 2.98 ns on ``clk``
+and 1.01 to 1.04 ns on ``reg_clk`` at slow, 0.86 to 1.28 ns and 0.43 to 0.45 ns at fast (n1's views).
 Balance the chip's tree to the measured arrivals, and time the ports with the model's port arcs, which
 count from the clock pin.
 
@@ -174,14 +175,14 @@ k enters chain k of partition q at ``scan_in[4q + k]`` and leaves through a segm
 the crossing synchronizers are not in the chains.
 
 =======  ===========  ===============================================================
-chains   clock        flops (k1)
+chains   clock        flops (n1)
 =======  ===========  ===============================================================
 0 to 15  ``clk``      1,033 to 1,035 each, of which 594 or 595 in the partition
 16       ``reg_clk``  75
 =======  ===========  ===============================================================
 
 A full load of the longest chain takes 1,035 shifts, 41.4 us at 40 ns. Every chain shifted through in the
-scan simulation on the final netlists of both levels (``make check-scan`` on k1).
+scan simulation on the final netlists of both levels (``make check-scan`` on n1).
 
 Power
 -----
@@ -196,12 +197,12 @@ static IR drop was read with the supply fed at those 96 ends alone.
 ==================  ==============================  ===================================  =============
 figure              ``lmu_quad``                    ``desman_lmu``                       run
 ==================  ==============================  ===================================  =============
-static IR drop      0.12% (1.44 mV), the worse      0.73% (8.8 mV), the worse rail,      k1
+static IR drop      0.12% (1.43 mV), the worse      0.69% (8.3 mV), the worse rail,      n1
                     rail                            *estimate*
 share of the 3%     1.5%                            1.5%                                 specification
-power, workload     26.18 mW (typical corner)       197.1 mW with four partitions,       k1
+power, workload     25.83 mW (typical corner)       194.6 mW with four partitions,       n1
                                                     *estimate*
-idle power          counted with the top            12.4% of full load (24.5 of 196.9    k1
+idle power          counted with the top            12.2% of full load (24.2 of 198.3    n1
                                                     mW), final netlists of both levels
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
@@ -210,7 +211,7 @@ The top's IR drop and power take each partition as its abstract (its own drop is
 its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
 rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
 leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As
-measured in k1, the two levels together take 0.85% (10.2 mV), so a chip drop of up to 2.15% (25.8 mV) at the
+measured in n1, the two levels together take 0.81% (9.8 mV), so a chip drop of up to 2.19% (26.2 mV) at the
 strap ends would keep the sum within 3% (*estimate*).
 
 Port budgets as timed
@@ -220,28 +221,54 @@ The port budgets are the specification's, counted from the mean clock arrival at
 registers. Setup slack at the slow corner in mode ``func``:
 
 =====================================  ===========  ===========  ===================  =====================
-ports                                  direction    budget       sign-off (k1)        read-back (k1)
+ports                                  direction    budget       sign-off (n1)        read-back (n1)
 =====================================  ===========  ===========  ===================  =====================
-``cmd_*`` into the held command        in           2.9 ns       +0.121 ns            +0.121 ns
-``rd_ready``                           in           2.9 ns       +0.356 ns            +0.357 ns
-``cmd_ready``                          out          2.5 ns       +0.073 ns            +0.072 ns
-``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       +1.721 ns            +1.720 ns
-``status_busy``, ``status_stall``      out          3.9 ns       +1.566 ns            +1.565 ns
-``reg_*``                              in           20 ns        +16.453 ns           +16.453 ns
-``reg_ack``, ``reg_rdata``             out          20 ns        +18.597 ns           +18.597 ns
-``rst_n``                              in           7.142 ns     +0.888 ns            +0.889 ns
+``cmd_*`` into the held command        in           2.9 ns       +0.045 ns            +0.058 ns
+``rd_ready``                           in           2.9 ns       not listed           +0.354 ns
+``cmd_ready``                          out          2.5 ns       +0.197 ns            +0.184 ns
+``rd_valid``, ``rd_tag``, ``rd_data``  out          3.2 ns       not listed           +1.366 ns
+``status_busy``, ``status_stall``      out          3.9 ns       not listed           +1.507 ns
+``reg_*``                              in           20 ns        +16.417 ns           +16.417 ns
+``reg_ack``, ``reg_rdata``             out          20 ns        not listed           +18.646 ns
+``rst_n``                              in           7.142 ns     +0.955 ns            +0.968 ns
 =====================================  ===========  ===========  ===================  =====================
 
 The sign-off column gives the worst path that sign-off reports for the group (for ``rst_n``, its recovery
-into the core reset synchronizer, which now stands beside the pin). ``cmd_ready`` binds, from the ready
-check's own copy of the held bank indices, with 0.073 ns to spare. The read-back column is OpenSTA on k1's
-hand-off views, with the kit's cell Liberty that sign-off also reads since release 1.0.
-Hold at the fast corner passes at both levels in sign-off (+0.065 ns in the partition and +0.049 ns at the
-top, k1). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
-+0.056 ns, as sign-off does (``cmd_wdata[156]``). g3's
+into the core reset synchronizer, which stands beside the pin). Sign-off's report lists the worst paths of
+each clock and its output check, so the groups marked "not listed" have no figure of their own there. The
+``cmd_*`` inputs bind, from ``cmd_pattern[0]`` into the ready check's own copy of the held bank indices, with
+0.045 ns to spare, and ``cmd_ready`` has 0.197 ns. The read-back column is OpenSTA on n1's hand-off views,
+with the kit's cell Liberty that sign-off also reads since release 1.0. It reads 0.013 ns more than sign-off
+on ``cmd_*`` and 0.013 ns less on ``cmd_ready`` and ``rst_n``, where k1's views agreed within 0.001 ns. The
+cause was not traced.
+Hold at the fast corner passes at both levels in sign-off (+0.065 ns in the partition and +0.058 ns at the
+top, n1). The read-back of the top's views in mode ``shift`` at the fast corner reads ``cmd_*`` hold at
++0.064 ns, and sign-off +0.062 ns (``cmd_wdata[197]``). g3's
 read-back gave -0.000 ns there because the hand-off netlist left out the antenna diodes: the timer then cut
 the RC tree of every net that the extraction runs through a diode pin (181 at the top), and
 ``cmd_addr[80]`` lost 0.139 ns of wire delay.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 changes the register port's acknowledge and nothing else in the function. The core now takes
+its acknowledge into a flop one ``clk`` edge after the done edge and passes it to the acknowledge
+synchronizer one edge later, so that a core reset at the edge where the core takes it can no longer send a
+runt to the register side. For you this means:
+
+- ``reg_ack`` rises one ``clk`` cycle later than in release 1.3.1. The interface description's bound is
+  unchanged: ``reg_ack`` is high by the fifth rising edge of ``reg_clk`` after the edge that takes the
+  request, for every ratio of ``clk`` to ``reg_clk`` of four or more.
+- A core reset that falls after the core has taken its acknowledge gives ``reg_ack`` within four
+  ``reg_clk`` edges instead of three. Every access is acknowledged exactly once. The interface
+  description's section on ``rst_n`` alone gives every phase.
+
+The ports, the register map, the partition, the outline, the pins and the mode SDC files are as in release
+1.3.1. The top was laid out again from synthesis with the same scripts, so every view of ``desman_lmu``
+written from its layout is new: the LEF, the Liberty models, the netlist, the SPEF of the three corners, the
+GDS and ``6_final.sdc``. Redo what Release 1.3.1 lists below with release 1.3.2's views: the chip's timing,
+netlist-level simulation and any model or check of the register port that counts ``clk`` or ``reg_clk``
+edges to ``reg_ack``, and scan pattern generation. The chain lengths are release 1.3.1's (see Scan).
 
 Release 1.3.1
 -------------

@@ -304,8 +304,9 @@ The request crosses into ``clk`` through a two-stage synchronizer, and the ackno
 way. The core starts an access at the third rising edge of ``clk`` after the ``reg_clk`` edge that takes the
 request (allow one edge more). A pattern or information access (0x80 to 0xFF) is done in the second ``clk``
 cycle after the start. A context access is done in the addressed quad over its registered configuration
-bus, in the fifth ``clk`` cycle after the start. The core raises its acknowledge at the end of the cycle
-that follows the one in which the access is done. With ``clk`` at four or more times the frequency of
+bus, in the fifth ``clk`` cycle after the start. The core takes its acknowledge at the end of the cycle
+that follows the one in which the access is done, and passes it to the synchronizer one ``clk`` edge
+later. With ``clk`` at four or more times the frequency of
 ``reg_clk``, ``reg_ack`` is high by the fifth rising edge of ``reg_clk`` after the edge that takes the
 request, and low by the fourth edge after the edge that samples ``reg_req`` low.
 
@@ -429,7 +430,7 @@ cycle. Read only words that you have written since the last core reset.
 
 The register port handshake belongs to the ``reg_rst_n`` domain, and ``rst_n`` never clears it. A core
 reset only stops the core from starting a register access. An access is in progress in the core from the
-edge at which the core starts it to the edge at which the core raises its acknowledge, which ends the cycle
+edge at which the core starts it to the edge at which the core takes its acknowledge, which ends the cycle
 after the one in which the access is done (see Register port). For each phase of an access, a core reset
 gives:
 
@@ -441,7 +442,7 @@ context access in progress: waiting for the          abandoned and started again
 command register, over the quad's bus, or done       performed once, after the reset
 and not yet acknowledged in the core
 pattern or information access in progress            abandoned and performed once, after the reset
-acknowledge raised in the core, ``reg_ack`` not yet  ``reg_ack`` rises within three ``reg_clk`` edges,
+acknowledge taken in the core, ``reg_ack`` not yet   ``reg_ack`` rises within four ``reg_clk`` edges,
 high                                                 also during the reset, and a write is lost to the
                                                      reset, which restores patterns and contexts
 ``reg_ack`` high, ``reg_req`` still high             not performed again, ``reg_ack`` stays high
@@ -449,9 +450,9 @@ high                                                 also during the reset, and 
 idle                                                 nothing
 ===================================================  =================================================
 
-A core reset that falls at the edge at which the core raises its acknowledge gives either the outcome of an
-access in progress or that of an acknowledge raised in the core. In every phase a read returns one whole
-word, read either before the reset or after it.
+A core reset that falls at the edge at which the core takes its acknowledge gives either the outcome of an
+access in progress or that of an acknowledge taken in the core. In every phase the access is acknowledged
+exactly once, and a read returns one whole word, read either before the reset or after it.
 
 A read performed after a core reset returns the reset value, 0 for a context and the identity for a pattern
 half. Apart from an acknowledge already on its way (the table above), ``reg_ack`` does not rise while the

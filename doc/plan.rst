@@ -129,7 +129,8 @@ buffer drove about 1 pF to a select tree that reached from the partitions' ``cfg
 that the specification states. A context access goes over the registered ``cfg_`` bus of the
 addressed quad. The top loads ``cfg_valid`` at edge a, the quad captures it at a + 1 and answers at a + 2, and
 the top captures the answer at a + 3. The engine keeps that quad's clock enabled from a until the answer is
-back, takes it in the next cycle and raises the acknowledge level at a + 5 (see below). A context write first
+back, takes it in the next cycle, takes its acknowledge at a + 5 and raises the acknowledge level at
+a + 6 (see below). A context write first
 waits until H is free once, so that a command accepted before the request uses the old context.
 
 All handshake state, the core-side request synchronizer and acknowledge level included, belongs to the
@@ -142,25 +143,52 @@ side clears its acknowledge level within four ``clk`` edges, before the register
 ``reg_clk`` edges after the release. This ordering requires ``clk`` at four times the frequency of
 ``reg_clk`` or more (5.6 times in operation).
 
-The acknowledge level and the read holding register ``read_hold`` have no reset and outlive a core reset, so
-neither may load from a value that the reset is changing at that edge. The done edge, which ends the cycle in
-which the engine takes the answer, loads ``read_hold`` and enters a state ``DONE``, and the acknowledge level
-rises from ``DONE`` at the next edge. ``rst_n`` clears the engine asynchronously, as it clears the status
-register that an information read takes (and ECO 1's counters), so a core reset inside the done edge's window
-can leave ``read_hold`` with bits of two words. The same reset has then cleared ``DONE`` before the next edge,
-provided that its latest change at the acknowledge level's input comes less than one ``clk`` period after its
-earliest change at ``read_hold``'s inputs, with setup, hold, uncertainty and derates counted. ``make
-check-reset-done`` times both through the clear pins of the routed top. Run k1 leaves 6.873 ns of that period
-at the slow corner and 6.830 ns at the fast corner, and the same check with the acknowledge at the done edge,
-as in release 1.3, misses by 0.269 and 0.312 ns. The access is performed again after the reset and refills
-``read_hold``, and no acknowledge of the first attempt rises. The acknowledge level samples only ``DONE``, so
-a reset at the edge that ends ``DONE`` can at worst leave that one bit undecided for a moment, which the
-acknowledge synchronizer takes as any crossing. A synchronous assertion of ``rst_n`` at the engine and the
-answers was not chosen, because ``status_busy`` and ``status_stall`` must go low at once, the pattern table
-and the quads are cleared by the same asynchronous reset, and the quad partition would change. ``make
-check-reset-race`` simulates the register port's netlist with ``rst_n`` unknown in the done edge's window, and
-fails when the acknowledge level rises at the done edge. The register port model has ``DONE`` and a core reset
-inside the done edge.
+The read holding register ``read_hold`` and the two acknowledge flops have no reset and outlive a core
+reset. ``rst_n`` clears the engine asynchronously, as it clears the status register that an information read
+takes (and ECO 1's counters), so each of them can take an undecided value at the edge where the reset falls.
+None may pass such a value to ``reg_clk``, or keep it past the reset, before it has had a full ``clk`` cycle
+to settle. The done edge, which ends the cycle in which the engine takes the answer, loads ``read_hold`` and
+enters a state ``DONE``. ``ack_taken`` samples ``DONE`` at the next edge, and the acknowledge level, the only
+flop that ``reg_clk`` samples, takes ``ack_taken`` one edge later.
+
+A core reset inside the done edge's window can leave ``read_hold`` with bits of two words. The same reset has
+then cleared ``DONE`` before ``ack_taken`` samples it, provided that its latest change at ``ack_taken``'s
+input comes less than one ``clk`` period after its earliest change at ``read_hold``'s inputs, with setup,
+hold, uncertainty and derates counted. Run n1 leaves 6.569 ns of that period at the slow corner and 6.674 ns
+at the fast corner, and the same check with the acknowledge taken at the done edge, as in release 1.3,
+misses by 0.573 and 0.468 ns. The access is performed again after the reset and refills ``read_hold``, and
+no acknowledge of the first attempt rises. A reset at the edge that ends ``DONE`` can leave ``ack_taken``
+undecided. It settles in the following cycle, before the acknowledge level samples it,
+and either value is an allowed outcome: at 1 the access is acknowledged once with the whole word, at 0 it is
+performed again after the reset. The acknowledge level's input is formed from ``ack_taken`` and the two
+synchronized levels (request and register-side reset), which ``rst_n`` never changes, so no runt can reach
+the acknowledge synchronizer. The extra flop delays the acknowledge by one ``clk`` cycle. At a ratio of four
+a context access still reaches the acknowledge synchronizer about two ``clk`` cycles before the ``reg_clk``
+edge that the bound of the fifth edge needs.
+
+A synchronous assertion of ``rst_n`` at the engine and the answers was not chosen, because ``status_busy``
+and ``status_stall`` must go low at once, the pattern table and the quads are cleared by the same
+asynchronous reset, and the quad partition would change.
+
+The following checks cover these registers:
+
+=============================  ==============================================================================
+check                          what it shows
+=============================  ==============================================================================
+``make check-reset-done``      on the routed top at both corners: no path through a clear pin reaches the
+                               acknowledge level's input, and the reset's spread from ``read_hold``'s inputs
+                               to ``ack_taken``'s input is less than one period
+``make check-reset-race``      the port's netlist in four-state simulation with ``rst_n`` unknown around the
+                               done edge and each earlier edge of the engine
+``make check-reset-settle``    the port's netlist with flops that show one value and settle to the other
+                               when their input changes inside the window, with a ``reg_clk`` edge in the
+                               settling time: one acknowledge per request, and the next write lands
+``make check-reset-crossing``  every register of the design without the core reset whose input the reset
+                               changes, and where its output goes: only ``read_hold`` reaches ``reg_clk``,
+                               and only ``rd_data``, which is read with ``rd_valid``, reaches a port
+=============================  ==============================================================================
+
+The register port model has ``DONE``, ``ack_taken`` and a core reset inside each of the two edges.
 
 The engine captures the request's address and data in ``clk`` registers when it starts. The register port
 model was run with each reset pulsed at any point. It confirms that a core reset must not clear the

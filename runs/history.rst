@@ -191,3 +191,17 @@ read register leaves 6.8 ns of the period. Run k1 laid the top out again with th
 layout failed sign-off's LVS on two cuts of different nets 0.22 um apart, the kit's minimum, which Magic
 merges, so the route now reroutes such pairs, and the rebuilt top signed off (+0.073 ns setup, +0.049 ns
 hold) with 19 paths outside 5% in the correlation check (r3: 35).
+
+Release 1.3.2: run n1
+---------------------
+
+Tracing every register that the core reset does not clear, after the mend of release 1.3.1, found that the
+acknowledge level still sampled the engine's ``DONE``, which the reset clears asynchronously, and that a
+runt of that flop, taken by the acknowledge synchronizer, would acknowledge one access twice and lose the
+next write (design review row 41). A flop ``ack_taken`` now samples ``DONE``, and the level takes it a cycle
+later, so the flop that crosses to ``reg_clk`` no longer depends on the reset. A netlist simulation of the port
+with flops that settle late fails on release 1.3.1's port and passes on the mended one, a structural trace
+of the whole design finds no other register without the reset that loads from it and leaves the clock
+unqualified, and on the routed top no clear pin reaches the level's input. Run n1 laid the top out again
+from synthesis with k1's partition and signed off at both levels (+0.045 ns setup, +0.058 ns hold), with 57
+paths outside 5% in the top's correlation check (k1: 19).

@@ -11,107 +11,120 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_k1.png" width="480" alt="desman_lmu routed, run k1">
+<img src="runs/pictures/desman_lmu_routed_n1.png" width="480" alt="desman_lmu routed, run n1">
 
-The top as routed in run k1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+The top as routed in run n1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
 between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). Every figure below is from run k1 (release 1.3.1), whose record is
-`runs/desman_lmu_k1.rst`. Its build began empty: `make lmu_quad-final` at f501fbe, then `make signoff
-SIGNOFF_ARGS=--record` at 4259306, moved to 17b9a94 (a register port comment) before the top's first stage.
-That top failed sign-off's LVS on one pair of cuts, so the route gained a step (bf545fb), and the top was
-built again from its fill-cell stage with `make desman_lmu-final`, signed off with `signoff run
-signoff/desman_lmu.toml --record`, and checked with `make -k checks`, followed by `make handoff` and `make
-handoff-readback`, all on the same build at bf545fb. None of the partition's inputs changed between these
-commits, and it repeated release 1.3's run r3 to the digit. The runs are listed in `runs/index.rst`.
+project's own checks (`make checks`). Every figure below is from run n1 (release 1.3.2), whose record is
+`runs/desman_lmu_n1.rst`. It ran on run k1's build, whose partition was built at f501fbe and whose inputs
+have not changed since. `make signoff SIGNOFF_ARGS=--record` ran at 882f67e, the commit that mends the
+register port's acknowledge; the partition was signed off there and the top built again from synthesis. The
+checkout moved to 5175e45 (tests, bench and documents only, no flow or RTL file) during the top's clock tree
+stage, so the top's sign-off and the own checks ran at 5175e45, followed by `make handoff` and `make
+handoff-readback` at 7efaa4d. The partition repeated r3 and k1 to the digit. The runs are listed in
+`runs/index.rst`.
 
-| target | specification | measured in k1 | from |
+| target | specification | measured in n1 | from |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.119 ns | sign-off |
-| | | `desman_lmu`: +0.073 ns (`ready_bank[31]` to `cmd_ready`), no failing endpoint (r3: +0.076 ns) | sign-off |
-| | | flat across both levels: +0.073 ns | check-flat-timing |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.065 ns; `desman_lmu` +0.049 ns (`h_wdata[124]` into `fwd_wdata[72]`); flat +0.049 ns | sign-off, check-flat-timing |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.98 ns, hold +0.065 ns; `desman_lmu` shift: setup +5.87 ns, hold +0.049 ns | sign-off |
-| `cmd_ready` output budget | 2.5 ns | +0.073 ns, from the ready check's own copy `ready_bank[31]` | sign-off |
+| | | `desman_lmu`: +0.045 ns (`cmd_pattern[0]` to `ready_bank[53]`), no failing endpoint (k1: +0.073 ns) | sign-off |
+| | | flat across both levels: +0.045 ns | check-flat-timing |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.065 ns; `desman_lmu` +0.058 ns (`h_bank[21]` into `pending[6]`); flat +0.058 ns | sign-off, check-flat-timing |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.98 ns, hold +0.065 ns; `desman_lmu` shift: setup +5.56 ns, hold +0.058 ns | sign-off |
+| `cmd_ready` output budget | 2.5 ns | +0.197 ns, from the ready check's own copy `ready_bank[21]` | sign-off |
 | private load latency | 6 cycles | 6 cycles in every timed return (the bench fails on any other) | sign-off bench |
 | vector load latency | 6 + P - 1 cycles for P passes: 6 to 9 for the named patterns, within 10 up to five passes | 6 + P - 1 in every timed return | sign-off bench |
-| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.73% (8.8 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
-| idle cell power | at most 15% of full load | 12.4% (24.5 of 196.9 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 10 outside, worst ratio 1.063; `desman_lmu`: 19 outside, worst 1.081 (r3: 10 and 35) | check-correlation |
-| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 80 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
+| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.69% (8.3 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
+| idle cell power | at most 15% of full load | 12.2% (24.2 of 198.3 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 10 outside, worst ratio 1.063; `desman_lmu`: 57 outside, worst 0.890 (k1: 10 and 19) | check-correlation |
+| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 129 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,033-1,035 and chain 16 of 75 | check-scan |
-| clock balance across partitions | within 0.1 ns | 0.062 ns at slow, 0.034 ns at fast | check-clock-tree |
+| clock balance across partitions | within 0.1 ns | 0.070 ns at slow, 0.036 ns at fast | check-clock-tree |
 | four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
-| core reset at the register port's done edge | an acknowledged read returns one whole word (interface, `rst_n` alone) | netlist of the port: 12 of 12 cases; margin of the reset's arrival on the routed top +6.873 ns at slow, +6.830 ns at fast | check-reset-race, check-reset-done |
+| core reset at the register port (interface, `rst_n` alone) | one acknowledge per access, and a read returns one whole word | netlist of the port: 12 of 12 cases four-state and 3 of 3 with flops that settle late; no path from a clear pin to the acknowledge level on the routed top, and a margin of the reset's arrival of +6.569 ns at slow and +6.674 ns at fast; 2 registers of 330 that load from the reset leave the clock, each with its reason | check-reset-race, check-reset-settle, check-reset-done, check-reset-crossing |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | sign-off bench |
 | DRC, LVS, antennas | clean | both levels clean | sign-off |
 | partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 56.59% routed, reported beside it | check-floorplan-sizes |
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes |
 | outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
 | electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,260 a partition; top 55,477 placed (34,733 logic cells in sign-off's count); 112,517 placed in all | sign-off, check-floorplan-sizes |
+| cells | 72,000; 14,000 a partition, 16,000 top | 14,260 a partition; top 55,050 placed (34,587 logic cells in sign-off's count); 112,090 placed in all | sign-off, check-floorplan-sizes |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
 
 ## Status
 
-**Release 1.3.1 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run k1,
+**Release 1.3.2 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run n1,
 in modes `func` and `shift`, with the lock compared. Every own check passes except the correlation of
-placement estimates with extracted delay. `signoff run --release` on k1's build, from its checkout beside the locked limits, gives SIGNOFF PASS at both
-levels (`lmu_quad` 30 passed, `desman_lmu` 31 passed).
+placement estimates with extracted delay. `signoff run --release` on n1's build, from its checkout beside the
+locked limits, gives SIGNOFF PASS at both levels (`lmu_quad` 30 passed, `desman_lmu` 31 passed).
 
-Release 1.3.1 is release 1.3 with the register port mended for a core reset that falls as an access is done
-(design review row 40). Release 1.3 could acknowledge such a read with a word made of bits of two values. The
-access engine now has a state `DONE` between the done edge, which loads the read register, and the
-acknowledge, so that the reset clears the engine before the acknowledge samples it and the access is
-performed again after the reset. The acknowledge comes one `clk` cycle later, and the interface
-description's bound is now the fifth `reg_clk` edge after the edge that takes the request. The partition is
-unchanged, and the top was laid out again from synthesis with the same floorplan and flow, plus a last route
-step for cuts of different nets at the minimum spacing, which sign-off's LVS reads as shorts (the set-up
-guide, section What a later block sets and what it keeps).
+Release 1.3.2 is release 1.3.1 with the register port's acknowledge mended for a core reset at the edge that
+ends the engine's `DONE` state (design review row 41). Release 1.3.1 took the acknowledge level straight from
+`DONE`, which the core reset clears asynchronously, so the level could go metastable, and a runt taken by the
+acknowledge synchronizer gave a one-cycle `reg_ack`, a second acknowledge and a lost write. The level now
+takes its value from a flop, `ack_taken`, that samples `DONE` a full `clk` cycle earlier, and its input
+depends on no register that the core reset clears. The acknowledge comes one `clk` cycle later, within the
+interface description's bound of the fifth `reg_clk` edge. A core reset after the core has taken its
+acknowledge now gives `reg_ack` within four `reg_clk` edges instead of three. The partition is unchanged, and
+the top was laid out again from synthesis with the same floorplan and flow.
 
 Closed: timing at both levels, DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and
 the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat
-timing, idle power, scan shift, clock balance, the four-state reset, the core reset at the register port's
-done edge, partition utilization, channels, throughput, and routed setup on the endpoints that met the
-placement margin.
+timing, idle power, scan shift, clock balance, the four-state reset, the core reset at the register port,
+partition utilization, channels, throughput, and routed setup on the endpoints that met the placement margin.
 
 Open, each with a row in `signoff/pending` (own checks, under keys without a colon):
 
 - Correlation of placement estimates with extracted delay: 10 of 500 paths outside 5% in `lmu_quad` (worst
-  1.063) and 19 in `desman_lmu` (worst 1.081). The partition's figure is release 1.3's, since the partition
+  1.063) and 57 in `desman_lmu` (worst 0.890). The partition's figure is release 1.3's, since the partition
   did not change. What remains in the partition is an `sg13g2_o21ai_1`, which has no stronger size, on a long
-  net into the request queues, and hold delay cells on input ports. At the top, r3's classes were the return
-  read's `sg13g2_nand2_2` gates on 400 to 820 um of Metal5, the `cmd_pattern` trees and the repeated
-  `core_rst_n`; k1's 19 paths were not classed again. Five attempts are recorded in `signoff/pending`.
+  net into the request queues, and hold delay cells on input ports. At the top, the ten paths that the check
+  prints run from the `cmd_pattern` inputs into the held bank indices (`h_bank`, `ready_bank`), with the
+  extracted delay 5 to 11% above the estimate, a class that r3 also had. The other 47 were not listed or
+  classed. Five attempts are recorded in `signoff/pending`.
 - The north pin field spans the whole spine (design review row 18). At 830 um it no longer breaks the
   legalization, but placed 0.36 ns worse (trial p830).
 - Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
 
-Open without a check (design review row 41): the acknowledge level still samples the engine's `DONE`, which
-the core reset clears asynchronously. A reset at the edge that ends `DONE` can leave that one flop
-metastable, and if the acknowledge synchronizer takes a runt, `reg_ack` can rise for one `reg_clk` cycle and
-the access is acknowledged twice. It needs two coincidences and is far rarer than the defect mended here,
-but no check excludes it, and removing it changes the top's layout again.
+The register port's reset checks are structural and logical: `make check-reset-settle` shows the mend on the
+port's own synthesized netlist with a settling model of each flop, not on the routed top, and assumes that a
+flop settles within one `clk` cycle. `make check-reset-crossing` reads the RTL, not the netlists.
 
 The history behind these figures is in `runs/history.rst`.
 
 ## ECO 1 (conflict counters, deferred)
 
 The interface description specifies two 32-bit counters at 0xC2 and 0xC3 (section Conflict counters), to be
-added by a functional ECO as release 1.4. ECO 1 is deferred, so release 1.3.1 reads both addresses as zero.
+added by a functional ECO as release 1.4. ECO 1 is deferred, so release 1.3.2 reads both addresses as zero.
 Its RTL, bench and model changes are patches in `eco/eco1`, which `make eco1-source` applies to a copy under
-`build/eco1/src`. They carry the register port's `DONE` state, and `make ci` runs the patched copy's bench,
-coverage and mutants (`make eco1-function`) and the netlist check of its port under a core reset
-(`make check-reset-race-eco1`).
+`build/eco1/src`. They carry the register port's `DONE` state and `ack_taken`, and `make ci` runs the
+patched copy's bench, coverage and mutants (`make eco1-function`) and the three reset checks of its port
+(`make check-reset-race-eco1`, `check-reset-settle-eco1` and `check-reset-crossing-eco1`).
 
 The ECO's layout change (`flow/desman_lmu/eco1.tcl`, `make eco1-final`, `make signoff-eco1`) was written
 for release 1.3's routed top and is not part of `make signoff`. It runs at f501fbe, after `make signoff` at
 that commit, and there it routed the patch without violations but stopped in its antenna repair (run u2);
 the fix at 2e9fd96 has not run. Its trials and runs are in `runs/desman_lmu_eco1.rst`. A layout of ECO 1 on
-release 1.3.1's top has not been tried.
+the top of release 1.3.1 or 1.3.2 has not been tried.
+
+## Release 1.3.2
+
+Release 1.3.2 is run n1's build: the commit tagged `v1.3.2`, whose RTL and flow are 882f67e's, with
+`runs/signoff.csv` from n1 and the documents. Its hand-off views are n1's (`make handoff` and `make
+handoff-readback` on n1's build at 7efaa4d passed, `CHECK readback: PASS every view of lmu_quad desman_lmu
+read`). The partition's views come from the same inputs as release 1.3's. Every view of the top is new,
+with the same outline and pins. What an integrator must redo is in `doc/integration.rst`.
+
+`signoff run --release` on n1's build, from a checkout of 7efaa4d beside the locked limits:
+
+| level | verdict | what fails |
+|---|---|---|
+| `lmu_quad` | SIGNOFF PASS | nothing (30 passed) |
+| `desman_lmu` | SIGNOFF PASS | nothing (31 passed) |
 
 ## Release 1.3.1
 
@@ -191,19 +204,22 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; in k1 the partition's flow took 8 min and the top's 85 min (the flow's stage times), the top's sign-off 26 min and the own checks 20 min |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; in k1 the partition's flow took 8 min and the top's 85 min (the flow's stage times), the top's sign-off 26 min and the own checks 20 min; in n1, beside other work, the top's flow took 2 h 12 min, its sign-off 26 min and the own checks 17 min |
 | `make check-reset-race` | the register port alone, synthesized to the kit's cells, in a four-state simulation with a core reset inside the done edge's window (in CI) |
-| `make check-reset-done` | on the routed top, the margin between `rst_n`'s latest change at the register port's acknowledge and its earliest at the read register (part of `make checks`) |
+| `make check-reset-settle` | the same netlist with flop models that settle late when their input changes inside the window, a core reset at the edge that ends `DONE` and a `reg_clk` edge in the settling time: one acknowledge per request, and the next write lands (in CI) |
+| `make check-reset-crossing` | the whole design's RTL, flattened with Yosys: every `clk` register without the core reset that loads from a register the reset clears, and where its output goes (in CI) |
+| `make check-reset-done` | on the routed top, that no path through a clear pin reaches the acknowledge level's input, and the margin between `rst_n`'s latest change at `ack_taken`'s input and its earliest at the read register (part of `make checks`) |
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF, `make handoff-readback-diodes-case` on a top netlist without its antenna diodes) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 | `make eco1-source` | applies the ECO 1 patches in `eco/eco1` to a copy in `build/eco1/src` with its design description |
 | `make eco1-function` | the ECO's RTL and bench through `signoff run --only lock,design,bench,coverage,mutants` (in CI) |
-| `make check-reset-race-eco1` | `make check-reset-race` on the patched copy (in CI) |
+| `make check-reset-race-eco1`, `make check-reset-settle-eco1`, `make check-reset-crossing-eco1` | the three checks above on the patched copy (in CI) |
 | `make eco1-final`, `make signoff-eco1`, `make -k checks-eco1` | ECO 1's layout change on release 1.3's routed top, its sign-off and the own checks on its top; outside `make signoff` and CI, and run at f501fbe (see ECO 1 above) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench, and on ECO 1's
-patched copy; the register port's netlist under a core reset, on both; the partition's
+patched copy; the register port's netlist under a core reset, four-state and with flops that settle late,
+and the trace of the registers that outlive the core reset, on both; the partition's
 flow through global placement with the project's gate (unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies); the floorplan and scan target check on the placed
 partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist.
