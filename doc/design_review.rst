@@ -267,12 +267,12 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
      - The fit now lists each endpoint by its worst path and samples 4,000 endpoints at the top, and
        placement takes the worst loss. Run m1 (tag ``run-m1``) times the gates' clock pins 0.68 ns early until the tree
        is built and uses the refitted margins (placement 0.74 ns); m2 adds a 1.0 ns slew limit at
-       placement. m2 met the margin target, but neither run's top signed off, so main keeps g3's flow and
+       placement. m2 met the margin target, but neither run's top gave SIGNOFF PASS, so main keeps g3's flow and
        margins. On m2's placement the routed ECO could not close ``cmd_ready`` (trials e11 and e12, run m3,
        whose top failed sign-off): the miss is decided at placement, where m2's repair already ended with
        ``cmd_ready`` as its worst endpoint.
        Release 1.2 (run h2) takes these margins and the early clock, with the table words' gates at their
-       own 0.76 ns, and signs off with no margin endpoint.
+       own 0.76 ns, and gives SIGNOFF PASS with no margin endpoint.
      - ``make check-margin-endpoints`` on runs g3, m1 (4 endpoints), m2, m3 and h2 (none).
    * - 27
      - One RC row cannot serve the top's long nets and its short ones. The signal row's resistance (0.80

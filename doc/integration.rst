@@ -9,7 +9,7 @@ the interface description, and the block's floorplan, clocking and budgets in th
 changes for you is given under Release 1.3.2 and Release 1.3.1.
 
 Figures below name the run they come from. n1 is the closing run of release 1.3.2, ``make signoff`` on its
-flow, which signs off both levels. Its partition is k1's, built from release 1.3's RTL and scripts, and
+flow, which gives SIGNOFF PASS at both levels. Its partition is k1's, built from release 1.3's RTL and scripts, and
 repeats r3's timing exactly (setup +0.119 ns, hold +0.065 ns). k1 was the closing run of release 1.3.1, r3
 of release 1.3, h2 of release
 1.2, g3 of release 1.1, f1 of release 1.0, and o4 the run before it. A figure marked *estimate* rests on an
@@ -125,7 +125,7 @@ clock        period      source requirement
 ``reg_clk``  40 ns       25 MHz register port clock, asynchronous to ``clk``
 ===========  ==========  ============================================================================
 
-The block was signed off with 0.21 ns of setup and 50 ps of hold uncertainty on both clocks and 5% OCV, so
+Sign-off timed the block with 0.21 ns of setup and 50 ps of hold uncertainty on both clocks and 5% OCV, so
 the jitter of the chip's clock source and tree at the block's pins must stay within that uncertainty. Both
 clocks must run while either reset is asserted or released. The block gates its own partitions at their
 clock roots and idles without help from the chip, so you need not gate ``clk`` outside. Every input,
@@ -207,7 +207,7 @@ idle power          counted with the top            12.2% of full load (24.2 of 
                                                     with extracted parasitics
 ==================  ==============================  ===================================  =============
 
-The top's IR drop and power take each partition as its abstract (its own drop is signed off apart, and
+The top's IR drop and power take each partition as its abstract (its own drop is checked by its own sign-off run, and
 its power is counted from its own run), so they are estimates. The specification shares the 3% limit per
 rail out as 1.5% in the partition and 1.5% at the top, since their drops add. The block's budgets therefore
 leave the chip grid no share of the 3%, and the chip's own drop up to the strap ends comes on top of it. As

@@ -335,7 +335,7 @@ Register map
 0xC4 to 0xFF      R       zero
 ================  ======  ==================================================================
 
-Writes to 0xC0, 0xC1 and 0xC4 to 0xFF are acknowledged and have no effect. Releases 1.3 and 1.3.1 read
+Writes to 0xC0, 0xC1 and 0xC4 to 0xFF are acknowledged and have no effect. Releases before 1.4 read
 0xC2 and 0xC3 as zero and ignore writes to them, as they do for 0xC4 to 0xFF.
 
 =========  =====  =====================================================================

@@ -349,7 +349,7 @@ return queue             see Pipeline                                           
 =======================  ============================================================  ==============
 
 The static IR drop of the two levels adds, so the limit of 3% is shared out as 1.5% at each level, and each
-level is signed off against its own share.
+level's sign-off run checks it against its own share.
 
 Clocking
 --------

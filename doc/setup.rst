@@ -44,8 +44,8 @@ unchanged. It writes no Liberty, LEF, GDS, DRC, LVS or extraction rule. The cell
 synthesis, the clock tree and hold repair, and the margins ask each repair for more slack than the
 constraints alone. The RC table feeds only the flow's own estimates (placement and global route parasitics,
 and the estimates of the routed ECO). Sign-off extracts with the kit's extraction rules and checks with the
-kit's DRC and LVS decks, so an RC row that is off makes the flow's estimates miss and does not change what is
-signed off.
+kit's DRC and LVS decks, so an RC row that is off makes the flow's estimates miss and does not change what sign-off
+reads.
 
 Cell lists
 ----------
@@ -153,15 +153,15 @@ desman_lmu   336 of 500, worst 1.319   93 of 500, worst 1.399    pattern-table n
 The rows remove the top's bias. What remains is nets whose neighbours differ from the average, which one
 row a micron cannot follow. On the closing run f1, built with these rows, the partition had 22 of 500 paths
 outside 5% (worst 1.170, its input-port nets into the lane registers) and the top 60 of 500 (worst 1.388,
-``rst_n``, which runs alone on Metal2, then the ``cmd_pattern`` select nets). The signed-off run g3 had 22
-and 43. Neither level meets the target, and both stay listed as open. The signal row's resistance (0.80
+``rst_n``, which runs alone on Metal2, then the ``cmd_pattern`` select nets). Run g3, which gave SIGNOFF PASS at both
+levels, had 22 and 43. Neither level meets the target, and both stay listed as open. The signal row's resistance (0.80
 ohm/um) carries the vias of short nets, so long nets on Metal4 and Metal5 come out up to 7% slow, while
 nets that the routed ECO adds extract up to 10% heavier than their estimate. Scaling that resistance on
 g3's final netlist did not bring the top under 36 paths (the run record of m1 and m2). The release 1.2 run
 h2 has 22 and 43 paths outside (worst 1.170 and 1.246). Fitted again on h2 (``make rc-fit RC_FIT_RUN=h2
 RC_FIT_COMMIT=5550a12``), the rows moved by under 3% except the top's signal resistance (0.80 to 0.87
 ohm/um), and h2's final layouts timed with them have 14 and 47 paths outside (worst 1.173 and 1.264). The
-refit rows are not committed, since no run has signed off with them, and the committed rows stay o4's.
+refit rows are not committed, since no run has given SIGNOFF PASS with them, and the committed rows stay o4's.
 
 The error that one row leaves on a long net follows its length. With the signal row's resistance 0.36
 ohm/um above the metal's and 0.22 fF/um of capacitance, the Elmore estimate of a net of length L is slow
@@ -212,7 +212,7 @@ Strength 4 in place of 8 left 14 paths outside in the partition at 150 um. At th
 more paths of the remaining kinds into the 500 worst. The hold figures are before any repair: the stronger
 input buffers of ``cmd_wdata`` shorten the paths into H, which the hold repair after the tree restores.
 Run r3, built with these limits, has 10 and 35 paths outside (worst 1.063 and 1.081) where h2 had 22 and
-43, and signs off at both levels.
+43, and gives SIGNOFF PASS at both levels.
 
 Some functions have no size of strength 8 in the kit (``sg13g2_o21ai_1`` and ``sg13g2_nand2_2`` are common).
 In run r3, which resized only, the partition's six worst outside paths ran through an ``sg13g2_o21ai_1``
@@ -273,7 +273,7 @@ routed misses had up to 0.61 ns there. The fit now takes each endpoint's worst p
 endpoints at the top, and gives placement the worst loss rather than the 95th percentile, since no endpoint
 that meets the placement margin may fail. On g3 that gives 0.74 ns at placement, 0.16 ns for the clock
 tree and 0.09 ns for the route. Runs m1 and m2 used these margins first, with the clock gates' clock pins
-timed 0.68 ns early at placement, and m2 met the margin target, but neither top signed off. Since release
+timed 0.68 ns early at placement, and m2 met the margin target, but neither top gave SIGNOFF PASS. Since release
 1.2 (run h2) the top uses them, with the pattern table words' gates timed at their own 0.76 ns. Placement
 holds slews to 1.0 ns (``SLEW_MARGIN`` 60), because gates of strength 1 or 2 on nets with slower slews lost
 up to 0.33 ns to their routed wires in g3.
@@ -323,7 +323,7 @@ minimum spacing of 0.22 um, which the router and the DRC deck accept, then extra
 reports a short. The router places such a pair where two adjacent input pins of a cell are both reached by
 Via1 at the same height (``sg13g2_nor3_1``, pins B and C). The top reroutes one net of each pair after its
 antenna repair, with that cut site blocked, and stops if a pair remains. Take the step over to any level that
-is signed off this way.
+``signoff`` checks this way.
 
 Kept means that your block takes it from the set-up or the kit as it is. Set means that it follows from
 your block's size, floorplan and timing, and each level of desman-lmu gives its reason beside the setting

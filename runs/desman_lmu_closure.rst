@@ -114,7 +114,7 @@ Estimating the changed nets from placement in that round did not avoid it, so th
 Sign-off of t19
 ---------------
 
-t19's GDS (flow commit b979369) was signed off with ``--record``, which wrote the top's figures to
+t19's GDS (flow commit b979369) went through sign-off with ``--record``, which wrote the top's figures to
 ``runs/signoff.csv``. Its verdict was FAIL only because the pending row for the IR drop no longer had a
 failure under it; with the row taken out, the same layout reads OPEN. It passes DRC, LVS, routing, IR
 drop, crossings, clocks, constraints, power, the bench and the gate-level simulations, and fails:

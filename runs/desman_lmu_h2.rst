@@ -1,7 +1,7 @@
 desman_lmu, release 1.2: trials h2t to h2e, runs h1 and h2
 ===========================================================
 
-Release 1.1 (run g3) signed off at both levels, but its partition views came from the flow's typical
+Release 1.1 (run g3) gave SIGNOFF PASS at both levels, but its partition views came from the flow's typical
 extraction, and the margin and correlation targets stayed open. Run m2 had met the margin target with the
 clock gates' early clock at placement, and lost sign-off on ``cmd_ready`` (-0.405 ns), whose conflict result
 detoured 944 um through a scheduler inverter placed for its other load. This record covers the changes made
@@ -22,7 +22,7 @@ input path (``cmd_wdata[101]``) and did not move.
 
 Run h1 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of 0a1e9b4, which is g3's flow with
 these views, the flat timing's new port reference and the hold repair reading ``hold_cells.txt``. The
-partition signed off as in g3 (setup +0.104 ns, hold +0.052 ns). The top did not::
+partition gave SIGNOFF PASS as in g3 (setup +0.104 ns, hold +0.052 ns). The top did not::
 
     FAIL  slack   fail setup/func/slow_1p08V_125C: -0.086186 ns, cmd_pattern[2] to u_cmd_port/h_bank[21]$_DFF_P_/D
                   fail output_setup/func/slow_1p08V_125C: -0.028931 ns, u_cmd_port/h_bank[36]$_DFF_P_/Q to cmd_ready
@@ -122,7 +122,7 @@ scan, reset, sizes         pass                            pass
 
 Of the top's 18 endpoints that fail routed setup ahead of the ECO, none had the placement margin of 0.74 ns
 (``margin: 0 of them had at least 0.74 ns at placement``), which meets the target for the first time in a
-run that signs off. Correlation is the one own check that fails. The partition's class did not change:
+run that gives SIGNOFF PASS. Correlation is the one own check that fails. The partition's class did not change:
 ``sg13g2_buf_1`` input buffers drive 200 to 385 um of Metal4 and Metal5. At the top the worst is ``rst_n`` into the core
 reset synchronizer (1.246); of the other paths that the check lists, seven run from ``cmd_addr[10]`` into
 the address compares and one is a return read, 5 to 7% slow. The other 33 paths outside were not listed or
@@ -144,7 +144,7 @@ recovery paths at 0.949 would not change, so the partition would still fail. Tha
 The top's RC rows were fitted again on h2 (``make rc-fit RC_FIT_RUN=h2 RC_FIT_COMMIT=5550a12``, in a checkout
 of its own): the layer rows moved by under 3%, the top's signal resistance from 0.80 to 0.87 ohm/um and the
 partition's from 1.21 to 1.23 ohm/um. Timed again with the refit rows on h2's final layouts, the partition has 14 of 500 paths outside 5% (worst 1.173) and the top 47 (worst 1.264, ``rst_n``), against 22 and 43 with the rows of o4. The refit rows are not committed, because they change
-every estimate of the flow and no run has signed off with them.
+every estimate of the flow and no run has given SIGNOFF PASS with them.
 
 ``make handoff`` and ``make handoff-readback`` at f352ad8, on h2's build, passed. The hand-off netlist now
 keeps the antenna diodes, and the read-back reads ``cmd_*`` hold in mode ``shift`` at the fast corner at

@@ -1,11 +1,11 @@
 desman_lmu, margin endpoints and correlation after g3: runs m1 and m2
 =====================================================================
 
-g3 signed off at both levels and failed two own checks at the top: 12 endpoints met the placement margin of
+g3 gave SIGNOFF PASS at both levels and failed two own checks at the top: 12 endpoints met the placement margin of
 0.09 ns and failed routed setup before the routed ECO, and 43 of the 500 worst paths had their placement
 estimate more than 5% from the extraction. This record reads both on g3's databases, and then runs ``make
 signoff`` from clean checkouts of two branches that change the placement: m1 (commit a44fcb0, tag
-``run-m1``) and m2 (commit 9cb77d3, tag ``run-m2``, m1 with a slew limit at placement). Neither signed off at the
+``run-m1``) and m2 (commit 9cb77d3, tag ``run-m2``, m1 with a slew limit at placement). Neither gave SIGNOFF PASS at the
 top, so main keeps g3's flow. The margin fit's correction below did land on main.
 
 The margin endpoints of g3
@@ -128,7 +128,7 @@ The two gate enables belong to table words, whose gates come 0.76 ns early on av
 no endpoint of the top that met 0.74 ns failed, and the partition passed as before, which meets the target. But the changed placement
 left the routed ECO a different database: it closed m1 to +0.024 ns and left m2's ``cmd_ready`` 0.405 ns
 over, and m1's tree left one reset register's clock at 158 ps. Since the flow repeats exactly up to the
-ECO, main keeps g3's flow, which signs off, with the two own checks open.
+ECO, main keeps g3's flow, which gives SIGNOFF PASS, with the two own checks open.
 
 Not tried, for lack of time in this session: the ECO on m1's route with the one clock net's driver sized,
 which would likely sign off m1 but leaves its flat timing failing by 0.035 ns; the table words' gates at

@@ -133,8 +133,8 @@ check fails on the workload bench, so none of these three is a figure of the des
 What m3 decided
 ---------------
 
-- Main keeps g3's flow, which signs off. None of e11's or e12's changes is on main: e11's second round and
-  hold margin gained 0.04 ns on ``cmd_ready`` and were not signed off on any route, and e12's step was
+- Main keeps g3's flow, which gives SIGNOFF PASS. None of e11's or e12's changes is on main: e11's second round and
+  hold margin gained 0.04 ns on ``cmd_ready`` and were not taken through sign-off on any route, and e12's step was
   faulty.
 - ``cmd_ready`` on m2's placement needs more than the routed ECO can give: about 0.4 ns over a path whose
   gates are at the kit's largest size, behind an eight-buffer fanout tree of ``h_write`` and a 944 um
@@ -143,4 +143,4 @@ What m3 decided
 - Any step of the flow that edits connectivity must read the edit back before the timer is trusted; the
   sign-off structure, equivalence and gate-level checks caught this one, and would catch it again.
 - The margin target stays open after a fourth attempt: m2 and m3 met it (their databases before the ECO
-  are the same), but neither top signed off.
+  are the same), but neither top gave SIGNOFF PASS.

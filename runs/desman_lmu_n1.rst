@@ -94,8 +94,8 @@ Run n1
 ------
 
 Run n1 used run k1's build, so the partition stayed as built at f501fbe, with inputs that have not changed
-since. ``make signoff SIGNOFF_ARGS=--record`` ran at 882f67e, the commit of the mend. The partition was signed
-off again and repeated r3 and k1 to the digit in timing. Its bench and power figures moved with the later
+since. ``make signoff SIGNOFF_ARGS=--record`` ran at 882f67e, the commit of the mend. The partition's sign-off ran
+again and repeated r3 and k1 to the digit in timing. Its bench and power figures moved with the later
 acknowledge: the workload's register set-up ends later, so its steady window starts 243 ns later, and the
 partition's power over it is 25.83 mW against 26.18 mW::
 

@@ -37,7 +37,7 @@ at 49.5% against 54.9%) ended its repair at +0.014 ns with one hold endpoint to 
 -0.117 ns, 296). The detailed route converged, and the routed ECO of that commit (t26's) read -0.856 ns,
 TNS -71.8 ns, on the routed database (t21: -0.935 ns, TNS -101.6 ns), ended its repair at +0.080 ns by its
 estimate, and read -0.419 ns, TNS -5.58 ns, once routed and extracted (t26: -0.274 ns, TNS -2.31 ns). w1
-was stopped in its antenna stage and not signed off.
+was stopped in its antenna stage and not taken through sign-off.
 
 Its worst path, read from the ECO's database and extraction, ran from ``access_addr[3]`` through
 ``fanout_tree_71614701``, a ``sg13g2_buf_8`` of the ECO's select tree driving 549 fF to seven loads, a
@@ -72,7 +72,7 @@ database at -1.177 ns before the repair (w1: -0.856 ns), the repair ended at +0.
 once routed and extracted the ECO read -0.187 ns, TNS -0.97 ns (w1: -0.419 ns, TNS -5.58 ns). The antenna
 stage read 253, 4 and then 0 nets. Its finishing step, called as the flow's ``finish`` target in a folder of
 copied results, found a prerequisite newer than the synthesized netlist and began the flow again from
-synthesis; it was stopped there, so w2 has no GDS and was not signed off. Its worst paths by the ECO's extraction: ``access_addr[1]`` into a word's clock
+synthesis; it was stopped there, so w2 has no GDS and was not taken through sign-off. Its worst paths by the ECO's extraction: ``access_addr[1]`` into a word's clock
 gate (-0.187 ns; a ``nor2_2`` on 229 fF and again an ``o21ai_1`` on 88 fF), ``cmd_ready`` (-0.17 ns) and
 ``read_hold`` (-0.14 ns).
 
@@ -129,7 +129,7 @@ Two rounds on o4's route (v)
 v ran the stage of the filler cells on o4's detailed route with ``TOP_ECO_ROUNDS = 2`` (commit adf1e42,
 12 threads, as o4). Its first round repeated o4's figures to the digit. The second resized 251 cells,
 routed 978 nets again, estimated -0.124 ns (TNS -0.55 ns) and read -0.607 ns, TNS -7.51 ns, once routed and
-extracted (after the first round: -0.523 ns, TNS -8.38 ns), and signed off at -0.466 ns, 27 endpoints,
+extracted (after the first round: -0.523 ns, TNS -8.38 ns), and read -0.466 ns at sign-off, 27 endpoints,
 TNS -4.51 ns (o4: -0.416 ns, 33, TNS -3.76 ns). The change was therefore reverted; main's flow files are
 again those of 63e3b79.
 

@@ -1,7 +1,7 @@
 desman_lmu, release 1.3: correlation by class, runs r3 to r5
 ============================================================
 
-Release 1.2 (run h2) signed off at both levels, and its correlation check left 22 of the partition's 500
+Release 1.2 (run h2) gave SIGNOFF PASS at both levels, and its correlation check left 22 of the partition's 500
 worst paths and 43 of the top's outside 5%. This record reads every one of those paths by class, judges
 each fix on h2's layouts before any run, and gives the trials and the three full runs that carry the fixes.
 
@@ -236,7 +236,7 @@ against 25.4. Setup was +0.088 ns and hold +0.064 ns; the global route's repair 
 (r3: +0.113 ns).
 
 r4 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of b92bc14, r3 with q13's partition. The
-partition repeated q13 and signed off. The top's routed database read -1.328 ns before the ECO, the first
+partition repeated q13 and gave SIGNOFF PASS. The top's routed database read -1.328 ns before the ECO, the first
 round routed at -0.059 ns, and the second repaired to +0.100 ns as estimated but routed at -0.034 ns::
 
     FAIL  slack   fail output_setup/func/slow_1p08V_125C: -0.03108 ns, u_cmd_port/ready_bank[5]$_DFF_P_/Q to cmd_ready

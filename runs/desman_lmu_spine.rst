@@ -168,7 +168,7 @@ t18: margins at global routing
 t18 starts from t17's clock-tree database (commit 130f140). Global routing repairs antennas with a 60%
 ratio margin (30% in t17) and design rules with 50% slew and 20% capacitance margins, for the 32 antenna,
 37 slew and 5 capacitance misses of t17. Detailed routing again converged to no violation, in thirteen
-passes (35,355, 14,027, 13,383, 1,102, 438, 405, 334, 206, 82, 17, 15, 15, 0). Its GDS was signed off with
+passes (35,355, 14,027, 13,383, 1,102, 438, 405, 334, 206, 82, 17, 15, 15, 0). Its GDS went through sign-off with
 ``--record``, which wrote the top's figures to ``runs/signoff.csv``.
 
 =========================  ==================  ==================

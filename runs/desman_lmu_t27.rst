@@ -95,7 +95,7 @@ capacitance misses             0            0            0            1
 cells changed, nets rerouted   2,273/4,375  2,267/4,344  2,365/4,678  2,327/4,557
 =============================  ===========  ===========  ===========  ===========
 
-Each ECO's estimate after its repairs improved on t26's, and none of the three signed off better. The
+Each ECO's estimate after its repairs improved on t26's, and none of the three read better at sign-off. The
 figures do not separate the steps: the late clock alone (t27) changed a similar number of cells and nets
 as t26's ECO and lost 0.4 ns at sign-off on the same ``access_addr`` paths, whose routed trees came out
 longer. Comparing o1 with t28, which differ in the leaf positions alone (and in their thread count, 12

@@ -169,7 +169,7 @@ That copy reads this path 0.125 ns better. Which copy binds is left open here. S
 the kit's files under ``[[corner]] lib`` in the project's own sign-off files.
 
 The new views were made in a scratch build from o4's routed partition. They were not made by
-``make lmu_quad-views``, which needs a routed partition, and neither level has been built or signed off
+``make lmu_quad-views``, which needs a routed partition, and neither level has been built or taken through sign-off
 with them. The typical view was not measured. The table's slew is set on the first cell pins behind
 each input, so the partition's own wire from the pin to those cells is left out of the slew. Every view
 is written from the flow's one ``6_final.spef``, the fast one too, while sign-off extracts the fast

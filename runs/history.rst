@@ -48,8 +48,8 @@ Open misses in detail
   the pattern table. The others are mostly ``cmd_pattern`` through strength-1 gates of the table into
   ``h_bank``. The routed ECO's estimate after its repair (-0.117 ns) does not predict its routed result
   (-0.523 ns by its own extraction). On w2's placement the same ECO read -0.187 ns. A second,
-  resizing-only ECO round (run v on o4's route, with the flow change of adf1e42) signed off worse
-  (-0.466 ns, TNS -4.51 ns) and was reverted.
+  resizing-only ECO round (run v on o4's route, with the flow change of adf1e42) read worse at
+  sign-off (-0.466 ns, TNS -4.51 ns) and was reverted.
 - Own checks on q12 and o4: flat timing (setup -0.542 ns, TNS -23.5 ns, at worst ``access_addr[0]`` into
   ``read_hold[15]``), correlation at both levels (17 and 336 of 500 paths outside 5%), the margin endpoints
   at the top (6) and the partition's final utilization (55.07%) fail their targets. Flat hold now passes
@@ -70,8 +70,8 @@ Open misses in detail
 The complete run o4
 -------------------
 
-``make signoff`` ran as one command from a clean checkout at 63e3b79 (run o4). The partition signed off
-(SIGNOFF PASS, q12's figures), the top signed off OPEN, and the own checks ran to their end with the
+``make signoff`` ran as one command from a clean checkout at 63e3b79 (run o4). The partition gave
+SIGNOFF PASS (q12's figures), the top SIGNOFF OPEN, and the own checks ran to their end with the
 failures above, so ``make signoff`` returned 2, as it does while any of them fails. It took 2 h 6 min to
 the end of both sign-off runs and 2 h 19 min to the end of the own checks, beside other runs. ``make
 handoff`` then wrote the views, without the partition's sign-off SPEF, which the target now copies (see the
@@ -89,14 +89,14 @@ view got slew tables for its input checks. Sign-off now times with the kit's cel
 the flat check do. The RC rows and stage margins were fitted for each level on o4's sign-off extractions.
 
 The routed result then followed the global route far more closely (o4 lost 0.99 ns from the global route
-to the routed database, f1 0.33 ns), and the top signed off at -0.252 ns on 14 endpoints, against -0.416
+to the routed database, f1 0.33 ns), and the top's sign-off read -0.252 ns on 14 endpoints, against -0.416
 ns on 33. Every remaining miss is ``cmd_pattern`` through the table's word select into ``h_bank``, with
 ``cmd_ready`` 0.070 ns over its budget. A fence of its own for the table (p2) and a routed ECO without its
 select trees (e1) did not close that path. ``make signoff`` of ea432bc (f1) took 1 h 38 min to the end of
 the own checks.
 
-From f1 to the signed-off run g3
---------------------------------
+From f1 to run g3
+-----------------
 
 The routed ECO had repaired the top against port budgets read before its extraction. The budgets count
 from the register at the mean clock arrival, which the constraints' helpers find when they are read; with
@@ -120,9 +120,9 @@ that placement had no reason to repair. The margin fit had sampled only endpoint
 and had listed failing endpoints by a lesser path. With the fit corrected (now on main) and the gates'
 early clock modelled at placement, run m1 (tag ``run-m1``) had 4 margin endpoints at a placement margin of
 0.74 ns and 6 paths outside the correlation target; run m2 (tag ``run-m2``, with a 1.0 ns slew limit at
-placement as well) had no margin endpoint. Neither top signed off: m1 failed on one register's clock slew
+placement as well) had no margin endpoint. Neither top gave SIGNOFF PASS: m1 failed on one register's clock slew
 (158 ps against 150) and its flat timing by 0.035 ns, m2 on ``cmd_ready`` (-0.405 ns). Main keeps g3's
-flow, which signs off, and the two own checks stay open (see the run record of m1 and m2).
+flow, which gives SIGNOFF PASS, and the two own checks stay open (see the run record of m1 and m2).
 
 After m2: trials e11 and e12, run m3
 ------------------------------------
@@ -144,8 +144,8 @@ The partition's views are now written from each corner's own extraction. With th
 slew, because the new views sent the top's repairs down another path. Run h2 adds a conflict check of
 its own for ``cmd_ready``, m2's placement model with the table words' gates at their own 0.76 ns, fences
 that hold through placement, the south partitions' ``ctl_clk_en`` registers beside their pins, a clock
-buffer beside every far register, and e11's routed ECO. Its top signs off with +0.033 ns of setup and
-+0.046 ns of hold, and it meets the margin target for the first time in a signed-off run. The trials h2t
+buffer beside every far register, and e11's routed ECO. Its top gives SIGNOFF PASS with +0.033 ns of setup and
++0.046 ns of hold, and it meets the margin target for the first time in a run with SIGNOFF PASS. The trials h2t
 to h2e showed that the ready cone is best left to global placement, and that a 500 um wire bound at
 placement costs more than it gains (see the run record of release 1.2). Correlation stays open.
 
@@ -157,9 +157,9 @@ Every path that h2's correlation check put outside 5% was read by stage. Most ra
 strength 1 or 2 on long nets, where the one estimated capacitance a micron decides the delay, and the
 top's worst was ``rst_n``, which drove 1,120 um alone to the core reset synchronizer. Run r3 sizes the
 driver of every long net to strength 8 in the placement repair and places the synchronizer beside its pin.
-It signs off at both levels (setup +0.119 and +0.076 ns) and brings the paths outside from 22 and 43 to 10
+It gives SIGNOFF PASS at both levels (setup +0.119 and +0.076 ns) and brings the paths outside from 22 and 43 to 10
 and 35. Buffering the gates that have no strong size took the partition to 1 (trial q13), but run r4, r3
-with that partition, missed ``cmd_ready`` by 0.031 ns after its ECO. Run r5 signed off with it and with
+with that partition, missed ``cmd_ready`` by 0.031 ns after its ECO. Run r5 gave SIGNOFF PASS with it and with
 the core reset repeaters mended (1 and 36 outside), but failed the own size and clock balance checks. The north pin field at 830 um no
 longer breaks the legalization and placed 0.36 ns worse (trial p830), so it spans the spine still.
 Correlation stays open after five attempts (see the run record of release 1.3).
@@ -172,7 +172,7 @@ release 1.3's RTL and flow scripts left as tagged. Six trials shaped the layout 
 ECO 1). The increment first synthesized as a 30-stage ripple that the repair could not close, and the new
 nets found no room beside the register port while every start wire was held. Kept 4-bit group terms in the
 RTL, a reroute of the start nets in the patch's box, and two free sites beside every new cell took the
-route to no violation. Run u1 rebuilt and signed off release 1.3's top as r3 did, and its ECO was stopped
+route to no violation. Run u1 rebuilt release 1.3's top, which gave SIGNOFF PASS as r3's did, and its ECO was stopped
 in a second round that acted on a misreading of the extracted timing. Run u2, the ECO's part alone with one
 round, routed the patch clean and then stopped in the antenna repair on a net that was still kept
 untouched. The fix is committed and has not run, so the ECO has no sign-off verdict yet.
@@ -189,7 +189,7 @@ netlist simulation of the port with ``rst_n`` unknown at that edge fails on rele
 the mended one, and on the routed top the timing check of the reset's arrival at the acknowledge and at the
 read register leaves 6.8 ns of the period. Run k1 laid the top out again with the mended port. Its first
 layout failed sign-off's LVS on two cuts of different nets 0.22 um apart, the kit's minimum, which Magic
-merges, so the route now reroutes such pairs, and the rebuilt top signed off (+0.073 ns setup, +0.049 ns
+merges, so the route now reroutes such pairs, and the rebuilt top gave SIGNOFF PASS (+0.073 ns setup, +0.049 ns
 hold) with 19 paths outside 5% in the correlation check (r3: 35).
 
 Release 1.3.2: run n1
@@ -203,5 +203,5 @@ later, so the flop that crosses to ``reg_clk`` no longer depends on the reset. A
 with flops that settle late fails on release 1.3.1's port and passes on the mended one, a structural trace
 of the whole design finds no other register without the reset that loads from it and leaves the clock
 unqualified, and on the routed top no clear pin reaches the level's input. Run n1 laid the top out again
-from synthesis with k1's partition and signed off at both levels (+0.045 ns setup, +0.058 ns hold), with 57
+from synthesis with k1's partition and gave SIGNOFF PASS at both levels (+0.045 ns setup, +0.058 ns hold), with 57
 paths outside 5% in the top's correlation check (k1: 19).

@@ -37,8 +37,8 @@ frozen RTL, with hold repaired to 0.12 ns after the tree. q12 is the same partit
 with the RC table and stage margins fitted to q11. (h) stopped by the own gate: supply rails beside
 an SRAM unconnected. (k) the partition with its weak gates buffered; sign-off failed only the
 comparison with the recorded figures, which the trial did not write (run record of release 1.3). (l1) the
-partition of release 1.3.1, ``make lmu_quad-final`` in an empty build folder, signed off by ``make signoff``
-at 4259306; it repeats r3's partition to the digit. (l2) k1's partition, signed off again by ``make signoff``
+partition of release 1.3.1, ``make lmu_quad-final`` in an empty build folder, given SIGNOFF PASS by ``make signoff``
+at 4259306; it repeats r3's partition to the digit. (l2) k1's partition, given SIGNOFF PASS again by ``make signoff``
 at 882f67e; it repeats k1 to the digit.
 
 Top ``desman_lmu``
@@ -127,9 +127,9 @@ n1    GDS, ECO, SIGNOFF PASS  +0.045      0             +0.058       0          
 (k2) release 1.3.1 with the register port's state ``DONE``: ``make signoff`` at 4259306, moved to 17b9a94
 before the top's first stage, failed sign-off only in LVS (k1a: a pair of Via1 cuts 0.22 um apart that Magic
 reads as one); k1 is the same top built again from its fill-cell stage at bf545fb, which reroutes such pairs,
-then signed off (run record of release 1.3.1). (k3) release 1.3.2 with ``ack_taken`` before the acknowledge
+then gave SIGNOFF PASS (run record of release 1.3.1). (k3) release 1.3.2 with ``ack_taken`` before the acknowledge
 level: ``make signoff`` at 882f67e on k1's build, the top from synthesis, the checkout moved to 5175e45 (no
-flow or RTL file changed) before the top's sign-off (run record of release 1.3.2). (ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 signed off and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+flow or RTL file changed) before the top's sign-off (run record of release 1.3.2). (ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 gave SIGNOFF PASS and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -168,7 +168,7 @@ u2    ECO stopped in its antenna repair     (u)             -0.018 (u)      0 (v
 (t) after the repair, with placement estimates. (u) the layout change's own reading after extraction,
 which no probe repeated (run record of ECO 1). (v) the router's count after the first round, before the
 antenna repair. (w) u1 is ``make signoff`` from a clean checkout, moved to 2efb934 (the ECO's padding only)
-before its ECO stage; its base signs off as r3 does, and its ECO was stopped in the second round. u2 is
+before its ECO stage; its base gives SIGNOFF PASS as r3's does, and its ECO was stopped in the second round. u2 is
 ``make signoff-eco1`` on u1's build; it stopped with ODB-0373 in the antenna repair, so the ECO's sign-off
 had no layout. c4 was a probe of the global and detailed route on c3's database, not a run.
 

@@ -115,6 +115,6 @@ Not done
 
 The partition was not rebuilt with the new table, so no run has yet placed and repaired to it. The stage
 timing that gives the margins was done by hand from the stage databases and is not a make target. The
-table is fitted to the slow corner, where setup is signed off. The flow also repairs hold at the fast
+table is fitted to the slow corner, where sign-off checks setup. The flow also repairs hold at the fast
 corner with it, where the extraction has 0.88 times the typical capacitance, so the estimate's wires read
 about 27% heavy there. The top's correlation was not measured, because the top has no routed layout.

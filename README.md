@@ -22,7 +22,7 @@ Targets are the specification's. Sign-off figures come from the `signoff` comman
 project's own checks (`make checks`). Every figure below is from run n1 (release 1.3.2), whose record is
 `runs/desman_lmu_n1.rst`. It ran on run k1's build, whose partition was built at f501fbe and whose inputs
 have not changed since. `make signoff SIGNOFF_ARGS=--record` ran at 882f67e, the commit that mends the
-register port's acknowledge; the partition was signed off there and the top built again from synthesis. The
+register port's acknowledge; the partition's sign-off ran there and the top was built again from synthesis. The
 checkout moved to 5175e45 (tests, bench and documents only, no flow or RTL file) during the top's clock tree
 stage, so the top's sign-off and the own checks ran at 5175e45, followed by `make handoff` and `make
 handoff-readback` at 7efaa4d. The partition repeated r3 and k1 to the digit. The runs are listed in
@@ -57,10 +57,11 @@ handoff-readback` at 7efaa4d. The partition repeated r3 and k1 to the digit. The
 
 ## Status
 
-**Release 1.3.2 is signed off at both levels.** `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run n1,
-in modes `func` and `shift`, with the lock compared. Every own check passes except the correlation of
-placement estimates with extracted delay. `signoff run --release` on n1's build, from its checkout beside the
-locked limits, gives SIGNOFF PASS at both levels (`lmu_quad` 30 passed, `desman_lmu` 31 passed).
+**Release 1.3.2 is not signed off.** The correlation of placement estimates with extracted delay misses its
+target (see Open below). `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run n1, in modes `func` and
+`shift`, with the lock compared, and every other own check passes. `signoff run --release` on n1's build, from
+its checkout beside the locked limits, gives SIGNOFF PASS at both levels (`lmu_quad` 30 passed, `desman_lmu`
+31 passed).
 
 Release 1.3.2 is release 1.3.1 with the register port's acknowledge mended for a core reset at the edge that
 ends the engine's `DONE` state (design review row 41). Release 1.3.1 took the acknowledge level straight from
