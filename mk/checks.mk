@@ -259,9 +259,33 @@ check-clock-tree-case:
 	  tests/expect_failure.sh clock-tree-case "u_quad2 registers at" $(CLOCK_CASE)/check.log \
 	  tests/clock_tree.sh dry $(CLOCK_CASE)/work
 
+# Antenna ratios on each level's GDS, with the metal and gates inside every macro, which check_antennas
+# does not see. The deck is derived from the kit's at run time (tests/antenna_gds.sh); the top's run can
+# take over half an hour.
+ANTENNA_THREADS ?= 8
+ANTENNA_CASE := $(CHECKS)/cases/antenna
+.PHONY: check-antenna-gds check-antenna-gds-lmu_quad check-antenna-gds-desman_lmu check-antenna-gds-case
+check-antenna-gds: check-antenna-gds-lmu_quad check-antenna-gds-desman_lmu
+
+check-antenna-gds-lmu_quad:
+	THREADS=$(ANTENNA_THREADS) tests/antenna_gds.sh $(QUAD_BASE)/6_final.gds lmu_quad $(CHECKS)/antenna/lmu_quad
+
+check-antenna-gds-desman_lmu:
+	THREADS=$(ANTENNA_THREADS) tests/antenna_gds.sh $(TOP_BASE)/6_final.gds desman_lmu $(CHECKS)/antenna/desman_lmu
+
+# An inverter with 400 um of Metal1 on its input must fail, and passes with a diode on that wire.
+check-antenna-gds-case:
+	mkdir -p $(ANTENNA_CASE)
+	$(PYTHON_EXE) tests/antenna_case.py $(ANTENNA_CASE)/bare.gds
+	THREADS=2 tests/expect_failure.sh antenna-gds-case "gates break the rules" $(ANTENNA_CASE)/bare.log \
+	  tests/antenna_gds.sh $(ANTENNA_CASE)/bare.gds antenna_case $(ANTENNA_CASE)/bare
+	$(PYTHON_EXE) tests/antenna_case.py $(ANTENNA_CASE)/diode.gds diode
+	THREADS=2 tests/antenna_gds.sh $(ANTENNA_CASE)/diode.gds antenna_case $(ANTENNA_CASE)/diode
+
 # every check on the final layouts, and every check's failure on its bad input
 checks: check-reset check-reset-race check-reset-settle check-reset-crossing check-reset-done check-flat-timing check-idle-power check-correlation check-margin-endpoints \
-	check-floorplan-sizes check-scan check-clock-tree
+	check-floorplan-sizes check-scan check-clock-tree check-antenna-gds
 
 check-cases: check-reset-case check-reset-race-case check-reset-settle-case check-reset-crossing-case check-reset-done-case check-flat-timing-case check-idle-power-case check-correlation-case \
-	check-margin-endpoints-case check-slow-spef-case check-floorplan-sizes-case check-scan-case check-clock-tree-case
+	check-margin-endpoints-case check-slow-spef-case check-floorplan-sizes-case check-scan-case check-clock-tree-case \
+	check-antenna-gds-case

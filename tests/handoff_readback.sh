@@ -125,12 +125,12 @@ for level in $levels; do
       sta -no_init -exit -threads "$threads" tests/handoff_timing.tcl || continue
 
     # Demand every driver annotated, and no name of the SPEF missing from the netlist but the antenna
-    # diodes (ANTENNA_ from the flow's repair, partition_diode_ from the top's route preparation), which
-    # the flow leaves out of the Verilog as physical cells.
+    # diodes (ANTENNA_ from the flow's repair, input_diode_ and partition_diode_ from the route
+    # preparation of each level), which the flow leaves out of the Verilog as physical cells.
     unannotated=$(sed -n 's/^Found \([0-9]*\) unannotated drivers.*/\1/p' "$log")
     partial=$(sed -n 's/^Found \([0-9]*\) partially unannotated drivers.*/\1/p' "$log")
     unknown=$(grep -c '^Warning 164[0-9].* not found\|^Warning 165[0-9].* not found' "$log")
-    others=$(grep '^Warning 164[0-9].* not found\|^Warning 165[0-9].* not found' "$log" | grep -Evc ' (ANTENNA|partition_diode)_[0-9]+[ :]')
+    others=$(grep '^Warning 164[0-9].* not found\|^Warning 165[0-9].* not found' "$log" | grep -Evc ' (ANTENNA|input_diode|partition_diode)_[0-9]+[ :]')
     echo "readback: $level ${spef[$corner]}: $unannotated unannotated and $partial partially annotated drivers," \
       "$unknown references to names outside the netlist, $others of them not antenna diodes"
     if [ -z "$unannotated" ] || [ -z "$partial" ]; then

@@ -125,10 +125,15 @@ export LMU_SRAM_INPUT_BUFFER = sg13g2_buf_2
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# route_margin.tcl sets the repair margin of global routing and puts a diode
+# beside each gate that a partition input drives and each SRAM input
+# (diodes.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(LMU_HOOKS)/route_margin.tcl
+export LMU_ANTENNA_DIODE = sg13g2_antennanp
 
 # Antennas are repaired after global routing by antennas.tcl with a ratio margin, in place of the
-# stock repair without one.
+# stock repair without one, once any gate that the route's repair added on a partition or SRAM input
+# has its diode.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LMU_HOOKS)/antennas.tcl
 
