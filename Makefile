@@ -22,7 +22,7 @@ function:
 # checks of every landing
 # The top's synthesis reads the partition's Liberty, so CI writes early views
 # from the placed partition first.
-ci: function check-antenna-gds-case check-reset-race check-reset-settle check-reset-crossing eco1-function check-reset-race-eco1 check-reset-settle-eco1 check-reset-crossing-eco1 lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract desman_lmu-quad-views desman_lmu-early
+ci: function check-antenna-gds-case check-power-up check-power-up-case check-reset-race check-reset-settle check-reset-crossing eco1-function check-reset-race-eco1 check-reset-settle-eco1 check-reset-crossing-eco1 lmu_quad-gate lmu_quad-targets lmu_quad-early lmu_quad-abstract desman_lmu-quad-views desman_lmu-early
 
 # Every level to GDS, the sign-off command at each level and the own checks.
 # The partition's sign-off comes first: its extraction at each corner gives

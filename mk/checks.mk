@@ -282,10 +282,27 @@ check-antenna-gds-case:
 	$(PYTHON_EXE) tests/antenna_case.py $(ANTENNA_CASE)/diode.gds diode
 	THREADS=2 tests/antenna_gds.sh $(ANTENNA_CASE)/diode.gds antenna_case $(ANTENNA_CASE)/diode
 
+# The power-up test of the bench, with both resets asserted before the first clock edge, from random
+# initial values in Verilator. Every quad register must take the first reset, although a quad's timed
+# reset may never fall in simulation. The case copies the RTL without the partition clocks' enable in reset.
+POWER_UP_CASE := $(CHECKS)/cases/power_up
+.PHONY: check-power-up check-power-up-case
+check-power-up:
+	RTL_DIR=rtl THREADS=$(CHECK_THREADS) tests/power_up.sh $(CHECKS)/power_up
+
+check-power-up-case:
+	rm -rf $(POWER_UP_CASE) && mkdir -p $(POWER_UP_CASE)
+	cp -r rtl $(POWER_UP_CASE)/rtl
+	sed -i "s/^\( *\)ctl_clk_en <= '1;$$/\1;/" $(POWER_UP_CASE)/rtl/lmu_scheduler.sv
+	! cmp -s rtl/lmu_scheduler.sv $(POWER_UP_CASE)/rtl/lmu_scheduler.sv || \
+	  { echo "case power-up-case: the scheduler has no ctl_clk_en <= '1 line to remove"; exit 1; }
+	RTL_DIR=$(POWER_UP_CASE)/rtl THREADS=$(CHECK_THREADS) tests/expect_failure.sh power-up-case \
+	  "random starts failed" $(POWER_UP_CASE)/check.log tests/power_up.sh $(POWER_UP_CASE)/work
+
 # every check on the final layouts, and every check's failure on its bad input
 checks: check-reset check-reset-race check-reset-settle check-reset-crossing check-reset-done check-flat-timing check-idle-power check-correlation check-margin-endpoints \
-	check-floorplan-sizes check-scan check-clock-tree check-antenna-gds
+	check-floorplan-sizes check-scan check-clock-tree check-antenna-gds check-power-up
 
 check-cases: check-reset-case check-reset-race-case check-reset-settle-case check-reset-crossing-case check-reset-done-case check-flat-timing-case check-idle-power-case check-correlation-case \
 	check-margin-endpoints-case check-slow-spef-case check-floorplan-sizes-case check-scan-case check-clock-tree-case \
-	check-antenna-gds-case
+	check-antenna-gds-case check-power-up-case

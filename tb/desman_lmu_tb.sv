@@ -207,10 +207,13 @@ module desman_lmu_tb;
     void'($urandom(seed));
 
     // Optionally assert both resets before the first clock edge, a legal power-up order in which
-    // the reset synchronizers have never released.
+    // the reset synchronizers have never released. The design's assertions stay off until the bench
+    // arms, because from random initial values a quad can take one clock edge on its power-up
+    // contents before the timed reset reaches it.
     if ($test$plusargs("reset_at_start")) begin
       rst_n = 1'b1;
       reg_rst_n = 1'b1;
+      $assertoff;
       #(0.1 * period_ns);
       rst_n = 1'b0;
       reg_rst_n = 1'b0;
@@ -1008,6 +1011,7 @@ module desman_lmu_tb;
       repeat (4) @(reg_sample);
       @(core_drive);
       armed = 1'b1;
+      $asserton;
     end
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -1064,6 +1068,28 @@ module desman_lmu_tb;
         $display("idle: %0d cycles quiet", k + 1);
     end
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+  endtask
+
+  // Check the state that the first reset leaves, through commands and then every context and pattern word.
+  // Started with +reset_at_start from random initial values, it shows a quad register that the reset missed.
+  task automatic test_power_up();
+    logic [127:0] offsets;
+    reset_all();
+
+    // write one word a lane, then read it through every microthread and pattern
+    offsets = random_offsets();
+    send(make_command(1'b0, 1'b1, 5'd0, offsets, '1));
+    for (int microthread = 0; microthread < 8; microthread++)
+      send(make_command(1'b0, 1'b0, 5'(microthread), offsets, '1));
+    for (int p = 0; p < 32; p++)
+      send(make_command(1'b1, 1'b0, 5'(p), offsets, '1));
+    wait_quiet();
+    $display("power_up: %0d returns checked", returns_checked);
+
+    // read back the reset contexts and patterns
+    for (int address = 0; address < 8'hC0; address++)
+      reg_read_checked(8'(address));
+    $display("power_up: %0d contexts and pattern words read back", reg_checked);
   endtask
 
   task automatic test_workload();
@@ -1985,6 +2011,7 @@ module desman_lmu_tb;
       "backpressure": test_backpressure();
       "regport":      test_regport();
       "reset_core":   test_reset_core();
+      "power_up":     test_power_up();
       "reset_reg":    test_reset_reg();
       "idle":         test_idle();
       "mixed":        test_mixed();
