@@ -14,7 +14,9 @@ of ECO 1 (release 1.4), in which cases were worked by reading that plan, release
 description and release 1.3's RTL of the register port and the scheduler. Row 40 comes from working a core
 reset through release 1.3's register port edge by edge, against the reset rules of the interface description,
 and row 41 from tracing, after the mend, every register that the core reset does not clear. Row 41 went
-into release 1.3.2 (run n1).
+into release 1.3.2 (run n1). Row 42 comes from a stricter form of the kit's antenna deck run on release
+1.3.2's top GDS, and row 43 from a one-line change to the scheduler's reset that every test then passed.
+Both went into run d1.
 
 Bench runs are named by their ``+test`` argument. Flow runs are recorded with the other runs.
 
@@ -474,3 +476,29 @@ Bench runs are named by their ``+test`` argument. Flow runs are recorded with th
        reaches the acknowledge level's input. It failed so on run k1's top and passes on run n1's. Murphi
        model ``lmu_regport`` with an identifier for each access. Bench phases 6 and 7 of ``test=reset_core``
        (a reset in each of the two cycles after the core takes its acknowledge).
+   * - 42
+     - Nets from the top into a partition input break the antenna rule in the GDS, where the metal and gates
+       inside the partition count. In release 1.3.2, five inputs of ``u_quad0`` (``req_wdata[36]``, ``[34]``,
+       ``[42]``, ``[44]`` and ``req_bank[2]``) read 227 to 478 against 200. ``check_antennas`` at the top
+       passes, since the partition's abstract has no antenna values, and the kit's deck passes most of them,
+       since it lets a diode or driver protect a gate even where only a higher metal joins it. The top's
+       diode beside each partition pin joined these nets only on such a metal.
+     - serious
+     - The partition puts an ``sg13g2_antennanp`` beside each gate that one of its inputs drives (210) and
+       beside each SRAM input (616) ahead of global routing (``flow/lmu_quad/diodes.tcl``). A route at the
+       top then cannot leave those gates without a diode on a low metal. The top keeps its diodes at the
+       partition pins and at the gates that partitions drive.
+     - ``make check-antenna-gds`` on both levels' GDS (a deck derived from the kit's at run time) and
+       ``make check-antenna-gds-case``. In run d1 the partition passes and no partition input breaks the
+       rule at the top. Three gates of the top's own nets read 200 to 204 and stay open (``signoff/pending``,
+       ``antenna_gds``).
+   * - 43
+     - Without ``ctl_clk_en <= '1`` in the scheduler's reset, every test passed: sign-off runs the bench
+       from all-zero initial values, and the four-state simulation takes the change of the partitions' timed
+       reset from unknown to 0 as a falling edge. From random initial values with both resets asserted before
+       the first clock edge, a partition whose enable powers up low takes no clock in reset and keeps its
+       power-up state, so the first private read returns wrong data or a return comes early.
+     - moderate
+     - None to the RTL, which is right. The test was missing.
+     - Bench ``power_up`` in ``make check-power-up`` (Verilator, 16 random initial states, in CI): passes on
+       the RTL, and fails in 8 of 16 states with the line removed (``make check-power-up-case``, in CI).

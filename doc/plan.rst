@@ -371,7 +371,9 @@ Every clock gate in front of registers with a reset is open while the core reset
 ``ctl_clk_en`` resets high, so the partitions' clocks run during reset. A reset that is asserted before the
 reset synchronizer has ever released gives the synchronized reset no falling edge, and a register behind a
 closed gate would then keep its power-up value in simulation. Clocking those registers during reset makes
-them take their reset values in every legal power-up order.
+them take their reset values in every legal power-up order. Only a two-state simulation from random initial
+values shows a gate left closed in reset: there the partition's timed reset can start low and never fall,
+and a four-state simulator takes the change from unknown to 0 as a falling edge.
 
 The top's tree starts the four partition clock pins earlier by the partitions' own insertion delay, so that
 partition and top registers are balanced. The east and west branches of each pair are equal, because the
@@ -524,13 +526,17 @@ bench ``regport``        register port with traffic, context and pattern order a
 bench ``reset_core``     ``rst_n`` alone in traffic and at each register handshake phase
 bench ``reset_reg``      ``reg_rst_n`` alone in traffic and during register accesses
 bench ``idle``           no traffic, quiet outputs, idle power
+bench ``power_up``       the state that the first reset leaves, from random initial values with both
+                         resets asserted before the first clock edge (``make check-power-up``, Verilator)
 bench ``mixed``          random mix, coverage and mutants
 ``make model``           Murphi models of the access pipeline and the register port handshake
 ``signoff``              bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing,
                          power grid, IR drop, DRC and LVS at every level
 own scripts              scan shift through every chain, four-state reset simulation, flat timing across
                          both levels, idle power against the workload, placement against extracted delay,
-                         partition utilization, channel widths, clock skew and insertion delay
+                         partition utilization, channel widths, clock skew and insertion delay, power-up
+                         from random initial values, antenna ratios on the GDS with the macros' metal and
+                         gates
 =======================  ===================================================================================
 
 The flat timing counts the port delays from sign-off's reference: the top register nearest the mean clock

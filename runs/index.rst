@@ -29,6 +29,7 @@ q12   GDS, SIGNOFF PASS       +0.189      0             +0.097       0          
 q13   GDS, sign-off           +0.088      0             +0.064       0           0         --      --     b92bc14 (k)
 k1    GDS, SIGNOFF PASS       +0.119      0             +0.065       0           0         14,260  56.6%  f501fbe (l1)
 n1    GDS, SIGNOFF PASS       +0.119      0             +0.065       0           0         14,260  56.6%  f501fbe (l2)
+d1    GDS, SIGNOFF PASS       +0.080      0             +0.064       0           0         15,065  57.1%  bbab655 (l3)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (a) ideal clocks, before hold repair. (b) after the tree, placement parasitics. (c) the flow's own final
@@ -39,7 +40,8 @@ an SRAM unconnected. (k) the partition with its weak gates buffered; sign-off fa
 comparison with the recorded figures, which the trial did not write (run record of release 1.3). (l1) the
 partition of release 1.3.1, ``make lmu_quad-final`` in an empty build folder, given SIGNOFF PASS by ``make signoff``
 at 4259306; it repeats r3's partition to the digit. (l2) k1's partition, given SIGNOFF PASS again by ``make signoff``
-at 882f67e; it repeats k1 to the digit.
+at 882f67e; it repeats k1 to the digit. (l3) the partition with a diode beside each gate of its inputs and
+each SRAM input, from synthesis in an empty build folder (run record d1).
 
 Top ``desman_lmu``
 ------------------
@@ -122,6 +124,7 @@ r5    GDS, ECO, SIGNOFF PASS  +0.058      0             +0.056       0          
 k1a   GDS, ECO, sign-off      +0.073      0             +0.049       0           0         55,477  --     17b9a94 (k2)
 k1    GDS, ECO, SIGNOFF PASS  +0.073      0             +0.049       0           0         55,477  --     bf545fb (k2)
 n1    GDS, ECO, SIGNOFF PASS  +0.045      0             +0.058       0           0         55,050  --     882f67e (k3)
+d1    GDS, ECO, SIGNOFF PASS  +0.093      0             +0.053       0           0         55,122  --     bbab655 (k4)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (k2) release 1.3.1 with the register port's state ``DONE``: ``make signoff`` at 4259306, moved to 17b9a94
@@ -129,7 +132,10 @@ before the top's first stage, failed sign-off only in LVS (k1a: a pair of Via1 c
 reads as one); k1 is the same top built again from its fill-cell stage at bf545fb, which reroutes such pairs,
 then gave SIGNOFF PASS (run record of release 1.3.1). (k3) release 1.3.2 with ``ack_taken`` before the acknowledge
 level: ``make signoff`` at 882f67e on k1's build, the top from synthesis, the checkout moved to 5175e45 (no
-flow or RTL file changed) before the top's sign-off (run record of release 1.3.2). (ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 gave SIGNOFF PASS and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+flow or RTL file changed) before the top's sign-off (run record of release 1.3.2). (k4) d1's partition,
+the top from synthesis in an empty build folder at bbab655, its sign-off and the own checks at 611f46f (no
+flow or RTL file changed); the own checks miss on antennas in the GDS (three top gates), clock balance
+(0.109 ns) and correlation (run record d1). (ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 gave SIGNOFF PASS and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -198,6 +204,7 @@ Records:
 - `desman_lmu, release 1.4: ECO 1 <desman_lmu_eco1.rst>`_ (trials c1 to c6 of the layout change on r3's top; u1: make signoff)
 - `desman_lmu, release 1.3.1: the register port at a core reset <desman_lmu_k1.rst>`_ (k1a, k1: make signoff)
 - `desman_lmu, release 1.3.2: the acknowledge level at a core reset <desman_lmu_n1.rst>`_ (n1: make signoff)
+- `desman_lmu, diodes at the partition and SRAM inputs <desman_lmu_d1.rst>`_ (d1: both levels from synthesis, stage by stage)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

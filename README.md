@@ -11,85 +11,91 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_n1.png" width="480" alt="desman_lmu routed, run n1">
+<img src="runs/pictures/desman_lmu_routed_d1.png" width="480" alt="desman_lmu routed, run d1">
 
-The top as routed in run n1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+The top as routed in run d1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
 between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). Every figure below is from run n1 (release 1.3.2), whose record is
-`runs/desman_lmu_n1.rst`. It ran on run k1's build, whose partition was built at f501fbe and whose inputs
-have not changed since. `make signoff SIGNOFF_ARGS=--record` ran at 882f67e, the commit that mends the
-register port's acknowledge; the partition's sign-off ran there and the top was built again from synthesis. The
-checkout moved to 5175e45 (tests, bench and documents only, no flow or RTL file) during the top's clock tree
-stage, so the top's sign-off and the own checks ran at 5175e45, followed by `make handoff` and `make
-handoff-readback` at 7efaa4d. The partition repeated r3 and k1 to the digit. The runs are listed in
-`runs/index.rst`.
+project's own checks (`make checks`). Every figure below is from run d1, whose record is
+`runs/desman_lmu_d1.rst`. Both levels were built from synthesis in an empty build folder at bbab655, the
+commit that adds the partition's input and SRAM diodes: the partition, a sign-off run of it for its views,
+then the top. Both levels' recorded sign-off runs (`signoff run --record`) and the own checks ran at
+611f46f, which adds the bench's power-up test and no file of the flow or the RTL, followed by `make
+handoff` and `make handoff-readback`. The runs are listed in `runs/index.rst`.
 
-| target | specification | measured in n1 | from |
+| target | specification | measured in d1 | from |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.119 ns | sign-off |
-| | | `desman_lmu`: +0.045 ns (`cmd_pattern[0]` to `ready_bank[53]`), no failing endpoint (k1: +0.073 ns) | sign-off |
-| | | flat across both levels: +0.045 ns | check-flat-timing |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.065 ns; `desman_lmu` +0.058 ns (`h_bank[21]` into `pending[6]`); flat +0.058 ns | sign-off, check-flat-timing |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.98 ns, hold +0.065 ns; `desman_lmu` shift: setup +5.56 ns, hold +0.058 ns | sign-off |
-| `cmd_ready` output budget | 2.5 ns | +0.197 ns, from the ready check's own copy `ready_bank[21]` | sign-off |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.080 ns (n1: +0.119 ns) | sign-off |
+| | | `desman_lmu`: +0.093 ns (`cmd_pattern[1]` to `h_bank[8]`), no failing endpoint (n1: +0.045 ns) | sign-off |
+| | | flat across both levels: +0.080 ns | check-flat-timing |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.064 ns; `desman_lmu` +0.053 ns (`cmd_addr[115]` into `h_addr[115]`); flat +0.038 ns, on a path out of `u_quad2` | sign-off, check-flat-timing |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.95 ns, hold +0.064 ns; `desman_lmu` shift: setup +5.60 ns, hold +0.053 ns | sign-off |
+| `cmd_ready` output budget | 2.5 ns | +0.201 ns, from the ready check's own copy `ready_bank[31]` | sign-off |
 | private load latency | 6 cycles | 6 cycles in every timed return (the bench fails on any other) | sign-off bench |
 | vector load latency | 6 + P - 1 cycles for P passes: 6 to 9 for the named patterns, within 10 up to five passes | 6 + P - 1 in every timed return | sign-off bench |
-| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.69% (8.3 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
-| idle cell power | at most 15% of full load | 12.2% (24.2 of 198.3 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 10 outside, worst ratio 1.063; `desman_lmu`: 57 outside, worst 0.890 (k1: 10 and 19) | check-correlation |
-| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 129 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
+| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.71% (8.5 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
+| idle cell power | at most 15% of full load | 12.4% (24.7 of 199.6 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 23 outside, worst ratio 0.935; `desman_lmu`: 72 outside, worst 0.903 (n1: 10 and 57) | check-correlation (miss) |
+| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 71 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,033-1,035 and chain 16 of 75 | check-scan |
-| clock balance across partitions | within 0.1 ns | 0.070 ns at slow, 0.036 ns at fast | check-clock-tree |
+| clock balance across partitions | within 0.1 ns | 0.109 ns at slow (`u_quad1` earliest, `u_quad0` latest), 0.049 ns at fast (n1: 0.070 and 0.036 ns) | check-clock-tree (miss) |
 | four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
-| core reset at the register port (interface, `rst_n` alone) | one acknowledge per access, and a read returns one whole word | netlist of the port: 12 of 12 cases four-state and 3 of 3 with flops that settle late; no path from a clear pin to the acknowledge level on the routed top, and a margin of the reset's arrival of +6.569 ns at slow and +6.674 ns at fast; 2 registers of 330 that load from the reset leave the clock, each with its reason | check-reset-race, check-reset-settle, check-reset-done, check-reset-crossing |
+| power-up reset from random initial values, both resets asserted before the first edge | every register takes the first reset | 16 of 16 starts of the RTL in Verilator | check-power-up |
+| core reset at the register port (interface, `rst_n` alone) | one acknowledge per access, and a read returns one whole word | netlist of the port: 12 of 12 cases four-state and 3 of 3 with flops that settle late; no path from a clear pin to the acknowledge level on the routed top, and a margin of the reset's arrival of +6.580 ns at slow and +6.675 ns at fast; 2 registers of 330 that load from the reset leave the clock, each with its reason | check-reset-race, check-reset-settle, check-reset-done, check-reset-crossing |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | sign-off bench |
-| DRC, LVS, antennas | clean | both levels clean | sign-off |
-| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 56.59% routed, reported beside it | check-floorplan-sizes |
+| DRC, LVS, antennas | clean | both levels clean (antennas by `check_antennas`, which sees a macro only through its LEF) | sign-off |
+| antennas on the GDS, macros' metal and gates counted | cumulative ratio below 200 | `lmu_quad` clean; `desman_lmu`: 3 gates at 200 to 204 on Metal4, none at a partition pin | check-antenna-gds (miss) |
+| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 57.11% routed, reported beside it | check-floorplan-sizes |
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes |
 | outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
 | electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 14,260 a partition; top 55,050 placed (34,587 logic cells in sign-off's count); 112,090 placed in all | sign-off, check-floorplan-sizes |
+| cells | 72,000; 14,000 a partition, 16,000 top | 15,065 a partition; top 55,122 placed (34,587 logic cells in sign-off's count); 115,382 placed in all | sign-off, check-floorplan-sizes |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
 
 ## Status
 
-**Release 1.3.2 is not signed off.** The correlation of placement estimates with extracted delay misses its
-target (see Open below). `lmu_quad` and `desman_lmu` each give SIGNOFF PASS in run n1, in modes `func` and
-`shift`, with the lock compared, and every other own check passes. `signoff run --release` on n1's build, from
-its checkout beside the locked limits, gives SIGNOFF PASS at both levels (`lmu_quad` 30 passed, `desman_lmu`
-31 passed).
+**Main (run d1) is not signed off.** Three own checks miss their targets: the correlation of placement
+estimates with extracted delay, the antenna check on the GDS, on three gates of the top, and the clock
+balance across the partitions, at 0.109 ns against 0.1 ns (see Open below). `lmu_quad`
+and `desman_lmu` each give SIGNOFF PASS in run d1, in modes `func` and `shift`, with the lock compared, and
+every other own check passes. `signoff run --release` was not run on d1.
 
-Release 1.3.2 is release 1.3.1 with the register port's acknowledge mended for a core reset at the edge that
-ends the engine's `DONE` state (design review row 41). Release 1.3.1 took the acknowledge level straight from
-`DONE`, which the core reset clears asynchronously, so the level could go metastable, and a runt taken by the
-acknowledge synchronizer gave a one-cycle `reg_ack`, a second acknowledge and a lost write. The level now
-takes its value from a flop, `ack_taken`, that samples `DONE` a full `clk` cycle earlier, and its input
-depends on no register that the core reset clears. The acknowledge comes one `clk` cycle later, within the
-interface description's bound of the fifth `reg_clk` edge. A core reset after the core has taken its
-acknowledge now gives `reg_ack` within four `reg_clk` edges instead of three. The partition is unchanged, and
-the top was laid out again from synthesis with the same floorplan and flow.
+Run d1 is release 1.3.2 with a diode beside each gate that a partition input drives and beside each SRAM
+input (design review row 42). Read with the metal and gates inside the partitions, release 1.3.2's top broke
+the antenna rule on five partition inputs, at ratios of 227 to 478 against 200, while `check_antennas`,
+which sees a partition only through its abstract, passed. d1's partition passes the stricter deck, and so
+does every partition input at the top. `make check-antenna-gds` runs that deck on both levels' GDS. The RTL
+is unchanged. The bench has a power-up test from random initial values (design review row 43), which sign-off's
+bench, run from all-zero initial values, does not give.
 
-Closed: timing at both levels, DRC, LVS, antennas, routing, IR drop, electrical, equivalence with the RTL and
-the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both levels, flat
-timing, idle power, scan shift, clock balance, the four-state reset, the core reset at the register port,
-partition utilization, channels, throughput, and routed setup on the endpoints that met the placement margin.
+Closed: timing at both levels, DRC, LVS, the flow's antenna check, routing, IR drop, electrical, equivalence
+with the RTL and the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both
+levels, flat timing, idle power, scan shift, the four-state reset, the power-up reset, the core
+reset at the register port, partition utilization, channels, throughput, and routed setup on the endpoints
+that met the placement margin.
 
-Open, each with a row in `signoff/pending` (own checks, under keys without a colon):
+Open, each with a row in `signoff/pending` (own checks, under keys without a colon), and one without:
 
-- Correlation of placement estimates with extracted delay: 10 of 500 paths outside 5% in `lmu_quad` (worst
-  1.063) and 57 in `desman_lmu` (worst 0.890). The partition's figure is release 1.3's, since the partition
-  did not change. What remains in the partition is an `sg13g2_o21ai_1`, which has no stronger size, on a long
-  net into the request queues, and hold delay cells on input ports. At the top, the ten paths that the check
-  prints run from the `cmd_pattern` inputs into the held bank indices (`h_bank`, `ready_bank`), with the
-  extracted delay 5 to 11% above the estimate, a class that r3 also had. The other 47 were not listed or
-  classed. Five attempts are recorded in `signoff/pending`.
+- Antennas on the GDS with the macros' metal and gates: the partition passes, and three gates of the top
+  break the cumulative limit of 200 on Metal4, at 204, 201 and 200. Two of them are on the top's own input
+  nets `cmd_wdata[16]` and `cmd_addr[90]`, which `check_antennas` reads at 198.30 and 199.30, so the flow's
+  antenna repair, which acts only on the nets that it flags, left them. They have not been repaired.
+- Correlation of placement estimates with extracted delay: 23 of 500 paths outside 5% in `lmu_quad` (worst
+  0.935) and 72 in `desman_lmu` (worst 0.903). In the partition the ten paths that the check prints run from
+  `rst_n` to the context clock gates' enables, estimated 5 to 6% fast, which n1's partition, without diodes
+  at its inputs, did not have. At the top the printed paths are `cmd_pattern` reads into the held bank
+  indices, estimated 5 to 10% fast, a class that r3 and n1 also had, and `rd_ready` into the return port's
+  clock gates, estimated 8 to 9% slow. The rest were not classed. Earlier attempts are recorded in
+  `signoff/pending`.
+- Clock balance across the partitions: 0.109 ns at the slow corner against 0.1 ns. d1's tree differs from
+  n1's (0.070 ns) after the top was built again with the new partition views; the cause was not traced.
 - The north pin field spans the whole spine (design review row 18). At 830 um it no longer breaks the
   legalization, but placed 0.36 ns worse (trial p830).
-- Size: the top is far over its plan of 16,000 cells, so the design is larger than 72,000 cells in all.
+- Size, without a row, since `check-floorplan-sizes` passes: the top is far over its plan of 16,000 cells, so
+  the design is larger than 72,000 cells in all.
 
 The register port's reset checks are structural and logical: `make check-reset-settle` shows the mend on the
 port's own synthesized netlist with a settling model of each flop, not on the routed top, and assumes that a
@@ -205,10 +211,12 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make desman_lmu-place` | the top through placement |
 | `make desman_lmu-final desman_lmu-views` | the top to GDS (clock tree, routing, fill, GDS merged with the partition's), and its views |
 | `make checks` | the project's own target checks (`make check-cases` shows each failing on its bad input) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; in k1 the partition's flow took 8 min and the top's 85 min (the flow's stage times), the top's sign-off 26 min and the own checks 20 min; in n1, beside other work, the top's flow took 2 h 12 min, its sign-off 26 min and the own checks 17 min |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level and the own checks; `SIGNOFF_ARGS` passes options such as `--record` or `-j` to both runs. The flow keeps to 8 threads in the partition and 4, 8 and 12 at the top's stages; `signoff run` takes every core the process may use unless `-j` is given. On a 15-core machine: 1 h 38 min in f1, 1 h 54 min in g3, 2 h 00 min in h2 and 2 h 03 min in r3, each beside other runs; in k1 the partition's flow took 8 min and the top's 85 min (the flow's stage times), the top's sign-off 26 min and the own checks 20 min; in n1, beside other work, the top's flow took 2 h 12 min, its sign-off 26 min and the own checks 17 min; in d1 the top's flow took 2 h 21 min and its sign-off 31 min, beside `make check-antenna-gds`, whose top run took 18 min |
 | `make check-reset-race` | the register port alone, synthesized to the kit's cells, in a four-state simulation with a core reset inside the done edge's window (in CI) |
 | `make check-reset-settle` | the same netlist with flop models that settle late when their input changes inside the window, a core reset at the edge that ends `DONE` and a `reg_clk` edge in the settling time: one acknowledge per request, and the next write lands (in CI) |
 | `make check-reset-crossing` | the whole design's RTL, flattened with Yosys: every `clk` register without the core reset that loads from a register the reset clears, and where its output goes (in CI) |
+| `make check-power-up` | the bench's `power_up` test in Verilator from 16 random initial states, with both resets asserted before the first clock edge: every partition register must take the first reset (`make check-power-up-case` shows it failing on a copy of the RTL whose scheduler leaves the partition clocks' enable as it was in reset) (in CI) |
+| `make check-antenna-gds` | the antenna rules on each level's GDS with the metal and gates inside every macro, by a stricter deck derived at run time from the kit's `antenna.drc`, in which a diode or driver protects a gate only from the metal layer that joins it (part of `make checks`; `make check-antenna-gds-case`, in CI, shows it failing on an inverter with 400 um of Metal1 on its input) |
 | `make check-reset-done` | on the routed top, that no path through a clear pin reaches the acknowledge level's input, and the margin between `rst_n`'s latest change at `ack_taken`'s input and its earliest at the read register (part of `make checks`) |
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty per corner, netlist, sign-off SPEF per corner and SDC of each mode in `build/handoff` |
 | `make handoff-readback` | reads every hand-off view back once (`make handoff-readback-case` shows it failing on a cut LEF, `make handoff-readback-diodes-case` on a top netlist without its antenna diodes) |
@@ -219,8 +227,9 @@ Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog and KLayout. `build/` may be
 | `make eco1-final`, `make signoff-eco1`, `make -k checks-eco1` | ECO 1's layout change on release 1.3's routed top, its sign-off and the own checks on its top; outside `make signoff` and CI, and run at f501fbe (see ECO 1 above) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` on the RTL and bench, and on ECO 1's
-patched copy; the register port's netlist under a core reset, four-state and with flops that settle late,
-and the trace of the registers that outlive the core reset, on both; the partition's
-flow through global placement with the project's gate (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies); the floorplan and scan target check on the placed
-partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist.
+patched copy; the power-up test from random initial values and its case; the antenna check's case; the
+register port's netlist under a core reset, four-state and with flops that settle late, and the trace of the
+registers that outlive the core reset, on both; the partition's flow through global placement with the
+project's gate (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected
+supplies); the floorplan and scan target check on the placed partition; and `signoff run --early` on the
+placed partition and on the top's synthesized netlist.
