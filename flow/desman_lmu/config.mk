@@ -156,6 +156,18 @@ export TOP_GATE_CLUSTER = 48
 export TOP_REPAIR_ITERATIONS = 3000
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_HOOKS)/cts_repair.tcl
+# The four partition clock pins leave the builder's tree for one of their
+# own (partition_clock.tcl): a centre buffer, one buffer for each pair on
+# the spine's axis and a leaf buffer this many um from each pin, behind
+# at most TOP_QUAD_CLOCK_DELAYS delay buffers that set its latency. The
+# partitions' registers are aimed at TOP_QUAD_CLOCK_OFFSET ns from the
+# mean of the top's registers at the slow corner: the builder's tree of d1
+# put them 0.10 to 0.20 ns early, -0.15 ns on average, and the interface
+# timing closed there.
+export TOP_QUAD_CLOCK_BUFFER = sg13g2_buf_16
+export TOP_QUAD_CLOCK_INSET = 20
+export TOP_QUAD_CLOCK_DELAYS = 12
+export TOP_QUAD_CLOCK_OFFSET = -0.15
 export TOP_FUNC_SDC = $(SDC_FILE)
 export TOP_SHIFT_SDC = $(TOP_ROOT)/flow/constraints/desman_lmu.shift.sdc
 export TOP_QUAD_VIEWS = $(QUAD_VIEWS)

@@ -4,6 +4,7 @@ source $::env(TOP_HOOKS)/margins.tcl
 source $::env(TOP_HOOKS)/latency.tcl
 source $::env(TOP_HOOKS)/clock_fanout.tcl
 source $::env(TOP_HOOKS)/buffer_chains.tcl
+source $::env(TOP_HOOKS)/partition_clock.tcl
 
 # Hold repair may use the delay cells and nothing else, in both modes.
 # The delay cells that hold repair may insert, as the technology set-up lists them
@@ -50,6 +51,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
 report_partition_balance "tree as built"
+puts "cts: [build_partition_clock] delay buffers ahead of the partition clock tree"
+report_partition_balance "with the partition clock tree"
 report_stage "functional mode with the built tree"
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 if {[info exists ::env(TOP_TREE_ONLY)] && $::env(TOP_TREE_ONLY)} {
