@@ -161,9 +161,9 @@ export POST_CTS_TCL = $(TOP_HOOKS)/cts_repair.tcl
 # the spine's axis and a leaf buffer this many um from each pin, behind
 # at most TOP_QUAD_CLOCK_DELAYS delay buffers that set its latency. The
 # partitions' registers are aimed at TOP_QUAD_CLOCK_OFFSET ns from the
-# mean of the top's registers at the slow corner: the builder's tree of d1
-# put them 0.10 to 0.20 ns early, -0.15 ns on average, and the interface
-# timing closed there.
+# mean of the top's registers at the slow corner, where the builder's own
+# tree put them on average (0.10 to 0.20 ns early in d1) and the interface
+# timing closed.
 export TOP_QUAD_CLOCK_BUFFER = sg13g2_buf_16
 export TOP_QUAD_CLOCK_INSET = 20
 export TOP_QUAD_CLOCK_DELAYS = 12

@@ -1,12 +1,9 @@
 # Partition clock tree
 
 # The tree builder takes the four partition clock pins as macro sinks, with
-# the clock gate clones, and clusters each partition pin with two or three
-# gates under one leaf buffer. The delay buffers that it adds to balance a
-# leaf's gates then decide the partition's latency: in d1, u_quad0 and
-# u_quad3 came each behind a delay buffer of about 0.11 ns and their mirror
-# copies did not, and the four clock pins spread 0.109 ns routed at the
-# slow corner.
+# the clock gates, and clusters each partition pin with gates under one
+# leaf buffer. The delay buffers that it adds to balance a leaf's gates
+# would then set the partition's latency, each partition's differently.
 #
 # build_partition_clock takes the four pins off the builder's leaves and
 # drives them from a tree of their own, which is symmetric as the
