@@ -298,8 +298,13 @@ export TOP_ECO_FANOUT_SPREAD = 400
 # again, in that many passes at most (split_long_wires in eco.tcl); empty:
 # none. On f1's route it split cmd_ready's last wire, from a
 # sg13g2_nor2b_2 to the port buffer 292 um away, and took the estimate
-# from +0.172 to +0.230 ns (trial e10).
-export TOP_ECO_SPLIT = 50 250 sg13g2_buf_4 0.2 3
+# from +0.172 to +0.230 ns (trial e10). The first round's repair ends at
+# about +0.3 ns on its estimate, which the routed wires of the repaired
+# nets take back: on b1's route the worst path read -0.121 ns once routed,
+# cmd_pattern[0] into ready_bank[21] through two sg13g2_nand3_1, which
+# have no stronger size, driving loads 102 and 129 um away (0.49 and 0.47
+# ns). Paths below 0.4 ns are split, at wires from 90 um.
+export TOP_ECO_SPLIT = 50 90 sg13g2_buf_4 0.4 3
 # registers, and gates, of strength 1 whose wire spans more than this many
 # um take strength 2 (upsize_long_wire_drivers in eco.tcl)
 export TOP_ECO_LONG_WIRE = 700
