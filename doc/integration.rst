@@ -51,10 +51,12 @@ Note the following before you use the views:
 - The mode SDC files source ``/opt/signoff/sdc.tcl``, which is installed with the sign-off command, for the
   mean clock arrival at the port registers (``at_mean_arrival``). Where it is not installed, use
   ``6_final.sdc``, in which that arrival is written out as a reference pin.
-- The Verilog netlists keep the antenna diodes (``ANTENNA_*``, the partition's ``input_diode_*`` and the
-  top's ``partition_diode_*``, cell ``sg13g2_antennanp``), since the SPEF runs some nets through a diode's
-  pin. ``make handoff`` writes them from the final databases (``flow/check/handoff_netlist.tcl``) and
-  leaves out only fillers and decaps.
+- The Verilog netlists keep the antenna diodes (``ANTENNA_*`` and the top's ``partition_diode_*``, cell
+  ``sg13g2_antennanp``), since the SPEF runs some nets through a diode's pin. ``make handoff`` writes them
+  from the final databases (``flow/check/handoff_netlist.tcl``) and leaves out only fillers and decaps.
+  Release 1.3.2's partition has no diodes of its own at its inputs. The layout on the main branch after it,
+  run b1, which is not a release, adds one beside each gate of a partition input and each SRAM input, and
+  the partition's netlist that ``make handoff`` writes from it holds them as ``input_diode_*``.
 - The Liberty models of both levels are written from their sign-off extraction of each corner (capacitance
   1.12, 1.0 and 0.88 times nominal at slow, typical and fast), one corner a session, so ``make handoff``
   must follow ``make signoff``. Up to h2 the top's own models came from the flow's nominal extraction at

@@ -376,14 +376,22 @@ values shows a gate left closed in reset: there the partition's timed reset can 
 and a four-state simulator takes the change from unknown to 0 as a falling edge.
 
 The top's tree starts the four partition clock pins earlier by the partitions' own insertion delay, so that
-partition and top registers are balanced. The east and west branches of each pair are equal, because the
-clock pin is at the same place on every copy and the copies are placed symmetrically about the spine. The
-north and south branches are not: ``clk`` enters at the north edge, about 1,040 um of wire from the north
-partitions' clock pins and 1,960 um from the south ones, and the tree builder delays the north branches to
-match. The tree builder reads the
-insertion delay from the partition's Liberty view. After the tree (run t14, placement parasitics) the
-partitions' registers are between 0.102 ns early and 0.008 ns late against the mean of the top's registers
-(2.809 ns) at the slow corner, and within 0.042 ns of it at the fast corner.
+partition and top registers are balanced. The partitions have a tree of their own
+(``flow/desman_lmu/partition_clock.tcl``), built right after the tree builder's, which would otherwise put
+each partition pin under a leaf with clock gates and give it whatever delay those gates need. The
+partitions' tree taps the output of the root buffer, at the centre of the die, and runs through delay
+buffers to a buffer at the centre of the four clock pins, then to one buffer on the spine's axis at the
+height of each pair's pins, and to a leaf buffer 20 um into the spine from each pin. The east and west
+branches of each pair are mirror images, because the clock pin is at the same place on every copy and the
+copies are placed symmetrically about the spine, and the north and south branches are equal in length. The
+delay buffers aim the partitions' registers, the pin's arrival plus the insertion delay of the partition's
+Liberty view, at 0.15 ns before the mean of the top's registers at the slow corner, as the placement
+estimate gives it. After the tree and its repair in run b1 (placement parasitics) the four clock pins lie
+within 0.008 ns of each other at the slow corner and 0.009 ns at the fast corner, and the partitions'
+registers 0.163 to 0.172 ns before the mean of the top's registers (2.909 ns) at slow. Routed and extracted
+(``make check-clock-tree``) they spread 0.042 ns at slow and 0.028 ns at fast: the legalizer moved the
+centre buffer 20 um south, so that the north branch runs about 45 um longer than the south one, and the
+west branches reach their leaf buffers 0.008 to 0.011 ns after the east ones.
 
 A clock gate's enable is checked at the gate, which sees the clock earlier than the registers that launch
 the enable by the latency of the gate's own subtree. In the top, every gate of more than 48 registers is

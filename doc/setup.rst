@@ -108,22 +108,24 @@ Layer and via RC table
 ----------------------
 
 The RC rows describe the routed wires to the flow's estimator. Each level has its own rows, fitted on its
-own final layout and sign-off extraction of run o4 (commit 63e3b79). Rows that the fit does not cover
+own final layout and sign-off extraction: the partition's on run d1 (commit bbab655), the top's on run o4
+(commit 63e3b79). Rows that the fit does not cover
 (Metal1, TopVia1 and TopVia2, which carry no routed signal) are the platform's.
 
 =================  =============================  =============================
 row                ``lmu_quad``, R and C          ``desman_lmu``, R and C
 =================  =============================  =============================
-Metal2             0.439 ohm/um, 0.1835 fF/um     0.437 ohm/um, 0.1968 fF/um
-Metal3             0.440 ohm/um, 0.1838 fF/um     0.440 ohm/um, 0.2185 fF/um
-Metal4             0.432 ohm/um, 0.1569 fF/um     0.437 ohm/um, 0.2085 fF/um
-Metal5             0.440 ohm/um, 0.1682 fF/um     0.439 ohm/um, 0.2093 fF/um
-Via1 to Via4       20.1 to 20.2 ohm               20.0 to 20.2 ohm
-signal wire        1.210 ohm/um, 0.1858 fF/um     0.804 ohm/um, 0.2206 fF/um
-clock wire         0.761 ohm/um, 0.1864 fF/um     1.041 ohm/um, 0.2211 fF/um
+Metal2             0.440 ohm/um, 0.1864 fF/um     0.437 ohm/um, 0.1968 fF/um
+Metal3             0.440 ohm/um, 0.1856 fF/um     0.440 ohm/um, 0.2185 fF/um
+Metal4             0.438 ohm/um, 0.1565 fF/um     0.437 ohm/um, 0.2085 fF/um
+Metal5             0.440 ohm/um, 0.1665 fF/um     0.439 ohm/um, 0.2093 fF/um
+Via1 to Via4       20.0 to 20.1 ohm               20.0 to 20.2 ohm
+signal wire        1.208 ohm/um, 0.1884 fF/um     0.804 ohm/um, 0.2206 fF/um
+clock wire         0.817 ohm/um, 0.1877 fF/um     1.041 ohm/um, 0.2211 fF/um
 =================  =============================  =============================
 
-Fit. ``make rc-fit RC_FIT_RUN=o4 RC_FIT_COMMIT=63e3b79`` fits both levels. The layer and via rows are a
+Fit. ``make rc-fit RC_FIT_RUN=o4 RC_FIT_COMMIT=63e3b79`` fitted both levels, and ``make rc-fit-lmu_quad
+RC_FIT_RUN=d1 RC_FIT_COMMIT=bbab655`` the partition again (14,569 nets). The layer and via rows are a
 least-squares fit of every routed net's extracted resistance and capacitance to its routed length on each
 metal and its cuts on each via layer (14,507 nets in the partition, 51,009 at the top). The wire rows, which
 the placement estimate uses, are the platform's scaled so that the summed net capacitance and the summed
@@ -161,7 +163,11 @@ g3's final netlist did not bring the top under 36 paths (the run record of m1 an
 h2 has 22 and 43 paths outside (worst 1.170 and 1.246). Fitted again on h2 (``make rc-fit RC_FIT_RUN=h2
 RC_FIT_COMMIT=5550a12``), the rows moved by under 3% except the top's signal resistance (0.80 to 0.87
 ohm/um), and h2's final layouts timed with them have 14 and 47 paths outside (worst 1.173 and 1.264). The
-refit rows are not committed, since no run has given SIGNOFF PASS with them, and the committed rows stay o4's.
+refit rows were not committed, since no run had given SIGNOFF PASS with them. The partition's rows were fitted
+again on d1, whose paths from ``rst_n`` into the context clock gates read 5 to 6% fast with o4's rows (23 of
+500 outside): d1's partition extracts 8.8% more signal capacitance than the platform's row estimates, o4's
+7.4%. With the new rows, run b1's partition gave SIGNOFF PASS and 8 of 500 paths outside 5%. The top's rows
+stay o4's: fitted on d1 they read 65 of 500 on d1 against 72, with a worse worst ratio (1.096).
 
 The error that one row leaves on a long net follows its length. With the signal row's resistance 0.36
 ohm/um above the metal's and 0.22 fF/um of capacitance, the Elmore estimate of a net of length L is slow

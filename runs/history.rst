@@ -205,3 +205,16 @@ of the whole design finds no other register without the reset that loads from it
 unqualified, and on the routed top no clear pin reaches the level's input. Run n1 laid the top out again
 from synthesis with k1's partition and gave SIGNOFF PASS at both levels (+0.045 ns setup, +0.058 ns hold), with 57
 paths outside 5% in the top's correlation check (k1: 19).
+
+After release 1.3.2: runs d1 and b1
+-----------------------------------
+
+Run d1 put a diode beside each gate of a partition input and each SRAM input, after the kit's antenna deck,
+read with the metal and gates inside the partitions, had found five partition inputs above the limit in
+release 1.3.2. Both levels gave SIGNOFF PASS, but the clock balance across the partitions missed at 0.109
+ns, where the tree builder had put two partitions behind delay buffers that their mirror copies did not
+have, and the correlation check read 23 and 72 paths outside 5% (n1: 10 and 57). Run b1 gives the four
+partitions a clock tree of their own (0.042 ns) and fits the partition's RC rows on d1 (8 paths outside
+5%). Its top missed sign-off's setup by 0.131 ns on two endpoints behind weak gates that the routed ECO
+could neither resize nor split, its correlation read 75 paths outside 5% at the top, and a run of its ECO with a
+wider wire split (b2) was stopped before it ended.

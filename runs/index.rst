@@ -30,6 +30,7 @@ q13   GDS, sign-off           +0.088      0             +0.064       0          
 k1    GDS, SIGNOFF PASS       +0.119      0             +0.065       0           0         14,260  56.6%  f501fbe (l1)
 n1    GDS, SIGNOFF PASS       +0.119      0             +0.065       0           0         14,260  56.6%  f501fbe (l2)
 d1    GDS, SIGNOFF PASS       +0.080      0             +0.064       0           0         15,065  57.1%  bbab655 (l3)
+b1    GDS, SIGNOFF PASS       +0.091      0             +0.074       0           0         15,048  57.1%  f8f35e9 (l4)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (a) ideal clocks, before hold repair. (b) after the tree, placement parasitics. (c) the flow's own final
@@ -41,7 +42,9 @@ comparison with the recorded figures, which the trial did not write (run record 
 partition of release 1.3.1, ``make lmu_quad-final`` in an empty build folder, given SIGNOFF PASS by ``make signoff``
 at 4259306; it repeats r3's partition to the digit. (l2) k1's partition, given SIGNOFF PASS again by ``make signoff``
 at 882f67e; it repeats k1 to the digit. (l3) the partition with a diode beside each gate of its inputs and
-each SRAM input, from synthesis in an empty build folder (run record d1).
+each SRAM input, from synthesis in an empty build folder (run record d1). (l4) d1's partition built again
+from its floorplan with the RC rows fitted on d1, given SIGNOFF PASS by ``make signoff`` at f8f35e9 (run
+record b1).
 
 Top ``desman_lmu``
 ------------------
@@ -125,6 +128,9 @@ k1a   GDS, ECO, sign-off      +0.073      0             +0.049       0          
 k1    GDS, ECO, SIGNOFF PASS  +0.073      0             +0.049       0           0         55,477  --     bf545fb (k2)
 n1    GDS, ECO, SIGNOFF PASS  +0.045      0             +0.058       0           0         55,050  --     882f67e (k3)
 d1    GDS, ECO, SIGNOFF PASS  +0.093      0             +0.053       0           0         55,122  --     bbab655 (k4)
+b1t   clock tree (trial)      -0.248 (b)  -6.77 (b)     +0.046 (b)   --          --        --      --     f8f35e9 (k5)
+b1    GDS, ECO, sign-off      -0.131      -0.25         +0.052       0           0         55,273  --     f8f35e9 (k5)
+b2    ECO, stopped            --          --            --           --          --        --      --     67894dd (k5)
 ====  ======================  ==========  ============  ===========  ==========  ========  ======  =====  ========
 
 (k2) release 1.3.1 with the register port's state ``DONE``: ``make signoff`` at 4259306, moved to 17b9a94
@@ -135,7 +141,11 @@ level: ``make signoff`` at 882f67e on k1's build, the top from synthesis, the ch
 flow or RTL file changed) before the top's sign-off (run record of release 1.3.2). (k4) d1's partition,
 the top from synthesis in an empty build folder at bbab655, its sign-off and the own checks at 611f46f (no
 flow or RTL file changed); the own checks miss on antennas in the GDS (three top gates), clock balance
-(0.109 ns) and correlation (run record d1). (ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 gave SIGNOFF PASS and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
+(0.109 ns) and correlation (run record d1). (k5) the top with a clock tree of its own for the
+partitions (run record b1): b1t is the clock tree stage alone on d1's placed top; b1 is ``make signoff``
+at f8f35e9, the top from synthesis with b1's partition views, whose sign-off failed only on setup (two
+endpoints); b2 ran b1's fill-cell stage (the routed ECO) again on b1's routed database at 67894dd and was
+stopped in the ECO's detailed route, at 1,018 violations after its sixth pass. (ee) from h2's synthesis with h2's partition views, on a trial branch; placement figures after the repair's legalization (run record of release 1.3): p830 squeezes the north pin field to 830 um, r3t and r3u carry r3's placement changes, r3t with the weak gates buffered. (x) ``make signoff`` from a clean checkout; f1, g3, h2 and r3 are closing runs, r4 failed sign-off on ``cmd_ready``, r5 gave SIGNOFF PASS and failed the own size and clock balance checks, g1 was stopped in its own checks. h1 failed sign-off on setup and one clock pin's slew. (cc) from synthesis with g3's partition written per corner, on a trial branch; placement figures after the repair's legalization (run record of release 1.2). (dd) the global route's own repair at its end. m1 and m2 ran from branches that main did not take: m1 failed sign-off on one clock pin's slew, m2 on ``cmd_ready``. (aa) the routed ECO on a copy of m2's routed database at 12 threads. (bb) the ECO's detour copies left two load pins undriven, so its timing (+0.106 ns) and m3's sign-off slack are not figures of the design; m3 failed sign-off on structure, equivalence and the gate-level bench. (z) the routed ECO on a copy of f1's routed database, with scripts between e4fa0db's parent and f8f7557, as its record describes. (y) f1's routed database with the ECO's select trees taken out. (w) placed figures; after the tree -0.248 ns and after the global route's repair +0.017 ns. (m) the routed ECO's estimate after its repair, before the detailed route; t22 was stopped in that route.
 t21 to t23 place the command port, pattern table and scheduler in a fence band of their own along the north
 edge; t22 and t23 run the stage of the filler cells on t21's routed database. (n) the ECO of 142f7c9 with
 the ``cmd_pattern`` trees only. (o) with a third antenna round in a session of its own. (p) t23's
@@ -205,6 +215,7 @@ Records:
 - `desman_lmu, release 1.3.1: the register port at a core reset <desman_lmu_k1.rst>`_ (k1a, k1: make signoff)
 - `desman_lmu, release 1.3.2: the acknowledge level at a core reset <desman_lmu_n1.rst>`_ (n1: make signoff)
 - `desman_lmu, diodes at the partition and SRAM inputs <desman_lmu_d1.rst>`_ (d1: both levels from synthesis, stage by stage)
+- `desman_lmu, partition clock tree and partition RC rows <desman_lmu_b1.rst>`_ (trial b1t; b1: make signoff; b2: its fill-cell stage again, stopped)
 - `RC table and stage margins <rc_fit.rst>`_ (from q11)
 - `RC rows and stage margins of each level, fitted on o4 <rc_fit_o4.rst>`_
 - `Flat timing against sign-off on o4 <flat_gap_o4.rst>`_ (cell library, partition view)

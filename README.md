@@ -11,87 +11,96 @@ The block is built on IHP SG13G2 with OpenROAD-flow-scripts and the project's ow
 whose spine between the two partition pairs holds the command port, scheduler, pattern table, top butterfly
 stages, return port and register port.
 
-<img src="runs/pictures/desman_lmu_routed_d1.png" width="480" alt="desman_lmu routed, run d1">
+<img src="runs/pictures/desman_lmu_routed_b1.png" width="480" alt="desman_lmu routed, run b1">
 
-The top as routed in run d1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
+The top as routed in run b1 (3,083.52 x 1,848.42 um), with the four partitions and the 1,150 um spine
 between them.
 
 ## Results
 
 Targets are the specification's. Sign-off figures come from the `signoff` command, the others from the
-project's own checks (`make checks`). Every figure below is from run d1, whose record is
-`runs/desman_lmu_d1.rst`. Both levels were built from synthesis in an empty build folder at bbab655, the
-commit that adds the partition's input and SRAM diodes: the partition, a sign-off run of it for its views,
-then the top. Both levels' recorded sign-off runs (`signoff run --record`) and the own checks ran at
-611f46f, which adds the bench's power-up test and no file of the flow or the RTL, followed by `make
-handoff` and `make handoff-readback`. The runs are listed in `runs/index.rst`.
+project's own checks (`make checks`). Every figure below is from run b1, whose record is
+`runs/desman_lmu_b1.rst`. b1 builds both levels again on run d1's build: the partition from its floorplan
+with its RC rows fitted on d1, and the top from synthesis with the new partition views and a clock tree of
+its own for the four partitions. Both levels' recorded sign-off runs (`make signoff SIGNOFF_ARGS=--record`)
+ran at f8f35e9, the own checks at 67894dd, whose flow change did not reach b1's layout (see Status). `make
+handoff` and `make handoff-readback` were not run on b1. The runs are listed in `runs/index.rst`.
 
-| target | specification | measured in d1 | from |
+| target | specification | measured in b1 | from |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.080 ns (n1: +0.119 ns) | sign-off |
-| | | `desman_lmu`: +0.093 ns (`cmd_pattern[1]` to `h_bank[8]`), no failing endpoint (n1: +0.045 ns) | sign-off |
-| | | flat across both levels: +0.080 ns | check-flat-timing |
-| hold, fast corner | slack >= 0 | `lmu_quad` +0.064 ns; `desman_lmu` +0.053 ns (`cmd_addr[115]` into `h_addr[115]`); flat +0.038 ns, on a path out of `u_quad2` | sign-off, check-flat-timing |
-| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.95 ns, hold +0.064 ns; `desman_lmu` shift: setup +5.60 ns, hold +0.053 ns | sign-off |
-| `cmd_ready` output budget | 2.5 ns | +0.201 ns, from the ready check's own copy `ready_bank[31]` | sign-off |
+| core clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | `lmu_quad`: setup slack +0.091 ns (d1: +0.080 ns) | sign-off |
+| | | `desman_lmu`: -0.131 ns (`cmd_pattern[0]` to `ready_bank[21]`), 2 of 15,223 endpoints fail, by 0.251 ns in all (d1: +0.093 ns) | sign-off (miss) |
+| | | flat across both levels: -0.131 ns | check-flat-timing (miss) |
+| hold, fast corner | slack >= 0 | `lmu_quad` +0.074 ns; `desman_lmu` +0.052 ns (`pattern_wdata[29]` into `cfg_valid[3]`); flat +0.052 ns | sign-off, check-flat-timing |
+| register clock, scan shift | 25 MHz | `lmu_quad` shift: setup +9.95 ns, hold +0.074 ns; `desman_lmu` shift: setup +5.43 ns, hold +0.052 ns | sign-off |
+| `cmd_ready` output budget | 2.5 ns | +0.182 ns, from the ready check's own copy `ready_bank[10]` | sign-off |
 | private load latency | 6 cycles | 6 cycles in every timed return (the bench fails on any other) | sign-off bench |
 | vector load latency | 6 + P - 1 cycles for P passes: 6 to 9 for the named patterns, within 10 up to five passes | 6 + P - 1 in every timed return | sign-off bench |
-| static IR drop | 1.5% per level | `lmu_quad` 0.12%; `desman_lmu` 0.71% (8.5 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
-| idle cell power | at most 15% of full load | 12.4% (24.7 of 199.6 mW, final netlists with extracted parasitics) | check-idle-power |
-| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 23 outside, worst ratio 0.935; `desman_lmu`: 72 outside, worst 0.903 (n1: 10 and 57) | check-correlation (miss) |
-| routed setup failures on endpoints that met the placement margin | none | none at either level (`desman_lmu`: 71 endpoints fail routed setup before the ECO, none with 0.74 ns at placement) | check-margin-endpoints |
+| static IR drop | 1.5% per level | `lmu_quad` 0.08%; `desman_lmu` 0.72% (8.6 mV, an estimate with the partitions as abstracts), fed at the TopMetal2 strap ends only | sign-off |
+| idle cell power | at most 15% of full load | 12.6% (25.0 of 198.7 mW, final netlists with extracted parasitics) | check-idle-power |
+| placement against extracted delay, 500 worst paths | within 5% | `lmu_quad`: 8 outside, worst ratio 1.099 (d1: 23); `desman_lmu`: 75 outside, worst 0.872 (d1: 72, n1: 57) | check-correlation (miss) |
+| routed setup failures on endpoints that met the placement margin | none | `lmu_quad` none; `desman_lmu`: 2 endpoints that had 1.441 and 1.069 ns at placement fail routed setup before the ECO (`u_pattern_table/g_word[38].u_gate` and `u_quad2/req_addr[13]`, at -0.096 and -0.093 ns), of 135 that fail then (d1: none) | check-margin-endpoints (miss) |
 | scan shift through every chain | every chain | four partition chains of 594-595 flops, sixteen top chains of 1,033-1,035 and chain 16 of 75 | check-scan |
-| clock balance across partitions | within 0.1 ns | 0.109 ns at slow (`u_quad1` earliest, `u_quad0` latest), 0.049 ns at fast (n1: 0.070 and 0.036 ns) | check-clock-tree (miss) |
+| clock balance across partitions | within 0.1 ns | 0.042 ns at slow (`u_quad3` earliest, `u_quad0` latest), 0.028 ns at fast (d1: 0.109 and 0.049 ns) | check-clock-tree |
 | four-state reset | no unknown control output | RTL, both netlists and the two together | check-reset |
 | power-up reset from random initial values, both resets asserted before the first edge | every register takes the first reset | 16 of 16 starts of the RTL in Verilator | check-power-up |
-| core reset at the register port (interface, `rst_n` alone) | one acknowledge per access, and a read returns one whole word | netlist of the port: 12 of 12 cases four-state and 3 of 3 with flops that settle late; no path from a clear pin to the acknowledge level on the routed top, and a margin of the reset's arrival of +6.580 ns at slow and +6.675 ns at fast; 2 registers of 330 that load from the reset leave the clock, each with its reason | check-reset-race, check-reset-settle, check-reset-done, check-reset-crossing |
+| core reset at the register port (interface, `rst_n` alone) | one acknowledge per access, and a read returns one whole word | netlist of the port: 12 of 12 cases four-state and 3 of 3 with flops that settle late; no path from a clear pin to the acknowledge level on the routed top, and a margin of the reset's arrival of +6.667 ns at slow and +6.697 ns at fast; 2 registers of 330 that load from the reset leave the clock, each with its reason | check-reset-race, check-reset-settle, check-reset-done, check-reset-crossing |
 | throughput | 71.68 Gb/s | 71.689 Gb/s | sign-off bench |
 | DRC, LVS, antennas | clean | both levels clean (antennas by `check_antennas`, which sees a macro only through its LEF) | sign-off |
-| antennas on the GDS, macros' metal and gates counted | cumulative ratio below 200 | `lmu_quad` clean; `desman_lmu`: 3 gates at 200 to 204 on Metal4, none at a partition pin | check-antenna-gds (miss) |
-| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 57.11% routed, reported beside it | check-floorplan-sizes |
+| antennas on the GDS, macros' metal and gates counted | cumulative ratio below 200 | `lmu_quad` clean; `desman_lmu`: 2 gates at 200 and 201, none at a partition pin: the input buffer of `reg_write` (Metal4) and the register `u_cmd_port/h_wdata[29]` (Metal2) (d1: 3 gates at 200 to 204) | check-antenna-gds (miss) |
+| partition utilization | 52% at the floorplan, within 2 points | 51.98% at the floorplan; 57.07% routed, reported beside it | check-floorplan-sizes |
 | channels | at most 25 um | 24.78 um | check-floorplan-sizes |
 | outline | `lmu_quad` 956.64 x 899.64 um, `desman_lmu` 3,083.52 x 1,848.42 um | as fixed at RTL freeze | sign-off goals |
 | electrical (capacitance, slew, fanout) | Liberty limits | both levels pass | sign-off |
-| cells | 72,000; 14,000 a partition, 16,000 top | 15,065 a partition; top 55,122 placed (34,587 logic cells in sign-off's count); 115,382 placed in all | sign-off, check-floorplan-sizes |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written by `make handoff` and read back | handoff-readback |
+| cells | 72,000; 14,000 a partition, 16,000 top | 15,048 a partition; top 55,273 placed (34,587 logic cells in sign-off's count); 115,465 placed in all | sign-off, check-floorplan-sizes |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | not written from b1; d1's were written by `make handoff` and read back | handoff-readback (not run on b1) |
 
 ## Status
 
-**Main (run d1) is not signed off.** Three own checks miss their targets: the correlation of placement
-estimates with extracted delay, the antenna check on the GDS, on three gates of the top, and the clock
-balance across the partitions, at 0.109 ns against 0.1 ns (see Open below). `lmu_quad`
-and `desman_lmu` each give SIGNOFF PASS in run d1, in modes `func` and `shift`, with the lock compared, and
-every other own check passes. `signoff run --release` was not run on d1.
+**Main (run b1) is not signed off.** `lmu_quad` gives SIGNOFF PASS, and `desman_lmu` gives SIGNOFF FAIL on
+setup alone: two endpoints behind one read of the pattern table, `ready_bank[21]` and `h_bank[21]`, miss by
+up to 0.131 ns after the routed ECO. Their path runs through two `sg13g2_nand3_1`, which have no stronger
+size, on wires of 102 and 129 um, which the ECO neither resized nor split. The own checks miss the
+correlation of placement estimates with extracted delay at the top, the antenna check on the GDS at two
+gates of the top and routed setup on two endpoints that met the placement margin, and flat timing misses
+with the top's setup. `signoff run --release` was not run on b1.
 
-Run d1 is release 1.3.2 with a diode beside each gate that a partition input drives and beside each SRAM
-input (design review row 42). Read with the metal and gates inside the partitions, release 1.3.2's top broke
-the antenna rule on five partition inputs, at ratios of 227 to 478 against 200, while `check_antennas`,
-which sees a partition only through its abstract, passed. d1's partition passes the stricter deck, and so
-does every partition input at the top. `make check-antenna-gds` runs that deck on both levels' GDS. The RTL
-is unchanged. The bench has a power-up test from random initial values (design review row 43), which sign-off's
-bench, run from all-zero initial values, does not give.
+Run b1 mends the two regressions of run d1. The four partition clock pins now hang on a tree of their own,
+symmetric as the floorplan is, and spread 0.042 ns at the slow corner (d1: 0.109 ns, against 0.1 ns). The
+partition's RC rows are fitted on d1, and the partition's correlation reads 8 paths outside 5% (d1: 23,
+n1: 10). The partition keeps its diodes beside each gate of a partition input and each SRAM input, and
+passes the stricter antenna deck. The RTL is unchanged.
 
-Closed: timing at both levels, DRC, LVS, the flow's antenna check, routing, IR drop, electrical, equivalence
-with the RTL and the synthesized netlist, crossings, clocks, power, the bench, coverage and mutants at both
-levels, flat timing, idle power, scan shift, the four-state reset, the power-up reset, the core
-reset at the register port, partition utilization, channels, throughput, and routed setup on the endpoints
-that met the placement margin.
+The flow on main since 67894dd splits, on the ECO's 50 worst paths below 0.4 ns, each wire from 90 um whose
+driver is a gate of strength 1 or 2, which covers b1's two endpoints. Run b2 ran the fill-cell stage with it
+on b1's routed database and was stopped in the ECO's detailed route, which converged far more slowly than
+b1's, so `make signoff` at main's head has not run to its end: its layout is not b1's, and is not measured.
 
-Open, each with a row in `signoff/pending` (own checks, under keys without a colon), and one without:
+Closed: timing of the partition, DRC, LVS, the flow's antenna check, routing, IR drop, electrical,
+equivalence with the RTL and the synthesized netlist, crossings, clocks, power, the bench, coverage and
+mutants at both levels, hold and scan shift at both levels, idle power, scan, the four-state reset, the
+power-up reset, the core reset at the register port, the clock balance across the partitions, partition
+utilization, channels and throughput.
 
-- Antennas on the GDS with the macros' metal and gates: the partition passes, and three gates of the top
-  break the cumulative limit of 200 on Metal4, at 204, 201 and 200. Two of them are on the top's own input
-  nets `cmd_wdata[16]` and `cmd_addr[90]`, which `check_antennas` reads at 198.30 and 199.30, so the flow's
-  antenna repair, which acts only on the nets that it flags, left them. They have not been repaired.
-- Correlation of placement estimates with extracted delay: 23 of 500 paths outside 5% in `lmu_quad` (worst
-  0.935) and 72 in `desman_lmu` (worst 0.903). In the partition the ten paths that the check prints run from
-  `rst_n` to the context clock gates' enables, estimated 5 to 6% fast, which n1's partition, without diodes
-  at its inputs, did not have. At the top the printed paths are `cmd_pattern` reads into the held bank
-  indices, estimated 5 to 10% fast, a class that r3 and n1 also had, and `rd_ready` into the return port's
-  clock gates, estimated 8 to 9% slow. The rest were not classed. Earlier attempts are recorded in
-  `signoff/pending`.
-- Clock balance across the partitions: 0.109 ns at the slow corner against 0.1 ns. d1's tree differs from
-  n1's (0.070 ns) after the top was built again with the new partition views; the cause was not traced.
+Open, each with a row in `signoff/pending` (own checks, under keys without a colon), and two without:
+
+- Setup of the top (sign-off's `slack`, without a row: sign-off reports it): -0.131 ns on two endpoints, as
+  above. The wire split of 67894dd is the repair that has been started and not finished.
+- Antennas on the GDS with the macros' metal and gates: the partition passes, and two gates of the top, on
+  the top's own nets, reach the cumulative limit of 200: the input buffer of `reg_write` at 201 on Metal4
+  and the register `u_cmd_port/h_wdata[29]` at 200 on Metal2. No partition input breaks the rule. The
+  flow's antenna repair acts only on the nets that `check_antennas` flags; its reading of these two nets
+  was not taken. They have not been repaired.
+- Correlation of placement estimates with extracted delay: `lmu_quad` 8 of 500 paths outside 5% (worst
+  1.099, input ports through their hold delay cells estimated 6 to 10% slow), `desman_lmu` 75 of 500 (worst
+  0.872, `cmd_pattern[0]` into `h_bank[56]`; d1: 72, n1: 57). At the top the estimate has one capacitance a
+  micron for every signal net (0.22 fF/um, fitted on o4), which the long Metal4 and Metal5 wires of the
+  `rd_ready` paths extract well below (0.134 and 0.170 fF/um on two nets of d1, estimated slow), and the
+  `cmd_pattern` fanout trees, which route at up to 1.9 times their pin span, above (estimated fast). The
+  top's rows fitted on d1 read 65 on d1, and were not taken. Earlier attempts are in `signoff/pending`.
+- Routed setup on the endpoints that met the placement margin: at the top, `u_pattern_table/g_word[38].u_gate`
+  (1.441 ns at placement) and `u_quad2/req_addr[13]` (1.069 ns) fail routed setup before the ECO by 0.096 and
+  0.093 ns, against a margin of 0.74 ns fitted on o4; the ECO mends both. The cause was not traced.
 - The north pin field spans the whole spine (design review row 18). At 830 um it no longer breaks the
   legalization, but placed 0.36 ns worse (trial p830).
 - Size, without a row, since `check-floorplan-sizes` passes: the top is far over its plan of 16,000 cells, so
